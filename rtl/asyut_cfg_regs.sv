@@ -1,0 +1,40 @@
+// Control registers behind the AXI4-Lite slave, with the event counters on the core clock.
+module asyut_cfg_regs import asyut_pkg::*; #(
+  parameter int PIPELINES = 4
+) (
+  input  logic cfg_clk,
+  input  logic cfg_rst_n,
+  input  logic clk,
+  input  logic rst_n,
+  input  logic [11:0] s_axil_awaddr,
+  input  logic s_axil_awvalid,
+  output logic s_axil_awready,
+  input  logic [31:0] s_axil_wdata,
+  input  logic [3:0] s_axil_wstrb,
+  input  logic s_axil_wvalid,
+  output logic s_axil_wready,
+  output logic [1:0] s_axil_bresp,
+  output logic s_axil_bvalid,
+  input  logic s_axil_bready,
+  input  logic [11:0] s_axil_araddr,
+  input  logic s_axil_arvalid,
+  output logic s_axil_arready,
+  output logic [31:0] s_axil_rdata,
+  output logic [1:0] s_axil_rresp,
+  output logic s_axil_rvalid,
+  input  logic s_axil_rready,
+  input  bank_events_t [PIPELINES-1:0] pipe_events,
+  input  logic writeback_event,
+  input  logic commit_event,
+  input  logic rollback_event,
+  input  logic vb_full,
+  input  logic ckpt_error,
+  input  logic ckpt_lost,
+  output inject_t inject,
+  input  logic [PIPELINES-1:0] inject_done,
+  input  logic bist_running,
+  input  logic bist_passed,
+  input  logic bist_refused,
+  input  logic [20:0] bist_fail_map
+);
+endmodule

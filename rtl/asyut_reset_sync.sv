@@ -1,0 +1,20 @@
+// Reset synchronizer that asserts and releases its domain's reset on a clock edge.
+module asyut_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic scan_mode,
+  output logic rst_n_out
+);
+
+  logic [1:0] stage;
+
+  // The pin is sampled like data, so assertion is synchronous as well as release. A reset of one
+  // domain then never clears a register of a related domain inside its setup window.
+  always_ff @(posedge clk) begin
+    stage <= {stage[0], rst_n_in};
+  end
+
+  // Scan mode bypasses the synchronizer so that the tester controls the reset directly
+  assign rst_n_out = scan_mode ? rst_n_in : stage[1];
+
+endmodule
