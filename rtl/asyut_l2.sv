@@ -283,6 +283,8 @@ module asyut_l2 import asyut_pkg::*; #(
   // VICTIM BUFFER AND MEMORY INTERFACE SIGNALS
   logic [VB_LINES-1:0][1:0] vb_entry_state;
   logic [VB_LINES-1:0][LINE_BITS-1:0] vb_entry_line;
+  logic [PIPELINES-1:0] vb_reserve_valid;
+  logic [PIPELINES-1:0] vb_reserve_ready;
   logic [PIPELINES-1:0] vb_push_valid;
   logic [PIPELINES-1:0][LINE_BITS-1:0] vb_push_line;
   logic [PIPELINES-1:0][63:0] vb_push_data;
@@ -296,6 +298,7 @@ module asyut_l2 import asyut_pkg::*; #(
   logic [PIPELINES-1:0][63:0] vb_fill_data;
   logic [PIPELINES-1:0][CODE_BITS-1:0] vb_fill_code;
   logic [PIPELINES-1:0] vb_fill_last;
+  logic [PIPELINES-1:0] vb_fill_speculative;
   logic [PIPELINES-1:0] mem_read_valid;
   logic [PIPELINES-1:0][LINE_BITS-1:0] mem_read_line;
   logic [PIPELINES-1:0] mem_read_ready;
@@ -372,6 +375,8 @@ module asyut_l2 import asyut_pkg::*; #(
       .vb_entry_state(vb_entry_state),
       .vb_entry_line(vb_entry_line),
       .vb_full(vb_full),
+      .vb_reserve_valid(vb_reserve_valid[k]),
+      .vb_reserve_ready(vb_reserve_ready[k]),
       .vb_push_valid(vb_push_valid[k]),
       .vb_push_line(vb_push_line[k]),
       .vb_push_data(vb_push_data[k]),
@@ -385,6 +390,7 @@ module asyut_l2 import asyut_pkg::*; #(
       .vb_fill_data(vb_fill_data[k]),
       .vb_fill_code(vb_fill_code[k]),
       .vb_fill_last(vb_fill_last[k]),
+      .vb_fill_speculative(vb_fill_speculative[k]),
       .mem_read_valid(mem_read_valid[k]),
       .mem_read_line(mem_read_line[k]),
       .mem_read_ready(mem_read_ready[k]),
@@ -418,6 +424,8 @@ module asyut_l2 import asyut_pkg::*; #(
     .entry_state(vb_entry_state),
     .entry_line(vb_entry_line),
     .full(vb_full),
+    .reserve_valid(vb_reserve_valid),
+    .reserve_ready(vb_reserve_ready),
     .push_valid(vb_push_valid),
     .push_line(vb_push_line),
     .push_data(vb_push_data),
@@ -432,6 +440,7 @@ module asyut_l2 import asyut_pkg::*; #(
     .fill_data(vb_fill_data),
     .fill_code(vb_fill_code),
     .fill_last(vb_fill_last),
+    .fill_speculative(vb_fill_speculative),
     .commit_now(vb_commit_now),
     .rollback_now(vb_rollback_now),
     .drain_valid(drain_valid),
