@@ -24,4 +24,97 @@ module asyut_ckpt_ctrl (
   output logic vb_rollback_now,
   output logic busy
 );
+
+  logic armed;                              // ckpt_req seen low since the last operation
+  logic draining;
+  logic rollback_operation;
+  logic converted;                          // a commit turned into a rollback by an error
+  logic start;
+  logic apply;
+  logic commit_error;
+  logic convert;
+  logic rollback_effective;
+  logic early_commit;
+
+  // OPERATION DECODE
+  assign start = ckpt_req & armed & ~draining & ~ckpt_ack;
+  assign apply = draining & (&port_idle);
+  assign commit_error = draining & ~rollback_operation & error_recoverable;
+  assign convert = commit_error & ~victims_committed;
+  assign rollback_effective = rollback_operation | convert;
+  assign early_commit = draining & ~rollback_effective & ~victims_committed & (|parked_ports) & vb_full;
+
+  // HANDSHAKE AND DRAIN
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b1;
+      draining <= 1'b0;
+      rollback_operation <= 1'b0;
+      converted <= 1'b0;
+      ckpt_ack <= 1'b0;
+      ckpt_failed <= 1'b0;
+    end else begin
+      armed <= (armed & ~start) | ~ckpt_req;
+      draining <= start | (draining & ~apply);
+      if (start) begin
+        rollback_operation <= ckpt_rollback;
+        converted <= 1'b0;
+      end else if (convert) begin
+        rollback_operation <= 1'b1;
+        converted <= 1'b1;
+      end
+      ckpt_ack <= apply | (ckpt_ack & ~armed);
+      ckpt_failed <= (apply & (converted | convert)) | (ckpt_failed & ~armed);
+    end
+  end
+
+  // The ports close at the edge that starts the operation. Each port ANDs port_open into its
+  // registered ready, so no request is accepted at the next edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_open <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        port_open[p] <= ~(start | (draining & ~apply) | parked_ports[p] | bist_close);
+      end
+    end
+  end
+
+  // BROADCASTS TO THE BANKS AND THE VICTIM BUFFER
+  // Start-of-operation pulses leave one edge after the start, once busy has opened the victim
+  // buffer's clock. A rollback also pulses vb_rollback_now at apply, which frees a Speculative
+  // victim whose push was already under way when the drain began.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      apply_commit <= 1'b0;
+      apply_rollback <= 1'b0;
+      drop_speculative_victims <= 1'b0;
+      victims_committed <= 1'b0;
+      vb_commit_now <= 1'b0;
+      vb_rollback_now <= 1'b0;
+    end else begin
+      apply_commit <= apply & ~rollback_effective;
+      apply_rollback <= apply & rollback_effective;
+      drop_speculative_victims <= draining & ~apply & rollback_effective;
+      victims_committed <= draining & ~apply & ~rollback_effective & (victims_committed | early_commit);
+      vb_commit_now <= early_commit | (apply & ~rollback_effective & ~victims_committed);
+      vb_rollback_now <= draining & rollback_effective & (~drop_speculative_victims | apply);
+    end
+  end
+
+  // ERROR AND STATUS FLAGS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ckpt_error <= 1'b0;
+      ckpt_lost <= 1'b0;
+      ckpt_vb_full <= 1'b0;
+    end else begin
+      ckpt_error <= (ckpt_error | error_recoverable) & ~(apply & rollback_effective);
+      ckpt_lost <= ckpt_lost | error_lost | (commit_error & victims_committed);
+      ckpt_vb_full <= |parked_ports;
+    end
+  end
+
+  assign busy = draining;
+
 endmodule
