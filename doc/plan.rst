@@ -1,0 +1,810 @@
+Asyut-L2 plan
+=============
+
+Asyut-L2 is the 32 KB shared level-2 cache of a quad-core space controller. The cores recover from an upset by rolling back to their last checkpoint, so the stores of the current epoch are held in the cache until the checkpoint controller commits them, and memory only ever receives committed data. The block is one flat level, ``asyut_l2``, in IHP SG13G2 at 125 MHz, with 21 SRAM macros and about 95,000 placed cells.
+
+What is seen at the ports and registers is given in the interface specification. This plan is the specification of the structure behind them, and the RTL, constraints and layout scripts follow it.
+
+Macro figures below are read from the kit's SRAM views (the slow and fast Liberty and the LEF) and from the kit's datasheet of each macro. Cell area and cell count are the plan's estimates until the first synthesis, whose figures the run records hold. Every figure that rests on an estimate is marked as one.
+
+Organization
+------------
+
+Four core ports reach four banks through a 4x4 crossbar. Banks are interleaved by line. Each bank is two-way set-associative with 64 sets of 64-byte lines, which gives 8 KB a bank and 32 KB in all.
+
+.. list-table:: Address fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 2:0
+     - byte in the 64-bit word, chosen by the byte enables
+   * - 5:3
+     - word in the line
+   * - 7:6
+     - bank
+   * - 13:8
+     - set
+   * - 31:14
+     - tag (18 bits)
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Contents
+     - Size (um)
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 8
+     - data of one way of one bank, word ``set*8+word``
+     - 784.48 x 191.34
+   * - ``RM_IHPSG13_1P_512x16_c2_bm_bist``
+     - 8
+     - SEC-DED codes of that way, bits 6:0 for the low 32-bit half and 14:8 for the high half
+     - 236.8 x 191.34
+   * - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 4
+     - tags of one bank, way 0 in bits 31:0 and way 1 in bits 63:32, each an 18-bit tag with 6 check bits
+     - 784.48 x 64.36
+   * - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 1
+     - victim buffer, eight lines, entry e and word w at address ``e*8+w``
+     - 784.48 x 64.36
+
+The macros take 8 x 0.1501 + 8 x 0.0453 + 5 x 0.0505 = 1.816 mm2. Their pins lie on one long edge, and they use Metal1 to Metal4. The victim buffer's codes (14 bits for each of its 64 words) are kept in flops beside it.
+
+Line state is kept in flops, because a macro can't be cleared in one cycle. Each bank has valid, dirty and speculative bits for each set and way and one LRU bit for each set, 64 x 2 x 3 + 64 = 448 flops.
+
+.. list-table:: Line states
+   :header-rows: 1
+
+   * - State
+     - Valid
+     - Dirty
+     - Speculative
+   * - Invalid
+     - 0
+     - any
+     - any
+   * - Clean
+     - 1
+     - 0
+     - 0
+   * - Dirty (committed, not yet in memory)
+     - 1
+     - 1
+     - 0
+   * - Speculative (stored in the current epoch)
+     - 1
+     - 1
+     - 1
+
+A commit clears all speculative bits in one cycle, and Speculative lines become Dirty. A rollback clears the valid bits of all Speculative lines in one cycle, and they become Invalid.
+
+Sizing parameter
+~~~~~~~~~~~~~~~~
+
+``PIPELINES`` sets the number of bank pipelines, 4 by default. With 2, pipeline k serves banks k and k+2, and only the bank addressed in a cycle enables its macros. The other units and all the macros stay at full size whatever the value.
+
+Peak throughput is one hit per pipeline per cycle, which is 4000 hits per 1000 cycles with four pipelines and 2000 with two. The specification's goal is at least 3900 hits per 1000 cycles, which only four pipelines meet. We therefore keep ``PIPELINES`` at 4. Setting it to 2 to save cells would leave that goal as a listed miss.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - port (x4)
+     - ``asyut_port``
+     - ``clk`` with enables, and ``port_clk[p]``
+     - two-entry request queue, eight-entry in-order response buffer, output register
+   * - request crossbar
+     - ``asyut_request_xbar``
+     - ``pipe_clk[k]``
+     - round-robin arbitration for each pipeline
+   * - response crossbar
+     - ``asyut_response_xbar``
+     - combinational
+     - response return to each port
+   * - bank pipeline (x ``PIPELINES``)
+     - ``asyut_bank_pipe``
+     - ``pipe_clk[k]``, line state on ``state_clk[b]``
+     - stages X to E, line-state flops, miss queue, one miss engine
+   * - victim buffer
+     - ``asyut_victim_buffer``
+     - ``victim_clk``
+     - eight lines in a 64x64, states Free, Speculative and Committed
+   * - memory interface
+     - ``asyut_mem_if``
+     - ``memory_clk``
+     - AXI4 master, two-line writeback buffer, read-after-write hold
+   * - checkpoint controller
+     - ``asyut_ckpt_ctrl``
+     - ``clk``, ungated
+     - four-phase handshake, drain, commit and rollback, error outputs
+   * - control registers
+     - ``asyut_cfg_regs``
+     - ``cfg_clk``, counters and error log on ``clk``
+     - AXI4-Lite slave, register map, error injection
+   * - TAP
+     - ``asyut_tap``
+     - ``jtag_tck``
+     - IEEE 1149.1 TAP with IDCODE, BYPASS and MBIST
+   * - memory BIST
+     - ``asyut_mbist``
+     - ``clk`` for the start synchronizer, ``bist_clk`` for the run
+     - March C- engine, quiet check, fail map
+   * - clock control
+     - ``asyut_clock_control``
+     - ``clk``
+     - root clock gates and their enable flops
+   * - wrappers
+     - ``asyut_sram_*``, ``asyut_clock_gate``, ``asyut_clock_mux``, ``asyut_sync``, ``asyut_reset_sync``
+     - 
+     - each SRAM kind, clock gate, clock mux, synchronizer and reset synchronizer
+
+The rules below are the contract between the units. A unit may rely on the others keeping them.
+
+Clocking and busy signals
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each unit behind a root gate reports a busy signal from flops. The gate's enable flop samples the busy terms at edge N-1 and lets edge N through, and a unit sees edge N only if one of its terms was true in the cycle before edge N-1. Every busy output must therefore be true from the edge after a unit starts work until at least one edge after its last change of state, and no unit may wait for an input event that arrives while its own terms are all false. A register on a gated clock that must change at an edge where its gate may be closed is put on ``clk`` with an ordinary enable, and synthesis gives it a leaf gate.
+
+.. list-table:: Busy terms
+   :header-rows: 1
+
+   * - Signal
+     - True while
+   * - ``port_busy[p]``
+     - the port holds a queued request or an unanswered one
+   * - ``bank_busy[b]``
+     - a valid request for bank b is in X to E, or a queue entry, an engine operation, a pending sub-word write or a parked miss exists
+   * - ``victim_busy``
+     - an entry is not Free, a push, fetch or drain is in progress, or a reservation is outstanding
+   * - ``memory_busy``
+     - a writeback entry or an AXI transaction is in flight, or a read request is pending
+   * - ``ckpt_busy``
+     - from the edge that samples ``ckpt_req`` high until the operation is applied
+   * - ``bist_active``
+     - from a BIST start request until the run is done
+
+Requests and responses
+~~~~~~~~~~~~~~~~~~~~~~
+
+A request travels as ``request_t``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``port``
+     - 2
+     - requesting port
+   * - ``seq``
+     - 3
+     - response slot of the port (0 to 7), given at acceptance in request order
+   * - ``write``
+     - 1
+     - store
+   * - ``addr``
+     - 29
+     - address bits 31:3
+   * - ``wdata``
+     - 64
+     - store data
+   * - ``be``
+     - 8
+     - byte enables
+
+Each port shows its oldest queued request as ``head_valid`` and ``head`` from flops. The crossbar raises ``head_taken`` in the cycle in which it issues the head, and the port dequeues it at the following edge.
+
+The request crossbar is combinational in the cycle before X. It runs from the port queue's flops to the X register of each pipeline and to the tag macro's inputs. For pipeline k, a port is a candidate when its head addresses a bank served by k (bank modulo ``PIPELINES`` equals k) and its bit in ``pipe_accept[k]`` is set. The crossbar picks one candidate round-robin, with its pointer flops on ``pipe_clk[k]``. A head can go only to the pipeline its bank maps to.
+
+``pipe_accept[k][p]`` comes from flops in pipeline k. It is low:
+
+- while the engine owns or asks for the bank,
+- in the two cycles after a sub-word store was issued into the bank,
+- while port p's share of the miss queue could not take all requests of port p in X, T and M plus one more.
+
+Each pipeline has one response register, loaded at the E edge for a hit or by the engine. The response crossbar sends it to port ``rsp.port``, and a port can receive up to ``PIPELINES`` responses in one cycle. The port loads its output register at the next edge when the response is its oldest outstanding one, and otherwise stores it in slot ``rsp.seq`` of its response buffer.
+
+Bank pipeline
+~~~~~~~~~~~~~
+
+The line-state flops of bank b run on ``state_clk[b]``. Three one-cycle pulses act on them all at once: ``apply_commit`` (speculative bits cleared), ``apply_rollback`` (Speculative lines made Invalid) and ``bist_clear_state`` (all lines made Invalid).
+
+A request that hits at M is served in the pipeline.
+
+.. list-table:: Stores that hit
+   :header-rows: 1
+
+   * - Store
+     - Action
+   * - all eight bytes enabled
+     - data and code macros written at M
+   * - one 32-bit half fully enabled, the other not at all
+     - that half written at M through the bit mask
+   * - any other byte enables
+     - read at M, merged at E, written at the E edge, two cycles after M
+   * - to a Clean line
+     - as above, and the line becomes Speculative
+   * - to a Dirty line
+     - sent to the miss queue, where the engine copies the line to the writeback buffer before the store writes it
+   * - to a Speculative line
+     - as above, state unchanged
+
+A request joins the miss queue when it misses, when its tag word has an error, or when its line address matches a queue entry or the engine's current line (design review, DR-2). Each port has a share of ``MISS_SHARE`` = 2 entries in every pipeline, eight entries in all.
+
+.. list-table:: Data errors at E
+   :header-rows: 1
+
+   * - Line state
+     - Single-bit error
+     - Double-bit error
+   * - Clean
+     - corrected in the response
+     - Uncorrectable, valid flop cleared
+   * - Speculative
+     - corrected in the response
+     - Uncorrectable, ``error_recoverable``
+   * - Dirty
+     - corrected in the response
+     - Uncorrectable, ``error_recoverable`` and ``error_lost``
+
+A load answered Uncorrectable always pulses ``error_recoverable``.
+
+The engine takes the oldest queue entry that is not blocked. A parked entry blocks the younger entries of its line and nothing else. The engine's steps are:
+
+1. Ask for the bank, which drops ``pipe_accept``, and wait until X to E and any pending sub-word write are empty. The engine then owns the macros.
+2. Look the tag and line state up again. If the line is present, serve the access (a load, a store, or a store to a Dirty line with the copy first), answer through the response register and finish.
+3. Choose the victim (Invalid, then Clean, then the LRU way). A Speculative victim needs a victim-buffer slot, asked for with ``vb_reserve_valid`` unless ``drop_speculative_victims`` is high. If no slot is granted while ``vb_full`` is high, park the entry with no state changed, set ``parked_ports[p]`` and go on with other entries. Parked entries retry when ``vb_full`` falls.
+4. Before a Dirty or Speculative victim moves to a buffer, wait until neither buffer holds its line.
+5. Clear the victim's valid flop in the cycle the victim is chosen (DR-3). Read its eight words and codes into the line buffer, correcting single errors. A double error in a Dirty victim pulses ``error_lost``, and one in a Speculative victim ``error_recoverable``.
+6. Release the bank to the pipeline. Push a Dirty victim to the writeback buffer and a Speculative one to the victim buffer. A Clean victim is dropped, and so is a Speculative one while ``drop_speculative_victims`` is high.
+7. Refill. A victim-buffer entry that holds the line, in any state but Free, is fetched with its codes, which are checked and corrected. The line enters Speculative if the entry was Speculative and Clean otherwise. Any other line is read through the memory interface, which serves it from the writeback buffer or from memory, and the engine computes its codes. An error on any fill beat fails the fill, nothing is installed, and every queue entry of that line is answered Uncorrectable.
+8. Own the bank again, write the eight words, the codes and the tag word, set the line state and LRU bit, and serve the entry and the queue entries of the same line behind it.
+
+A tag error found at M goes through the engine as well. A single error is corrected and written back, and a double error clears that way's valid flop and writes a valid code word. The engine then looks the request up again, once (DR-7).
+
+``bank_dirty[b]`` is high while any line of bank b is Dirty or Speculative.
+
+Error injection acts when ``inject.armed`` is set and ``inject.bank`` is served by the pipeline. The next write into the target macro XORs ``bit_first`` (and ``bit_second`` when ``flip_second`` is set) into the written word, and ``inject_done`` pulses in that cycle.
+
+For BIST, ``bist.enable`` drives ``A_BIST_EN`` of all macros straight from the register ``u_mbist.bist_enable``. The other BIST commands go to the five macros of the bank slot whose ``bist_select`` bit is set. A tag macro has only 64 words, so it gets its memory enable only while address bits 8:6 are zero. Data written is the pattern bit on every bit with every mask bit set. Compare and expected pattern arrive with the read command, and the pipeline delays them to meet the data in the capture flops beside each macro. Each macro has a sticky fail flag (``bist_fail[j]`` bit 0 tag, 1 and 2 data and code of way 0, 3 and 4 those of way 1), cleared while ``bist_select[j]`` is low. Functional macro enables are low whenever the pipeline is idle.
+
+Victim buffer
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - Rule
+   * - ``entry_state``, ``entry_line``, ``full``
+     - from flops; ``full`` means no entry is both Free and unreserved
+   * - ``reserve_valid[k]``, ``reserve_ready[k]``
+     - level from pipeline k; ready pulses for one cycle when an entry is reserved for k, one grant a cycle, round-robin
+   * - ``push_*``
+     - eight beats, words 0 to 7, valid and ready on each, ``push_line`` constant, ``push_last`` on word 7; the entry becomes Speculative, or Committed when ``push_committed`` is high on the last beat
+   * - ``fetch_valid[k]``, ``fetch_entry``, ``fetch_ready[k]``
+     - a fetch accepted, then eight beats on ``fill_*`` with ``fill_speculative`` telling whether the entry was Speculative; a Speculative entry is freed after the fetch
+   * - ``commit_now``, ``rollback_now``
+     - one-cycle pulses; all Speculative entries become Committed, or Free
+   * - ``drain_*``, ``drain_done``, ``drain_error``
+     - Committed entries written one at a time, eight beats each; the entry is freed when the write's B response arrives, with ``drain_error`` for an error response
+
+A reserved entry is filled by the next push from the pipeline that reserved it. Push writes, fetch reads and drain reads share the single-ported macro at one access per cycle.
+
+Memory interface
+~~~~~~~~~~~~~~~~
+
+- A read request names a line. If a writeback entry holds it, the eight beats come from that entry. Otherwise an AR goes out with ARID equal to the bank, eight beats INCR from word 0.
+- A read of a line whose write is in flight (in a writeback entry, or in the victim-buffer drain being written) waits until that write is answered, because AXI orders reads and writes on separate channels.
+- R beats go to pipeline RID modulo ``PIPELINES``, with ``fill_error`` on a beat whose RRESP is not OKAY. Each pipeline has at most one read outstanding.
+- The writeback buffer holds two lines in flops. A push is granted only when an entry is free, to one pipeline at a time for a whole line. An entry is valid from its first beat until its write's B response.
+- Writes go one burst at a time (AW, eight W beats, B), with AWID 0 and all strobes set, from the writeback buffer or the victim-buffer drain, oldest first. ``write_error`` pulses on a B response that is not OKAY.
+
+Checkpoint controller
+~~~~~~~~~~~~~~~~~~~~~
+
+The controller is ungated. It starts an operation at the first edge that samples ``ckpt_req`` high while ``ckpt_ack`` is low and ``ckpt_req`` has been seen low since the last operation. At that edge it drops ``port_open`` for all four ports (a register). ``port_open[p]`` is also low while a miss of port p is parked, while the BIST closes the ports, and in reset.
+
+When all ports are idle (nothing queued and nothing unanswered) it pulses ``apply_commit`` or ``apply_rollback`` for one cycle, raises ``ckpt_ack`` and reopens the ports. ``ckpt_ack`` falls at the edge after ``ckpt_req`` is sampled low. The handling of the victim buffer and of errors during an operation is given under Misses, victims and checkpoints.
+
+Control registers, TAP and BIST
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The control registers run on ``cfg_clk``. Counters and the error log capture one-cycle pulses on ``clk`` and are read from ``cfg_clk``. The two clocks are related and their rising edges aligned, so a value is read at a ``cfg_clk`` edge that is also a ``clk`` edge, with no synchronizer. The injection settings are a ``cfg_clk`` register, and ``armed`` clears when an ``inject_done`` pulse is seen.
+- The TAP runs on ``jtag_tck``. An Update-DR of the MBIST register with bit 0 set toggles ``bist_start_toggle``. The BIST status is captured only when the synchronized done toggle shows that it is stable.
+- The BIST engine synchronizes the start toggle on ``clk``. After ``rst_n`` the present toggle level counts as seen. On a start it closes the ports and waits for the units to go quiet. If any line is Dirty or Speculative the start is refused and the ports reopen. Otherwise it sets ``bist_enable``, runs March C- over each bank's five macros in parallel and then over the victim buffer, collects the fail flags, pulses ``bist_clear_state``, reopens the ports and toggles the done toggle. Every memory enable is low for one cycle around each change of ``bist_enable``, as the macro datasheet requires (DR-8).
+
+Hit pipeline
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Capture edge
+     - Work
+     - Placed in
+   * - P
+     - 0
+     - the port queue takes the request
+     - west zone
+   * - X
+     - 1
+     - arbitration, the request crosses to its bank, the tag macro starts
+     - spine
+   * - T
+     - 2
+     - tag word captured in flops against the tag macro's pins
+     - spine
+   * - M
+     - 3
+     - tag compare and syndrome in parallel, line state, only the hit way's data and code macros start
+     - spine
+   * - D
+     - 4
+     - data and code words captured in flops against the macros' pins
+     - bank street
+   * - E
+     - 5
+     - way select, SEC-DED correction, sub-word merge, response register
+     - bank street
+   * - R
+     - 6
+     - the response crosses to the port and loads its output register
+     - west zone
+
+The latency is counted from the edge that samples the request handshake to the edge at which the core samples the response.
+
+.. list-table:: Latency of an uncontended hit
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 0
+     - ``core_req_valid`` and ``core_req_ready`` sampled high, request into the port queue
+   * - 1
+     - X register loaded, tag macro clocked
+   * - 2
+     - tag word captured (T)
+   * - 3
+     - compare done, hit way's macros clocked (M)
+   * - 4
+     - data and code captured (D)
+   * - 5
+     - corrected word in the response register (E)
+   * - 6
+     - port output register loaded, ``core_rsp_valid`` high (R)
+   * - 7
+     - response sampled by the core
+
+The hit takes 7 - 0 = 7 cycles, which is exactly the specification's limit. No stage can be added anywhere between the port and the output register. The response buffer is bypassed when the response is the port's oldest. The longest return trip, from an east bank street to the west zone, is about 3 mm and is estimated to use about half of its cycle at the slow corner, so no repeater stage is planned.
+
+Misses, victims and checkpoints
+-------------------------------
+
+Misses
+~~~~~~
+
+A miss enters its port's share of the bank's miss queue. At M the line address of each request is compared with the queue and with the engine's current line, and a match joins the queue behind that entry, hit or not. Two misses therefore never fill one line twice, and a load never passes an older store to its line (DR-2). The engine looks the line up again when it starts an entry, so an entry whose line has arrived meanwhile is served as a hit.
+
+Between choosing the victim and writing the fill, the engine gives the bank back to the pipeline, and hits go on during the memory latency. A request for the victim's line misses and is served from where the victim went.
+
+Per-port shares
+~~~~~~~~~~~~~~~
+
+A full victim buffer parks a miss with no state changed, closes its port and raises ``ckpt_vb_full``. Requests of the same port to the same line join behind the parked entry. With one queue shared by all ports, such a port could fill the queue and stop every other port's hits in that bank until the next checkpoint (design review, section Second review, case 6). Each port therefore has its own share of two entries, and the room check that drops ``pipe_accept[k][p]`` counts only port p's share and port p's requests in X, T and M. Only the requesting port stalls.
+
+One copy outside the banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before a Dirty or Speculative line moves to the victim buffer or the writeback buffer, the engine waits until neither buffer holds that line. At most one copy of a line therefore stands outside the banks, and memory receives the versions of a line in the order they were made. Without this rule a committed store could be lost when a line copied to the writeback buffer is later evicted to the victim buffer and drained ahead of the older copy under write backpressure (design review, section Second review, case 1). A read of a line from memory also waits while a write of that line is unanswered.
+
+Checkpoint operation
+~~~~~~~~~~~~~~~~~~~~
+
+The handshake is four-phase and is given in the interface specification, section Checkpoint handshake (DR-4). Inside the block an operation runs in four steps:
+
+1. The ports close at the first edge that samples ``ckpt_req`` high. Every request accepted up to that edge belongs to the ending epoch.
+2. These requests are answered. Misses, fills, writebacks and parked misses complete first (DR-1).
+3. The operation is registered at each bank and applied there in one cycle. A commit clears the 4 x 128 = 512 speculative bits, and a rollback clears the valid bits of the Speculative lines among 512 more.
+4. ``ckpt_ack`` rises and the ports reopen in the same cycle.
+
+During a commit the victim buffer's Speculative entries stay Speculative until the operation is applied, so the previous checkpoint in memory is untouched while the drain may still fail (design review, section Second review, case 3). If a miss is parked on a full victim buffer during the drain, the controller pulses ``vb_commit_now`` at once and holds ``victims_committed`` high until apply. The entries then drain to memory, and a Speculative victim evicted during the drain enters the victim buffer as Committed. Parked misses therefore always find a slot, and the drain can't deadlock.
+
+A rollback pulses ``vb_rollback_now`` at its start and holds ``drop_speculative_victims`` high until apply. The victim buffer's Speculative entries are freed at once, and a Speculative victim evicted during the drain is dropped, because memory holds its committed copy.
+
+Error outputs
+~~~~~~~~~~~~~
+
+A double error in a Clean line is repaired from memory by clearing the line's valid flop, so a repeated load refetches it (design review, section Second review, case 2). Loss of committed data can't be repaired by a rollback, so it is reported on its own output, which calls for a restart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Set by
+     - Cleared by
+   * - ``ckpt_error``
+     - ``error_recoverable`` (a load answered Uncorrectable, a data double error in a Speculative or Dirty line, or a double error in a Speculative tag or victim)
+     - an applied rollback
+   * - ``ckpt_lost``
+     - ``error_lost`` (a double error in a Dirty line's data or tag, or in a Dirty victim), a write error response, or an error during a commit after an early commit
+     - ``rst_n`` only
+   * - ``ckpt_failed``
+     - an error during a commit before any early commit; the commit is turned into a rollback and ``ckpt_failed`` is high with ``ckpt_ack``
+     - the end of the handshake
+   * - ``ckpt_vb_full``
+     - any parked port (a register)
+     - the last parked miss taking its slot
+
+The outcome for each error and line state, as seen at the ports, is tabulated in the interface specification, section Errors and their outcome.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Period in ``mbist``
+     - Domain
+   * - ``clk``
+     - 8 ns
+     - 40 ns
+     - 8 ns
+     - everything not listed below
+   * - ``cfg_clk``
+     - 16 ns, rising edges aligned with ``clk``
+     - 40 ns
+     - 16 ns
+     - control registers
+   * - ``jtag_tck``
+     - 50 ns, asynchronous
+     - 50 ns
+     - 50 ns
+     - TAP
+
+``cfg_clk`` is half of the core clock and comes from the chip's clock generator. Paths between the two clocks are therefore timed and have no synchronizers. The BIST start and status cross between ``jtag_tck`` and ``clk`` through two-flop synchronizers with a toggle handshake. Those crossings and the three reset inputs are bounded by a maximum delay of one core period (8 ns) with no hold check. No multicycle path and no false path is planned inside one clock.
+
+Resets
+~~~~~~
+
+``rst_n``, ``cfg_rst_n`` and ``jtag_trst_n`` each pass through a two-stage reset synchronizer in their domain (``core_reset_n``, ``control_reset_n`` and ``tap_reset_n`` inside). The synchronizer samples the pin like data, so assertion is synchronous as well as release. Registers take the synchronized reset on their asynchronous reset pins, and the paths from the synchronizer to them are timed as recovery and removal in their own domain.
+
+Synchronous assertion is needed because ``clk`` and ``cfg_clk`` are related and timed with no synchronizers. An asynchronous assertion of ``cfg_rst_n`` just before a ``clk`` edge would clear the injection settings inside the setup window of running bank flops, and ``rst_n`` alone could leave a torn value in a register read from ``cfg_clk`` (design review, section Second review, case 4). A reset of one domain now leaves the other working.
+
+A synchronized reset needs its clock running, and it asserts two edges after the pin falls. The minimum length of each reset, which covers the synchronizer and the pipelines and handshakes the reset must clear, is given in the interface specification, section Resets. No port accepts a transfer while the logic behind it is in reset. ``rst_n`` is also the reset of the memory link and of the L1 side of the core ports, and ``cfg_rst_n`` that of the control link, because AXI resets both ends of a link together.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Settings
+   * - ``func``
+     - as above
+     - ``scan_mode`` = 0, ``scan_en`` free
+   * - ``shift``
+     - ``clk`` and ``cfg_clk`` at 40 ns, ``jtag_tck`` at 50 ns
+     - ``scan_mode`` = 1, ``scan_en`` free
+   * - ``mbist``
+     - as in ``func``
+     - ``scan_mode`` = 0, ``scan_en`` = 0, ``bist_enable`` = 1
+
+In scan mode the clock mux ``u_cfg_clock_mux`` gives the ``cfg_clk`` flops ``clk``, the test enables of the clock gates are forced on, and the reset synchronizers are bypassed so that the tester drives the resets.
+
+The ``shift`` mode leaves ``scan_en`` without a case value. With ``scan_en`` fixed at 1, only shift paths would be timed with the muxed clock, and the capture paths between ``clk`` flops and the muxed ``cfg_clk`` flops would be timed in no mode. A late muxed branch could then capture the new value in the capture cycle while both modes sign off clean (design review, section Second review, case 5). With ``scan_en`` free, shift and capture paths are both closed for setup and hold.
+
+Eight scan chains are balanced by location after global placement and stitched by script, with a buffer tree on ``scan_en``. The TAP stays off the chains, the first stage of each synchronizer stays a plain flop, and no chain ends on one.
+
+Clock tree and gating
+---------------------
+
+``clk`` enters at the north centre and runs as a trunk to the centre of the spine. The root-level gates hang off the trunk.
+
+.. list-table:: Root gates
+   :header-rows: 1
+
+   * - Gate
+     - Count
+     - Enable terms
+   * - ``port_clk[p]``
+     - 4
+     - ``core_req_valid[p]`` and ``core_req_ready[p]``, or ``port_busy[p]``
+   * - ``state_clk[b]``
+     - 4
+     - the bank's enable below
+   * - ``pipe_clk[k]``
+     - ``PIPELINES``
+     - OR of the enables of the banks it serves
+   * - ``memory_clk``
+     - 1
+     - ``memory_busy``, any ``bank_busy``, or ``victim_busy``
+   * - ``victim_clk``
+     - 1
+     - ``victim_busy``, any ``bank_busy``, or ``ckpt_busy``
+   * - ``bist_clk``
+     - 1
+     - ``bist_active``
+
+The kit's clock gate (``sg13g2_slgcp_1``) latches its enable while the clock is low, so the enable for edge N must come from a flop loaded at edge N-1. The enable of bank b is loaded at edge 0 from the request pins, so that a request accepted at edge 0 clocks X at edge 1 (DR-5). It is the OR of:
+
+- a request handshake on any port whose bank bits address b,
+- any port queue holding a request for b,
+- ``bank_busy[b]``,
+- ``ckpt_busy``,
+- ``bist_active``.
+
+The enable flops sit beside the port registers, at their clock latency, and their outputs have most of a cycle to reach the root gates. The request queue, ready register and outstanding counter of each port are on the ungated ``clk`` with enables, so they get leaf gates, and a port's response buffer and output register are behind ``port_clk[p]``. A bank with no request enables no macro.
+
+Synthesis infers leaf gates for register groups with enables. Only the gate-enable flops, the reset synchronizers, the checkpoint controller's state and the TAP stay ungated, which must be under 10% of the flops (the specification asks for at least 90% behind gates). The test enable of every gate is ``scan_mode``.
+
+Macro clock pins are tapped about 0.5 ns ahead of their bank's flops at the slow corner. That gives the read more room and cuts the hold fix on the macro inputs (see Sizes and margins). ``A_BIST_CLK`` is on the same net as ``A_CLK``.
+
+Floorplan
+---------
+
+::
+
+                     north: control, JTAG, scan, clocks, resets (centre gap)
+   +--------+-----------------------+--------+-----------------------+--------+
+   |        | D0 data      | D0 code|        | D0 data      | D0 code|        |
+   |        |     bank 0 street     |        |     bank 1 street     |        |
+   |  west  | D1 data      | D1 code| centre | D1 data      | D1 code|  east  |
+   |  zone  | tags         |        |  gap   | tags         |        |  zone  |
+   |        +-----------------------+        +-----------------------+        |
+   | ports, | spine: pipelines, engines, checkpoint  [victim buf]    | memory |
+   |  xbar  +-----------------------+        +-----------------------+  AXI   |
+   |        | tags         |        |        | tags         |        |        |
+   |        | D1 data      | D1 code|        | D1 data      | D1 code|        |
+   |        |     bank 2 street     |        |     bank 3 street     |        |
+   |        | D0 data      | D0 code|        | D0 data      | D0 code|        |
+   +--------+-----------------------+--------+-----------------------+--------+
+
+D0 and D1 are the macros of way 0 and way 1.
+
+- The outline is 1.6 times as wide as it is tall, at 62% starting utilization. The floorplan script derives it from the synthesized cell area (with the flops counted at their scan size) and the macro area, and the zone widths follow.
+- Macros are placed R0 or MX only, pins facing logic. The outer row (way 0) faces the bank street from the die edge, the inner row (way 1) faces it from the other side, and the tag macro sits back to back with the inner row, 20 um from it, facing the spine.
+- Bank streets are 140 um tall and open at both ends. They hold the D capture flops against the macro pins and the E stage.
+- The spine holds the X, T and M stages, the line-state flops, the miss engines and the checkpoint controller. The victim buffer is placed R0 or MX in the east part of the spine, pins toward its centre line, with about 240 um of rows or more on each side (DR-12).
+- West edge: core ports 0 to 3 from the north, each port's request pins and then its response pins, then the checkpoint pins. East edge: the AXI4 channels, in the middle half. North, in the centre gap: control, JTAG, scan, clocks and resets.
+- Each macro has a 20 um placement keep-out, and the channels between macros get soft blockages. The channel between the data and code macros of a row is 60 um wide.
+- Signal routes cross macros only on Metal5 (east to west) and TopMetal1 (north to south). The bank street's signals to the spine go over the inner row on TopMetal1 and round its ends.
+- The floorplan script is Python and finds the macros by query on their masters and instance names.
+
+Power grid
+----------
+
+- Metal1 rails follow the rows.
+- Metal5 straps run east to west over the whole core and cross the macros' Metal4 supply pins (``VDD!``, ``VSS!`` and ``VDDARRAY!``).
+- A 64x64's ``VDDARRAY!`` pins span only 18.9 um of its height (45.47 um to 64.36 um from its pin edge), which a 40 um strap pitch misses about half the time. Each 64x64 is therefore placed where a VDD and a VSS strap cross that band, or the macro grid adds its own Metal5 straps over it (DR-11).
+- TopMetal1 straps run north to south from edge to edge.
+- The block uses no TopMetal2, which belongs to the chip. The chip feeds each rail through five taps on our TopMetal1, four at the quarter points and one at the centre. These are the block's supply pins and the feed points for sign-off's drop analysis.
+- ``VDDARRAY!`` is tied to VDD. The block has one supply and one ground.
+
+The drop budget is derived under Sizes and margins.
+
+Sizes and margins
+-----------------
+
+Outline and zones
+~~~~~~~~~~~~~~~~~
+
+The core area is the cell area plus the macro area, over the starting utilization. With the plan's estimate of cell area (an estimate until the first synthesis, whose figure the floorplan script uses in its place)::
+
+   macro area    Am = 8 x 150,102 + 8 x 45,309 + 5 x 50,489 um2   = 1.816 mm2
+   cell area     Ac = 1.55 mm2 (estimate; 12,000 scan flops of 63.5 um2 take 0.76 mm2)
+   core area     A  = (Ac + Am) / 0.62 = 3.366 / 0.62               = 5.43 mm2
+   core height   H  = sqrt(A / 1.6)                                 = 1842 um
+   core width    W  = 1.6 x H                                       = 2947 um
+
+The banks fix the rest of the plan::
+
+   bank block width    784.48 (data) + 60 (channel) + 236.8 (code)        = 1081.3 um
+   bank half height    2 x 191.34 (rows) + 140 (street) + 20 + 64.36 (tag) = 607.0 um
+   spine height        1842 - 2 x 607.0                                   = 628 um
+   remainder           2947 - 2 x 1081.3                                  = 785 um
+   west zone           0.38 x 785                                         = 298 um
+   centre gap          0.253 x 785                                        = 199 um
+   east zone           785 - 298 - 199                                    = 288 um
+
+The west zone takes the largest share because it holds the four ports with their queues, response buffers and output registers, and the request and response crossbars. The centre gap carries the clock trunk, the north pins and the routes between the two bank columns. The east zone holds the memory interface and its 1,024-bit writeback buffer.
+
+The victim buffer (784.48 x 64.36 um) sits in the east part of the spine with its lower edge 10 um above the centre line, placed R0 with its pins facing the centre line. That leaves 628 / 2 - 10 - 64.36 = 240 um of rows above it and 324 um below (estimate).
+
+All figures in this subsection follow the cell-area estimate. A 10% larger cell area widens the core by about 2% and adds about 40 um to the spine.
+
+Pins
+~~~~
+
+::
+
+   west    4 x 174 core port pins + 7 checkpoint pins = 703 over 1842 um   2.6 um a pin, 6 Metal3 tracks
+   east    250 AXI4 pins over the middle half, 921 um                     3.7 um a pin
+   north   106 AXI4-Lite + 4 clock and reset + 5 JTAG + 18 scan = 133
+           over the 199 um centre gap                                     1.5 um a pin, 3 Metal2 tracks
+
+The north edge is the tightest. It fits at three tracks a pin, but a narrower centre gap would need the north pins to spread beyond it.
+
+Bank street
+~~~~~~~~~~~
+
+::
+
+   street height      140 um = 2 x 20 um keep-out + 100 um of rows (26 rows of 3.78 um)
+   rows per bank      100 um x 1081 um                                   = 0.108 mm2
+   street cells       160 capture flops (2 ways x 80 bits) + about 70 response flops
+                      + way select, correction, merge and BIST compare  = about 0.04 mm2 (estimate)
+
+The street's cells therefore fill about 40% of its rows (estimate), which leaves room for the hold buffers on the macro inputs.
+
+About 220 signals run between each bank street and the spine. They cross the inner row and the tag macro on TopMetal1, or go round the ends of the inner row::
+
+   TopMetal1 over the bank block     1081 um / 3.28 um pitch             = 329 tracks
+   less the supply straps            a 6 um VDD and VSS strap each 60 um
+                                     take about 6 of 18 tracks           = about 220 tracks
+   60 um channel, Metal2 and Metal4  2 x 60 um / 0.48 um pitch           = 250 tracks
+   total                                                                 = about 470 tracks
+
+The capacity is about twice the demand (estimate, with the strap widths of the present grid). Metal5 over the macros is mostly taken by their supply straps and carries few signals across a bank.
+
+SRAM read margin
+~~~~~~~~~~~~~~~~
+
+The worst setup path is the 512x64 read into its capture flop. The kit's slow Liberty (1.08 V, 125 C) gives a clock-to-output of 6.42 ns to 6.47 ns for clock slews up to 0.11 ns and a load of 5 fF (the datasheet gives 6.48 ns rising and 6.37 ns falling). Its outputs go straight into a row of scan flops placed against the pin edge, with no logic between::
+
+   period                                         8.00 ns
+   setup uncertainty                             -0.25 ns
+   macro clock advance                           +0.50 ns
+   derate on the divergent clock branches        -0.10 ns (estimate, 5% of about 1 ns each side)
+   available                                      8.15 ns
+
+   read, 6.47 ns x 1.05 late derate               6.79 ns
+   wire from pin to flop                          0.05 ns (estimate)
+   setup of sg13g2_sdfrbp_1                       0.35 ns
+   needed                                         7.19 ns
+
+   margin                                         0.96 ns (0.46 ns without the advance)
+
+The 512x16 reads in 6.31 ns and the 64x64 in 5.22 ns, and their capture paths have more margin. The advance is taken off the paths into the macro inputs. The tightest of those is the M-stage path into ``A_MEN`` of the hit way's macros, whose setup is about 0.46 ns, which leaves 8.00 - 0.25 - 0.50 - 0.46 = 6.79 ns for the compare and the route across the street. The X-stage path through the crossbar into the tag macro has the same budget over a longer route.
+
+Hold at the macro inputs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros' inputs have a negative setup and a long hold. At the slow corner, for slews near 0.06 ns, the Liberty gives a hold of about 1.02 ns on ``A_DIN`` and ``A_BM``, 0.85 ns on ``A_ADDR`` and about 0.35 ns on ``A_MEN``, ``A_WEN`` and ``A_REN``::
+
+                                          A_DIN, A_BM    A_ADDR
+   macro hold                               1.02 ns       0.85 ns
+   hold uncertainty                        +0.05 ns      +0.05 ns
+   macro clock advance                     -0.50 ns      -0.50 ns
+   derate on the divergent branches        +0.10 ns      +0.10 ns (estimate)
+   least delay needed from the launch      0.67 ns       0.50 ns
+
+   clock-to-output of sg13g2_sdfrbp_1,
+   0.43 ns x 0.95 early derate              0.41 ns       0.41 ns
+
+   delay to add at each pin                 0.26 ns       0.09 ns (0.76 ns and 0.59 ns without the advance)
+
+About 1,900 data and mask inputs (448 a bank and 128 on the victim buffer) need this fix. The advance cuts their hold buffers to about a third (estimate). At the fast corner the macro hold is about 0.40 ns, but the advance also shrinks with the tree's delay, to about 0.23 ns, and a shortfall of about 0.1 ns a pin remains (estimate).
+
+IR budget
+~~~~~~~~~
+
+The specification allows 2% static drop at 1.25 times the full-load power. Static drop scales with current, so::
+
+   drop at full-load power     2% / 1.25                          = 1.6%
+   on each rail at 1.08 V      0.016 x 1.08 V                     = 17.3 mV
+
+Sign-off judges the 1.6% with the power of the ``test=full_load`` bench run and the five taps of each rail as sources. The macros' share of that power can be estimated from the slow Liberty energies. With all four banks hitting each cycle and half the requests full-word stores::
+
+   per bank and cycle   33.0 pJ tag read
+                        + (71.7 pJ load + 85.7 pJ store, data and code) / 2   = 111.7 pJ
+   four banks           4 x 111.7 pJ x 125 MHz                                = 55.9 mW
+   current              55.9 mW / 1.08 V                                      = 52 mA
+                        over five taps                                        = about 10 mA a tap (estimate)
+
+The cells' share is not estimated here. It comes from the power check on the same run.
+
+Latency
+~~~~~~~
+
+The count is given edge by edge under Hit pipeline. It is 7 cycles against a limit of 7, with no cycle to spare.
+
+Budgets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Planned
+   * - synthesized cells, four pipelines
+     - about 60,000 to 85,000 (estimate, counted at the first synthesis)
+   * - flops
+     - about 12,000 (estimate)
+   * - macro area
+     - 1.816 mm2
+   * - hit latency
+     - 7 cycles, limit 7
+   * - peak throughput
+     - one hit per pipeline per cycle
+   * - worst setup path
+     - 512x64 read into its capture flop
+
+Test plan
+---------
+
+The message protocol and the bank pipeline are model-checked in Murphi before their RTL is written, with two small models at the smallest size at which requests collide. One covers the messages between ports, victim buffer, writeback buffer, memory and the checkpoint controller, and treats a message that a state does not expect as an error. The other follows one bank pipeline cycle by cycle, with its tables and only the stalls and bypasses stated here. Both include a full victim buffer with a full miss queue (DR-1), and both check ownership, data, order and deadlock. ``make model`` runs them outside CI. No model result is recorded in this plan yet. Each counterexample becomes a bench case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it covers
+     - Where it runs
+   * - bench run ``test=full_load``
+     - four ports hitting every cycle, half full-word stores, regular commits; gives ``peak_hits_per_kcycle``, ``hit_latency_cycles`` and the full-load activity
+     - CI and sign-off (bench, gatesim, power, goals)
+   * - bench runs ``test=idle`` and ``test=one_port``
+     - the idle and partial power loads
+     - CI and sign-off
+   * - further bench runs, to be named
+     - random traffic against the reference model with commits and rollbacks; DR-1 to DR-9; the second review's cases; ECC errors through error injection; AXI backpressure and error responses; each reset alone and together at minimum length; a BIST run through the TAP; the models' counterexamples
+     - CI and sign-off
+   * - memory BIST through the TAP on the final netlist
+     - the BIST bench case run on the routed netlist
+     - sign-off (gatesim)
+   * - scan shift simulation
+     - a pattern shifted through each chain of the final netlist
+     - the project's own script
+   * - four-state simulation after reset
+     - no control output is unknown after each reset
+     - the project's own script, in the simulator
+   * - equivalence
+     - the final netlist against the synthesized one and against the RTL; in CI, the last netlist of the flow against the RTL
+     - sign-off (equiv, rtl) and CI
+   * - floorplan check
+     - starting utilization, keep-outs, pin sides, macro orientation, chains, routing layers
+     - CI
+   * - sign-off
+     - lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals
+     - ``make signoff``, outside CI; ``--early`` on the placed design in CI
+
+The project measures with its scripts what sign-off does not:
+
+- idle power under 15% of full load, and one port hitting every cycle under 40%, from the power of the three bench runs on the final netlist,
+- at least 90% of flops behind clock gates, counted on the final netlist,
+- the scan shift simulation and the four-state simulation above.
+
+The constraints set no slew limit on clock paths, and sign-off's electrical check is the only slew check of the tree. The kit's TopMetal2 spacing rule has nothing to measure in the block, which has no TopMetal2. The block is one level, so the whole drop budget is its own.
+
+Open points and weaknesses
+--------------------------
+
+These follow from reasoning about the plan. None has been measured yet.
+
+- The hit latency has no cycle to spare. Any stage added between the port queue and the output register breaks the limit.
+- The X-stage path runs from the port queue in the west zone through the arbiter to the tag macro of the far bank column, about 2 mm, and loses 0.5 ns of its budget to the macro clock advance.
+- Root-gate enables come from flops beside the port registers and have to reach gates spread along the trunk within most of a cycle.
+- A commit or rollback reaches about a thousand state flops across the die in one cycle. Registering the operation at each bank keeps that fan-out local, but the apply pulse still crosses the spine.
+- The north edge has about three Metal2 tracks a pin in the centre gap.
+- The bank street's routing capacity is about twice its demand only if the channel between the data and code macros is used as well as TopMetal1.
+- If a miss parks during a commit drain and the victim buffer commits early, a later error in that drain can't be rolled back, and ``ckpt_lost`` calls for a restart.
+- Synchronous reset assertion needs each clock running during its reset. This holds for ``jtag_trst_n`` too, unlike the usual asynchronous TAP reset.
+- The macro clock advance is set at the slow corner and shrinks at the fast corner, where a hold shortfall of about 0.1 ns a macro input remains.
