@@ -1,7 +1,7 @@
 Asyut-L2 interface
 ==================
 
-Asyut-L2 is the 32 KB shared level-2 cache of a quad-core controller. Four core ports reach four line-interleaved banks, each two-way set-associative with 64 sets of 64-byte lines. The cores recover from upsets by rolling back to the last checkpoint, so every store of the current epoch stays in the cache until a commit, and memory only ever receives committed data. This note gives what is seen at the ports and registers, fully enough to verify the block from. The structure behind it is in the plan (doc/plan.rst).
+Asyut-L2 is the 32 KB shared level-2 cache of a quad-core controller. Four core ports reach four line-interleaved banks, each two-way set-associative with 64 sets of 64-byte lines. The cores recover from upsets by rolling back to the last checkpoint, so every store of the current epoch stays in the cache until a commit, and memory only ever receives committed data. This note gives what is seen at the ports and registers, fully enough to verify the block from. The structure behind it is in the plan.
 
 Ports
 -----
@@ -156,7 +156,7 @@ During a commit the victim buffer's Speculative entries stay Speculative until t
 
 If an uncorrectable error hits Speculative data while a commit drains and no entry was committed early, the commit is turned into a rollback, and ``ckpt_failed`` is high with ``ckpt_ack``. If entries were already committed early, the checkpoint is lost and ``ckpt_lost`` rises.
 
-``ckpt_error`` rises when a load is answered Uncorrectable, and stays high until a rollback completes. ``ckpt_lost`` rises when committed data is lost (a double error in a Dirty line's data or tag, a write error response from memory, or the case above), and stays high until ``rst_n``. ``ckpt_vb_full`` is high while any miss is parked on a full victim buffer. None of the three waits on core traffic.
+``ckpt_error`` rises when a request is answered Uncorrectable, and stays high until a rollback completes. ``ckpt_lost`` rises when committed data is lost (a double error in a Dirty line's data or tag, a write error response from memory, or the case above), and stays high until ``rst_n``. ``ckpt_vb_full`` is high while any miss is parked on a full victim buffer. None of the three waits on core traffic.
 
 Errors and their outcome
 ------------------------
@@ -302,7 +302,7 @@ The MBIST register captures {fail map (bits 25:5), refused (4), passed (3), done
 Resets
 ------
 
-Each reset is asserted and released through a synchronizer in its own domain. No port accepts a transfer while the logic behind it is in reset.
+``rst_n`` and ``cfg_rst_n`` are asserted and released through a synchronizer in their own domain, so that a reset of one never disturbs the other, related domain. ``jtag_trst_n`` asserts at once and is released through a synchronizer. No port accepts a transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1

@@ -121,7 +121,8 @@ module asyut_l2 import asyut_pkg::*; #(
     .rst_n_out(control_reset_n)
   );
 
-  asyut_reset_sync u_tap_reset_sync (
+  // The TAP's domain is asynchronous to the others, so its reset asserts at once, as IEEE 1149.1 expects
+  asyut_reset_sync #(.SYNC_ASSERT(1'b0)) u_tap_reset_sync (
     .clk(jtag_tck),
     .rst_n_in(jtag_trst_n),
     .scan_mode(scan_mode),

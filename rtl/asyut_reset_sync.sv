@@ -1,5 +1,7 @@
-// Reset synchronizer that asserts and releases its domain's reset on a clock edge.
-module asyut_reset_sync (
+// Reset synchronizer that releases its domain's reset on a clock edge.
+module asyut_reset_sync #(
+  parameter bit SYNC_ASSERT = 1'b1
+) (
   input  logic clk,
   input  logic rst_n_in,
   input  logic scan_mode,
@@ -8,10 +10,20 @@ module asyut_reset_sync (
 
   logic [1:0] stage;
 
-  // The pin is sampled like data, so assertion is synchronous as well as release. A reset of one
-  // domain then never clears a register of a related domain inside its setup window.
-  always_ff @(posedge clk) begin
-    stage <= {stage[0], rst_n_in};
+  if (SYNC_ASSERT) begin : g_sync_assert
+    // The pin is sampled like data, so assertion is synchronous as well as release. A reset of one
+    // domain then never clears a register of a related domain inside its setup window.
+    always_ff @(posedge clk) begin
+      stage <= {stage[0], rst_n_in};
+    end
+  end else begin : g_async_assert
+    always_ff @(posedge clk or negedge rst_n_in) begin
+      if (!rst_n_in) begin
+        stage <= 2'b00;
+      end else begin
+        stage <= {stage[0], 1'b1};
+      end
+    end
   end
 
   // Scan mode bypasses the synchronizer so that the tester controls the reset directly
