@@ -1,0 +1,2 @@
+read_db $::env(STAGE).odb
+write_def $::env(STAGE).def
