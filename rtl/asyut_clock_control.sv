@@ -28,6 +28,10 @@ module asyut_clock_control #(
   // cycle that ends at the edge its unit needs: a request on the pins opens its bank for the
   // X edge, the port queue for a later X edge, and the units' own busy flags for the rest.
 
+  // Every enable flop resets to one, so that each branch runs while reset is held. A gated
+  // register then sees its reset on a clock edge in RTL simulation as well, where a reset held
+  // from time zero has no falling edge to trigger on.
+
   // ENABLE TERMS
   logic [3:0] accepted;
   logic [3:0] bank_wanted;
@@ -57,7 +61,7 @@ module asyut_clock_control #(
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        gate_enable <= 1'b0;
+        gate_enable <= 1'b1;
       end else begin
         gate_enable <= accepted[p] | port_busy[p];
       end
@@ -77,7 +81,7 @@ module asyut_clock_control #(
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        gate_enable <= 1'b0;
+        gate_enable <= 1'b1;
       end else begin
         gate_enable <= pipe_wanted[k];
       end
@@ -97,7 +101,7 @@ module asyut_clock_control #(
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        gate_enable <= 1'b0;
+        gate_enable <= 1'b1;
       end else begin
         gate_enable <= bank_wanted[b];
       end
@@ -118,9 +122,9 @@ module asyut_clock_control #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      memory_gate_enable <= 1'b0;
-      victim_gate_enable <= 1'b0;
-      bist_gate_enable <= 1'b0;
+      memory_gate_enable <= 1'b1;
+      victim_gate_enable <= 1'b1;
+      bist_gate_enable <= 1'b1;
     end else begin
       memory_gate_enable <= memory_busy | (|bank_busy) | victim_busy;
       victim_gate_enable <= victim_busy | (|bank_busy) | ckpt_busy;

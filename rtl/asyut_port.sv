@@ -66,8 +66,9 @@ module asyut_port import asyut_pkg::*; #(
     outstanding_bound = outstanding + (SEQ_BITS + 1)'(accept);
   end
 
-  // The ready bound ignores a response delivered in the same cycle, which keeps the return path out
-  // of the ready register's cone. Seven hit cycles leave at most six requests in flight anyway.
+  // The outstanding bound for ready ignores a response delivered in the same cycle, which keeps the
+  // response return path out of the ready register's input. A stream of hits has at most six
+  // requests outstanding, so it never meets the bound.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= '0;
