@@ -1,4 +1,4 @@
-// March memory BIST engine for the bank macros and the victim buffer.
+// March C- memory BIST engine for the bank macros and the victim buffer.
 module asyut_mbist import asyut_pkg::*; #(
   parameter int PIPELINES = 4,
   localparam int SLOTS = BANKS / PIPELINES
@@ -24,4 +24,288 @@ module asyut_mbist import asyut_pkg::*; #(
   output logic clear_state,
   output logic active
 );
+
+  localparam int VICTIM_TARGET = BANKS;        // targets 0 to 3 are the banks
+  localparam logic [8:0] BANK_LAST_ADDRESS = 9'd511;
+  localparam logic [8:0] VICTIM_LAST_ADDRESS = 9'd63;
+  localparam logic [2:0] LAST_ELEMENT = 3'd5;
+
+  // The ports close two edges after close_ports rises, and a request taken at the last open edge
+  // shows in quiet one edge later, so quiet is not trusted before this many cycles.
+  localparam logic [2:0] CLOSE_CYCLES = 3'd4;
+
+  // The pipelines compare a read word three edges after its command, and the sticky fail flags
+  // settle one edge later. The last read is given two cycles more before the flags are sampled.
+  localparam logic [2:0] COMPARE_CYCLES = 3'd6;
+
+  typedef enum logic [3:0] {
+    IDLE,
+    CLOSE,
+    WAIT_QUIET,
+    ENABLE,
+    SELECT,
+    MARCH,
+    COLLECT,
+    DISABLE,
+    CLEAR,
+    REOPEN,
+    FINISH
+  } state_t;
+
+  state_t state;
+  logic start_level;
+  logic start_seen;
+  logic [1:0] settle;                          // edges since rst_n, up to 3
+  logic settled;
+  logic start_request;
+  logic settle_acknowledge;
+  logic quiet_seen;
+  logic dirty_seen;
+  logic [2:0] wait_count;
+  logic [2:0] target;
+  logic [2:0] element;
+  logic second_operation;
+  logic [8:0] address;
+  logic [8:0] last_address;
+  logic two_operations;
+  logic descending;
+  logic write_operation;
+  logic address_done;
+  logic element_done;
+  logic march_done;
+  logic bist_enable;
+  logic command_enable;
+  logic command_write;
+  logic command_read;
+  logic [8:0] command_address;
+  logic command_data;
+
+  // START REQUEST
+  // The TAP holds start_toggle high from its request until it sees done_toggle change, so a run
+  // starts on a rising level only. A TAP reset drops the level, and the run in progress goes on.
+  asyut_sync u_start_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(start_toggle),
+    .q(start_level)
+  );
+
+  assign settled = (settle == 2'd3);
+  assign start_request = settled & start_level & ~start_seen & ~active;
+
+  // A request still high when rst_n ends is answered without a run, so that the TAP is released.
+  assign settle_acknowledge = (settle == 2'd2) & start_level;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= 2'd0;
+      start_seen <= 1'b0;
+    end else begin
+      if (!settled) begin
+        settle <= settle + 2'd1;
+      end
+      start_seen <= start_level;
+    end
+  end
+
+  // RUN WINDOW AND DONE TOGGLE
+  // These registers change where the BIST clock gate is closed, so they stay on clk.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      done_toggle <= 1'b0;
+    end else begin
+      if (start_request) begin
+        active <= 1'b1;
+      end else if (state == FINISH) begin
+        active <= 1'b0;
+      end
+      if ((state == FINISH) || settle_acknowledge) begin
+        done_toggle <= ~done_toggle;
+      end
+    end
+  end
+
+  // MARCH C- SEQUENCE
+  // Elements: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0. Element e writes e[0]
+  // and reads ~e[0], so that the pattern follows from the element number alone.
+  assign last_address = (target == 3'(VICTIM_TARGET)) ? VICTIM_LAST_ADDRESS : BANK_LAST_ADDRESS;
+  assign two_operations = (element != 3'd0) && (element != LAST_ELEMENT);
+  assign descending = (element == 3'd3) || (element == 3'd4);
+  assign write_operation = (element == 3'd0) || second_operation;
+  assign address_done = descending ? (address == 9'd0) : (address == last_address);
+  assign element_done = address_done && (second_operation || !two_operations);
+  assign march_done = element_done && (element == LAST_ELEMENT);
+
+  // ENGINE
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      wait_count <= 3'd0;
+      target <= 3'd0;
+      element <= 3'd0;
+      second_operation <= 1'b0;
+      address <= 9'd0;
+      quiet_seen <= 1'b0;
+      dirty_seen <= 1'b0;
+      bist_enable <= 1'b0;
+      close_ports <= 1'b0;
+      clear_state <= 1'b0;
+      running <= 1'b0;
+      passed <= 1'b0;
+      refused <= 1'b0;
+      fail_map <= '0;
+      pipe_select <= '0;
+      vb_select <= 1'b0;
+    end else begin
+      quiet_seen <= quiet;
+      dirty_seen <= any_dirty;
+      if (wait_count != 3'd0) begin
+        wait_count <= wait_count - 3'd1;
+      end
+      case (state)
+        IDLE: begin
+          if (active) begin
+            state <= CLOSE;
+            wait_count <= CLOSE_CYCLES;
+            close_ports <= 1'b1;
+            running <= 1'b1;
+            passed <= 1'b0;
+            refused <= 1'b0;
+            fail_map <= '0;
+          end
+        end
+        CLOSE: begin
+          if (wait_count == 3'd0) begin
+            state <= WAIT_QUIET;
+          end
+        end
+        // A Dirty or Speculative line refuses the run at once. Lines only turn Dirty or
+        // Speculative while the cache drains, so waiting for quiet would not change the answer.
+        WAIT_QUIET: begin
+          if (dirty_seen) begin
+            state <= FINISH;
+            close_ports <= 1'b0;
+            running <= 1'b0;
+            refused <= 1'b1;
+          end else if (quiet_seen) begin
+            state <= ENABLE;
+            bist_enable <= 1'b1;
+            target <= 3'd0;
+          end
+        end
+        ENABLE: begin
+          state <= SELECT;
+        end
+        SELECT: begin
+          state <= MARCH;
+          element <= 3'd0;
+          second_operation <= 1'b0;
+          address <= 9'd0;
+          for (int k = 0; k < PIPELINES; k++) begin
+            for (int j = 0; j < SLOTS; j++) begin
+              pipe_select[k][j] <= (target == 3'(k + j * PIPELINES));
+            end
+          end
+          vb_select <= (target == 3'(VICTIM_TARGET));
+        end
+        MARCH: begin
+          if (march_done) begin
+            state <= COLLECT;
+            wait_count <= COMPARE_CYCLES;
+          end else if (element_done) begin
+            element <= element + 3'd1;
+            second_operation <= 1'b0;
+            address <= (element == 3'd2 || element == 3'd3) ? last_address : 9'd0;
+          end else if (two_operations && !second_operation) begin
+            second_operation <= 1'b1;
+          end else begin
+            second_operation <= 1'b0;
+            address <= descending ? address - 9'd1 : address + 9'd1;
+          end
+        end
+        COLLECT: begin
+          if (wait_count == 3'd0) begin
+            for (int k = 0; k < PIPELINES; k++) begin
+              for (int j = 0; j < SLOTS; j++) begin
+                if (pipe_select[k][j]) begin
+                  fail_map[5 * (k + j * PIPELINES) +: 5] <= pipe_fail[k][j];
+                end
+              end
+            end
+            if (vb_select) begin
+              fail_map[20] <= vb_fail;
+            end
+            pipe_select <= '0;
+            vb_select <= 1'b0;
+            if (target == 3'(VICTIM_TARGET)) begin
+              state <= DISABLE;
+            end else begin
+              state <= SELECT;
+              target <= target + 3'd1;
+            end
+          end
+        end
+        DISABLE: begin
+          state <= CLEAR;
+          bist_enable <= 1'b0;
+        end
+        CLEAR: begin
+          state <= REOPEN;
+          clear_state <= 1'b1;
+        end
+        REOPEN: begin
+          state <= FINISH;
+          clear_state <= 1'b0;
+          close_ports <= 1'b0;
+          running <= 1'b0;
+          passed <= (fail_map == '0);
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // COMMAND REGISTERS
+  // Every memory enable is low outside MARCH, which gives the idle cycles that the macros need
+  // around each change of A_BIST_EN.
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_enable <= 1'b0;
+      command_write <= 1'b0;
+      command_read <= 1'b0;
+      command_address <= 9'd0;
+      command_data <= 1'b0;
+    end else begin
+      command_enable <= (state == MARCH);
+      command_write <= (state == MARCH) && write_operation;
+      command_read <= (state == MARCH) && !write_operation;
+      command_address <= address;
+      command_data <= write_operation ? element[0] : ~element[0];
+    end
+  end
+
+  // COMMAND FAN-OUT
+  for (genvar k = 0; k < PIPELINES; k++) begin : g_pipe_command
+    assign pipe_command[k].enable = bist_enable;
+    assign pipe_command[k].memory_enable = command_enable;
+    assign pipe_command[k].write = command_write;
+    assign pipe_command[k].read = command_read;
+    assign pipe_command[k].addr = command_address;
+    assign pipe_command[k].pattern = command_data;
+    assign pipe_command[k].compare = command_read;
+    assign pipe_command[k].expect_pattern = command_data;
+  end
+
+  assign vb_command.enable = bist_enable;
+  assign vb_command.memory_enable = command_enable;
+  assign vb_command.write = command_write;
+  assign vb_command.read = command_read;
+  assign vb_command.addr = command_address;
+  assign vb_command.pattern = command_data;
+  assign vb_command.compare = command_read;
+  assign vb_command.expect_pattern = command_data;
+
 endmodule
