@@ -58,6 +58,7 @@ module asyut_cfg_regs import asyut_pkg::*; #(
   localparam logic [31:0] ID_VALUE = 32'h41534C32;
   localparam int COUNT_BITS = $clog2(PIPELINES + 1);
 
+  logic slave_open;                            // low in reset, so that no channel is ready
   logic write_address_held;
   logic write_data_held;
   logic [9:0] write_address;
@@ -108,17 +109,19 @@ module asyut_cfg_regs import asyut_pkg::*; #(
   // WRITE CHANNEL
   // Address and data are taken in any order, one write at a time, and the write is done at the
   // edge after both are held.
-  assign s_axil_awready = ~write_address_held & ~s_axil_bvalid;
-  assign s_axil_wready = ~write_data_held & ~s_axil_bvalid;
+  assign s_axil_awready = slave_open & ~write_address_held & ~s_axil_bvalid;
+  assign s_axil_wready = slave_open & ~write_data_held & ~s_axil_bvalid;
   assign s_axil_bresp = 2'b00;
   assign write_commit = write_address_held & write_data_held;
 
   always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
+      slave_open <= 1'b0;
       write_address_held <= 1'b0;
       write_data_held <= 1'b0;
       s_axil_bvalid <= 1'b0;
     end else begin
+      slave_open <= 1'b1;
       if (write_commit) begin
         write_address_held <= 1'b0;
       end else if (s_axil_awvalid && s_axil_awready) begin
@@ -229,7 +232,7 @@ module asyut_cfg_regs import asyut_pkg::*; #(
     endcase
   end
 
-  assign s_axil_arready = ~s_axil_rvalid;
+  assign s_axil_arready = slave_open & ~s_axil_rvalid;
   assign s_axil_rresp = 2'b00;
 
   // Counters and the error log are clk registers. cfg_clk edges are clk edges, so rdata takes a
