@@ -107,8 +107,6 @@ module asyut_cfg_regs import asyut_pkg::*; #(
   logic [31:3] log_addr;
 
   // WRITE CHANNEL
-  // Address and data are taken in any order, one write at a time, and the write is done at the
-  // edge after both are held.
   assign s_axil_awready = slave_open & ~write_address_held & ~s_axil_bvalid;
   assign s_axil_wready = slave_open & ~write_data_held & ~s_axil_bvalid;
   assign s_axil_bresp = 2'b00;
@@ -164,9 +162,9 @@ module asyut_cfg_regs import asyut_pkg::*; #(
   end
 
   // ERROR INJECTION
-  // The flip is reported in the clk cycle in which it is written, and inject_spent masks armed
-  // from the next clk edge, so no second write is flipped before the cfg_clk register clears.
-  // A write that arms again in the cfg_clk cycle that clears armed is lost, and armed reads 0.
+  // inject_spent masks armed from the clk edge after the flip, before the cfg_clk register can
+  // clear, so that no second write is flipped. A write that arms again in the cfg_clk cycle that
+  // clears armed is dropped, and armed then reads 0.
   always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
       inject_armed <= 1'b0;
@@ -254,7 +252,6 @@ module asyut_cfg_regs import asyut_pkg::*; #(
   end
 
   // EVENT CAPTURE
-  // One register stage takes the event pulses from across the spine before they are counted.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hit_seen <= '0;
@@ -330,7 +327,7 @@ module asyut_cfg_regs import asyut_pkg::*; #(
   end
 
   // ERROR LOG
-  // The lowest pipeline wins when several log in one cycle.
+  // Lowest pipeline first
   always_comb begin
     error_valid = '0;
     for (int k = 0; k < PIPELINES; k++) begin

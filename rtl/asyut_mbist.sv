@@ -81,8 +81,9 @@ module asyut_mbist import asyut_pkg::*; #(
   logic command_data;
 
   // START REQUEST
-  // The TAP holds start_toggle high from its request until it sees done_toggle change, so a run
-  // starts on a rising level only. A TAP reset drops the level, and the run in progress goes on.
+  // The TAP holds start_toggle high until it sees done_toggle change, and a run starts on the
+  // rising level only. A TAP reset then drops the level without a run, and a request that rises
+  // during a run is answered by that run.
   asyut_sync u_start_sync (
     .clk(clk),
     .rst_n(rst_n),
@@ -127,8 +128,7 @@ module asyut_mbist import asyut_pkg::*; #(
   end
 
   // MARCH C- SEQUENCE
-  // Elements: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0. Element e writes e[0]
-  // and reads ~e[0], so that the pattern follows from the element number alone.
+  // Element e writes e[0] and expects ~e[0] on a read.
   assign last_address = (target == 3'(VICTIM_TARGET)) ? VICTIM_LAST_ADDRESS : BANK_LAST_ADDRESS;
   assign two_operations = (element != 3'd0) && (element != LAST_ELEMENT);
   assign descending = (element == 3'd3) || (element == 3'd4);
@@ -180,8 +180,8 @@ module asyut_mbist import asyut_pkg::*; #(
             state <= WAIT_QUIET;
           end
         end
-        // A Dirty or Speculative line refuses the run at once. Lines only turn Dirty or
-        // Speculative while the cache drains, so waiting for quiet would not change the answer.
+        // Refusal does not wait for quiet, because a cache that holds Speculative data need not
+        // go quiet before the next checkpoint.
         WAIT_QUIET: begin
           if (dirty_seen) begin
             state <= FINISH;
@@ -269,8 +269,7 @@ module asyut_mbist import asyut_pkg::*; #(
   end
 
   // COMMAND REGISTERS
-  // Every memory enable is low outside MARCH, which gives the idle cycles that the macros need
-  // around each change of A_BIST_EN.
+  // Enables are low outside MARCH, so they are idle around each change of bist_enable.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       command_enable <= 1'b0;

@@ -47,6 +47,7 @@ module asyut_tap (
   logic done_seen;
   logic [1:0] settle;                          // edges since the TAP reset, up to 3
   logic done_change;
+  logic start;
   logic bist_request;
   logic result_valid;
   logic result_passed;
@@ -100,7 +101,6 @@ module asyut_tap (
   end
 
   // DATA REGISTERS
-  // Codes other than IDCODE and MBIST select the one-bit bypass register.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       data_shift <= 32'd0;
@@ -133,9 +133,8 @@ module asyut_tap (
   end
 
   // BIST HANDSHAKE
-  // The request stays high until done_toggle changes. The BIST status is a set of clk-domain
-  // levels, held still from before that change until the next request, so it is copied only at
-  // the change and never sampled while a run may alter it.
+  // The request stays high until done_toggle changes. The status bits cross as a group, so they
+  // are copied only at that change, when the engine holds them still.
   asyut_sync u_done_sync (
     .clk(tck),
     .rst_n(trst_n),
@@ -145,6 +144,7 @@ module asyut_tap (
 
   // The synchronizer restarts from 0 after a TAP reset, so the level it reaches counts as seen.
   assign done_change = (settle == 2'd3) && (done_level != done_seen);
+  assign start = (state == UPDATE_DR) && (instruction == MBIST) && data_shift[0] && !bist_request;
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
@@ -160,15 +160,20 @@ module asyut_tap (
         settle <= settle + 2'd1;
       end
       done_seen <= done_level;
-      if (done_change) begin
+      if (start) begin
+        bist_request <= 1'b1;
+      end else if (done_change) begin
         bist_request <= 1'b0;
+      end
+      if (start) begin
+        result_valid <= 1'b0;
+      end else if (done_change) begin
         result_valid <= 1'b1;
+      end
+      if (done_change) begin
         result_passed <= bist_passed;
         result_refused <= bist_refused;
         result_fail_map <= bist_fail_map;
-      end else if (state == UPDATE_DR && instruction == MBIST && data_shift[0] && !bist_request) begin
-        bist_request <= 1'b1;
-        result_valid <= 1'b0;
       end
     end
   end
