@@ -1,5 +1,5 @@
 // Bank pipeline: stages X to E, line state, miss queue and miss engine of one or two banks.
-module asyut_bank_pipe import asyut_pkg::*; #(
+module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
   parameter int PIPELINES = 4,
   parameter int INDEX = 0,
   localparam int SLOTS = BANKS / PIPELINES
@@ -61,27 +61,856 @@ module asyut_bank_pipe import asyut_pkg::*; #(
   output logic [SLOTS-1:0][4:0] bist_fail,
   input  logic bist_clear_state
 );
+  localparam int SLOT_BITS = (SLOTS > 1) ? $clog2(SLOTS) : 1;
+  localparam int ENTRY_BITS = $clog2(PORTS * MISS_SHARE);
+  localparam int COUNT_BITS = $clog2(MISS_SHARE + 1);
+
+  typedef enum logic [2:0] {
+    ACTION_LOAD,
+    ACTION_STORE,                            // whole halves, written at M without a read
+    ACTION_MERGE,                            // read at M, merged and written at E
+    ACTION_ANSWER,                           // no access, answered OK
+    ACTION_FAIL                              // no access, answered Uncorrectable
+  } action_t;
+
+  function automatic logic [SLOT_BITS-1:0] slot_of(input logic [31:3] addr);
+    return SLOT_BITS'(int'(bank_of(addr)) / PIPELINES);
+  endfunction
+
+  function automatic logic whole_halves(input logic [7:0] be);
+    return (be[3:0] == 4'h0 || be[3:0] == 4'hF) && (be[7:4] == 4'h0 || be[7:4] == 4'hF);
+  endfunction
+
+  function automatic logic merge_store(input logic write, input logic [7:0] be);
+    return write && be != 8'h00 && !whole_halves(be);
+  endfunction
+
+  // ENGINE AND QUEUE CONNECTIONS
+  logic engine_active;
+  logic engine_busy;
+  logic engine_want_next;
+  request_t engine_request;
+  logic [SLOT_BITS-1:0] engine_slot;
+  logic engine_tag_enable;
+  logic engine_tag_write;
+  logic [63:0] engine_tag_wdata;
+  logic [63:0] engine_tag_mask;
+  logic engine_data_enable;
+  logic engine_data_write;
+  logic engine_data_way;
+  logic [8:0] engine_data_addr;
+  logic [63:0] engine_data_wdata;
+  logic [13:0] engine_code_wdata;
+  logic engine_update_valid;
+  logic [WAYS-1:0] engine_update_ways;
+  logic [2:0] engine_update_state;
+  logic engine_touch_valid;
+  logic engine_touch_way;
+  logic serve_valid;
+  logic serve_fail;
+  logic serve_way;
+  logic engine_corrected;
+  logic engine_uncorrectable;
+  logic engine_log;
+  logic engine_log_tag;
+  logic engine_log_lost;
+  logic engine_log_way;
+  logic [31:3] engine_log_addr;
+  logic engine_recoverable;
+  logic engine_lost;
+  logic pipeline_empty;
+  logic [LINE_BITS-1:0] compare_line;
+  logic queue_match;
+  logic enqueue_valid;
+  logic [PORTS-1:0][COUNT_BITS-1:0] free_count;
+  logic select_valid;
+  logic [ENTRY_BITS-1:0] select_entry;
+  request_t select_request;
+  logic follow_valid;
+  logic [ENTRY_BITS-1:0] follow_entry;
+  request_t follow_request;
+  logic take_valid;
+  logic [ENTRY_BITS-1:0] take_entry;
+  logic dequeue_valid;
+  logic [ENTRY_BITS-1:0] dequeue_entry;
+  logic park_valid;
+  logic [ENTRY_BITS-1:0] park_entry;
+  logic retry_parked;
+  logic [SLOTS-1:0] queue_busy;
+
+  // MACRO PINS AND CAPTURE FLOPS
+  logic [SLOTS-1:0] tag_enable;
+  logic [SLOTS-1:0] tag_write;
+  logic [5:0] tag_addr;
+  logic [63:0] tag_wdata;
+  logic [63:0] tag_mask;
+  logic [SLOTS-1:0][63:0] tag_pin_wdata;
+  logic [SLOTS-1:0][63:0] tag_rdata;
+  logic [SLOTS-1:0][WAYS-1:0] data_enable;
+  logic [SLOTS-1:0][WAYS-1:0] data_write;
+  logic [8:0] data_addr;
+  logic [63:0] data_wdata;
+  logic [63:0] data_mask;
+  logic [15:0] code_wdata;
+  logic [15:0] code_mask;
+  logic [SLOTS-1:0][WAYS-1:0][63:0] data_pin_wdata;
+  logic [SLOTS-1:0][WAYS-1:0][15:0] code_pin_wdata;
+  logic [SLOTS-1:0][WAYS-1:0][63:0] data_rdata;
+  logic [SLOTS-1:0][WAYS-1:0][15:0] code_rdata;
+  logic [SLOTS-1:0][63:0] tag_capture;
+  logic [SLOTS-1:0][WAYS-1:0][63:0] data_capture;
+  logic [SLOTS-1:0][WAYS-1:0][15:0] code_capture;
+  logic [SLOTS-1:0] tag_read;                // the tag macro was read at the last edge
+  logic [SLOTS-1:0][WAYS-1:0] data_read;
+
+  // LINE STATE CONNECTIONS
+  logic [5:0] lookup_set;
+  logic [SLOTS-1:0][WAYS-1:0] lookup_valid;
+  logic [SLOTS-1:0][WAYS-1:0] lookup_dirty;
+  logic [SLOTS-1:0][WAYS-1:0] lookup_spec;
+  logic [SLOTS-1:0] lookup_lru;
+  logic [SLOTS-1:0][WAYS-1:0] check_valid;
+  logic [SLOTS-1:0][WAYS-1:0] check_dirty;
+  logic [SLOTS-1:0][WAYS-1:0] check_spec;
+  logic update_valid;
+  logic [SLOT_BITS-1:0] update_slot;
+  logic [5:0] update_set;
+  logic [WAYS-1:0] update_ways;
+  logic [2:0] update_state;
+  logic touch_valid;
+  logic [SLOT_BITS-1:0] touch_slot;
+  logic [5:0] touch_set;
+  logic touch_way;
+
+  // X STAGE
+  logic x_valid;
+  request_t x_request;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_valid <= 1'b0;
+    end else begin
+      x_valid <= req_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (req_valid) begin
+      x_request <= req;
+    end
+  end
+
+  // T STAGE
+  logic t_valid;
+  request_t t_request;
+  logic [SLOT_BITS-1:0] t_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      t_valid <= 1'b0;
+    end else begin
+      t_valid <= x_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (x_valid) begin
+      t_request <= x_request;
+      t_slot <= slot_of(x_request.addr);
+    end
+  end
+
+  // TAG CHECK
+  // The tag word read for T, or for the engine's lookup, sits in the slot's capture flops.
+  logic [SLOT_BITS-1:0] view_slot;
+  logic [63:0] tag_word;
+  tag_check_t [WAYS-1:0] tag_view;
+  logic [WAYS-1:0][17:0] tag_stored;
+
+  assign view_slot = engine_active ? engine_slot : t_slot;
+  assign tag_word = tag_capture[view_slot];
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      tag_stored[w] = tag_word[w * 32 +: 18];
+      tag_view[w] = tag_decode(tag_word[w * 32 +: 18], tag_word[w * 32 + 18 +: 6]);
+    end
+  end
+
+  // M DECISION
+  logic [5:0] t_set;
+  logic [WAYS-1:0] t_state_valid;
+  logic [WAYS-1:0] t_state_dirty;
+  logic [WAYS-1:0] t_state_spec;
+  logic [WAYS-1:0] t_match;
+  logic t_tag_error;
+  logic t_way;
+  logic t_noop;
+  logic t_join;
+  logic t_hit;
+
+  assign t_set = set_of(t_request.addr);
+  assign lookup_set = engine_active ? set_of(engine_request.addr) : t_set;
+  assign t_state_valid = lookup_valid[t_slot];
+  assign t_state_dirty = lookup_dirty[t_slot];
+  assign t_state_spec = lookup_spec[t_slot];
+
+  always_comb begin
+    t_tag_error = 1'b0;
+    for (int w = 0; w < WAYS; w++) begin
+      t_match[w] = t_state_valid[w] && tag_stored[w] == t_request.addr[31:14];
+      if (t_state_valid[w] && (tag_view[w].corrected || tag_view[w].uncorrectable)) begin
+        t_tag_error = 1'b1;
+      end
+    end
+  end
+
+  // A request that matches a queued line waits behind it, hit or not, and a store to a Dirty line
+  // goes to the engine, which copies the line out first.
+  assign t_way = t_match[1];
+  assign t_noop = t_request.write && t_request.be == 8'h00;
+  assign t_join = t_valid && !t_noop
+               && (t_tag_error || !(|t_match) || queue_match
+                   || (t_request.write && t_state_dirty[t_way] && !t_state_spec[t_way]));
+  assign t_hit = t_valid && !t_join && |t_match && !t_tag_error;
+  assign compare_line = engine_active ? line_of(engine_request.addr) : line_of(t_request.addr);
+  assign enqueue_valid = t_join;
+
+  // M ACTION
+  logic a_valid;
+  request_t a_request;
+  logic [SLOT_BITS-1:0] a_slot;
+  logic [5:0] a_set;
+  logic a_way;
+  action_t a_action;
+  logic a_read;
+  logic a_store;
+
+  assign a_valid = serve_valid || (t_valid && !t_join);
+  assign a_request = serve_valid ? engine_request : t_request;
+  assign a_slot = serve_valid ? engine_slot : t_slot;
+  assign a_way = serve_valid ? serve_way : t_way;
+  assign a_set = set_of(a_request.addr);
+
+  always_comb begin
+    if (serve_valid && serve_fail) begin
+      a_action = ACTION_FAIL;
+    end else if (!serve_valid && t_noop) begin
+      a_action = ACTION_ANSWER;
+    end else if (!a_request.write) begin
+      a_action = ACTION_LOAD;
+    end else if (whole_halves(a_request.be)) begin
+      a_action = ACTION_STORE;
+    end else begin
+      a_action = ACTION_MERGE;
+    end
+  end
+
+  assign a_read = a_valid && (a_action == ACTION_LOAD || a_action == ACTION_MERGE);
+  assign a_store = a_valid && a_action == ACTION_STORE;
+
+  // D STAGE
+  logic m_valid;
+  request_t m_request;
+  action_t m_action;
+  logic [SLOT_BITS-1:0] m_slot;
+  logic m_way;
+  logic d_valid;
+  request_t d_request;
+  action_t d_action;
+  logic [SLOT_BITS-1:0] d_slot;
+  logic d_way;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_valid <= 1'b0;
+      d_valid <= 1'b0;
+    end else begin
+      m_valid <= a_valid;
+      d_valid <= m_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (a_valid) begin
+      m_request <= a_request;
+      m_action <= a_action;
+      m_slot <= a_slot;
+      m_way <= a_way;
+    end
+    if (m_valid) begin
+      d_request <= m_request;
+      d_action <= m_action;
+      d_slot <= m_slot;
+      d_way <= m_way;
+    end
+  end
+
+  // WORD CHECK
+  // The selection follows each read by two edges, so it points at the capture flops loaded last.
+  logic [SLOT_BITS-1:0] read_slot;
+  logic read_way;
+  logic [SLOT_BITS-1:0] word_slot;
+  logic word_way;
+  logic [63:0] word_data;
+  logic [13:0] word_code;
+  half_check_t [1:0] word_view;
+  logic word_double;
+  logic word_single;
+
+  assign word_data = data_capture[word_slot][word_way];
+  assign word_code = code_from_macro(code_capture[word_slot][word_way]);
+  assign word_view[0] = half_decode(word_data[31:0], word_code[6:0]);
+  assign word_view[1] = half_decode(word_data[63:32], word_code[13:7]);
+  assign word_double = word_view[1].uncorrectable || word_view[0].uncorrectable;
+  assign word_single = (word_view[1].corrected || word_view[0].corrected) && !word_double;
+
+  // E STAGE
+  logic [5:0] d_set;
+  logic d_read;
+  logic e_double;
+  logic e_single;
+  logic [63:0] e_word;
+  logic [63:0] e_merged;
+  logic e_write;
+  logic e_clean;
+  logic e_lost;
+  logic e_overlap;
+  logic e_invalidate;
+  logic e_fail_load;
+
+  assign d_set = set_of(d_request.addr);
+  assign d_read = d_valid && (d_action == ACTION_LOAD || d_action == ACTION_MERGE);
+  assign e_double = d_read && word_double;
+  assign e_single = d_read && word_single;
+  assign e_word = {word_view[1].data, word_view[0].data};
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      e_merged[i * 8 +: 8] = d_request.be[i] ? d_request.wdata[i * 8 +: 8] : e_word[i * 8 +: 8];
+    end
+  end
+
+  // A double error in a Clean line invalidates it, unless a store at M makes it Speculative in this cycle.
+  assign e_write = d_valid && d_action == ACTION_MERGE && !word_double;
+  assign e_clean = check_valid[d_slot][d_way] && !check_dirty[d_slot][d_way];
+  assign e_lost = e_double && check_valid[d_slot][d_way] && check_dirty[d_slot][d_way] && !check_spec[d_slot][d_way];
+  assign e_overlap = a_store && a_slot == d_slot && a_set == d_set && a_way == d_way;
+  assign e_invalidate = e_double && e_clean && !e_overlap;
+  assign e_fail_load = d_valid && d_action == ACTION_FAIL && !d_request.write;
+
+  // RESPONSE, ERRORS AND EVENTS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rsp_valid <= 1'b0;
+      error_recoverable <= 1'b0;
+      error_lost <= 1'b0;
+      events <= '0;
+    end else begin
+      rsp_valid <= d_valid;
+      error_recoverable <= e_double || e_fail_load || engine_recoverable;
+      error_lost <= e_lost || engine_lost;
+      events.hit <= t_hit;
+      events.miss <= t_join;
+      events.writeback <= 1'b0;
+      events.corrected <= e_single || engine_corrected;
+      events.uncorrectable <= e_double || engine_uncorrectable;
+      events.log_valid <= e_single || e_double || engine_log;
+      if (e_single || e_double) begin
+        events.log_tag <= 1'b0;
+        events.log_lost <= e_lost;
+        events.log_set <= d_set;
+        events.log_way <= d_way;
+        events.log_addr <= d_request.addr;
+      end else begin
+        events.log_tag <= engine_log_tag;
+        events.log_lost <= engine_log_lost;
+        events.log_set <= set_of(engine_log_addr);
+        events.log_way <= engine_log_way;
+        events.log_addr <= engine_log_addr;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d_valid) begin
+      rsp.port <= d_request.port;
+      rsp.seq <= d_request.seq;
+      rsp.rdata <= (d_action == ACTION_LOAD) ? e_word : '0;
+      rsp.status <= (e_double || d_action == ACTION_FAIL) ? STATUS_UNCORRECTABLE : STATUS_OK;
+    end
+  end
+
+  // ISSUE CONTROL
+  // A port may issue only while its share could take every request of it in X and T, the one
+  // crossing now and one more. X also skips the two cycles behind a store that merges at E.
+  logic merge_block;
+  logic [3:0] share_ok;
+
+  assign merge_block = (req_valid && merge_store(req.write, req.be)) || (x_valid && merge_store(x_request.write, x_request.be));
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      int pending;
+      int free;
+      pending = 1;
+      free = int'(free_count[p]);
+      if (x_valid && x_request.port == 2'(p)) begin
+        pending++;
+      end
+      if (req_valid && req.port == 2'(p)) begin
+        pending++;
+      end
+      if (t_join && t_request.port == 2'(p)) begin
+        free--;
+      end
+      share_ok[p] = free >= pending;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accept <= '1;
+    end else begin
+      accept <= share_ok & {4{!engine_want_next && !merge_block}};
+    end
+  end
+
+  assign pipeline_empty = !x_valid && !t_valid && !m_valid && !d_valid;
+
+  // MISS QUEUE
+  asyut_miss_queue #(.SLOTS(SLOTS)) u_miss_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .compare_line(compare_line),
+    .line_match(queue_match),
+    .enqueue_valid(enqueue_valid),
+    .enqueue_request(t_request),
+    .free_count(free_count),
+    .retry_parked(retry_parked),
+    .select_valid(select_valid),
+    .select_entry(select_entry),
+    .select_request(select_request),
+    .follow_valid(follow_valid),
+    .follow_entry(follow_entry),
+    .follow_request(follow_request),
+    .take_valid(take_valid),
+    .take_entry(take_entry),
+    .dequeue_valid(dequeue_valid),
+    .dequeue_entry(dequeue_entry),
+    .park_valid(park_valid),
+    .park_entry(park_entry),
+    .parked_ports(parked_ports),
+    .slot_busy(queue_busy)
+  );
+
+  // MISS ENGINE
+  asyut_miss_engine #(.PIPELINES(PIPELINES)) u_miss_engine (
+    .clk(clk),
+    .rst_n(rst_n),
+    .select_valid(select_valid),
+    .select_entry(select_entry),
+    .select_request(select_request),
+    .follow_valid(follow_valid),
+    .follow_entry(follow_entry),
+    .follow_request(follow_request),
+    .take_valid(take_valid),
+    .take_entry(take_entry),
+    .dequeue_valid(dequeue_valid),
+    .dequeue_entry(dequeue_entry),
+    .park_valid(park_valid),
+    .park_entry(park_entry),
+    .retry_parked(retry_parked),
+    .want_next(engine_want_next),
+    .active(engine_active),
+    .busy(engine_busy),
+    .pipeline_empty(pipeline_empty),
+    .request(engine_request),
+    .slot(engine_slot),
+    .tag_enable(engine_tag_enable),
+    .tag_write(engine_tag_write),
+    .tag_wdata(engine_tag_wdata),
+    .tag_mask(engine_tag_mask),
+    .tag_view(tag_view),
+    .data_enable(engine_data_enable),
+    .data_write(engine_data_write),
+    .data_way(engine_data_way),
+    .data_addr(engine_data_addr),
+    .data_wdata(engine_data_wdata),
+    .code_wdata(engine_code_wdata),
+    .word_view(word_view),
+    .word_view_code(word_code),
+    .state_valid(lookup_valid[engine_slot]),
+    .state_dirty(lookup_dirty[engine_slot]),
+    .state_spec(lookup_spec[engine_slot]),
+    .state_lru(lookup_lru[engine_slot]),
+    .update_valid(engine_update_valid),
+    .update_ways(engine_update_ways),
+    .update_state(engine_update_state),
+    .touch_valid(engine_touch_valid),
+    .touch_way(engine_touch_way),
+    .serve_valid(serve_valid),
+    .serve_fail(serve_fail),
+    .serve_way(serve_way),
+    .drop_speculative_victims(drop_speculative_victims),
+    .vb_entry_state(vb_entry_state),
+    .vb_entry_line(vb_entry_line),
+    .vb_full(vb_full),
+    .vb_reserve_valid(vb_reserve_valid),
+    .vb_reserve_ready(vb_reserve_ready),
+    .vb_push_valid(vb_push_valid),
+    .vb_push_line(vb_push_line),
+    .vb_push_data(vb_push_data),
+    .vb_push_code(vb_push_code),
+    .vb_push_last(vb_push_last),
+    .vb_push_ready(vb_push_ready),
+    .vb_fetch_valid(vb_fetch_valid),
+    .vb_fetch_entry(vb_fetch_entry),
+    .vb_fetch_ready(vb_fetch_ready),
+    .vb_fill_valid(vb_fill_valid),
+    .vb_fill_data(vb_fill_data),
+    .vb_fill_code(vb_fill_code),
+    .vb_fill_last(vb_fill_last),
+    .vb_fill_speculative(vb_fill_speculative),
+    .mem_read_valid(mem_read_valid),
+    .mem_read_line(mem_read_line),
+    .mem_read_ready(mem_read_ready),
+    .mem_fill_valid(mem_fill_valid),
+    .mem_fill_data(mem_fill_data),
+    .mem_fill_last(mem_fill_last),
+    .mem_fill_error(mem_fill_error),
+    .wb_push_valid(wb_push_valid),
+    .wb_push_line(wb_push_line),
+    .wb_push_data(wb_push_data),
+    .wb_push_last(wb_push_last),
+    .wb_push_ready(wb_push_ready),
+    .wb_entry_valid(wb_entry_valid),
+    .wb_entry_line(wb_entry_line),
+    .event_corrected(engine_corrected),
+    .event_uncorrectable(engine_uncorrectable),
+    .event_log(engine_log),
+    .event_log_tag(engine_log_tag),
+    .event_log_lost(engine_log_lost),
+    .event_log_way(engine_log_way),
+    .event_log_addr(engine_log_addr),
+    .error_recoverable(engine_recoverable),
+    .error_lost(engine_lost)
+  );
+
+  // LINE STATE WRITES
+  always_comb begin
+    if (engine_update_valid) begin
+      update_valid = 1'b1;
+      update_slot = engine_slot;
+      update_set = set_of(engine_request.addr);
+      update_ways = engine_update_ways;
+      update_state = engine_update_state;
+    end else begin
+      update_valid = a_store;
+      update_slot = a_slot;
+      update_set = a_set;
+      update_ways = a_way ? 2'b10 : 2'b01;
+      update_state = 3'b111;
+    end
+    if (engine_touch_valid) begin
+      touch_valid = 1'b1;
+      touch_slot = engine_slot;
+      touch_set = set_of(engine_request.addr);
+      touch_way = engine_touch_way;
+    end else begin
+      touch_valid = a_read || a_store;
+      touch_slot = a_slot;
+      touch_set = a_set;
+      touch_way = a_way;
+    end
+  end
+
+  // MACRO COMMANDS
+  // X reads the tag of the request crossing now. M, the merge at E and the engine share the data
+  // and code macros, and never in one cycle: the engine waits for X to E to empty, and X skips
+  // the two cycles behind a merging store.
+  logic [SLOT_BITS-1:0] req_slot;
+  logic [63:0] store_mask;
+  logic [15:0] store_code_mask;
+
+  assign req_slot = slot_of(req.addr);
+  assign tag_addr = engine_tag_enable ? set_of(engine_request.addr) : set_of(req.addr);
+  assign tag_wdata = engine_tag_wdata;
+  assign tag_mask = engine_tag_mask;
+  assign store_mask = {{32{a_request.be[7:4] == 4'hF}}, {32{a_request.be[3:0] == 4'hF}}};
+  assign store_code_mask = {1'b0, {7{a_request.be[7:4] == 4'hF}}, 1'b0, {7{a_request.be[3:0] == 4'hF}}};
+
+  always_comb begin
+    for (int j = 0; j < SLOTS; j++) begin
+      tag_enable[j] = (req_valid && req_slot == SLOT_BITS'(j))
+                   || (engine_tag_enable && engine_slot == SLOT_BITS'(j));
+      tag_write[j] = engine_tag_enable && engine_tag_write && engine_slot == SLOT_BITS'(j);
+      for (int w = 0; w < WAYS; w++) begin
+        data_enable[j][w] = (engine_data_enable && engine_slot == SLOT_BITS'(j) && engine_data_way == 1'(w))
+                         || (e_write && d_slot == SLOT_BITS'(j) && d_way == 1'(w))
+                         || ((a_read || a_store) && a_slot == SLOT_BITS'(j) && a_way == 1'(w));
+        data_write[j][w] = (engine_data_enable && engine_data_write && engine_slot == SLOT_BITS'(j) && engine_data_way == 1'(w))
+                        || (e_write && d_slot == SLOT_BITS'(j) && d_way == 1'(w))
+                        || (a_store && a_slot == SLOT_BITS'(j) && a_way == 1'(w));
+      end
+    end
+  end
+
+  always_comb begin
+    if (engine_data_enable) begin
+      data_addr = engine_data_addr;
+      data_wdata = engine_data_wdata;
+      data_mask = '1;
+      code_wdata = code_to_macro(engine_code_wdata);
+      code_mask = '1;
+    end else if (e_write) begin
+      data_addr = {d_set, d_request.addr[5:3]};
+      data_wdata = e_merged;
+      data_mask = '1;
+      code_wdata = code_to_macro(word_encode(e_merged));
+      code_mask = '1;
+    end else begin
+      data_addr = {a_set, a_request.addr[5:3]};
+      data_wdata = a_request.wdata;
+      data_mask = store_mask;
+      code_wdata = code_to_macro(word_encode(a_request.wdata));
+      code_mask = store_code_mask;
+    end
+  end
+
+  // READ TRACKING
+  always_ff @(posedge clk) begin
+    if (engine_data_enable && !engine_data_write) begin
+      read_slot <= engine_slot;
+      read_way <= engine_data_way;
+    end else if (a_read) begin
+      read_slot <= a_slot;
+      read_way <= a_way;
+    end
+    word_slot <= read_slot;
+    word_way <= read_way;
+  end
+
+  // ERROR INJECTION
+  // The flip goes into the next write of the target macro only. The used flag holds the bank busy
+  // until the control registers clear armed, so it is never left set with the clock stopped.
+  logic inject_used;
+  logic inject_open;
+  logic [63:0] inject_flip;
+  logic [SLOTS-1:0] inject_tag;
+  logic [SLOTS-1:0][WAYS-1:0] inject_data;
+  logic [SLOTS-1:0][WAYS-1:0] inject_code;
+
+  assign inject_open = inject.armed && !inject_used;
+  assign inject_flip = (64'd1 << inject.bit_first) | (inject.flip_second ? (64'd1 << inject.bit_second) : 64'd0);
+
+  always_comb begin
+    for (int j = 0; j < SLOTS; j++) begin
+      logic target_bank;
+      target_bank = inject_open && inject.bank == 2'(INDEX + j * PIPELINES);
+      inject_tag[j] = target_bank && inject.target == INJECT_TAG && tag_write[j];
+      tag_pin_wdata[j] = tag_wdata ^ (inject_tag[j] ? inject_flip : 64'd0);
+      for (int w = 0; w < WAYS; w++) begin
+        inject_data[j][w] = target_bank && inject.target == INJECT_DATA && inject.way == 1'(w) && data_write[j][w];
+        inject_code[j][w] = target_bank && inject.target == INJECT_CODE && inject.way == 1'(w) && data_write[j][w];
+        data_pin_wdata[j][w] = data_wdata ^ (inject_data[j][w] ? inject_flip : 64'd0);
+        code_pin_wdata[j][w] = code_wdata ^ (inject_code[j][w] ? inject_flip[15:0] : 16'd0);
+      end
+    end
+  end
+
+  assign inject_done = |inject_tag || |inject_data || |inject_code;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inject_used <= 1'b0;
+    end else if (inject_done) begin
+      inject_used <= 1'b1;
+    end else if (!inject.armed) begin
+      inject_used <= 1'b0;
+    end
+  end
+
+  // MEMORY BIST
+  // Compare and expect arrive with the read command and are delayed two edges, to meet the word in
+  // the capture flops. A 64-word tag macro takes only the first eighth of the March addresses.
+  logic [SLOTS-1:0] bist_tag_enable;
+  logic [SLOTS-1:0] bist_data_enable;
+  logic [SLOTS-1:0] bist_compare_sent;
+  logic [SLOTS-1:0] bist_compare_captured;
+  logic [SLOTS-1:0] bist_tag_sent;
+  logic [SLOTS-1:0] bist_tag_captured;
+  logic bist_expect_sent;
+  logic bist_expect_captured;
+
+  always_comb begin
+    for (int j = 0; j < SLOTS; j++) begin
+      bist_data_enable[j] = bist.memory_enable && bist_select[j];
+      bist_tag_enable[j] = bist_data_enable[j] && bist.addr[8:6] == 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_compare_sent <= '0;
+      bist_compare_captured <= '0;
+      bist_tag_sent <= '0;
+      bist_tag_captured <= '0;
+      bist_expect_sent <= 1'b0;
+      bist_expect_captured <= 1'b0;
+      bist_fail <= '0;
+    end else begin
+      bist_compare_sent <= {SLOTS{bist.compare}} & bist_data_enable;
+      bist_compare_captured <= bist_compare_sent;
+      bist_tag_sent <= bist_tag_enable;
+      bist_tag_captured <= bist_tag_sent;
+      bist_expect_sent <= bist.expect_pattern;
+      bist_expect_captured <= bist_expect_sent;
+      for (int j = 0; j < SLOTS; j++) begin
+        if (!bist_select[j]) begin
+          bist_fail[j] <= '0;
+        end else if (bist_compare_captured[j]) begin
+          if (bist_tag_captured[j] && tag_capture[j] != {64{bist_expect_captured}}) begin
+            bist_fail[j][0] <= 1'b1;
+          end
+          for (int w = 0; w < WAYS; w++) begin
+            if (data_capture[j][w] != {64{bist_expect_captured}}) begin
+              bist_fail[j][1 + 2 * w] <= 1'b1;
+            end
+            if (code_capture[j][w] != {16{bist_expect_captured}}) begin
+              bist_fail[j][2 + 2 * w] <= 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // CAPTURE FLOPS
+  // Each macro's output goes straight into its own row of flops, loaded only after a read.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_read <= '0;
+      data_read <= '0;
+    end else begin
+      for (int j = 0; j < SLOTS; j++) begin
+        tag_read[j] <= (tag_enable[j] && !tag_write[j]) || (bist_tag_enable[j] && bist.read);
+        for (int w = 0; w < WAYS; w++) begin
+          data_read[j][w] <= (data_enable[j][w] && !data_write[j][w]) || (bist_data_enable[j] && bist.read);
+        end
+      end
+    end
+  end
+
   // MACROS OF EACH BANK SERVED
   for (genvar j = 0; j < SLOTS; j++) begin : g_bank
     asyut_sram_64x64 u_tag_ram (
-      .clk(clk), .enable(1'b0), .write(1'b0), .read(1'b0), .addr('0), .wdata('0), .mask('0), .rdata(),
-      .bist_enable(1'b0), .bist_memory_enable(1'b0), .bist_write(1'b0), .bist_read(1'b0),
-      .bist_addr('0), .bist_wdata('0), .bist_mask('0)
+      .clk(clk),
+      .enable(tag_enable[j]),
+      .write(tag_write[j]),
+      .read(!tag_write[j]),
+      .addr(tag_addr),
+      .wdata(tag_pin_wdata[j]),
+      .mask(tag_mask),
+      .rdata(tag_rdata[j]),
+      .bist_enable(bist.enable),
+      .bist_memory_enable(bist_tag_enable[j]),
+      .bist_write(bist.write),
+      .bist_read(bist.read),
+      .bist_addr(bist.addr[5:0]),
+      .bist_wdata({64{bist.pattern}}),
+      .bist_mask('1)
     );
+
+    always_ff @(posedge clk) begin
+      if (tag_read[j]) begin
+        tag_capture[j] <= tag_rdata[j];
+      end
+    end
 
     for (genvar w = 0; w < WAYS; w++) begin : g_way
       asyut_sram_512x64 u_data_ram (
-        .clk(clk), .enable(1'b0), .write(1'b0), .read(1'b0), .addr('0), .wdata('0), .mask('0), .rdata(),
-        .bist_enable(1'b0), .bist_memory_enable(1'b0), .bist_write(1'b0), .bist_read(1'b0),
-        .bist_addr('0), .bist_wdata('0), .bist_mask('0)
+        .clk(clk),
+        .enable(data_enable[j][w]),
+        .write(data_write[j][w]),
+        .read(!data_write[j][w]),
+        .addr(data_addr),
+        .wdata(data_pin_wdata[j][w]),
+        .mask(data_mask),
+        .rdata(data_rdata[j][w]),
+        .bist_enable(bist.enable),
+        .bist_memory_enable(bist_data_enable[j]),
+        .bist_write(bist.write),
+        .bist_read(bist.read),
+        .bist_addr(bist.addr),
+        .bist_wdata({64{bist.pattern}}),
+        .bist_mask('1)
       );
 
       asyut_sram_512x16 u_code_ram (
-        .clk(clk), .enable(1'b0), .write(1'b0), .read(1'b0), .addr('0), .wdata('0), .mask('0), .rdata(),
-        .bist_enable(1'b0), .bist_memory_enable(1'b0), .bist_write(1'b0), .bist_read(1'b0),
-        .bist_addr('0), .bist_wdata('0), .bist_mask('0)
+        .clk(clk),
+        .enable(data_enable[j][w]),
+        .write(data_write[j][w]),
+        .read(!data_write[j][w]),
+        .addr(data_addr),
+        .wdata(code_pin_wdata[j][w]),
+        .mask(code_mask),
+        .rdata(code_rdata[j][w]),
+        .bist_enable(bist.enable),
+        .bist_memory_enable(bist_data_enable[j]),
+        .bist_write(bist.write),
+        .bist_read(bist.read),
+        .bist_addr(bist.addr),
+        .bist_wdata({16{bist.pattern}}),
+        .bist_mask('1)
       );
+
+      always_ff @(posedge clk) begin
+        if (data_read[j][w]) begin
+          data_capture[j][w] <= data_rdata[j][w];
+          code_capture[j][w] <= code_rdata[j][w];
+        end
+      end
     end
+
+    // LINE STATE
+    asyut_line_state u_line_state (
+      .clk(state_clk[j]),
+      .rst_n(rst_n),
+      .lookup_set(lookup_set),
+      .lookup_valid(lookup_valid[j]),
+      .lookup_dirty(lookup_dirty[j]),
+      .lookup_spec(lookup_spec[j]),
+      .lookup_lru(lookup_lru[j]),
+      .check_set(d_set),
+      .check_valid(check_valid[j]),
+      .check_dirty(check_dirty[j]),
+      .check_spec(check_spec[j]),
+      .update_valid(update_valid && update_slot == SLOT_BITS'(j)),
+      .update_set(update_set),
+      .update_ways(update_ways),
+      .update_state(update_state),
+      .touch_valid(touch_valid && touch_slot == SLOT_BITS'(j)),
+      .touch_set(touch_set),
+      .touch_way(touch_way),
+      .mark_invalid(e_invalidate && d_slot == SLOT_BITS'(j)),
+      .mark_speculative(e_write && d_slot == SLOT_BITS'(j)),
+      .mark_set(d_set),
+      .mark_way(d_way),
+      .apply_commit(apply_commit),
+      .apply_rollback(apply_rollback),
+      .clear_all(bist_clear_state),
+      .any_dirty(bank_dirty[j])
+    );
+
+    // BANK ACTIVITY
+    assign bank_busy[j] = (x_valid && slot_of(x_request.addr) == SLOT_BITS'(j))
+                       || (t_valid && t_slot == SLOT_BITS'(j))
+                       || (m_valid && m_slot == SLOT_BITS'(j))
+                       || (d_valid && d_slot == SLOT_BITS'(j))
+                       || queue_busy[j]
+                       || (engine_busy && engine_slot == SLOT_BITS'(j))
+                       || (j == 0 && inject_used);
   end
 
 endmodule
