@@ -69,7 +69,7 @@ module asyut_cfg_regs import asyut_pkg::*; #(
   logic log_clear_request;
   logic inject_armed;
   logic inject_spent;
-  inject_t inject_fields;
+  logic [20:1] inject_value;                   // INJECT bits above armed
   logic [31:0] read_value;
 
   logic [PIPELINES-1:0] hit_seen;
@@ -101,7 +101,6 @@ module asyut_cfg_regs import asyut_pkg::*; #(
   logic log_valid;
   logic log_tag;
   logic log_lost;
-  logic [1:0] log_bank;
   logic log_way;
   logic [5:0] log_set;
   logic [31:3] log_addr;
@@ -168,7 +167,7 @@ module asyut_cfg_regs import asyut_pkg::*; #(
   always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
       inject_armed <= 1'b0;
-      inject_fields <= '0;
+      inject_value <= '0;
     end else begin
       if (inject_spent) begin
         inject_armed <= 1'b0;
@@ -177,18 +176,13 @@ module asyut_cfg_regs import asyut_pkg::*; #(
       end
       if (write_commit && write_address == ADDRESS_INJECT) begin
         if (write_strobe[0]) begin
-          inject_fields.target <= write_data[2:1];
-          inject_fields.bank <= write_data[4:3];
-          inject_fields.way <= write_data[5];
-          inject_fields.bit_first[1:0] <= write_data[7:6];
+          inject_value[7:1] <= write_data[7:1];
         end
         if (write_strobe[1]) begin
-          inject_fields.bit_first[6:2] <= write_data[12:8];
-          inject_fields.bit_second[2:0] <= write_data[15:13];
+          inject_value[15:8] <= write_data[15:8];
         end
         if (write_strobe[2]) begin
-          inject_fields.bit_second[6:3] <= write_data[19:16];
-          inject_fields.flip_second <= write_data[20];
+          inject_value[20:16] <= write_data[20:16];
         end
       end
     end
@@ -204,10 +198,13 @@ module asyut_cfg_regs import asyut_pkg::*; #(
     end
   end
 
-  always_comb begin
-    inject = inject_fields;
-    inject.armed = inject_armed & ~inject_spent;
-  end
+  assign inject.armed = inject_armed & ~inject_spent;
+  assign inject.target = inject_value[2:1];
+  assign inject.bank = inject_value[4:3];
+  assign inject.way = inject_value[5];
+  assign inject.bit_first = inject_value[12:6];
+  assign inject.bit_second = inject_value[19:13];
+  assign inject.flip_second = inject_value[20];
 
   // READ CHANNEL
   always_comb begin
@@ -217,9 +214,9 @@ module asyut_cfg_regs import asyut_pkg::*; #(
       ADDRESS_STATUS: read_value = {26'd0, bist_refused, bist_passed, bist_running, ckpt_lost, ckpt_error, vb_full};
       ADDRESS_ECC_CORRECTED: read_value = count_corrected;
       ADDRESS_ECC_UNCORRECTABLE: read_value = count_uncorrectable;
-      ADDRESS_ERROR_LOG: read_value = {log_valid, log_tag, log_lost, log_bank, log_way, 20'd0, log_set};
+      ADDRESS_ERROR_LOG: read_value = {log_valid, log_tag, log_lost, bank_of(log_addr), log_way, 20'd0, log_set};
       ADDRESS_ERROR_ADDR: read_value = {log_addr, 3'd0};
-      ADDRESS_INJECT: read_value = {11'd0, inject.flip_second, inject.bit_second, inject.bit_first, inject.way, inject.bank, inject.target, inject.armed};
+      ADDRESS_INJECT: read_value = {11'd0, inject_value, inject.armed};
       ADDRESS_HITS: read_value = count_hits;
       ADDRESS_MISSES: read_value = count_misses;
       ADDRESS_WRITEBACKS: read_value = count_writebacks;
@@ -361,7 +358,6 @@ module asyut_cfg_regs import asyut_pkg::*; #(
       log_valid <= 1'b0;
       log_tag <= 1'b0;
       log_lost <= 1'b0;
-      log_bank <= 2'd0;
       log_way <= 1'b0;
       log_set <= 6'd0;
       log_addr <= '0;
@@ -369,7 +365,6 @@ module asyut_cfg_regs import asyut_pkg::*; #(
       log_valid <= 1'b1;
       log_tag <= error_tag;
       log_lost <= error_lost;
-      log_bank <= bank_of(error_addr);
       log_way <= error_way;
       log_set <= error_set;
       log_addr <= error_addr;
@@ -377,7 +372,6 @@ module asyut_cfg_regs import asyut_pkg::*; #(
       log_valid <= 1'b0;
       log_tag <= 1'b0;
       log_lost <= 1'b0;
-      log_bank <= 2'd0;
       log_way <= 1'b0;
       log_set <= 6'd0;
       log_addr <= '0;

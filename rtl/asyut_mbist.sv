@@ -149,7 +149,6 @@ module asyut_mbist import asyut_pkg::*; #(
       quiet_seen <= 1'b0;
       dirty_seen <= 1'b0;
       bist_enable <= 1'b0;
-      close_ports <= 1'b0;
       clear_state <= 1'b0;
       running <= 1'b0;
       passed <= 1'b0;
@@ -168,7 +167,6 @@ module asyut_mbist import asyut_pkg::*; #(
           if (active) begin
             state <= CLOSE;
             wait_count <= CLOSE_CYCLES;
-            close_ports <= 1'b1;
             running <= 1'b1;
             passed <= 1'b0;
             refused <= 1'b0;
@@ -185,7 +183,6 @@ module asyut_mbist import asyut_pkg::*; #(
         WAIT_QUIET: begin
           if (dirty_seen) begin
             state <= FINISH;
-            close_ports <= 1'b0;
             running <= 1'b0;
             refused <= 1'b1;
           end else if (quiet_seen) begin
@@ -257,7 +254,6 @@ module asyut_mbist import asyut_pkg::*; #(
         REOPEN: begin
           state <= FINISH;
           clear_state <= 1'b0;
-          close_ports <= 1'b0;
           running <= 1'b0;
           passed <= (fail_map == '0);
         end
@@ -285,6 +281,9 @@ module asyut_mbist import asyut_pkg::*; #(
       command_data <= write_operation ? element[0] : ~element[0];
     end
   end
+
+  // PORT CLOSING
+  assign close_ports = running;
 
   // COMMAND FAN-OUT
   for (genvar k = 0; k < PIPELINES; k++) begin : g_pipe_command
