@@ -77,10 +77,12 @@ module asyut_mem_if import asyut_pkg::*; #(
   function automatic logic [PIPE_BITS-1:0] round_robin(input logic [PIPELINES-1:0] request,
                                                        input logic [PIPE_BITS-1:0] last);
     logic [PIPE_BITS-1:0] choice;
+    logic [PIPE_BITS-1:0] index;
     choice = last;
     for (int i = PIPELINES; i > 0; i--) begin
-      if (request[(int'(last) + i) % PIPELINES]) begin
-        choice = PIPE_BITS'((int'(last) + i) % PIPELINES);
+      index = last + PIPE_BITS'(i);
+      if (request[index]) begin
+        choice = index;
       end
     end
     return choice;
@@ -104,9 +106,6 @@ module asyut_mem_if import asyut_pkg::*; #(
   logic [WB_BITS-1:0] push_entry;
   logic [2:0] push_word;
   logic [PIPE_BITS-1:0] push_last_winner;
-  logic buffer_fill_active;
-  logic [WB_BITS-1:0] buffer_fill_entry;
-
   logic [WB_LINES-1:0] wb_free;
   logic [WB_BITS-1:0] first_free;
   logic [PIPE_BITS-1:0] push_choice;
@@ -116,11 +115,10 @@ module asyut_mem_if import asyut_pkg::*; #(
   logic push_accept;
   logic push_finish;
 
-  // An entry being read for a refill is not reused until the refill has its last word.
+  // A refill from an entry reads one word a cycle from its first edge on, so a push into the entry after its
+  // write response never overtakes the refill, and the entry is free again at that response.
   always_comb begin
-    for (int e = 0; e < WB_LINES; e++) begin
-      wb_free[e] = ~wb_entry_valid[e] & ~(buffer_fill_active & (buffer_fill_entry == WB_BITS'(e)));
-    end
+    wb_free = ~wb_entry_valid;
     first_free = '0;
     for (int e = WB_LINES - 1; e >= 0; e--) begin
       if (wb_free[e]) begin
@@ -314,8 +312,10 @@ module asyut_mem_if import asyut_pkg::*; #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (w_load) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axi_wdata <= '0;
+    end else if (w_load) begin
       m_axi_wdata <= w_next_data;
     end
   end
@@ -371,7 +371,9 @@ module asyut_mem_if import asyut_pkg::*; #(
   logic [PIPE_BITS-1:0] read_last_winner;
   logic read_accept;
   logic [PIPELINES-1:0][WB_BITS-1:0] buffer_hit_entry;
+  logic buffer_fill_active;
   logic [PIPE_BITS-1:0] buffer_fill_target;
+  logic [WB_BITS-1:0] buffer_fill_entry;
   logic [2:0] buffer_fill_word;
 
   always_comb begin
@@ -530,9 +532,8 @@ module asyut_mem_if import asyut_pkg::*; #(
   end
 
   // ACTIVITY
-  assign busy = (|wb_entry_valid) | push_active | (write_state != WRITE_IDLE) | (|write_pending)
-                | (|read_pending) | m_axi_arvalid | r_valid | buffer_fill_active | buffer_beat_valid
-                | drain_done | write_error | writeback_event
+  // Registers that settle one edge after these terms fall need no term of their own.
+  assign busy = (|wb_entry_valid) | (write_state != WRITE_IDLE) | (|read_pending) | buffer_fill_active
                 | (|read_valid) | (|wb_push_valid) | drain_valid;
 
 endmodule

@@ -52,10 +52,12 @@ module asyut_victim_buffer import asyut_pkg::*; #(
   function automatic logic [PIPE_BITS-1:0] round_robin(input logic [PIPELINES-1:0] request,
                                                        input logic [PIPE_BITS-1:0] last);
     logic [PIPE_BITS-1:0] choice;
+    logic [PIPE_BITS-1:0] index;
     choice = last;
     for (int i = PIPELINES; i > 0; i--) begin
-      if (request[(int'(last) + i) % PIPELINES]) begin
-        choice = PIPE_BITS'((int'(last) + i) % PIPELINES);
+      index = last + PIPE_BITS'(i);
+      if (request[index]) begin
+        choice = index;
       end
     end
     return choice;
@@ -132,11 +134,11 @@ module asyut_victim_buffer import asyut_pkg::*; #(
     end
   end
 
-  // A fetched entry stays out of reach of new reservations until its last word is read, even once freed.
+  // An entry freed while a fetch reads it may be reserved again at once. The push into it cannot overtake
+  // the fetch, because the fetch reads before the first push beat and the arbiter then alternates them.
   always_comb begin
     for (int e = 0; e < VB_LINES; e++) begin
-      entry_available[e] = (entry_state[e] == VB_FREE) & ~entry_reserved[e]
-                           & ~(fetch_active & (fetch_entry_held == ENTRY_BITS'(e)));
+      entry_available[e] = (entry_state[e] == VB_FREE) & ~entry_reserved[e];
     end
   end
 
@@ -189,6 +191,7 @@ module asyut_victim_buffer import asyut_pkg::*; #(
   // DRAIN START
   logic [VB_LINES-1:0] entry_committed;
   logic [ENTRY_BITS-1:0] drain_choice;
+  logic [ENTRY_BITS-1:0] drain_index;
   logic drain_start;
 
   always_comb begin
@@ -200,8 +203,9 @@ module asyut_victim_buffer import asyut_pkg::*; #(
   always_comb begin
     drain_choice = drain_last_winner;
     for (int i = VB_LINES; i > 0; i--) begin
-      if (entry_committed[(int'(drain_last_winner) + i) % VB_LINES]) begin
-        drain_choice = ENTRY_BITS'((int'(drain_last_winner) + i) % VB_LINES);
+      drain_index = drain_last_winner + ENTRY_BITS'(i);
+      if (entry_committed[drain_index]) begin
+        drain_choice = drain_index;
       end
     end
   end
@@ -343,11 +347,9 @@ module asyut_victim_buffer import asyut_pkg::*; #(
     end
   end
 
-  // The flag is registered from the next state, so that it counts reservations and fetches of this edge.
+  // The flag is registered from the next state, so that it counts the reservations of this edge.
   logic [PIPELINES-1:0] reserved_next;
   logic [VB_LINES-1:0] reserved_entry_next;
-  logic fetch_active_next;
-  logic [ENTRY_BITS-1:0] fetch_entry_next;
   logic full_next;
 
   always_comb begin
@@ -368,12 +370,9 @@ module asyut_victim_buffer import asyut_pkg::*; #(
         end
       end
     end
-    fetch_active_next = fetch_accept | (fetch_active & ~fetch_finish);
-    fetch_entry_next = fetch_accept ? fetch_entry[fetch_choice] : fetch_entry_held;
     full_next = 1'b1;
     for (int e = 0; e < VB_LINES; e++) begin
-      if ((state_next[e] == VB_FREE) & ~reserved_entry_next[e]
-          & ~(fetch_active_next & (fetch_entry_next == ENTRY_BITS'(e)))) begin
+      if ((state_next[e] == VB_FREE) & ~reserved_entry_next[e]) begin
         full_next = 1'b0;
       end
     end
@@ -449,7 +448,11 @@ module asyut_victim_buffer import asyut_pkg::*; #(
       fetch_speculative <= 1'b0;
       fetch_last_winner <= '0;
     end else begin
-      fetch_active <= fetch_active_next;
+      if (fetch_accept) begin
+        fetch_active <= 1'b1;
+      end else if (fetch_finish) begin
+        fetch_active <= 1'b0;
+      end
       if (fetch_accept) begin
         fetch_pipe <= fetch_choice;
         fetch_entry_held <= fetch_entry[fetch_choice];
@@ -634,7 +637,7 @@ module asyut_victim_buffer import asyut_pkg::*; #(
     end
   end
 
-  assign busy = entries_held | (|reserved) | fetch_active | drain_active | read_fetch_issued | read_drain_issued
-                | (|fill_strobe) | bist.enable | bist_select;
+  // A drain keeps its entry until the write response, and the fill strobes settle one edge after the last read.
+  assign busy = entries_held | (|reserved) | fetch_active | read_fetch_issued | bist.enable | bist_select;
 
 endmodule
