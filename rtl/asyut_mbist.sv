@@ -265,7 +265,8 @@ module asyut_mbist import asyut_pkg::*; #(
   end
 
   // COMMAND REGISTERS
-  // Enables are low outside MARCH, so they are idle around each change of bist_enable.
+  // Enables are low outside MARCH, so they are idle around each change of bist_enable. An rst_n in
+  // mid-run drops bist_enable together with them, which is harmless as every line is then Invalid.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       command_enable <= 1'b0;
