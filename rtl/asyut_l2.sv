@@ -444,6 +444,7 @@ module asyut_l2 import asyut_pkg::*; #(
     .fill_speculative(vb_fill_speculative),
     .commit_now(vb_commit_now),
     .rollback_now(vb_rollback_now),
+    .drop_speculative_victims(drop_speculative_victims),
     .drain_valid(drain_valid),
     .drain_line(drain_line),
     .drain_data(drain_data),
