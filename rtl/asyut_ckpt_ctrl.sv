@@ -81,9 +81,8 @@ module asyut_ckpt_ctrl (
   end
 
   // BROADCASTS TO THE BANKS AND THE VICTIM BUFFER
-  // Start-of-operation pulses leave one edge after the start, once busy has opened the victim
-  // buffer's clock. A rollback also pulses vb_rollback_now at apply, which frees a Speculative
-  // victim whose push was already under way when the drain began.
+  // The rollback pulse to the victim buffer leaves one edge after the start, once busy has opened
+  // the buffer's clock. A commit turned into a rollback sends it at the conversion.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       apply_commit <= 1'b0;
@@ -98,7 +97,7 @@ module asyut_ckpt_ctrl (
       drop_speculative_victims <= draining & ~apply & rollback_effective;
       victims_committed <= draining & ~apply & ~rollback_effective & (victims_committed | early_commit);
       vb_commit_now <= early_commit | (apply & ~rollback_effective & ~victims_committed);
-      vb_rollback_now <= draining & rollback_effective & (~drop_speculative_victims | apply);
+      vb_rollback_now <= draining & rollback_effective & ~drop_speculative_victims;
     end
   end
 
