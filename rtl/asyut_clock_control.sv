@@ -23,14 +23,12 @@ module asyut_clock_control #(
   output logic bist_clk
 );
 
-  // The kit's gate latches its enable while clk is low, so an enable flop loaded at one edge
-  // opens the gate for the next. Each term below is therefore true in the cycle before the
-  // cycle that ends at the edge its unit needs: a request on the pins opens its bank for the
-  // X edge, the port queue for a later X edge, and the units' own busy flags for the rest.
+  // The kit's gate latches its enable while clk is low, so a flop loaded at one edge opens the
+  // gate for the next. Each term must therefore hold in the cycle before the one that ends at
+  // the edge its unit needs.
 
-  // Every enable flop resets to one, so that each branch runs while reset is held. A gated
-  // register then sees its reset on a clock edge in RTL simulation as well, where a reset held
-  // from time zero has no falling edge to trigger on.
+  // Enable flops reset to one, so that every branch is clocked while reset is held and gated
+  // registers take their reset in RTL simulation even without a falling reset edge.
 
   // ENABLE TERMS
   logic [3:0] accepted;
