@@ -37,9 +37,11 @@ module asyut_ckpt_ctrl (
   logic early_commit;
 
   // OPERATION DECODE
+  // An error sampled at the start edge comes from a request of the ending epoch, so it fails a
+  // commit just as an error during the drain does.
   assign start = ckpt_req & armed & ~draining & ~ckpt_ack;
   assign apply = draining & (&port_idle);
-  assign commit_error = draining & ~rollback_operation & error_recoverable;
+  assign commit_error = ((draining & ~rollback_operation) | (start & ~ckpt_rollback)) & error_recoverable;
   assign convert = commit_error & ~victims_committed;
   assign rollback_effective = rollback_operation | convert;
   assign early_commit = draining & ~rollback_effective & ~victims_committed & (|parked_ports) & vb_full;
@@ -57,8 +59,8 @@ module asyut_ckpt_ctrl (
       armed <= (armed & ~start) | ~ckpt_req;
       draining <= start | (draining & ~apply);
       if (start) begin
-        rollback_operation <= ckpt_rollback;
-        converted <= 1'b0;
+        rollback_operation <= ckpt_rollback | convert;
+        converted <= convert;
       end else if (convert) begin
         rollback_operation <= 1'b1;
         converted <= 1'b1;
