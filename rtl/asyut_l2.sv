@@ -336,7 +336,7 @@ module asyut_l2 import asyut_pkg::*; #(
   logic bist_vb_select;
   logic bist_vb_fail;
   logic bist_clear_state;
-  logic bist_start_toggle;
+  logic bist_start_request;
   logic bist_done_toggle;
   logic bist_running;
   logic bist_passed;
@@ -345,6 +345,16 @@ module asyut_l2 import asyut_pkg::*; #(
   logic quiet;
 
   assign quiet = (&port_idle) & ~(|bank_busy) & ~memory_busy & ~victim_busy;
+
+  // A Speculative victim-buffer entry never drains, so it refuses a BIST start like a Speculative line
+  logic victims_speculative;
+
+  always_comb begin
+    victims_speculative = 1'b0;
+    for (int e = 0; e < VB_LINES; e++) begin
+      victims_speculative = victims_speculative | (vb_entry_state[e] == VB_SPECULATIVE);
+    end
+  end
 
   // BANK PIPELINES
   for (genvar k = 0; k < PIPELINES; k++) begin : g_pipe
@@ -544,7 +554,7 @@ module asyut_l2 import asyut_pkg::*; #(
     .writeback_event(writeback_event),
     .commit_event(apply_commit),
     .rollback_event(apply_rollback),
-    .vb_full(vb_full),
+    .vb_full(ckpt_vb_full),
     .ckpt_error(ckpt_error),
     .ckpt_lost(ckpt_lost),
     .inject(inject),
@@ -562,7 +572,7 @@ module asyut_l2 import asyut_pkg::*; #(
     .tms(jtag_tms),
     .tdi(jtag_tdi),
     .tdo(jtag_tdo),
-    .bist_start_toggle(bist_start_toggle),
+    .bist_start_request(bist_start_request),
     .bist_done_toggle(bist_done_toggle),
     .bist_running(bist_running),
     .bist_passed(bist_passed),
@@ -574,7 +584,7 @@ module asyut_l2 import asyut_pkg::*; #(
     .clk(clk),
     .gated_clk(bist_clk),
     .rst_n(core_reset_n),
-    .start_toggle(bist_start_toggle),
+    .start_request(bist_start_request),
     .done_toggle(bist_done_toggle),
     .running(bist_running),
     .passed(bist_passed),
@@ -582,7 +592,7 @@ module asyut_l2 import asyut_pkg::*; #(
     .fail_map(bist_fail_map),
     .close_ports(bist_close),
     .quiet(quiet),
-    .any_dirty(|bank_dirty),
+    .any_dirty((|bank_dirty) | victims_speculative),
     .pipe_command(bist_pipe_command),
     .pipe_select(bist_pipe_select),
     .pipe_fail(bist_pipe_fail),

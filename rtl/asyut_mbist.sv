@@ -6,7 +6,7 @@ module asyut_mbist import asyut_pkg::*; #(
   input  logic clk,
   input  logic gated_clk,
   input  logic rst_n,
-  input  logic start_toggle,
+  input  logic start_request,
   output logic done_toggle,
   output logic running,
   output logic passed,
@@ -81,13 +81,13 @@ module asyut_mbist import asyut_pkg::*; #(
   logic command_data;
 
   // START REQUEST
-  // The TAP holds start_toggle high until it sees done_toggle change, and a run starts on the
+  // The TAP holds start_request high until it sees done_toggle change, and a run starts on the
   // rising level only. A TAP reset then drops the level without a run, and a request that rises
   // during a run is answered by that run.
   asyut_sync u_start_sync (
     .clk(clk),
     .rst_n(rst_n),
-    .d(start_toggle),
+    .d(start_request),
     .q(start_level)
   );
 

@@ -5,7 +5,7 @@ module asyut_tap (
   input  logic tms,
   input  logic tdi,
   output logic tdo,
-  output logic bist_start_toggle,
+  output logic bist_start_request,
   input  logic bist_done_toggle,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic bist_running,                   // the request flag gives the running bit
@@ -178,6 +178,6 @@ module asyut_tap (
     end
   end
 
-  assign bist_start_toggle = bist_request;
+  assign bist_start_request = bist_request;
 
 endmodule
