@@ -57,7 +57,7 @@ module asyut_mbist import asyut_pkg::*; #(
   logic start_seen;
   logic [1:0] settle;                          // edges since rst_n, up to 3
   logic settled;
-  logic start_request;
+  logic start_pending;
   logic settle_acknowledge;
   logic quiet_seen;
   logic dirty_seen;
@@ -92,7 +92,7 @@ module asyut_mbist import asyut_pkg::*; #(
   );
 
   assign settled = (settle == 2'd3);
-  assign start_request = settled & start_level & ~start_seen & ~active;
+  assign start_pending = settled & start_level & ~start_seen & ~active;
 
   // A request still high when rst_n ends is answered without a run, so that the TAP is released.
   assign settle_acknowledge = (settle == 2'd2) & start_level;
@@ -116,7 +116,7 @@ module asyut_mbist import asyut_pkg::*; #(
       active <= 1'b0;
       done_toggle <= 1'b0;
     end else begin
-      if (start_request) begin
+      if (start_pending) begin
         active <= 1'b1;
       end else if (state == FINISH) begin
         active <= 1'b0;
