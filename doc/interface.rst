@@ -148,9 +148,9 @@ The operation follows a four-phase handshake.
 1. The controller raises ``ckpt_req`` with ``ckpt_rollback`` stable.
 2. The first edge that samples ``ckpt_req`` high closes every port. Every request accepted up to and including that edge belongs to the epoch that the operation ends, and is answered before ``ckpt_ack`` rises.
 3. With every such request answered, the operation is applied at each bank in one cycle, and ``ckpt_ack`` rises. The ports reopen in the same cycle.
-4. ``ckpt_ack`` stays high until ``ckpt_req`` is sampled low, and falls at the next edge. A new operation starts only after ``ckpt_req`` has been seen low.
+4. ``ckpt_ack`` stays high until ``ckpt_req`` is sampled low, and falls at the next edge. A new operation starts only after ``ckpt_req`` has been seen low. A ``ckpt_req`` already high when ``rst_n`` ends starts an operation.
 
-A commit makes every store of the ending epoch committed. A rollback restores every word stored in that epoch to its value at the last completed commit (or its value in memory if no commit changed it since reset). Accepted requests of the epoch are completed before a rollback, and their stores are discarded with it.
+A commit makes every store of the ending epoch committed. A rollback restores every word stored in that epoch to its value at the last completed commit (or its value in memory if no commit changed it since reset). Accepted requests of the epoch are completed before a rollback, and their stores are discarded with it. A load of the ending epoch that is served during a rollback's drain may return the word's value from before the epoch, since the cores discard it with the epoch.
 
 During a commit the victim buffer's Speculative entries stay Speculative until the operation is applied. If a miss is parked on a full victim buffer during the drain, those entries turn Committed at once and start draining to memory, and later victims of that drain enter as Committed. A rollback frees the Speculative entries at once, and a Speculative victim evicted during its drain is dropped.
 
