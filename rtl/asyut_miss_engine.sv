@@ -150,7 +150,6 @@ module asyut_miss_engine import asyut_pkg::*, asyut_secded_pkg::*; #(
   logic way;                                 // hit way, or the victim way that the fill takes
   logic copy_store;                          // a store to a Dirty line, copied out before it writes
   logic [LINE_BITS-1:0] copy_line;
-  logic reserved;                            // a victim-buffer slot is held for the next push
   logic [WAYS-1:0] mended;
   logic [3:0] issue_count;
   logic [3:0] fill_count;
@@ -282,14 +281,12 @@ module asyut_miss_engine import asyut_pkg::*, asyut_secded_pkg::*; #(
   // CONTROL
   logic readout_done;
   logic push_done;
-  logic push_skip;
   logic push_beat;
   logic fill_done;
 
   assign readout_done = read_captured && read_captured_word == 3'd7;
-  assign push_skip = push_kind == PUSH_VICTIM && push_count == '0 && drop_speculative_victims;
   assign push_beat = (push_kind == PUSH_VICTIM) ? vb_push_ready : wb_push_ready;
-  assign push_done = push_skip || push_kind == PUSH_NONE || (push_beat && push_count == 4'd7);
+  assign push_done = push_kind == PUSH_NONE || (push_beat && push_count == 4'd7);
   assign fill_done = fill_beat && (from_victim_buffer ? vb_fill_last : mem_fill_last);
 
   always_comb begin
@@ -315,7 +312,7 @@ module asyut_miss_engine import asyut_pkg::*, asyut_secded_pkg::*; #(
           state_next = COPY_WAIT;
         end else if (present) begin
           state_next = SERVE;
-        end else if (state_valid[victim_way] && state_spec[victim_way] && !drop_speculative_victims && !reserved) begin
+        end else if (state_valid[victim_way] && state_spec[victim_way] && !drop_speculative_victims) begin
           state_next = RESERVE;
         end else if (state_valid[victim_way] && state_dirty[victim_way] && !(state_spec[victim_way] && drop_speculative_victims)) begin
           state_next = COPY_WAIT;
@@ -368,7 +365,7 @@ module asyut_miss_engine import asyut_pkg::*, asyut_secded_pkg::*; #(
         state_next = (|vb_match) ? FETCH : MEM_READ;
       end
       FETCH: begin
-        if (vb_fetch_ready) begin
+        if (vb_fetch_valid && vb_fetch_ready) begin
           state_next = FILL;
         end else if (!fetch_entry_holds) begin
           state_next = SOURCE;
@@ -492,7 +489,7 @@ module asyut_miss_engine import asyut_pkg::*, asyut_secded_pkg::*; #(
 
   // BUFFER HANDSHAKES
   assign vb_reserve_valid = state == RESERVE;
-  assign vb_push_valid = state == PUSH && push_kind == PUSH_VICTIM && !push_skip;
+  assign vb_push_valid = state == PUSH && push_kind == PUSH_VICTIM;
   assign vb_push_line = copy_line;
   assign vb_push_data = line_data[push_count[2:0]];
   assign vb_push_code = line_code[push_count[2:0]];
@@ -501,7 +498,7 @@ module asyut_miss_engine import asyut_pkg::*, asyut_secded_pkg::*; #(
   assign wb_push_line = copy_line;
   assign wb_push_data = line_data[push_count[2:0]];
   assign wb_push_last = push_count == 4'd7;
-  assign vb_fetch_valid = state == FETCH;
+  assign vb_fetch_valid = state == FETCH && fetch_entry_holds;
   assign vb_fetch_entry = fetch_entry;
   assign mem_read_valid = state == MEM_READ;
   assign mem_read_line = line;
@@ -565,7 +562,6 @@ module asyut_miss_engine import asyut_pkg::*, asyut_secded_pkg::*; #(
       push_kind <= PUSH_NONE;
       way <= 1'b0;
       copy_store <= 1'b0;
-      reserved <= 1'b0;
       mended <= '0;
       issue_count <= '0;
       fill_count <= '0;
@@ -613,9 +609,6 @@ module asyut_miss_engine import asyut_pkg::*, asyut_secded_pkg::*; #(
       end
 
       // victim-buffer slot
-      if (state == RESERVE && vb_reserve_ready) begin
-        reserved <= 1'b1;
-      end
       if (state == RESERVE && !vb_reserve_ready && drop_speculative_victims) begin
         push_kind <= PUSH_NONE;
       end
@@ -630,11 +623,8 @@ module asyut_miss_engine import asyut_pkg::*, asyut_secded_pkg::*; #(
       read_captured_word <= read_sent_word;
 
       // push
-      if (state == PUSH && !push_skip && push_kind != PUSH_NONE && push_beat) begin
+      if (state == PUSH && push_kind != PUSH_NONE && push_beat) begin
         push_count <= push_count + 1'b1;
-      end
-      if (state == PUSH && push_kind == PUSH_VICTIM && push_beat && push_count == 4'd7) begin
-        reserved <= 1'b0;
       end
       if (state == PUSH && push_done) begin
         copy_store <= 1'b0;
