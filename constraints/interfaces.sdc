@@ -69,7 +69,11 @@ set_output_delay {*}$clk_outside -min 0.0 $scan_outputs
 
 # RESETS
 # The three resets assert asynchronously, so each is bounded by one core period and has no hold check.
+# A zero input delay on each reset's own clock makes the pin a startpoint; the bound replaces its setup check.
 set async_resets [get_ports {rst_n cfg_rst_n jtag_trst_n}]
+set_input_delay 0.0 -clock clk [get_ports rst_n]
+set_input_delay 0.0 -clock cfg_clk [get_ports cfg_rst_n]
+set_input_delay 0.0 -clock jtag_tck [get_ports jtag_trst_n]
 set_max_delay 8.0 -ignore_clock_latency -from $async_resets
 set_false_path -hold -from $async_resets
 
