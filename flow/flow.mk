@@ -35,13 +35,13 @@ ORFS = nice $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(foreach cell,$(SRAM_CELLS),$(SRAM_VIEWS)/lef/$(cell).lef)
 
-.PHONY: synth floorplan place early timing picture check-floorplan ci-flow
+.PHONY: synth floorplan place early timing picture check-floorplan check-floorplan-fault ci-flow
 
 # SYNTHESIS
 synth:
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
 	@if $(STAMP) fresh $(STAMP_DIR)/synth --output $(RESULTS)/1_synth.odb --value "$(RTL_PARAMETERS)" \
-		$(RTL_FILES) design.json tools/synth.tcl tools/tools.mk $(CONSTRAINTS) flow/flow.mk; then \
+		$(RTL_FILES) design.json tools/synth.tcl tools/tools.mk $(CONSTRAINTS); then \
 		echo "synthesis is up to date"; \
 	else \
 		rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR) $(RESULTS) && \
@@ -50,14 +50,15 @@ synth:
 		echo "source $(PROJECT_ROOT)/$(SYNTH_SDC)" > $(RESULTS)/1_2_yosys.sdc && \
 		$(ORFS) do-1_synth && \
 		$(STAMP) save $(STAMP_DIR)/synth --value "$(RTL_PARAMETERS)" \
-			$(RTL_FILES) design.json tools/synth.tcl tools/tools.mk $(CONSTRAINTS) flow/flow.mk; \
+			$(RTL_FILES) design.json tools/synth.tcl tools/tools.mk $(CONSTRAINTS); \
 	fi
 
 # FLOORPLAN
 FLOORPLAN_INPUTS := $(STAMP_DIR)/synth flow/floorplan.py flow/scan_swap.tcl $(FLOW_SCRIPTS) $(HOOKS)
+SCAN_SETTINGS := --value "$(SCAN_TWINS) $(SCAN_EXCLUDE) $(SCAN_CHAINS)"
 
 floorplan: synth
-	@if $(STAMP) fresh $(STAMP_DIR)/floorplan --output $(RESULTS)/2_floorplan.odb $(FLOORPLAN_INPUTS); then \
+	@if $(STAMP) fresh $(STAMP_DIR)/floorplan --output $(RESULTS)/2_floorplan.def $(SCAN_SETTINGS) $(FLOORPLAN_INPUTS); then \
 		echo "floorplan is up to date"; \
 	else \
 		rm -rf $(FLOORPLAN_DIR) && mkdir -p $(FLOORPLAN_DIR) && \
@@ -66,7 +67,7 @@ floorplan: synth
 			$(foreach lef,$(KIT_LEFS),--lef $(lef)) --out $(FLOORPLAN_DIR) && \
 		$(ORFS) do-floorplan && \
 		STAGE=$(RESULTS)/2_floorplan $(call pnr_script,flow/write_def.tcl) && \
-		$(STAMP) save $(STAMP_DIR)/floorplan $(FLOORPLAN_INPUTS); \
+		$(STAMP) save $(STAMP_DIR)/floorplan $(SCAN_SETTINGS) $(FLOORPLAN_INPUTS); \
 	fi
 
 # PLACEMENT
@@ -103,4 +104,13 @@ check-floorplan: place
 		--plan $(FLOORPLAN_DIR)/floorplan.json --config flow/config.mk $(foreach lef,$(KIT_LEFS),--lef $(lef))
 
 # CONTINUOUS INTEGRATION
-ci-flow: timing check-floorplan early
+ci-flow: timing check-floorplan check-floorplan-fault early
+
+# FLOORPLAN CHECK ON A BAD INPUT
+# The victim buffer is turned R90 in a copy of the placed DEF, and the check must refuse it.
+check-floorplan-fault: place
+	sed -f tests/cases/check_floorplan_r90.sed $(RESULTS)/3_place.def > $(REPORT_DIR)/turned_macro.def
+	! python3 scripts/check_floorplan.py --def $(REPORT_DIR)/turned_macro.def --floorplan $(RESULTS)/2_floorplan.def \
+		--plan $(FLOORPLAN_DIR)/floorplan.json --config flow/config.mk $(foreach lef,$(KIT_LEFS),--lef $(lef)) \
+		> $(REPORT_DIR)/turned_macro.log
+	grep "macro u_victim_buffer.u_data_ram.u_macro is E" $(REPORT_DIR)/turned_macro.log

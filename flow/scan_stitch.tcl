@@ -44,6 +44,20 @@ proc serpentine {members downward} {
     return $ordered
 }
 
+# PORT BUFFERS
+proc port_buffer {block port} {
+    set bterm [$block findBTerm $port]
+    set master [[ord::get_db] findMaster sg13g2_buf_2]
+    set buffer [odb::dbInst_create $block $master "scan_port_buffer_[$bterm getId]"]
+    set core [$block getCoreArea]
+    set box [$bterm getBBox]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$box xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$box yMin]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
 set flops [lsort -integer -index 1 $flops]
 set share [expr {double($count) / $chains}]
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -57,10 +71,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
     # CHAIN HEAD
     set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set buffered 0
     foreach iterm [$head getITerms] {
         if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
             set head [[[$iterm getInst] findITerm X] getNet]
+            set buffered 1
         }
+    }
+    if {!$buffered} {
+        set buffer [port_buffer $block "scan_in\[$chain\]"]
+        [$buffer findITerm A] connect $head
+        set head [odb::dbNet_create $block "scan_head_$chain"]
+        [$buffer findITerm X] connect $head
     }
 
     # LINKS
@@ -79,7 +101,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
 
     # CHAIN TAIL
-    # The RTL ties scan_out low; the tie gives way to the last flop, behind the port buffer if there is one.
+    # The RTL ties scan_out low; the tie gives way to the last flop through a port buffer.
     set tail [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set driver ""
     foreach iterm [$tail getITerms] {
@@ -90,18 +112,24 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set tied [$input getNet]
         $input disconnect
         $input connect $previous
-    } else {
-        set tied $tail
-        [$block findBTerm "scan_out\[$chain\]"] connect $previous
-    }
-    foreach iterm [$tied getITerms] {
-        set inst [$iterm getInst]
-        if {[string match sg13g2_tie* [[$inst getMaster] getName]] && [llength [$tied getITerms]] == 1} {
-            odb::dbInst_destroy $inst
+        foreach iterm [$tied getITerms] {
+            if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+                odb::dbInst_destroy [$iterm getInst]
+            }
         }
-    }
-    if {![llength [$tied getITerms]] && ![llength [$tied getBTerms]]} {
-        odb::dbNet_destroy $tied
+        if {![llength [$tied getITerms]]} {
+            odb::dbNet_destroy $tied
+        }
+    } else {
+        if {$driver ne ""} {
+            if {![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] || [llength [$tail getITerms]] > 1} {
+                error "scan stitch: scan_out\[$chain\] is driven by logic, not by a tie"
+            }
+            odb::dbInst_destroy [$driver getInst]
+        }
+        set buffer [port_buffer $block "scan_out\[$chain\]"]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm X] connect $tail
     }
     puts "scan stitch: chain $chain has [llength $order] flops"
 }

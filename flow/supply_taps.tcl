@@ -24,9 +24,13 @@ foreach net_name {VDD VSS} {
         error "supply taps: $net_name has no TopMetal1 strap"
     }
 
+    # The grid puts pins on every strap end at the die edge; the taps replace them as the block's supply pins.
     set bterm [$block findBTerm $net_name]
     if {$bterm eq "NULL"} {
         set bterm [odb::dbBTerm_create $net $net_name]
+    }
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
     }
     $bterm setSigType [$net getSigType]
     $bterm setIoType INOUT
