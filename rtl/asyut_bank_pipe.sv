@@ -123,12 +123,9 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
   logic queue_match;
   logic enqueue_valid;
   logic [PORTS-1:0][COUNT_BITS-1:0] free_count;
-  logic select_valid;
-  logic [ENTRY_BITS-1:0] select_entry;
-  request_t select_request;
-  logic follow_valid;
-  logic [ENTRY_BITS-1:0] follow_entry;
-  request_t follow_request;
+  logic pick_valid;
+  logic [ENTRY_BITS-1:0] pick_entry;
+  request_t pick_request;
   logic take_valid;
   logic [ENTRY_BITS-1:0] take_entry;
   logic dequeue_valid;
@@ -488,12 +485,10 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
     .enqueue_request(t_request),
     .free_count(free_count),
     .retry_parked(retry_parked),
-    .select_valid(select_valid),
-    .select_entry(select_entry),
-    .select_request(select_request),
-    .follow_valid(follow_valid),
-    .follow_entry(follow_entry),
-    .follow_request(follow_request),
+    .follow(engine_active),
+    .pick_valid(pick_valid),
+    .pick_entry(pick_entry),
+    .pick_request(pick_request),
     .take_valid(take_valid),
     .take_entry(take_entry),
     .dequeue_valid(dequeue_valid),
@@ -508,12 +503,9 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
   asyut_miss_engine #(.PIPELINES(PIPELINES)) u_miss_engine (
     .clk(clk),
     .rst_n(rst_n),
-    .select_valid(select_valid),
-    .select_entry(select_entry),
-    .select_request(select_request),
-    .follow_valid(follow_valid),
-    .follow_entry(follow_entry),
-    .follow_request(follow_request),
+    .pick_valid(pick_valid),
+    .pick_entry(pick_entry),
+    .pick_request(pick_request),
     .take_valid(take_valid),
     .take_entry(take_entry),
     .dequeue_valid(dequeue_valid),
@@ -656,6 +648,13 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
     end
   end
 
+  // A store at M and a merge at E never meet, so they share one encoder.
+  logic [63:0] store_data;
+  logic [13:0] store_code;
+
+  assign store_data = (d_valid && d_action == ACTION_MERGE) ? e_merged : a_request.wdata;
+  assign store_code = word_encode(store_data);
+
   always_comb begin
     if (engine_data_enable) begin
       data_addr = engine_data_addr;
@@ -665,15 +664,15 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
       code_mask = '1;
     end else if (e_write) begin
       data_addr = {d_set, d_request.addr[5:3]};
-      data_wdata = e_merged;
+      data_wdata = store_data;
       data_mask = '1;
-      code_wdata = code_to_macro(word_encode(e_merged));
+      code_wdata = code_to_macro(store_code);
       code_mask = '1;
     end else begin
       data_addr = {a_set, a_request.addr[5:3]};
-      data_wdata = a_request.wdata;
+      data_wdata = store_data;
       data_mask = store_mask;
-      code_wdata = code_to_macro(word_encode(a_request.wdata));
+      code_wdata = code_to_macro(store_code);
       code_mask = store_code_mask;
     end
   end
@@ -692,10 +691,12 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
   end
 
   // ERROR INJECTION
-  // The flip goes into the next write of the target macro only. The used flag holds the bank busy
-  // until the control registers clear armed, so it is never left set with the clock stopped.
+  // The flip sits on the target macro's data pins whenever injection is armed, and counts only at a
+  // write, so the write decision stays off the data path. The used flag holds the bank busy until
+  // the control registers clear armed, so it is never left set with the clock stopped.
   logic inject_used;
   logic inject_open;
+  logic inject_write;
   logic [63:0] inject_flip;
   logic [SLOTS-1:0] inject_tag;
   logic [SLOTS-1:0][WAYS-1:0] inject_data;
@@ -705,29 +706,38 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
   assign inject_flip = (64'd1 << inject.bit_first) | (inject.flip_second ? (64'd1 << inject.bit_second) : 64'd0);
 
   always_comb begin
+    inject_write = 1'b0;
     for (int j = 0; j < SLOTS; j++) begin
       logic target_bank;
       target_bank = inject_open && inject.bank == 2'(INDEX + j * PIPELINES);
-      inject_tag[j] = target_bank && inject.target == INJECT_TAG && tag_write[j];
+      inject_tag[j] = target_bank && inject.target == INJECT_TAG;
       tag_pin_wdata[j] = tag_wdata ^ (inject_tag[j] ? inject_flip : 64'd0);
+      if (inject_tag[j] && tag_write[j]) begin
+        inject_write = 1'b1;
+      end
       for (int w = 0; w < WAYS; w++) begin
-        inject_data[j][w] = target_bank && inject.target == INJECT_DATA && inject.way == 1'(w) && data_write[j][w];
-        inject_code[j][w] = target_bank && inject.target == INJECT_CODE && inject.way == 1'(w) && data_write[j][w];
+        inject_data[j][w] = target_bank && inject.target == INJECT_DATA && inject.way == 1'(w);
+        inject_code[j][w] = target_bank && inject.target == INJECT_CODE && inject.way == 1'(w);
         data_pin_wdata[j][w] = data_wdata ^ (inject_data[j][w] ? inject_flip : 64'd0);
         code_pin_wdata[j][w] = code_wdata ^ (inject_code[j][w] ? inject_flip[15:0] : 16'd0);
+        if ((inject_data[j][w] || inject_code[j][w]) && data_write[j][w]) begin
+          inject_write = 1'b1;
+        end
       end
     end
   end
 
-  assign inject_done = |inject_tag || |inject_data || |inject_code;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       inject_used <= 1'b0;
-    end else if (inject_done) begin
-      inject_used <= 1'b1;
-    end else if (!inject.armed) begin
-      inject_used <= 1'b0;
+      inject_done <= 1'b0;
+    end else begin
+      inject_done <= inject_write;
+      if (inject_write) begin
+        inject_used <= 1'b1;
+      end else if (!inject.armed) begin
+        inject_used <= 1'b0;
+      end
     end
   end
 

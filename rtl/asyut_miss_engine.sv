@@ -9,12 +9,9 @@ module asyut_miss_engine import asyut_pkg::*, asyut_secded_pkg::*; #(
   input  logic rst_n,
 
   // MISS QUEUE
-  input  logic select_valid,
-  input  logic [ENTRY_BITS-1:0] select_entry,
-  input  request_t select_request,
-  input  logic follow_valid,
-  input  logic [ENTRY_BITS-1:0] follow_entry,
-  input  request_t follow_request,
+  input  logic pick_valid,
+  input  logic [ENTRY_BITS-1:0] pick_entry,
+  input  request_t pick_request,
   output logic take_valid,
   output logic [ENTRY_BITS-1:0] take_entry,
   output logic dequeue_valid,
@@ -118,6 +115,7 @@ module asyut_miss_engine import asyut_pkg::*, asyut_secded_pkg::*; #(
     IDLE,
     WAIT_BANK,                               // X stopped, waiting for X to E to empty
     TAG_WAIT,
+    TAG_VIEW,
     TAG_CHECK,                               // mend tag errors one way at a time, then decide
     RESERVE,
     COPY_WAIT,                               // wait until neither buffer holds the line
@@ -150,6 +148,7 @@ module asyut_miss_engine import asyut_pkg::*, asyut_secded_pkg::*; #(
   logic way;                                 // hit way, or the victim way that the fill takes
   logic copy_store;                          // a store to a Dirty line, copied out before it writes
   logic [LINE_BITS-1:0] copy_line;
+  tag_check_t [WAYS-1:0] view;
   logic [WAYS-1:0] mended;
   logic [3:0] issue_count;
   logic [3:0] fill_count;
@@ -180,6 +179,7 @@ module asyut_miss_engine import asyut_pkg::*, asyut_secded_pkg::*; #(
   assign slot = SLOT_BITS'(int'(bank_of(request.addr)) / PIPELINES);
 
   // LOOKUP
+  // The tag word is checked in TAG_VIEW and held, so that mending and the decision start from flops.
   logic [WAYS-1:0] tag_error;
   logic [WAYS-1:0] hit;
   logic present;
@@ -190,8 +190,8 @@ module asyut_miss_engine import asyut_pkg::*, asyut_secded_pkg::*; #(
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      tag_error[w] = state_valid[w] && (tag_view[w].corrected || tag_view[w].uncorrectable) && !mended[w];
-      hit[w] = state_valid[w] && tag_view[w].tag == tag;
+      tag_error[w] = state_valid[w] && (view[w].corrected || view[w].uncorrectable) && !mended[w];
+      hit[w] = state_valid[w] && view[w].tag == tag;
       clean[w] = state_valid[w] && !state_dirty[w];
     end
   end
@@ -242,41 +242,49 @@ module asyut_miss_engine import asyut_pkg::*, asyut_secded_pkg::*; #(
 
   assign fetch_entry_holds = vb_match[fetch_entry];
 
-  // READ-OUT AND FILL WORDS
+  // FILL STAGING
+  // Each fill beat is held for a cycle before its check and code, since it arrives late from the buffers.
+  logic fill_beat;
+  logic fill_last;
+  logic staged;
+  logic [2:0] staged_word;
+  logic [63:0] staged_data;
+  logic [CODE_BITS-1:0] staged_code;
+  half_check_t [1:0] staged_check;
+  logic staged_double;
+  logic staged_single;
+  logic [63:0] staged_corrected;
+
+  assign fill_beat = state == FILL && (from_victim_buffer ? vb_fill_valid : mem_fill_valid);
+  assign fill_last = from_victim_buffer ? vb_fill_last : mem_fill_last;
+  assign staged_check[0] = half_decode(staged_data[31:0], staged_code[6:0]);
+  assign staged_check[1] = half_decode(staged_data[63:32], staged_code[13:7]);
+  assign staged_double = from_victim_buffer && (staged_check[1].uncorrectable || staged_check[0].uncorrectable);
+  assign staged_single = from_victim_buffer && (staged_check[1].corrected || staged_check[0].corrected) && !staged_double;
+  assign staged_corrected = from_victim_buffer ? {staged_check[1].data, staged_check[0].data} : staged_data;
+
+  // WORDS INTO THE LINE BUFFER
+  // Read-out and fill never overlap, so they share one encoder. A word with a double error keeps its code.
   logic readout_double;
   logic readout_single;
   logic [63:0] readout_data;
-  logic [CODE_BITS-1:0] readout_code;
-  half_check_t [1:0] fill_check;
-  logic fill_double;
-  logic fill_single;
-  logic [63:0] fill_data;
-  logic [CODE_BITS-1:0] fill_code;
-  logic fill_beat;
+  logic [63:0] encode_data;
+  logic [CODE_BITS-1:0] encode_code;
 
   assign readout_double = word_view[1].uncorrectable || word_view[0].uncorrectable;
   assign readout_single = (word_view[1].corrected || word_view[0].corrected) && !readout_double;
   assign readout_data = {word_view[1].data, word_view[0].data};
-  assign readout_code = readout_double ? word_view_code : word_encode(readout_data);
+  assign encode_data = (state == READOUT) ? readout_data : staged_corrected;
+  assign encode_code = word_encode(encode_data);
 
-  assign fill_check[0] = half_decode(vb_fill_data[31:0], vb_fill_code[6:0]);
-  assign fill_check[1] = half_decode(vb_fill_data[63:32], vb_fill_code[13:7]);
-  assign fill_double = from_victim_buffer && (fill_check[1].uncorrectable || fill_check[0].uncorrectable);
-  assign fill_single = from_victim_buffer && (fill_check[1].corrected || fill_check[0].corrected) && !fill_double;
-  assign fill_beat = from_victim_buffer ? vb_fill_valid : mem_fill_valid;
+  // LINE BUFFER READ
+  logic [2:0] line_word;
+  logic [63:0] line_word_data;
+  logic [CODE_BITS-1:0] line_word_code;
 
-  always_comb begin
-    if (!from_victim_buffer) begin
-      fill_data = mem_fill_data;
-      fill_code = word_encode(mem_fill_data);
-    end else if (fill_double) begin
-      fill_data = vb_fill_data;
-      fill_code = vb_fill_code;
-    end else begin
-      fill_data = {fill_check[1].data, fill_check[0].data};
-      fill_code = word_encode(fill_data);
-    end
-  end
+  assign line_word = (state == PUSH) ? push_count[2:0] : fill_count[2:0];
+  assign line_word_data = line_data[line_word];
+  assign line_word_code = line_code[line_word];
 
   // CONTROL
   logic readout_done;
@@ -287,13 +295,13 @@ module asyut_miss_engine import asyut_pkg::*, asyut_secded_pkg::*; #(
   assign readout_done = read_captured && read_captured_word == 3'd7;
   assign push_beat = (push_kind == PUSH_VICTIM) ? vb_push_ready : wb_push_ready;
   assign push_done = push_kind == PUSH_NONE || (push_beat && push_count == 4'd7);
-  assign fill_done = fill_beat && (from_victim_buffer ? vb_fill_last : mem_fill_last);
+  assign fill_done = fill_beat && fill_last;
 
   always_comb begin
     state_next = state;
     case (state)
       IDLE: begin
-        if (select_valid) begin
+        if (pick_valid) begin
           state_next = WAIT_BANK;
         end
       end
@@ -303,6 +311,9 @@ module asyut_miss_engine import asyut_pkg::*, asyut_secded_pkg::*; #(
         end
       end
       TAG_WAIT: begin
+        state_next = TAG_VIEW;
+      end
+      TAG_VIEW: begin
         state_next = TAG_CHECK;
       end
       TAG_CHECK: begin
@@ -314,7 +325,7 @@ module asyut_miss_engine import asyut_pkg::*, asyut_secded_pkg::*; #(
           state_next = SERVE;
         end else if (state_valid[victim_way] && state_spec[victim_way] && !drop_speculative_victims) begin
           state_next = RESERVE;
-        end else if (state_valid[victim_way] && state_dirty[victim_way] && !(state_spec[victim_way] && drop_speculative_victims)) begin
+        end else if (state_valid[victim_way] && state_dirty[victim_way] && !state_spec[victim_way]) begin
           state_next = COPY_WAIT;
         end else begin
           state_next = CHOOSE;
@@ -349,7 +360,7 @@ module asyut_miss_engine import asyut_pkg::*, asyut_secded_pkg::*; #(
         if (pipeline_empty) begin
           if (copy_store) begin
             state_next = PUSH;
-          end else if (follow_valid) begin
+          end else if (pick_valid) begin
             state_next = WAIT_BANK;
           end else begin
             state_next = IDLE;
@@ -382,7 +393,7 @@ module asyut_miss_engine import asyut_pkg::*, asyut_secded_pkg::*; #(
         end
       end
       FILL_BANK: begin
-        if (pipeline_empty) begin
+        if (pipeline_empty && !staged) begin
           state_next = WRITE_FILL;
         end
       end
@@ -400,7 +411,7 @@ module asyut_miss_engine import asyut_pkg::*, asyut_secded_pkg::*; #(
         state_next = FAIL_NEXT;
       end
       FAIL_NEXT: begin
-        if (follow_valid) begin
+        if (pick_valid) begin
           state_next = FAIL_ANSWER;
         end else if (pipeline_empty) begin
           state_next = IDLE;
@@ -417,12 +428,9 @@ module asyut_miss_engine import asyut_pkg::*, asyut_secded_pkg::*; #(
   assign busy = state != IDLE;
 
   // QUEUE HANDSHAKE
-  logic take_follow;
-
-  assign take_follow = (state == DRAIN && pipeline_empty && !copy_store && follow_valid)
-                    || (state == FAIL_NEXT && follow_valid);
-  assign take_valid = (state == IDLE && select_valid) || take_follow;
-  assign take_entry = (state == IDLE) ? select_entry : follow_entry;
+  // Outside IDLE the queue picks only entries of the engine's line, which are served while the bank is held.
+  assign take_valid = pick_valid && (state == IDLE || (state == DRAIN && pipeline_empty && !copy_store) || state == FAIL_NEXT);
+  assign take_entry = pick_entry;
   assign dequeue_valid = state == SERVE || state == FAIL_ANSWER;
   assign dequeue_entry = entry;
   assign park_valid = state == RESERVE && !vb_reserve_ready && !drop_speculative_victims && vb_full;
@@ -444,7 +452,7 @@ module asyut_miss_engine import asyut_pkg::*, asyut_secded_pkg::*; #(
 
   always_comb begin
     tag_mask = '0;
-    tag_wdata = {tag_entry(tag_view[1].tag), tag_entry(tag_view[0].tag)};
+    tag_wdata = {tag_entry(view[1].tag), tag_entry(view[0].tag)};
     if (state == WRITE_FILL) begin
       tag_mask[way * 32 +: 32] = '1;
       tag_wdata = {2{tag_entry(tag)}};
@@ -457,8 +465,8 @@ module asyut_miss_engine import asyut_pkg::*, asyut_secded_pkg::*; #(
   assign data_write = state == WRITE_FILL;
   assign data_way = way;
   assign data_addr = {set, (state == WRITE_FILL) ? fill_count[2:0] : issue_count[2:0]};
-  assign data_wdata = line_data[fill_count[2:0]];
-  assign code_wdata = line_code[fill_count[2:0]];
+  assign data_wdata = line_word_data;
+  assign code_wdata = line_word_code;
 
   // LINE STATE COMMANDS
   logic mend_lost;
@@ -471,7 +479,7 @@ module asyut_miss_engine import asyut_pkg::*, asyut_secded_pkg::*; #(
     update_valid = 1'b0;
     update_ways = '0;
     update_state = 3'b000;
-    if (state == TAG_CHECK && |tag_error && tag_view[mend_way].uncorrectable) begin
+    if (state == TAG_CHECK && |tag_error && view[mend_way].uncorrectable) begin
       update_valid = 1'b1;
       update_ways[mend_way] = 1'b1;
     end else if (state == CHOOSE) begin
@@ -491,12 +499,12 @@ module asyut_miss_engine import asyut_pkg::*, asyut_secded_pkg::*; #(
   assign vb_reserve_valid = state == RESERVE;
   assign vb_push_valid = state == PUSH && push_kind == PUSH_VICTIM;
   assign vb_push_line = copy_line;
-  assign vb_push_data = line_data[push_count[2:0]];
-  assign vb_push_code = line_code[push_count[2:0]];
+  assign vb_push_data = line_word_data;
+  assign vb_push_code = line_word_code;
   assign vb_push_last = push_count == 4'd7;
   assign wb_push_valid = state == PUSH && push_kind == PUSH_WRITEBACK;
   assign wb_push_line = copy_line;
-  assign wb_push_data = line_data[push_count[2:0]];
+  assign wb_push_data = line_word_data;
   assign wb_push_last = push_count == 4'd7;
   assign vb_fetch_valid = state == FETCH && fetch_entry_holds;
   assign vb_fetch_entry = fetch_entry;
@@ -527,14 +535,14 @@ module asyut_miss_engine import asyut_pkg::*, asyut_secded_pkg::*; #(
     error_recoverable = 1'b0;
     error_lost = 1'b0;
     if (report_mend) begin
-      event_corrected = tag_view[mend_way].corrected;
-      event_uncorrectable = tag_view[mend_way].uncorrectable;
+      event_corrected = view[mend_way].corrected;
+      event_uncorrectable = view[mend_way].uncorrectable;
       event_log = 1'b1;
       event_log_tag = 1'b1;
-      event_log_lost = tag_view[mend_way].uncorrectable && mend_lost;
+      event_log_lost = view[mend_way].uncorrectable && mend_lost;
       event_log_way = mend_way;
-      error_recoverable = tag_view[mend_way].uncorrectable && mend_speculative;
-      error_lost = tag_view[mend_way].uncorrectable && mend_lost;
+      error_recoverable = view[mend_way].uncorrectable && mend_speculative;
+      error_lost = view[mend_way].uncorrectable && mend_lost;
     end else if (report_readout) begin
       event_corrected = readout_single;
       event_uncorrectable = readout_double;
@@ -574,6 +582,8 @@ module asyut_miss_engine import asyut_pkg::*, asyut_secded_pkg::*; #(
       fill_speculative <= 1'b0;
       fill_failed <= 1'b0;
       fetch_entry <= '0;
+      staged <= 1'b0;
+      staged_word <= '0;
     end else begin
       state <= state_next;
 
@@ -638,7 +648,9 @@ module asyut_miss_engine import asyut_pkg::*, asyut_secded_pkg::*; #(
         fill_failed <= 1'b0;
         fill_speculative <= 1'b0;
       end
-      if (state == FILL && fill_beat) begin
+      staged <= fill_beat;
+      if (fill_beat) begin
+        staged_word <= fill_count[2:0];
         fill_count <= fill_count + 1'b1;
         if (!from_victim_buffer && mem_fill_error) begin
           fill_failed <= 1'b1;
@@ -658,22 +670,27 @@ module asyut_miss_engine import asyut_pkg::*, asyut_secded_pkg::*; #(
 
   always_ff @(posedge clk) begin
     if (take_valid) begin
-      request <= (state == IDLE) ? select_request : follow_request;
+      request <= pick_request;
     end
-    if (state == TAG_CHECK && !(|tag_error) && !present) begin
-      copy_line <= {tag_view[victim_way].tag, set, bank_of(request.addr)};
-    end else if (state == TAG_CHECK && !(|tag_error)) begin
-      copy_line <= line;
+    if (state == TAG_VIEW) begin
+      view <= tag_view;
+    end
+    if (state == TAG_CHECK && !(|tag_error)) begin
+      copy_line <= present ? line : {view[victim_way].tag, set, bank_of(request.addr)};
+    end
+    if (fill_beat) begin
+      staged_data <= from_victim_buffer ? vb_fill_data : mem_fill_data;
+      staged_code <= vb_fill_code;
     end
     if (state == READOUT && read_captured) begin
       line_data[read_captured_word] <= readout_data;
-      line_code[read_captured_word] <= readout_code;
+      line_code[read_captured_word] <= readout_double ? word_view_code : encode_code;
     end
-    if (state == FILL && fill_beat) begin
-      line_data[fill_count[2:0]] <= fill_data;
-      line_code[fill_count[2:0]] <= fill_code;
-      line_corrected[fill_count[2:0]] <= fill_single;
-      line_uncorrectable[fill_count[2:0]] <= fill_double;
+    if (staged) begin
+      line_data[staged_word] <= staged_double ? staged_data : staged_corrected;
+      line_code[staged_word] <= staged_double ? staged_code : encode_code;
+      line_corrected[staged_word] <= staged_single;
+      line_uncorrectable[staged_word] <= staged_double;
     end
   end
 

@@ -19,12 +19,10 @@ module asyut_miss_queue import asyut_pkg::*; #(
 
   // ENGINE SELECTION
   input  logic retry_parked,
-  output logic select_valid,
-  output logic [ENTRY_BITS-1:0] select_entry,
-  output request_t select_request,
-  output logic follow_valid,                 // oldest entry that can go, of the compared line
-  output logic [ENTRY_BITS-1:0] follow_entry,
-  output request_t follow_request,
+  input  logic follow,                       // pick only entries of the compared line
+  output logic pick_valid,
+  output logic [ENTRY_BITS-1:0] pick_entry,
+  output request_t pick_request,
   input  logic take_valid,
   input  logic [ENTRY_BITS-1:0] take_entry,
   input  logic dequeue_valid,
@@ -126,46 +124,34 @@ module asyut_miss_queue import asyut_pkg::*; #(
   // OLDEST ENTRY THAT CAN GO
   // An entry waits while an older entry of its line is queued, and a parked entry waits for a victim-buffer slot.
   logic [ENTRIES-1:0] ready;
-  logic [ENTRIES-1:0] oldest_ready;
-  logic [ENTRIES-1:0] oldest_follow;
+  logic [ENTRIES-1:0] oldest;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      ready[e] = valid[e] && !(|blocked[e]) && (!parked[e] || retry_parked);
+      ready[e] = valid[e] && !(|blocked[e]) && (!parked[e] || retry_parked) && (!follow || match[e]);
     end
     for (int e = 0; e < ENTRIES; e++) begin
-      oldest_ready[e] = ready[e];
-      oldest_follow[e] = ready[e] && match[e];
+      oldest[e] = ready[e];
       for (int f = 0; f < ENTRIES; f++) begin
         if (ready[f] && older[f][e]) begin
-          oldest_ready[e] = 1'b0;
-        end
-        if (ready[f] && match[f] && older[f][e]) begin
-          oldest_follow[e] = 1'b0;
+          oldest[e] = 1'b0;
         end
       end
     end
   end
 
   always_comb begin
-    select_valid = 1'b0;
-    select_entry = '0;
-    follow_valid = 1'b0;
-    follow_entry = '0;
+    pick_valid = 1'b0;
+    pick_entry = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (oldest_ready[e]) begin
-        select_valid = 1'b1;
-        select_entry = ENTRY_BITS'(e);
-      end
-      if (oldest_follow[e]) begin
-        follow_valid = 1'b1;
-        follow_entry = ENTRY_BITS'(e);
+      if (oldest[e]) begin
+        pick_valid = 1'b1;
+        pick_entry = ENTRY_BITS'(e);
       end
     end
   end
 
-  assign select_request = request[select_entry];
-  assign follow_request = request[follow_entry];
+  assign pick_request = request[pick_entry];
 
   // STATUS
   always_comb begin
