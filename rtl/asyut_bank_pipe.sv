@@ -77,6 +77,11 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
     return SLOT_BITS'(int'(bank_of(addr)) / PIPELINES);
   endfunction
 
+  // Slot numbers index the per-bank arrays, which have one entry when each pipeline serves one bank.
+  function automatic int unsigned slot_index(input logic [SLOT_BITS-1:0] slot);
+    return (SLOTS > 1) ? int'(slot) : 0;
+  endfunction
+
   function automatic logic whole_halves(input logic [7:0] be);
     return (be[3:0] == 4'h0 || be[3:0] == 4'hF) && (be[7:4] == 4'h0 || be[7:4] == 4'hF);
   endfunction
@@ -225,7 +230,7 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
   logic [WAYS-1:0][17:0] tag_stored;
 
   assign view_slot = engine_active ? engine_slot : t_slot;
-  assign tag_word = tag_capture[view_slot];
+  assign tag_word = tag_capture[slot_index(view_slot)];
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
@@ -248,9 +253,9 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
 
   assign t_set = set_of(t_request.addr);
   assign lookup_set = engine_active ? set_of(engine_request.addr) : t_set;
-  assign t_state_valid = lookup_valid[t_slot];
-  assign t_state_dirty = lookup_dirty[t_slot];
-  assign t_state_spec = lookup_spec[t_slot];
+  assign t_state_valid = lookup_valid[slot_index(t_slot)];
+  assign t_state_dirty = lookup_dirty[slot_index(t_slot)];
+  assign t_state_spec = lookup_spec[slot_index(t_slot)];
 
   always_comb begin
     t_tag_error = 1'b0;
@@ -355,8 +360,8 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
   logic word_double;
   logic word_single;
 
-  assign word_data = data_capture[word_slot][word_way];
-  assign word_code = code_from_macro(code_capture[word_slot][word_way]);
+  assign word_data = data_capture[slot_index(word_slot)][word_way];
+  assign word_code = code_from_macro(code_capture[slot_index(word_slot)][word_way]);
   assign word_view[0] = half_decode(word_data[31:0], word_code[6:0]);
   assign word_view[1] = half_decode(word_data[63:32], word_code[13:7]);
   assign word_double = word_view[1].uncorrectable || word_view[0].uncorrectable;
@@ -390,8 +395,8 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
 
   // A double error in a Clean line invalidates it, unless a store at M makes it Speculative in this cycle.
   assign e_write = d_valid && d_action == ACTION_MERGE && !word_double;
-  assign e_clean = check_valid[d_slot][d_way] && !check_dirty[d_slot][d_way];
-  assign e_lost = e_double && check_valid[d_slot][d_way] && check_dirty[d_slot][d_way] && !check_spec[d_slot][d_way];
+  assign e_clean = check_valid[slot_index(d_slot)][d_way] && !check_dirty[slot_index(d_slot)][d_way];
+  assign e_lost = e_double && check_valid[slot_index(d_slot)][d_way] && check_dirty[slot_index(d_slot)][d_way] && !check_spec[slot_index(d_slot)][d_way];
   assign e_overlap = a_store && a_slot == d_slot && a_set == d_set && a_way == d_way;
   assign e_invalidate = e_double && e_clean && !e_overlap;
   assign e_fail_load = d_valid && d_action == ACTION_FAIL && !d_request.write;
@@ -475,6 +480,14 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
 
   assign pipeline_empty = !x_valid && !t_valid && !m_valid && !d_valid;
 
+  // ISSUE AND MACRO CHECKS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n) begin
+      assert (!req_valid || accept[req.port]);
+      assert ($onehot0({engine_data_enable, e_write, a_read || a_store}));
+    end
+  end
+
   // MISS QUEUE
   asyut_miss_queue #(.SLOTS(SLOTS)) u_miss_queue (
     .clk(clk),
@@ -532,10 +545,10 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
     .code_wdata(engine_code_wdata),
     .word_view(word_view),
     .word_view_code(word_code),
-    .state_valid(lookup_valid[engine_slot]),
-    .state_dirty(lookup_dirty[engine_slot]),
-    .state_spec(lookup_spec[engine_slot]),
-    .state_lru(lookup_lru[engine_slot]),
+    .state_valid(lookup_valid[slot_index(engine_slot)]),
+    .state_dirty(lookup_dirty[slot_index(engine_slot)]),
+    .state_spec(lookup_spec[slot_index(engine_slot)]),
+    .state_lru(lookup_lru[slot_index(engine_slot)]),
     .update_valid(engine_update_valid),
     .update_ways(engine_update_ways),
     .update_state(engine_update_state),

@@ -80,6 +80,13 @@ module asyut_miss_queue import asyut_pkg::*; #(
     end
   end
 
+  // A request at M joins only while its port's share has room, which the issue control ensures.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n) begin
+      assert (!enqueue_valid || enqueue_room);
+    end
+  end
+
   // ENTRIES
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
