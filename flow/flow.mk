@@ -1,7 +1,8 @@
 # BUILD LAYOUT
 DESIGN := asyut_l2
+VARIANT ?= base
 PROJECT_ROOT := $(CURDIR)
-BUILD_DIR := $(PROJECT_ROOT)/build/$(DESIGN)
+BUILD_DIR := $(PROJECT_ROOT)/build/$(DESIGN)/$(VARIANT)
 SYNTH_DIR := $(BUILD_DIR)/synth
 FLOORPLAN_DIR := $(BUILD_DIR)/floorplan
 STAMP_DIR := $(BUILD_DIR)/stamps
@@ -71,15 +72,18 @@ floorplan: synth
 	fi
 
 # PLACEMENT
-PLACE_INPUTS := $(STAMP_DIR)/floorplan flow/scan_stitch.tcl
+# Timing is repaired once on placement-estimated wires, and the repaired database becomes the placed one.
+PLACE_INPUTS := $(STAMP_DIR)/floorplan flow/scan_stitch.tcl flow/fanout_tree.tcl
+PLACE_STEPS := do-place do-3_6_place_repair_timing
 
 place: floorplan
-	@if $(STAMP) fresh $(STAMP_DIR)/place --output $(RESULTS)/3_place.def $(PLACE_INPUTS); then \
+	@if $(STAMP) fresh $(STAMP_DIR)/place --output $(RESULTS)/3_place.def --value "$(PLACE_STEPS)" $(PLACE_INPUTS); then \
 		echo "placement is up to date"; \
 	else \
-		$(ORFS) do-place && \
+		$(ORFS) $(PLACE_STEPS) && \
+		cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb && \
 		STAGE=$(RESULTS)/3_place $(call pnr_script,flow/write_def.tcl) && \
-		$(STAMP) save $(STAMP_DIR)/place $(PLACE_INPUTS); \
+		$(STAMP) save $(STAMP_DIR)/place --value "$(PLACE_STEPS)" $(PLACE_INPUTS); \
 	fi
 
 # PLACED TIMING
@@ -105,6 +109,7 @@ check-floorplan: place
 
 # CONTINUOUS INTEGRATION
 ci-flow: timing check-floorplan check-floorplan-fault early
+	python3 flow/ci_gate.py --reports $(REPORT_DIR) --design $(DESIGN) --pending signoff/pending
 
 # FLOORPLAN CHECK ON A BAD INPUT
 # The victim buffer is turned R90 in a copy of the placed DEF, and the check must refuse it.

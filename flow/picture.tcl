@@ -3,5 +3,6 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(DEF)
 
-# The supply grid would hide the cells, so it is left out of the picture.
-save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)
+# The cells are too small to draw at this scale, so their density is shown instead, without the supply grid.
+save_image -width 420 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option [list "Heat Maps/Placement Density" true] $::env(PICTURE)

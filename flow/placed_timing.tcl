@@ -19,3 +19,13 @@ report_checks -path_delay max -group_path_count 300 -endpoint_path_count 1 -digi
 report_checks -path_delay min -group_path_count 50 -endpoint_path_count 1 -digits 3 \
     > $::env(REPORT_DIR)/placed_hold.rpt
 check_setup -verbose > $::env(REPORT_DIR)/check_setup.rpt
+
+# LEGALITY AND SUPPLY
+check_placement -verbose > $::env(REPORT_DIR)/check_placement.rpt
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} result]} {
+        puts "supply check: $net failed: $result"
+    } else {
+        puts "supply check: $net connected"
+    }
+}
