@@ -21,8 +21,9 @@ Repair time         none          33 s
 ==================  ============  ============
 
 Both runs placed the same netlist of 137,451 synthesized cells. The repair
-resized about 19,000 cells and removed or rebuilt 4,245 buffers, so the count
-went down.
+resized 27,713 cells (17,255 up, 10,458 down), removed 10,477 buffers,
+inserted 5,788 and swapped pins on 698 cells, so the count went down. It then
+inserted 46 hold buffers for 35 endpoints.
 
 The worst setup paths now start at the macros. In each bank pipeline the
 512x64 and 512x16 outputs reach their capture flops with 0.24 to 0.40 ns to
