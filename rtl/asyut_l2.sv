@@ -1,6 +1,6 @@
 // Asyut-L2, the checkpointed 32 KB shared L2 cache of the quad-core controller.
 module asyut_l2 import asyut_pkg::*; #(
-  parameter int PIPELINES = 4
+  parameter int PIPELINES = 2
 ) (
   // CLOCKS AND RESETS
   input  logic clk,
