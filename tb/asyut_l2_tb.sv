@@ -1,0 +1,654 @@
+// Self-checking top-level testbench of Asyut-L2 against a reference model written from the interface specification.
+`timescale 1ns/1ps
+
+module asyut_l2_tb;
+  import asyut_tb_pkg::*;
+
+  // CLOCKS AND RESETS
+  real period_ns;
+  logic clk;
+  logic cfg_clk;
+  logic jtag_tck;
+  logic rst_n;
+  logic cfg_rst_n;
+  logic jtag_trst_n;
+
+  // CORE PORTS
+  logic [3:0] core_req_valid;
+  logic [3:0] core_req_ready;
+  logic [3:0] core_req_write;
+  logic [3:0][31:0] core_req_addr;
+  logic [3:0][63:0] core_req_wdata;
+  logic [3:0][7:0] core_req_be;
+  logic [3:0] core_rsp_valid;
+  logic [3:0][63:0] core_rsp_rdata;
+  logic [3:0][1:0] core_rsp_status;
+
+  // CHECKPOINT
+  logic ckpt_req;
+  logic ckpt_rollback;
+  logic ckpt_ack;
+  logic ckpt_failed;
+  logic ckpt_vb_full;
+  logic ckpt_error;
+  logic ckpt_lost;
+
+  // MEMORY
+  logic [1:0] m_axi_awid;
+  logic [31:0] m_axi_awaddr;
+  logic [7:0] m_axi_awlen;
+  logic [2:0] m_axi_awsize;
+  logic [1:0] m_axi_awburst;
+  logic m_axi_awvalid;
+  logic m_axi_awready;
+  logic [63:0] m_axi_wdata;
+  logic [7:0] m_axi_wstrb;
+  logic m_axi_wlast;
+  logic m_axi_wvalid;
+  logic m_axi_wready;
+  logic [1:0] m_axi_bid;
+  logic [1:0] m_axi_bresp;
+  logic m_axi_bvalid;
+  logic m_axi_bready;
+  logic [1:0] m_axi_arid;
+  logic [31:0] m_axi_araddr;
+  logic [7:0] m_axi_arlen;
+  logic [2:0] m_axi_arsize;
+  logic [1:0] m_axi_arburst;
+  logic m_axi_arvalid;
+  logic m_axi_arready;
+  logic [1:0] m_axi_rid;
+  logic [63:0] m_axi_rdata;
+  logic [1:0] m_axi_rresp;
+  logic m_axi_rlast;
+  logic m_axi_rvalid;
+  logic m_axi_rready;
+
+  // CONTROL PORT
+  logic [11:0] s_axil_awaddr;
+  logic s_axil_awvalid;
+  logic s_axil_awready;
+  logic [31:0] s_axil_wdata;
+  logic [3:0] s_axil_wstrb;
+  logic s_axil_wvalid;
+  logic s_axil_wready;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_bvalid;
+  logic s_axil_bready;
+  logic [11:0] s_axil_araddr;
+  logic s_axil_arvalid;
+  logic s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+  logic s_axil_rvalid;
+  logic s_axil_rready;
+
+  // JTAG AND SCAN
+  logic jtag_tms;
+  logic jtag_tdi;
+  logic jtag_tdo;
+  logic scan_en;
+  logic scan_mode;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  asyut_l2 dut (.*);
+
+  asyut_axi_memory memory (
+    .clk (clk),
+    .rst_n (rst_n),
+    .awid (m_axi_awid),
+    .awaddr (m_axi_awaddr),
+    .awlen (m_axi_awlen),
+    .awsize (m_axi_awsize),
+    .awburst (m_axi_awburst),
+    .awvalid (m_axi_awvalid),
+    .awready (m_axi_awready),
+    .wdata (m_axi_wdata),
+    .wstrb (m_axi_wstrb),
+    .wlast (m_axi_wlast),
+    .wvalid (m_axi_wvalid),
+    .wready (m_axi_wready),
+    .bid (m_axi_bid),
+    .bresp (m_axi_bresp),
+    .bvalid (m_axi_bvalid),
+    .bready (m_axi_bready),
+    .arid (m_axi_arid),
+    .araddr (m_axi_araddr),
+    .arlen (m_axi_arlen),
+    .arsize (m_axi_arsize),
+    .arburst (m_axi_arburst),
+    .arvalid (m_axi_arvalid),
+    .arready (m_axi_arready),
+    .rid (m_axi_rid),
+    .rdata (m_axi_rdata),
+    .rresp (m_axi_rresp),
+    .rlast (m_axi_rlast),
+    .rvalid (m_axi_rvalid),
+    .rready (m_axi_rready)
+  );
+
+  asyut_axil_master control (
+    .cfg_clk (cfg_clk),
+    .cfg_rst_n (cfg_rst_n),
+    .awaddr (s_axil_awaddr),
+    .awvalid (s_axil_awvalid),
+    .awready (s_axil_awready),
+    .wdata (s_axil_wdata),
+    .wstrb (s_axil_wstrb),
+    .wvalid (s_axil_wvalid),
+    .wready (s_axil_wready),
+    .bresp (s_axil_bresp),
+    .bvalid (s_axil_bvalid),
+    .bready (s_axil_bready),
+    .araddr (s_axil_araddr),
+    .arvalid (s_axil_arvalid),
+    .arready (s_axil_arready),
+    .rdata (s_axil_rdata),
+    .rresp (s_axil_rresp),
+    .rvalid (s_axil_rvalid),
+    .rready (s_axil_rready)
+  );
+
+  asyut_jtag_driver tap (
+    .jtag_tck (jtag_tck),
+    .jtag_tms (jtag_tms),
+    .jtag_tdi (jtag_tdi),
+    .jtag_tdo (jtag_tdo)
+  );
+
+  // CLOCK GENERATION
+  // cfg_clk toggles in the same statement group as the rising edge of clk, so
+  // both domains sample before either updates and the timed crossing holds.
+  initial begin
+    period_ns = 8.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 0;
+    cfg_clk = 0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1;
+      cfg_clk = !cfg_clk;
+      #(period_ns / 2.0);
+      clk = 0;
+    end
+  end
+
+  // TCK runs at 50 ns with an odd phase, so its edges drift against clk.
+  initial begin
+    jtag_tck = 0;
+    #3.3;
+    forever begin
+      #25.0;
+      jtag_tck = !jtag_tck;
+    end
+  end
+
+  // REQUEST RECORDS
+  typedef struct {
+    int id;
+    bit write;
+    logic [31:0] address;
+    logic [63:0] data;
+    logic [7:0] enables;
+    int delay;                                  // idle cycles before it is presented
+    bit may_fail;                               // Uncorrectable allowed, data then not judged
+    bit must_fail;                              // Uncorrectable expected
+    bit unchecked;                              // load data not judged
+    longint accepted;
+  } request_t;
+
+  request_t port_queue[4][$];
+  request_t outstanding[4][$];
+  logic [63:0] answer_data[int];
+  logic [1:0] answer_status[int];
+  longint answer_latency[int];
+  int next_id;
+  int accepted_count;
+  int response_count;
+  int uncorrectable_count;
+  bit hold_ports;                               // present nothing while set
+  bit trace;                                    // +trace prints every acceptance and response
+  longint watchdog_cycles;
+  int reset_edges;
+  bit reset_done;
+
+  // CHECKPOINT STATE
+  bit op_open;
+  bit op_rollback;
+  longint op_start;
+  bit wait_request_low;
+  bit request_low_seen;
+  longint request_low_at;
+  bit ack_previous;
+  int commits_applied;
+  int rollbacks_applied;
+  int commits_since_reset;                      // what COMMITS should read
+  int rollbacks_since_reset;
+  int requests_since_reset;
+  int writebacks_at_reset;
+  int commits_failed;
+  bit last_op_failed;
+  longint last_ack_cycle;
+
+  initial begin
+    rst_n = 0;
+    cfg_rst_n = 0;
+    jtag_trst_n = 0;
+    core_req_valid = '0;
+    core_req_write = '0;
+    core_req_addr = '0;
+    core_req_wdata = '0;
+    core_req_be = '0;
+    ckpt_req = 0;
+    ckpt_rollback = 0;
+    scan_en = 0;
+    scan_mode = 0;
+    scan_in = '0;
+    next_id = 0;
+    hold_ports = 0;
+    trace = $test$plusargs("trace");
+    watchdog_cycles = 60000;
+    reset_edges = 0;
+    reset_done = 0;
+    op_open = 0;
+    wait_request_low = 0;
+    request_low_seen = 0;
+    ack_previous = 0;
+  end
+
+  // CORE PORTS, CHECKPOINT AND GLOBAL CHECKS
+  // One block handles each edge in a fixed order: responses, the checkpoint
+  // operation, acceptances, the start of a checkpoint, then the drive for the
+  // next cycle. A request accepted in the cycle that ckpt_ack rises belongs to
+  // the new epoch, so the operation is applied before acceptances are recorded.
+  always @(posedge clk) begin
+    string expected;
+    cycle++;
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog after %0d cycles", cycle));
+      finish_run();
+    end
+
+    if (!rst_n) begin
+
+      // IN RESET
+      reset_edges++;
+      if (reset_edges >= 4 && core_req_ready !== 4'b0)
+        fail($sformatf("core_req_ready %b while in reset", core_req_ready));
+      for (int p = 0; p < 4; p++)
+        outstanding[p].delete();
+      core_req_valid <= '0;
+      ckpt_req <= 0;
+      op_open = 0;
+      wait_request_low = 0;
+      request_low_seen = 0;
+      ack_previous = 0;
+      model_reset();
+      commits_since_reset = 0;
+      rollbacks_since_reset = 0;
+      requests_since_reset = 0;
+      writebacks_at_reset = write_burst_count;
+      if (reset_edges >= 4)
+        reset_done = 1;
+    end else begin
+      reset_edges = 0;
+
+      // KNOWN OUTPUTS
+      if (reset_done && ($isunknown(core_req_ready) || $isunknown(core_rsp_valid) || $isunknown({ckpt_ack, ckpt_failed, ckpt_vb_full, ckpt_error, ckpt_lost})))
+        fail("unknown value on a core or checkpoint output after reset");
+
+      // RESPONSES
+      for (int p = 0; p < 4; p++)
+        if (core_rsp_valid[p] === 1'b1) begin
+          if (outstanding[p].size() == 0)
+            fail($sformatf("port %0d answered with nothing outstanding", p));
+          else
+            answer(p, outstanding[p].pop_front());
+        end
+
+      // CHECKPOINT APPLIED
+      if (ckpt_ack === 1'b1 && !ack_previous) begin
+        if (!op_open)
+          fail("ckpt_ack rose without a new checkpoint request");
+        else begin
+          for (int p = 0; p < 4; p++)
+            if (outstanding[p].size() != 0)
+              fail($sformatf("ckpt_ack with %0d requests of port %0d unanswered", outstanding[p].size(), p));
+          if (ckpt_failed === 1'b1 && op_rollback)
+            fail("ckpt_failed on a rollback");
+          last_op_failed = ckpt_failed === 1'b1;
+          if (op_rollback || last_op_failed) begin
+            model_rollback();
+            rollbacks_applied++;
+            rollbacks_since_reset++;
+          end else begin
+            model_commit();
+            commits_applied++;
+            commits_since_reset++;
+          end
+          if (last_op_failed)
+            commits_failed++;
+          last_ack_cycle = cycle;
+          if (trace)
+            $display("TRACE %0d checkpoint %s", cycle, (op_rollback || last_op_failed) ? "rollback" : "commit");
+          passed("checkpoint handshake");
+        end
+        op_open = 0;
+        commit_open = 0;
+        early_commit_seen = 0;
+        wait_request_low = 1;
+        request_low_seen = 0;
+      end
+      if (ckpt_ack === 1'b0 && ack_previous && !request_low_seen)
+        fail("ckpt_ack fell while ckpt_req was high");
+      if (ckpt_ack === 1'b1 && request_low_seen && cycle > request_low_at + 2)
+        fail("ckpt_ack still high two edges after ckpt_req fell");
+      ack_previous = ckpt_ack === 1'b1;
+
+      // ACCEPTANCES
+      for (int p = 0; p < 4; p++)
+        if (core_req_valid[p] && core_req_ready[p] === 1'b1) begin
+          request_t request;
+          request = port_queue[p].pop_front();
+          request.accepted = cycle;
+          if (op_open && cycle > op_start)
+            fail($sformatf("port %0d accepted a request %0d edges after ckpt_req was sampled high", p, cycle - op_start));
+          if (outstanding[p].size() >= 8)
+            fail($sformatf("port %0d accepted a ninth unanswered request", p));
+          if (request.write)
+            model_store(request.id, p, request.address, request.data, request.enables);
+          outstanding[p].push_back(request);
+          accepted_count++;
+          requests_since_reset++;
+          if (trace)
+            $display("TRACE %0d port %0d accepts %s %h %h %h", cycle, p, request.write ? "store" : "load", request.address, request.data, request.enables);
+        end
+
+      // CHECKPOINT REQUESTED
+      if (ckpt_req && !op_open && !wait_request_low && !ckpt_ack) begin
+        op_open = 1;
+        op_rollback = ckpt_rollback;
+        op_start = cycle;
+        commit_open = !ckpt_rollback;
+        early_commit_seen = 0;
+      end
+      if (!ckpt_req && wait_request_low) begin
+        wait_request_low = 0;
+        request_low_seen = 1;
+        request_low_at = cycle;
+      end
+      if (op_open && commit_open && ckpt_vb_full === 1'b1)
+        early_commit_seen = 1;
+
+      // DRIVE
+      for (int p = 0; p < 4; p++) begin
+        if (core_req_valid[p] && core_req_ready[p] !== 1'b1)
+          continue;
+        if (port_queue[p].size() == 0 || hold_ports) begin
+          core_req_valid[p] <= 0;
+        end else if (port_queue[p][0].delay > 0) begin
+          port_queue[p][0].delay--;
+          core_req_valid[p] <= 0;
+        end else begin
+          core_req_valid[p] <= 1;
+          core_req_write[p] <= port_queue[p][0].write;
+          core_req_addr[p] <= port_queue[p][0].address;
+          core_req_wdata[p] <= port_queue[p][0].data;
+          core_req_be[p] <= port_queue[p][0].enables;
+        end
+      end
+    end
+  end
+
+  function automatic void answer(int port, request_t request);
+    logic [1:0] status;
+    logic [63:0] data;
+    string expected;
+    status = core_rsp_status[port];
+    data = core_rsp_rdata[port];
+    response_count++;
+    if (trace)
+      $display("TRACE %0d port %0d answers %h status %0d", cycle, port, data, status);
+    answer_data[request.id] = data;
+    answer_status[request.id] = status;
+    answer_latency[request.id] = cycle - request.accepted;
+    if (status !== 2'd0 && status !== 2'd1) begin
+      fail($sformatf("port %0d answered status %b", port, status));
+      return;
+    end
+    if (status == 2'd1) begin
+      uncorrectable_count++;
+      if (!request.may_fail && !request.must_fail && !failed_fill_lines.exists(line_index(request.address)))
+        fail($sformatf("port %0d %s at %h answered Uncorrectable", port, request.write ? "store" : "load", request.address));
+    end else if (request.must_fail)
+      fail($sformatf("port %0d %s at %h answered OK, Uncorrectable expected", port, request.write ? "store" : "load", request.address));
+    if (request.write) begin
+      if (status == 2'd0 && data !== 64'd0)
+        fail($sformatf("port %0d store at %h answered with data %h", port, request.address, data));
+      model_store_answered(request.id, request.address, status == 2'd1);
+    end else if (status == 2'd0 && !request.unchecked) begin
+      if (!model_load(port, request.address, request.accepted, data, expected))
+        fail($sformatf("port %0d load at %h returned %h, expected %s", port, request.address, data, expected));
+      else
+        passed("load data");
+    end
+    passed("responses in order");
+  endfunction
+
+  // TRAFFIC TASKS
+  task automatic issue(input int port, input bit write, input logic [31:0] address, input logic [63:0] data, input logic [7:0] enables, input int delay, output int id);
+    request_t request;
+    request.id = next_id;
+    request.write = write;
+    request.address = {address[31:3], 3'b0};
+    request.data = write ? data : 64'd0;
+    request.enables = write ? enables : 8'd0;
+    request.delay = delay;
+    request.may_fail = 0;
+    request.must_fail = 0;
+    request.unchecked = 0;
+    request.accepted = -1;
+    port_queue[port].push_back(request);
+    id = next_id;
+    next_id++;
+  endtask
+
+  // Marks the last request queued on a port.
+  function automatic void expect_outcome(int port, bit may_fail, bit must_fail, bit unchecked);
+    port_queue[port][port_queue[port].size() - 1].may_fail = may_fail;
+    port_queue[port][port_queue[port].size() - 1].must_fail = must_fail;
+    port_queue[port][port_queue[port].size() - 1].unchecked = unchecked;
+  endfunction
+
+  task automatic wait_answer(input int id);
+    longint limit;
+    limit = cycle + 20000;
+    while (!answer_status.exists(id)) begin
+      @(posedge clk);
+      if (cycle > limit) begin
+        fail($sformatf("request %0d not answered", id));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic load(input int port, input logic [31:0] address, output logic [63:0] data);
+    int id;
+    issue(port, 0, address, 0, 0, 0, id);
+    wait_answer(id);
+    data = answer_data[id];
+  endtask
+
+  task automatic store(input int port, input logic [31:0] address, input logic [63:0] data, input logic [7:0] enables);
+    int id;
+    issue(port, 1, address, data, enables, 0, id);
+    wait_answer(id);
+  endtask
+
+  function automatic bit ports_idle();
+    for (int p = 0; p < 4; p++)
+      if (port_queue[p].size() != 0 || outstanding[p].size() != 0)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_ports_idle();
+    longint limit;
+    limit = cycle + 30000;
+    while (!ports_idle()) begin
+      @(posedge clk);
+      if (cycle > limit) begin
+        fail("ports did not drain");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic idle_cycles(input int count);
+    repeat (count)
+      @(posedge clk);
+  endtask
+
+  // CHECKPOINT DRIVER
+  // ckpt_req stays high for hold cycles after ckpt_ack, as a slow controller
+  // would. The controller is reset with rst_n, so the operation is dropped then.
+  task automatic checkpoint(input bit rollback, input int hold, output bit failed);
+    longint limit;
+    failed = 0;
+    @(posedge clk);
+    while (ckpt_ack !== 1'b0 || !rst_n)
+      @(posedge clk);
+    ckpt_req <= 1;
+    ckpt_rollback <= rollback;
+    limit = cycle + 20000;
+    do begin
+      @(posedge clk);
+      if (!rst_n)
+        return;
+      if (cycle > limit) begin
+        fail("ckpt_ack never rose");
+        finish_run();
+      end
+    end while (ckpt_ack !== 1'b1);
+    failed = ckpt_failed === 1'b1;
+    repeat (hold)
+      @(posedge clk);
+    ckpt_req <= 0;
+    do begin
+      @(posedge clk);
+      if (!rst_n)
+        return;
+    end while (ckpt_ack !== 1'b0 && cycle < limit);
+  endtask
+
+  task automatic commit();
+    bit failed;
+    checkpoint(0, 0, failed);
+    if (failed)
+      fail("commit refused");
+  endtask
+
+  task automatic rollback();
+    bit failed;
+    checkpoint(1, 0, failed);
+  endtask
+
+  // CONTROL PORT TASKS
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    bit done;
+    control.read(address, data, done);
+    if (!done)
+      fail($sformatf("control read of %h did not complete", address));
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    bit done;
+    control.write(address, data, done);
+    if (!done)
+      fail($sformatf("control write of %h did not complete", address));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value, input string name);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s reads %h, expected %h under mask %h", name, data, value, mask));
+    else
+      passed("registers");
+  endtask
+
+  // RESETS
+  // Each reset is asserted a little after an edge of its clock and released
+  // in the middle of a low phase, so that it is asynchronous to the edges.
+  task automatic reset_core(input int cycles);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 0;
+    repeat (cycles)
+      @(posedge clk);
+    @(negedge clk);
+    rst_n = 1;
+  endtask
+
+  task automatic reset_control(input int cycles);
+    @(posedge cfg_clk);
+    #(period_ns * 0.3);
+    cfg_rst_n = 0;
+    repeat (cycles)
+      @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1;
+  endtask
+
+  task automatic reset_tap(input int cycles);
+    @(posedge jtag_tck);
+    #7.0;
+    jtag_trst_n = 0;
+    repeat (cycles)
+      @(posedge jtag_tck);
+    @(negedge jtag_tck);
+    jtag_trst_n = 1;
+  endtask
+
+  task automatic flush_ports();
+    for (int p = 0; p < 4; p++)
+      port_queue[p].delete();
+  endtask
+
+  // Clears the model and the ports with rst_n, as the L1 side resets with the cache.
+  task automatic restart();
+    flush_ports();
+    reset_core(8);
+    idle_cycles(4);
+  endtask
+
+  // END OF RUN
+  function automatic void finish_run();
+    $display("CHECK responses: %0d requests accepted, %0d answered in order, %0d Uncorrectable", accepted_count, response_count, uncorrectable_count);
+    $display("CHECK loads: %0d load values compared with the reference model", loads_checked);
+    $display("CHECK checkpoint: %0d commits, %0d rollbacks, %0d commits refused", commits_applied, rollbacks_applied, commits_failed);
+    $display("CHECK memory: %0d fills, %0d write bursts, %0d words written", read_burst_count, write_burst_count, words_written);
+    $display("CHECK control port: %0d transfers", control.transfers);
+    foreach (checks_passed[group])
+      $display("CHECK %s: %0d passed", group, checks_passed[group]);
+    if (error_count != 0) begin
+      $display("NOTE at the end: ports %b ready %b, outstanding %0d %0d %0d %0d, ckpt_req %b ack %b vb_full %b",
+               core_req_valid, core_req_ready, outstanding[0].size(), outstanding[1].size(), outstanding[2].size(), outstanding[3].size(),
+               ckpt_req, ckpt_ack, ckpt_vb_full);
+      $display("NOTE memory: %0d fills waiting, AR %b/%b, R %b/%b, AW %b/%b, W %b/%b, B %b/%b", memory.reads.size(),
+               m_axi_arvalid, m_axi_arready, m_axi_rvalid, m_axi_rready, m_axi_awvalid, m_axi_awready,
+               m_axi_wvalid, m_axi_wready, m_axi_bvalid, m_axi_bready);
+    end
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  `include "asyut_l2_tests.svh"
+
+endmodule
