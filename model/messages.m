@@ -1,5 +1,3 @@
--- Messages between ports, one bank, victim buffer, writeback buffer, memory and checkpoint controller
-
 const
   PORT_COUNT: 2;
   PORT_DEPTH: 2;                -- unanswered requests per port
@@ -12,12 +10,13 @@ const
   QUEUE_ENTRIES: 3;
   WRITE_SLOTS: 2;
 
-  -- Rule choices. The values below are the ones the specification takes,
-  -- and each other value gives a counterexample listed in the README.
+  -- Rule choices. The values below are the rules taken, and each other value gives
+  -- a counterexample that make model-cases checks.
   ONE_COPY_OUTSIDE: true;       -- wait until neither buffer holds a line before moving it out
   REFILL_HOLDS_ENTRY: true;     -- a victim-buffer entry under refill ignores commit and rollback
   ERROR_TURNS_DRAIN: true;      -- an error in a commit drain switches the drain to rollback rules
   DRAIN_ENDS_AT_APPLY: true;    -- drop and early-commit rules end at the apply, not when ckpt_req falls
+  MATCH_JOINS_QUEUE: true;      -- a request whose line is queued joins behind it, hit or not
 
 type
   Port: scalarset(PORT_COUNT);
@@ -518,7 +517,7 @@ ruleset p: Port; o: Operation; l: Line do
 
     -- A request that matches a queued line waits behind it, hit or not.
     w := WayOf(l);
-    if QueueHolds(l) then
+    if MATCH_JOINS_QUEUE & QueueHolds(l) then
       Enqueue(p, s);
     elsif w = WAY_COUNT then
       Enqueue(p, s);

@@ -14,9 +14,9 @@ MODEL_CASES := \
 	messages:ERROR_TURNS_DRAIN:false \
 	messages:ONE_COPY_OUTSIDE:false \
 	messages:DRAIN_ENDS_AT_APPLY:false \
+	messages:MATCH_JOINS_QUEUE:false \
 	pipeline:SUBWORD_WRITE_DELAY:3 \
-	pipeline:SHARE_COUNTS_PIPELINE:false \
-	pipeline:MATCH_JOINS_QUEUE:false
+	pipeline:SHARE_COUNTS_PIPELINE:false
 
 .PHONY: model model-cases model-tool
 

@@ -1,5 +1,3 @@
--- One bank pipeline, cycle by cycle, with its line-state flops, miss queue and miss engine
-
 const
   PORT_COUNT: 2;
   PORT_DEPTH: 2;                -- unanswered requests of port 0
@@ -9,11 +7,10 @@ const
   SHARE_ENTRIES: 1;             -- miss queue entries of each port
   QUEUE_ENTRIES: 2;
 
-  -- Rule choices. The values below are the ones the specification takes,
-  -- and each other value gives a counterexample listed in the README.
+  -- Rule choices. The values below are the rules taken, and each other value gives
+  -- a counterexample that make model-cases checks.
   SUBWORD_WRITE_DELAY: 2;       -- cycles from a sub-word store's read at M to its write
   SHARE_COUNTS_PIPELINE: true;  -- X counts the port's requests in X, T and M against its share
-  MATCH_JOINS_QUEUE: true;      -- a request whose line is queued joins behind it, hit or not
 
 type
   Port: 0..PORT_COUNT-1;
@@ -556,7 +553,7 @@ ruleset v: Way; first: Port do
       s := stageM.slot;
       l := LineOf(p, s);
       w := WayOf(l);
-      if MATCH_JOINS_QUEUE & QueueHolds(l) then
+      if QueueHolds(l) then
         Enqueue(p, s);
       elsif w = WAY_COUNT then
         Enqueue(p, s);
