@@ -105,7 +105,8 @@ package asyut_secded_pkg;
   endfunction
 
   // MACRO WORD LAYOUTS
-  // A word's code is {high half check, low half check}; the code macro keeps them in bits 14:8 and 6:0.
+  // A word's code holds the high half's check bits above the low half's, and the code macro keeps
+  // them in bits 14:8 and 6:0.
   function automatic logic [13:0] word_encode(input logic [63:0] data);
     return {half_encode(data[63:32]), half_encode(data[31:0])};
   endfunction
