@@ -118,7 +118,8 @@ module asyut_miss_engine import asyut_pkg::*, asyut_secded_pkg::*; #(
     TAG_VIEW,
     TAG_CHECK,                               // mend tag errors one way at a time, then decide
     RESERVE,
-    COPY_WAIT,                               // wait until neither buffer holds the line
+    COPY_WAIT,                               // check that neither buffer holds the line
+    COPY_HOLD,                               // bank given back until the older copy has left
     CHOOSE,
     READOUT,
     SERVE,
@@ -323,9 +324,8 @@ module asyut_miss_engine import asyut_pkg::*, asyut_secded_pkg::*; #(
           state_next = COPY_WAIT;
         end else if (present) begin
           state_next = SERVE;
-        end else if (state_valid[victim_way] && state_spec[victim_way] && !drop_speculative_victims) begin
-          state_next = RESERVE;
-        end else if (state_valid[victim_way] && state_dirty[victim_way] && !state_spec[victim_way]) begin
+        end else if (state_valid[victim_way] && state_dirty[victim_way]
+                     && !(state_spec[victim_way] && drop_speculative_victims)) begin
           state_next = COPY_WAIT;
         end else begin
           state_next = CHOOSE;
@@ -333,7 +333,7 @@ module asyut_miss_engine import asyut_pkg::*, asyut_secded_pkg::*; #(
       end
       RESERVE: begin
         if (vb_reserve_ready) begin
-          state_next = COPY_WAIT;
+          state_next = CHOOSE;
         end else if (drop_speculative_victims) begin
           state_next = CHOOSE;
         end else if (vb_full) begin
@@ -341,8 +341,19 @@ module asyut_miss_engine import asyut_pkg::*, asyut_secded_pkg::*; #(
         end
       end
       COPY_WAIT: begin
+        if (copy_outside) begin
+          state_next = COPY_HOLD;
+        end else if (copy_store) begin
+          state_next = READOUT;
+        end else if (push_kind == PUSH_VICTIM) begin
+          state_next = RESERVE;
+        end else begin
+          state_next = CHOOSE;
+        end
+      end
+      COPY_HOLD: begin
         if (!copy_outside) begin
-          state_next = copy_store ? READOUT : CHOOSE;
+          state_next = WAIT_BANK;
         end
       end
       CHOOSE: begin
@@ -423,8 +434,8 @@ module asyut_miss_engine import asyut_pkg::*, asyut_secded_pkg::*; #(
     endcase
   end
 
-  assign want_next = !(state_next inside {IDLE, PUSH, SOURCE, FETCH, MEM_READ, FILL});
-  assign active = !(state inside {IDLE, WAIT_BANK, PUSH, SOURCE, FETCH, MEM_READ, FILL, FILL_BANK, FAIL_BANK});
+  assign want_next = !(state_next inside {IDLE, COPY_HOLD, PUSH, SOURCE, FETCH, MEM_READ, FILL});
+  assign active = !(state inside {IDLE, WAIT_BANK, COPY_HOLD, PUSH, SOURCE, FETCH, MEM_READ, FILL, FILL_BANK, FAIL_BANK});
   assign busy = state != IDLE;
 
   // QUEUE HANDSHAKE
