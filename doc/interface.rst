@@ -137,7 +137,7 @@ Each bank serves requests one at a time in the order in which they win its round
 - A miss whose line is in the victim buffer refills from it. If that entry is Speculative the entry is freed and the line returns Speculative. A line found in a Committed victim-buffer entry or in the writeback buffer is copied and enters the bank Clean.
 - At most one copy of a line stands outside the banks. Before a line moves to the victim buffer or the writeback buffer, its bank waits until neither buffer holds it, so memory receives the versions of a line in order.
 - A read of a line from memory waits while a write of that line is unanswered.
-- A full victim buffer parks the miss that needs a slot, with no state changed, closes that port only and raises ``ckpt_vb_full``. Other ports and the bank's other misses go on.
+- A full victim buffer parks the miss that needs a slot, with no state changed, closes that port and raises ``ckpt_vb_full``. Other ports and the bank's other misses go on. A request of another port to the parked line waits behind it, so that port also stops issuing into the bank once its share of the miss queue is full. The checkpoint controller must answer ``ckpt_vb_full`` with an operation, since a parked miss waits for one.
 - Each bank's miss queue holds two misses of each port. A port whose share is full stops issuing into that bank, and other ports go on.
 
 Checkpoint handshake
@@ -154,7 +154,7 @@ A commit makes every store of the ending epoch committed. A rollback restores ev
 
 During a commit the victim buffer's Speculative entries stay Speculative until the operation is applied. If a miss is parked on a full victim buffer during the drain, those entries turn Committed at once and start draining to memory, and later victims of that drain enter as Committed. A rollback frees the Speculative entries at once, and a Speculative victim evicted during its drain is dropped.
 
-If an uncorrectable error hits Speculative data while a commit drains and no entry was committed early, the commit is turned into a rollback, and ``ckpt_failed`` is high with ``ckpt_ack``. If entries were already committed early, the checkpoint is lost and ``ckpt_lost`` rises.
+If an uncorrectable error hits Speculative data while a commit drains and no entry was committed early, the commit is turned into a rollback from that cycle on (Speculative entries are freed, later Speculative victims are dropped and nothing is committed early), and ``ckpt_failed`` is high with ``ckpt_ack``. If entries were already committed early, the operation completes as a commit with ``ckpt_failed`` low, and ``ckpt_lost`` rises because the previous checkpoint no longer exists.
 
 ``ckpt_error`` rises when a request is answered Uncorrectable, and stays high until a rollback completes. ``ckpt_lost`` rises when committed data is lost (a double error in a Dirty line's data or tag, a write error response from memory, or the case above), and stays high until ``rst_n``. ``ckpt_vb_full`` is high while any miss is parked on a full victim buffer. None of the three waits on core traffic.
 
