@@ -119,7 +119,7 @@ A request is accepted at an edge where ``core_req_valid`` and ``core_req_ready``
 
 Every accepted request gets exactly one response, and each port's responses come in its request order. ``core_rsp_valid`` is high for one cycle per response, and the core side accepts every response. A load returns the whole 64-bit word. A store writes the bytes whose enables are set and returns zero data. A store with no enable set is answered OK and changes nothing.
 
-An uncontended hit takes 7 cycles, counted from the edge that samples the request handshake to the edge at which the response is sampled. Each bank serves one request per cycle, so four ports hitting four different banks are all served every cycle.
+An uncontended hit takes 7 cycles, counted from the edge that samples the request handshake to the edge at which the response is sampled. Each bank pipeline serves one request per cycle. With ``PIPELINES`` at 4, each bank has its own pipeline, so four ports hitting four different banks are all served every cycle. With ``PIPELINES`` at 2, pipeline k serves banks k and k+2, so the peak is two hits per cycle.
 
 Status is Uncorrectable for a load whose word has a double-bit error, for a request whose line fill got an error response from memory, and for a store that needed a read of a word with a double-bit error. Such a store changes nothing.
 
@@ -138,7 +138,7 @@ Each bank serves requests one at a time in the order in which they win its round
 - At most one copy of a line stands outside the banks. Before a line moves to the victim buffer or the writeback buffer, its bank waits until neither buffer holds it, so memory receives the versions of a line in order.
 - A read of a line from memory waits while a write of that line is unanswered.
 - A full victim buffer parks the miss that needs a slot, with no state changed, closes that port and raises ``ckpt_vb_full``. Other ports and the bank's other misses go on. A request of another port to the parked line waits behind it, so that port also stops issuing into the bank once its share of the miss queue is full. The checkpoint controller must answer ``ckpt_vb_full`` with an operation, since a parked miss waits for one.
-- Each bank's miss queue holds two misses of each port. A port whose share is full stops issuing into that bank, and other ports go on.
+- Each bank pipeline's miss queue holds three misses of each port, enough for the port's requests in flight, so a port issuing every cycle is never held by its own share. A port whose share is full stops issuing into that pipeline, and other ports go on.
 
 Checkpoint handshake
 --------------------
@@ -220,7 +220,7 @@ The AXI4-Lite slave answers every access OKAY. Unmapped addresses read as zero a
    * - 0x004
      - CONFIG
      - RO
-     - bits 2:0 number of bank pipelines
+     - bits 2:0 number of bank pipelines (``PIPELINES``)
    * - 0x008
      - STATUS
      - RO

@@ -12,7 +12,7 @@ package asyut_pkg;
   localparam int SEQ_BITS = 3;               // eight responses in flight per port
   localparam int VB_LINES = 8;
   localparam int WB_LINES = 2;
-  localparam int MISS_SHARE = 2;             // miss-queue entries per port in each bank
+  localparam int MISS_SHARE = 3;             // miss-queue entries per port in each bank
   localparam int CODE_BITS = 14;             // two 7-bit check fields per 64-bit word
   localparam int TAG_CODE_BITS = 6;
 
