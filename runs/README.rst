@@ -30,5 +30,6 @@ well as in the flow. The records say which flow change each run tested.
   floorplan check.
 - :doc:`place-4` builds the reset and ``scan_en`` trees by location.
 - :doc:`place-5` repairs timing once after placement and meets the clock.
+- :doc:`early-1` is the early sign-off run on place-5.
 - :doc:`check-floorplan-fault` shows the floorplan check refusing a DEF with
   a macro turned R90.
