@@ -99,7 +99,6 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
   logic engine_tag_enable;
   logic engine_tag_write;
   logic [63:0] engine_tag_wdata;
-  logic [63:0] engine_tag_mask;
   logic engine_data_enable;
   logic engine_data_write;
   logic engine_data_way;
@@ -145,7 +144,6 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
   logic [SLOTS-1:0] tag_write;
   logic [5:0] tag_addr;
   logic [63:0] tag_wdata;
-  logic [63:0] tag_mask;
   logic [SLOTS-1:0][63:0] tag_pin_wdata;
   logic [SLOTS-1:0][63:0] tag_rdata;
   logic [SLOTS-1:0][WAYS-1:0] data_enable;
@@ -535,7 +533,6 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
     .tag_enable(engine_tag_enable),
     .tag_write(engine_tag_write),
     .tag_wdata(engine_tag_wdata),
-    .tag_mask(engine_tag_mask),
     .tag_view(tag_view),
     .data_enable(engine_data_enable),
     .data_write(engine_data_write),
@@ -641,7 +638,6 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
   assign req_slot = slot_of(req.addr);
   assign tag_addr = engine_tag_enable ? set_of(engine_request.addr) : set_of(req.addr);
   assign tag_wdata = engine_tag_wdata;
-  assign tag_mask = engine_tag_mask;
   assign store_mask = {{32{a_request.be[7:4] == 4'hF}}, {32{a_request.be[3:0] == 4'hF}}};
   assign store_code_mask = {1'b0, {7{a_request.be[7:4] == 4'hF}}, 1'b0, {7{a_request.be[3:0] == 4'hF}}};
 
@@ -834,7 +830,7 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
       .read(!tag_write[j]),
       .addr(tag_addr),
       .wdata(tag_pin_wdata[j]),
-      .mask(tag_mask),
+      .mask('1),
       .rdata(tag_rdata[j]),
       .bist_enable(bist.enable),
       .bist_memory_enable(bist_tag_enable[j]),

@@ -32,7 +32,6 @@ module asyut_miss_engine import asyut_pkg::*, asyut_secded_pkg::*; #(
   output logic tag_enable,
   output logic tag_write,
   output logic [63:0] tag_wdata,
-  output logic [63:0] tag_mask,
   input  tag_check_t [WAYS-1:0] tag_view,
 
   // DATA AND CODE MACROS OF THE SLOT
@@ -461,14 +460,15 @@ module asyut_miss_engine import asyut_pkg::*, asyut_secded_pkg::*; #(
                    || (state == WRITE_FILL && fill_count == 4'd7);
   assign tag_write = state != WAIT_BANK;
 
+  // Every tag write covers the whole word, the other way rewritten from the lookup, so that an
+  // injected flip lands in whichever way it names.
   always_comb begin
-    tag_mask = '0;
-    tag_wdata = {tag_entry(view[1].tag), tag_entry(view[0].tag)};
-    if (state == WRITE_FILL) begin
-      tag_mask[way * 32 +: 32] = '1;
-      tag_wdata = {2{tag_entry(tag)}};
-    end else begin
-      tag_mask[mend_way * 32 +: 32] = '1;
+    for (int w = 0; w < WAYS; w++) begin
+      if (state == WRITE_FILL && way == 1'(w)) begin
+        tag_wdata[w * 32 +: 32] = tag_entry(tag);
+      end else begin
+        tag_wdata[w * 32 +: 32] = tag_entry(view[w].tag);
+      end
     end
   end
 
