@@ -377,7 +377,7 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
   logic e_lost;
   logic e_overlap;
   logic e_invalidate;
-  logic e_fail_load;
+  logic e_fail;
 
   assign d_set = set_of(d_request.addr);
   assign d_read = d_valid && (d_action == ACTION_LOAD || d_action == ACTION_MERGE);
@@ -397,7 +397,7 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
   assign e_lost = e_double && check_valid[slot_index(d_slot)][d_way] && check_dirty[slot_index(d_slot)][d_way] && !check_spec[slot_index(d_slot)][d_way];
   assign e_overlap = a_store && a_slot == d_slot && a_set == d_set && a_way == d_way;
   assign e_invalidate = e_double && e_clean && !e_overlap;
-  assign e_fail_load = d_valid && d_action == ACTION_FAIL && !d_request.write;
+  assign e_fail = d_valid && d_action == ACTION_FAIL;
 
   // RESPONSE, ERRORS AND EVENTS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -408,7 +408,7 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
       events <= '0;
     end else begin
       rsp_valid <= d_valid;
-      error_recoverable <= e_double || e_fail_load || engine_recoverable;
+      error_recoverable <= e_double || e_fail || engine_recoverable;
       error_lost <= e_lost || engine_lost;
       events.hit <= t_hit;
       events.miss <= t_join;
