@@ -248,7 +248,7 @@ The AXI4-Lite slave answers every access OKAY. Unmapped addresses read as zero a
    * - 0x030
      - HITS
      - RO
-     - requests that hit at M
+     - requests that found their line present at M
    * - 0x034
      - MISSES
      - RO
@@ -273,6 +273,8 @@ The AXI4-Lite slave answers every access OKAY. Unmapped addresses read as zero a
      - BIST_FAILS
      - RO
      - the fail map of the last BIST run
+
+A store with no byte enable set never enters a miss queue, so it counts as a hit when its line is present and in neither counter otherwise.
 
 Error injection is one-shot. Writing INJECT with bit 0 set arms it, and the next write into the selected macro (tag macro of the bank, or data or code macro of the bank and way) flips the given bits of the word written. Bit numbers count within the macro word (0 to 63, or 0 to 15 for a code macro). Bit 0 reads 1 until the flip has been applied.
 
