@@ -169,7 +169,7 @@ module asyut_axi_memory
         reads.push_back(burst);
         read_burst_count++;
         if (trace)
-          $display("TRACE %0d memory AR %h id %0d%s", cycle, araddr, arid, burst.error_beat >= 0 ? " with an error" : "");
+          $display("TRACE %0d memory AR %h id %0d%s", cycle, araddr, arid, choose(burst.error_beat >= 0, " with an error", ""));
         if (read_bursts.exists(line_index(araddr)))
           read_bursts[line_index(araddr)]++;
         else

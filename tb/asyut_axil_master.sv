@@ -36,6 +36,19 @@ module asyut_axil_master
   logic [31:0] r_held;
   int transfers;
 
+  // The checks judge the master's own outputs as the slave sees them, 1 ns
+  // after the edge, because the tasks that drive them may resume on an edge
+  // before this block runs.
+  logic seen_awvalid;
+  logic seen_bready;
+  logic seen_arvalid;
+  logic seen_rready;
+
+  assign #1.0 seen_awvalid = awvalid;
+  assign #1.0 seen_bready = bready;
+  assign #1.0 seen_arvalid = arvalid;
+  assign #1.0 seen_rready = rready;
+
   initial begin
     awaddr = 0;
     awvalid = 0;
@@ -62,9 +75,9 @@ module asyut_axil_master
       r_stall = 0;
     end else begin
       reset_edges <= 0;
-      if (awvalid && awready)
+      if (seen_awvalid && awready)
         writes_open++;
-      if (arvalid && arready)
+      if (seen_arvalid && arready)
         reads_open++;
       if (b_stall && bvalid !== 1'b1)
         fail("control port BVALID dropped before BREADY");
@@ -74,18 +87,18 @@ module asyut_axil_master
         fail("control port write response with no write open");
       if (rvalid === 1'b1 && reads_open == 0)
         fail("control port read response with no read open");
-      if (bvalid && bready) begin
+      if (bvalid && seen_bready) begin
         writes_open--;
         if (bresp !== 2'b00)
           fail($sformatf("control port write answered %0d", bresp));
       end
-      if (rvalid && rready) begin
+      if (rvalid && seen_rready) begin
         reads_open--;
         if (rresp !== 2'b00)
           fail($sformatf("control port read answered %0d", rresp));
       end
-      b_stall = bvalid && !bready;
-      r_stall = rvalid && !rready;
+      b_stall = bvalid && !seen_bready;
+      r_stall = rvalid && !seen_rready;
       r_held = rdata;
     end
   end

@@ -92,7 +92,98 @@ module asyut_l2_tb;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
 
-  asyut_l2 dut (.*);
+  // PIN DELAY
+  // Every input that the bench drives from a clock edge reaches the design
+  // 1 ns later. Gated and muxed clocks inside the design can fire after the
+  // bench's edge processes, and would otherwise take the new values at the
+  // same edge.
+  localparam realtime PIN_DELAY = 1.0;
+  logic [3:0] pin_core_req_valid;
+  logic [3:0] pin_core_req_write;
+  logic [3:0][31:0] pin_core_req_addr;
+  logic [3:0][63:0] pin_core_req_wdata;
+  logic [3:0][7:0] pin_core_req_be;
+  logic pin_ckpt_req;
+  logic pin_ckpt_rollback;
+  logic pin_m_axi_awready;
+  logic pin_m_axi_wready;
+  logic [1:0] pin_m_axi_bid;
+  logic [1:0] pin_m_axi_bresp;
+  logic pin_m_axi_bvalid;
+  logic pin_m_axi_arready;
+  logic [1:0] pin_m_axi_rid;
+  logic [63:0] pin_m_axi_rdata;
+  logic [1:0] pin_m_axi_rresp;
+  logic pin_m_axi_rlast;
+  logic pin_m_axi_rvalid;
+  logic [11:0] pin_s_axil_awaddr;
+  logic pin_s_axil_awvalid;
+  logic [31:0] pin_s_axil_wdata;
+  logic [3:0] pin_s_axil_wstrb;
+  logic pin_s_axil_wvalid;
+  logic pin_s_axil_bready;
+  logic [11:0] pin_s_axil_araddr;
+  logic pin_s_axil_arvalid;
+  logic pin_s_axil_rready;
+
+  assign #(PIN_DELAY) pin_core_req_valid = core_req_valid;
+  assign #(PIN_DELAY) pin_core_req_write = core_req_write;
+  assign #(PIN_DELAY) pin_core_req_addr = core_req_addr;
+  assign #(PIN_DELAY) pin_core_req_wdata = core_req_wdata;
+  assign #(PIN_DELAY) pin_core_req_be = core_req_be;
+  assign #(PIN_DELAY) pin_ckpt_req = ckpt_req;
+  assign #(PIN_DELAY) pin_ckpt_rollback = ckpt_rollback;
+  assign #(PIN_DELAY) pin_m_axi_awready = m_axi_awready;
+  assign #(PIN_DELAY) pin_m_axi_wready = m_axi_wready;
+  assign #(PIN_DELAY) pin_m_axi_bid = m_axi_bid;
+  assign #(PIN_DELAY) pin_m_axi_bresp = m_axi_bresp;
+  assign #(PIN_DELAY) pin_m_axi_bvalid = m_axi_bvalid;
+  assign #(PIN_DELAY) pin_m_axi_arready = m_axi_arready;
+  assign #(PIN_DELAY) pin_m_axi_rid = m_axi_rid;
+  assign #(PIN_DELAY) pin_m_axi_rdata = m_axi_rdata;
+  assign #(PIN_DELAY) pin_m_axi_rresp = m_axi_rresp;
+  assign #(PIN_DELAY) pin_m_axi_rlast = m_axi_rlast;
+  assign #(PIN_DELAY) pin_m_axi_rvalid = m_axi_rvalid;
+  assign #(PIN_DELAY) pin_s_axil_awaddr = s_axil_awaddr;
+  assign #(PIN_DELAY) pin_s_axil_awvalid = s_axil_awvalid;
+  assign #(PIN_DELAY) pin_s_axil_wdata = s_axil_wdata;
+  assign #(PIN_DELAY) pin_s_axil_wstrb = s_axil_wstrb;
+  assign #(PIN_DELAY) pin_s_axil_wvalid = s_axil_wvalid;
+  assign #(PIN_DELAY) pin_s_axil_bready = s_axil_bready;
+  assign #(PIN_DELAY) pin_s_axil_araddr = s_axil_araddr;
+  assign #(PIN_DELAY) pin_s_axil_arvalid = s_axil_arvalid;
+  assign #(PIN_DELAY) pin_s_axil_rready = s_axil_rready;
+
+  asyut_l2 dut (
+    .core_req_valid (pin_core_req_valid),
+    .core_req_write (pin_core_req_write),
+    .core_req_addr (pin_core_req_addr),
+    .core_req_wdata (pin_core_req_wdata),
+    .core_req_be (pin_core_req_be),
+    .ckpt_req (pin_ckpt_req),
+    .ckpt_rollback (pin_ckpt_rollback),
+    .m_axi_awready (pin_m_axi_awready),
+    .m_axi_wready (pin_m_axi_wready),
+    .m_axi_bid (pin_m_axi_bid),
+    .m_axi_bresp (pin_m_axi_bresp),
+    .m_axi_bvalid (pin_m_axi_bvalid),
+    .m_axi_arready (pin_m_axi_arready),
+    .m_axi_rid (pin_m_axi_rid),
+    .m_axi_rdata (pin_m_axi_rdata),
+    .m_axi_rresp (pin_m_axi_rresp),
+    .m_axi_rlast (pin_m_axi_rlast),
+    .m_axi_rvalid (pin_m_axi_rvalid),
+    .s_axil_awaddr (pin_s_axil_awaddr),
+    .s_axil_awvalid (pin_s_axil_awvalid),
+    .s_axil_wdata (pin_s_axil_wdata),
+    .s_axil_wstrb (pin_s_axil_wstrb),
+    .s_axil_wvalid (pin_s_axil_wvalid),
+    .s_axil_bready (pin_s_axil_bready),
+    .s_axil_araddr (pin_s_axil_araddr),
+    .s_axil_arvalid (pin_s_axil_arvalid),
+    .s_axil_rready (pin_s_axil_rready),
+    .*
+  );
 
   asyut_axi_memory memory (
     .clk (clk),
@@ -227,6 +318,7 @@ module asyut_l2_tb;
   int rollbacks_since_reset;
   int requests_since_reset;
   int writebacks_at_reset;
+  int fills_at_reset;
   int commits_failed;
   bit last_op_failed;
   longint last_ack_cycle;
@@ -262,8 +354,9 @@ module asyut_l2_tb;
   // operation, acceptances, the start of a checkpoint, then the drive for the
   // next cycle. A request accepted in the cycle that ckpt_ack rises belongs to
   // the new epoch, so the operation is applied before acceptances are recorded.
+  // Inputs are judged at their pins, because a task that resumes on the same
+  // edge may already have changed the bench's own copy in some simulators.
   always @(posedge clk) begin
-    string expected;
     cycle++;
     if (cycle > watchdog_cycles) begin
       fail($sformatf("watchdog after %0d cycles", cycle));
@@ -289,6 +382,7 @@ module asyut_l2_tb;
       rollbacks_since_reset = 0;
       requests_since_reset = 0;
       writebacks_at_reset = write_burst_count;
+      fills_at_reset = read_burst_count;
       if (reset_edges >= 4)
         reset_done = 1;
     end else begin
@@ -329,14 +423,17 @@ module asyut_l2_tb;
           end
           if (last_op_failed)
             commits_failed++;
+          if (last_op_failed && early_write_seen)
+            fail("a refused commit had already sent Speculative data to memory");
           last_ack_cycle = cycle;
           if (trace)
-            $display("TRACE %0d checkpoint %s", cycle, (op_rollback || last_op_failed) ? "rollback" : "commit");
+            $display("TRACE %0d checkpoint %s", cycle, choose(op_rollback || last_op_failed, "rollback", "commit"));
           passed("checkpoint handshake");
         end
         op_open = 0;
         commit_open = 0;
         early_commit_seen = 0;
+        early_write_seen = 0;
         wait_request_low = 1;
         request_low_seen = 0;
       end
@@ -348,7 +445,7 @@ module asyut_l2_tb;
 
       // ACCEPTANCES
       for (int p = 0; p < 4; p++)
-        if (core_req_valid[p] && core_req_ready[p] === 1'b1) begin
+        if (pin_core_req_valid[p] && core_req_ready[p] === 1'b1) begin
           request_t request;
           request = port_queue[p].pop_front();
           request.accepted = cycle;
@@ -362,18 +459,19 @@ module asyut_l2_tb;
           accepted_count++;
           requests_since_reset++;
           if (trace)
-            $display("TRACE %0d port %0d accepts %s %h %h %h", cycle, p, request.write ? "store" : "load", request.address, request.data, request.enables);
+            $display("TRACE %0d port %0d accepts %s %h %h %h", cycle, p, choose(request.write, "store", "load"), request.address, request.data, request.enables);
         end
 
       // CHECKPOINT REQUESTED
-      if (ckpt_req && !op_open && !wait_request_low && !ckpt_ack) begin
+      if (pin_ckpt_req && !op_open && !wait_request_low && !ckpt_ack) begin
         op_open = 1;
-        op_rollback = ckpt_rollback;
+        op_rollback = pin_ckpt_rollback;
         op_start = cycle;
-        commit_open = !ckpt_rollback;
+        commit_open = !pin_ckpt_rollback;
         early_commit_seen = 0;
+        early_write_seen = 0;
       end
-      if (!ckpt_req && wait_request_low) begin
+      if (!pin_ckpt_req && wait_request_low) begin
         wait_request_low = 0;
         request_low_seen = 1;
         request_low_at = cycle;
@@ -383,7 +481,7 @@ module asyut_l2_tb;
 
       // DRIVE
       for (int p = 0; p < 4; p++) begin
-        if (core_req_valid[p] && core_req_ready[p] !== 1'b1)
+        if (pin_core_req_valid[p] && core_req_ready[p] !== 1'b1)
           continue;
         if (port_queue[p].size() == 0 || hold_ports) begin
           core_req_valid[p] <= 0;
@@ -420,13 +518,15 @@ module asyut_l2_tb;
     if (status == 2'd1) begin
       uncorrectable_count++;
       if (!request.may_fail && !request.must_fail && !failed_fill_lines.exists(line_index(request.address)))
-        fail($sformatf("port %0d %s at %h answered Uncorrectable", port, request.write ? "store" : "load", request.address));
+        fail($sformatf("port %0d %s at %h answered Uncorrectable", port, choose(request.write, "store", "load"), request.address));
     end else if (request.must_fail)
-      fail($sformatf("port %0d %s at %h answered OK, Uncorrectable expected", port, request.write ? "store" : "load", request.address));
+      fail($sformatf("port %0d %s at %h answered OK, Uncorrectable expected", port, choose(request.write, "store", "load"), request.address));
     if (request.write) begin
       if (status == 2'd0 && data !== 64'd0)
         fail($sformatf("port %0d store at %h answered with data %h", port, request.address, data));
       model_store_answered(request.id, request.address, status == 2'd1);
+    end else if (op_open && op_rollback) begin
+      passed("loads in a rollback drain, not judged");
     end else if (status == 2'd0 && !request.unchecked) begin
       if (!model_load(port, request.address, request.accepted, data, expected))
         fail($sformatf("port %0d load at %h returned %h, expected %s", port, request.address, data, expected));

@@ -37,6 +37,8 @@ package asyut_tb_pkg;
   localparam logic [11:0] REG_COUNTER_CLEAR = 12'h044;
   localparam logic [11:0] REG_BIST_FAILS = 12'h050;
 
+  localparam logic [11:0] counter_registers[7] = '{REG_ECC_CORRECTED, REG_ECC_UNCORRECTABLE, REG_HITS, REG_MISSES, REG_WRITEBACKS, REG_COMMITS, REG_ROLLBACKS};
+
   localparam logic [31:0] ID_VALUE = 32'h41534C32;
   localparam logic [31:0] IDCODE_VALUE = 32'h1A572001;
 
@@ -61,6 +63,14 @@ package asyut_tb_pkg;
     value[19:13] = second_bit[6:0];
     value[20] = both;
     return value;
+  endfunction
+
+  // A conditional between string literals pads the shorter one in some
+  // simulators, so names are chosen through string arguments.
+  function automatic string choose(bit condition, string yes, string no);
+    if (condition)
+      return yes;
+    return no;
   endfunction
 
   // TIME AND ERRORS
@@ -149,6 +159,7 @@ package asyut_tb_pkg;
   int unsigned early_words[$];
   bit commit_open;                              // a commit is draining
   bit early_commit_seen;                        // the victim buffer was full during that drain
+  bit early_write_seen;                         // and memory received a value of the open epoch
   bit memory_check_off;                         // committed data lost, so memory is no longer judged
   int loads_checked;
   int stores_applied;
@@ -261,7 +272,7 @@ package asyut_tb_pkg;
       if (hidden)
         continue;
       candidates++;
-      expected = {expected, (expected == "") ? "" : " or ", $sformatf("%h", record.stores[k].value)};
+      expected = {expected, choose(expected == "", "", " or "), $sformatf("%h", record.stores[k].value)};
       if (data === record.stores[k].value)
         return 1;
     end
@@ -334,6 +345,7 @@ package asyut_tb_pkg;
     early_words.delete();
     commit_open = 0;
     early_commit_seen = 0;
+    early_write_seen = 0;
     memory_check_off = 0;
   endfunction
 
@@ -358,7 +370,8 @@ package asyut_tb_pkg;
     if (commit_open && early_commit_seen)
       foreach (record.stores[k])
         if (!record.stores[k].dropped && record.stores[k].value === value) begin
-          passed("memory writes committed");
+          early_write_seen = 1;
+          passed("memory writes committed early");
           return;
         end
     for (int k = 0; k < record.written; k++)

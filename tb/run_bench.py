@@ -29,6 +29,7 @@ RUNS = [
     "+test=axi",
     "+test=reset",
     "+test=bist",
+    "+test=models",
 ]
 
 SRAMS = [
