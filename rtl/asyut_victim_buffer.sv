@@ -269,7 +269,7 @@ module asyut_victim_buffer import asyut_pkg::*; #(
   end
 
   // A push into an entry freed under fetch never writes a word that the fetch has still to read.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (rst_n) begin
       assert (!(grant_push && fetch_active && reserved_entry[push_choice] == fetch_entry_held
                 && push_word[push_choice] >= fetch_word));
