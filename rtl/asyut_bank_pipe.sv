@@ -53,6 +53,7 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
   input  logic [WB_LINES-1:0][LINE_BITS-1:0] wb_entry_line,
   output bank_events_t events,
   output logic error_recoverable,
+  output logic error_speculative,            // the error hit Speculative data
   output logic error_lost,
   input  inject_t inject,
   output logic inject_done,
@@ -378,6 +379,7 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
   logic e_overlap;
   logic e_invalidate;
   logic e_fail;
+  logic e_speculative;
 
   assign d_set = set_of(d_request.addr);
   assign d_read = d_valid && (d_action == ACTION_LOAD || d_action == ACTION_MERGE);
@@ -398,17 +400,20 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
   assign e_overlap = a_store && a_slot == d_slot && a_set == d_set && a_way == d_way;
   assign e_invalidate = e_double && e_clean && !e_overlap;
   assign e_fail = d_valid && d_action == ACTION_FAIL;
+  assign e_speculative = e_double && check_valid[slot_index(d_slot)][d_way] && check_spec[slot_index(d_slot)][d_way];
 
   // RESPONSE, ERRORS AND EVENTS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
       error_recoverable <= 1'b0;
+      error_speculative <= 1'b0;
       error_lost <= 1'b0;
       events <= '0;
     end else begin
       rsp_valid <= d_valid;
       error_recoverable <= e_double || e_fail || engine_recoverable;
+      error_speculative <= e_speculative || engine_recoverable;
       error_lost <= e_lost || engine_lost;
       events.hit <= t_hit;
       events.miss <= t_join;

@@ -13,6 +13,7 @@ module asyut_ckpt_ctrl (
   input  logic [3:0] parked_ports,
   input  logic vb_full,
   input  logic error_recoverable,
+  input  logic error_speculative,
   input  logic error_lost,
   input  logic bist_close,
   output logic [3:0] port_open,
@@ -38,10 +39,10 @@ module asyut_ckpt_ctrl (
 
   // OPERATION DECODE
   // An error sampled at the start edge comes from a request of the ending epoch, so it fails a
-  // commit just as an error during the drain does.
+  // commit just as an error during the drain does. Only an error in Speculative data fails a commit.
   assign start = ckpt_req & armed & ~draining & ~ckpt_ack;
   assign apply = draining & (&port_idle);
-  assign commit_error = ((draining & ~rollback_operation) | (start & ~ckpt_rollback)) & error_recoverable;
+  assign commit_error = ((draining & ~rollback_operation) | (start & ~ckpt_rollback)) & error_speculative;
   assign convert = commit_error & ~victims_committed;
   assign rollback_effective = rollback_operation | convert;
   assign early_commit = draining & ~rollback_effective & ~victims_committed & (|parked_ports) & vb_full;

@@ -187,6 +187,7 @@ module asyut_l2 import asyut_pkg::*; #(
   logic vb_rollback_now;
   logic vb_full;
   logic [PIPELINES-1:0] pipe_error_recoverable;
+  logic [PIPELINES-1:0] pipe_error_speculative;
   logic [PIPELINES-1:0] pipe_error_lost;
   logic memory_error_lost;
   logic bist_close;
@@ -213,6 +214,7 @@ module asyut_l2 import asyut_pkg::*; #(
     .parked_ports(parked_ports),
     .vb_full(vb_full),
     .error_recoverable(|pipe_error_recoverable),
+    .error_speculative(|pipe_error_speculative),
     .error_lost((|pipe_error_lost) | memory_error_lost),
     .bist_close(bist_close),
     .port_open(port_open),
@@ -418,6 +420,7 @@ module asyut_l2 import asyut_pkg::*; #(
       .wb_entry_line(wb_entry_line),
       .events(pipe_events[k]),
       .error_recoverable(pipe_error_recoverable[k]),
+      .error_speculative(pipe_error_speculative[k]),
       .error_lost(pipe_error_lost[k]),
       .inject(inject),
       .inject_done(inject_done[k]),
