@@ -19,6 +19,7 @@ place-3     placement      -2.023      -1943.5      -0.211      n/a        n/a  
 place-4     placement      -2.828      -1188.3      -0.169      n/a        n/a    6.69 mm2 core, 159,872 instances
 place-5     placement      +0.237      0.0          +0.142      n/a        n/a    6.69 mm2 core, 155,226 instances
 place-6     placement      +0.046      0.0          +0.094      n/a        n/a    5.81 mm2 core, 123,471 instances
+ci-1        placement      +0.084      0.0          +0.102      n/a        n/a    5.81 mm2 core, 118,678 instances
 ==========  =============  ==========  ===========  ==========  =========  =====  ====================================
 
 The RTL was still being written during these runs, and each placement
@@ -32,6 +33,7 @@ well as in the flow. The records say which flow change each run tested.
 - :doc:`place-4` builds the reset and ``scan_en`` trees by location.
 - :doc:`place-5` repairs timing once after placement and meets the clock.
 - :doc:`place-6` places the block with two pipelines.
-- :doc:`early-1` is the early sign-off run on place-5.
+- :doc:`early-1` is the early sign-off run on place-5, and on the committed
+  configuration in ci-1.
 - :doc:`check-floorplan-fault` shows the floorplan check refusing a DEF with
   a macro turned R90.

@@ -29,3 +29,20 @@ pin now has a zero input delay on its own clock, under the one-period bound.
 
 The note on the resets is expected: the specification gives them no port
 budget, only the bound on an asynchronous input.
+
+Committed configuration
+-----------------------
+
+Run ci-1 (``make ci-flow`` on the RTL with ``PIPELINES = 2`` as its default,
+102,820 synthesized cells) took the same flow through placement, the floorplan
+check and its fault case, and then ran the early check on the committed
+configuration. Without ``[[mode]]`` entries the command reads one mode from
+the design file, and the ``sdc`` check fails::
+
+    FAIL  sdc          13 of 14 items passed, 168 s
+            fail unmatched: 4 tighter limits bind nothing (optional = true where only some variants have it): [[timing.clock]] mbist matches no mode, [[timing.clock]] shift matches no mode, [[timing.port]] shift matches no mode, [[timing.port]] mbist matches no mode
+
+The locked limits name the ``shift`` and ``mbist`` modes, so this miss stays
+until the configuration lists the three modes, with which early-1 passed. The
+note that ``scan_mode`` is held at one value in every mode also belongs to the
+one-mode reading, since ``shift`` holds it at 1.
