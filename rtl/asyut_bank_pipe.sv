@@ -484,12 +484,9 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
   assign pipeline_empty = !x_valid && !t_valid && !m_valid && !d_valid;
 
   // ISSUE AND MACRO CHECKS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      assert (!req_valid || accept[req.port]);
-      assert ($onehot0({engine_data_enable, e_write, a_read || a_store}));
-    end
-  end
+  issue_accepted: assert property (@(posedge clk) disable iff (!rst_n) !req_valid || accept[req.port]);
+  one_data_command: assert property (@(posedge clk) disable iff (!rst_n)
+    !(engine_data_enable && e_write) && !(engine_data_enable && (a_read || a_store)) && !(e_write && (a_read || a_store)));
 
   // MISS QUEUE
   asyut_miss_queue #(.SLOTS(SLOTS)) u_miss_queue (

@@ -27,3 +27,6 @@ lint_off -rule UNUSEDPARAM -file "*rtl/asyut_pkg.sv" -match "*TAG_CODE_BITS*"
 
 // E decides by the action alone, so the write flag of the D request is not read
 lint_off -rule UNUSEDSIGNAL -file "*rtl/asyut_bank_pipe.sv" -match "*'d_request'*"
+
+// Assertions are disabled by the core reset, which Verilator counts as a synchronous use of it
+lint_off -rule SYNCASYNCNET -file "*rtl/asyut_l2.sv" -match "*core_reset_n*"

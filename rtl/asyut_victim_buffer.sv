@@ -269,12 +269,8 @@ module asyut_victim_buffer import asyut_pkg::*; #(
   end
 
   // A push into an entry freed under fetch never writes a word that the fetch has still to read.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      assert (!(grant_push && fetch_active && reserved_entry[push_choice] == fetch_entry_held
-                && push_word[push_choice] >= fetch_word));
-    end
-  end
+  push_behind_fetch: assert property (@(posedge clk) disable iff (!rst_n)
+    !(grant_push && fetch_active && reserved_entry[push_choice] == fetch_entry_held && push_word[push_choice] >= fetch_word));
 
   assign ram_enable = grant_fetch | grant_push | grant_drain;
 
