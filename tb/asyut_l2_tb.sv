@@ -317,6 +317,7 @@ module asyut_l2_tb;
   int commits_since_reset;                      // what COMMITS should read
   int rollbacks_since_reset;
   int requests_since_reset;
+  int empty_stores_since_reset;                 // stores with no enable set
   int writebacks_at_reset;
   int fills_at_reset;
   int commits_failed;
@@ -381,6 +382,7 @@ module asyut_l2_tb;
       commits_since_reset = 0;
       rollbacks_since_reset = 0;
       requests_since_reset = 0;
+      empty_stores_since_reset = 0;
       writebacks_at_reset = write_burst_count;
       fills_at_reset = read_burst_count;
       if (reset_edges >= 4)
@@ -458,6 +460,8 @@ module asyut_l2_tb;
           outstanding[p].push_back(request);
           accepted_count++;
           requests_since_reset++;
+          if (request.write && request.enables == 8'd0)
+            empty_stores_since_reset++;
           if (trace)
             $display("TRACE %0d port %0d accepts %s %h %h %h", cycle, p, choose(request.write, "store", "load"), request.address, request.data, request.enables);
         end

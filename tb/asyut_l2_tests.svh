@@ -224,10 +224,9 @@
     end
   endtask
 
-  // Counters since rst_n, read with the cache quiet. Whether a request that
-  // the engine serves again counts twice, and whether a store with no enable
-  // set counts at all, is not specified, so HITS and MISSES are only held to
-  // the fills that memory saw.
+  // Counters since rst_n, read with the cache quiet. Each request counts once
+  // at M, as a hit or a miss, except a store with no enable set to a line
+  // that is absent, which counts in neither.
   task automatic expect_counters(input string name);
     logic [31:0] hits;
     logic [31:0] misses;
@@ -237,8 +236,8 @@
     read_register(REG_HITS, hits);
     read_register(REG_MISSES, misses);
     $display("NOTE counters %s: %0d hits, %0d misses, %0d requests, %0d fills", name, hits, misses, requests_since_reset, read_burst_count - fills_at_reset);
-    if (misses < read_burst_count - fills_at_reset || hits == 0 || hits + misses > 2 * requests_since_reset)
-      fail($sformatf("HITS %0d and MISSES %0d %s do not fit %0d requests and %0d fills", hits, misses, name, requests_since_reset, read_burst_count - fills_at_reset));
+    if (hits + misses > requests_since_reset || hits + misses < requests_since_reset - empty_stores_since_reset)
+      fail($sformatf("HITS %0d and MISSES %0d %s do not fit %0d requests with %0d empty stores", hits, misses, name, requests_since_reset, empty_stores_since_reset));
     else
       passed("registers");
     write_register(REG_COUNTER_CLEAR, 32'h1);
@@ -247,6 +246,7 @@
     commits_since_reset = 0;
     rollbacks_since_reset = 0;
     requests_since_reset = 0;
+    empty_stores_since_reset = 0;
     writebacks_at_reset = write_burst_count;
     fills_at_reset = read_burst_count;
   endtask
@@ -1258,6 +1258,8 @@
     logic [31:0] status;
     longint end_cycle;
     bit running_seen;
+    bit previous_running;
+    logic [3:0] ready_sample;
     int id;
     watchdog_cycles = 60000;
 
@@ -1301,13 +1303,18 @@
     wait_ports_idle();
     bist_request();
     issue(1, 0, line_address(3, 7, 1) + 8, 0, 0, 0, id);
+    // Ready is sampled between two STATUS reads that both show the run, so
+    // that the run surely covers the sample.
     running_seen = 0;
+    status = 0;
     do begin
+      ready_sample = core_req_ready;
+      previous_running = status[STATUS_BIST_RUNNING];
       read_register(REG_STATUS, status);
       if (status[STATUS_BIST_RUNNING]) begin
         running_seen = 1;
-        if (core_req_ready !== 4'b0)
-          fail($sformatf("core_req_ready %b during a BIST run", core_req_ready));
+        if (previous_running && ready_sample !== 4'b0)
+          fail($sformatf("core_req_ready %b during a BIST run", ready_sample));
       end
       if (running_seen && !reset_edges && cycle % 4096 < 16) begin
         reset_tap(3);
