@@ -84,7 +84,8 @@
       "+test=ecc",
       "+test=axi",
       "+test=reset",
-      "+test=bist"
+      "+test=bist",
+      "+test=models"
     ]
   },
   "spec": "doc/interface.rst",

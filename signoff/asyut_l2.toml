@@ -2,6 +2,22 @@ include = "signoff/asyut_l2.limits.toml"
 design = "design.json"
 patience = 3
 
+[files]
+synth = "build/asyut_l2/base/synth/asyut_l2.v"
+def = "build/asyut_l2/base/flow/results/ihp-sg13g2/asyut_l2/base/3_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
@@ -12,7 +28,46 @@ name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement, so the RTL ties scan_out low and leaves scan_in unread"
+
+# Scan mode bypasses the reset synchronizers so that the tester drives every reset pin directly
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n", "jtag_trst_n"]
+modes = ["shift"]
+reason = "in scan mode the reset pins reach the flops through the synchronizers' bypass muxes, under the tester's control"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage"]
+modes = ["func", "mbist"]
+reason = "the core reset pin is sampled by its two-flop synchronizer, which asserts and releases it on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_control_reset_sync.stage"]
+modes = ["func", "mbist"]
+reason = "the control reset pin is sampled by its two-flop synchronizer, which asserts and releases it on the control clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["jtag_trst_n"]
+to = ["u_tap_reset_sync.stage"]
+modes = ["func", "mbist"]
+reason = "the TAP reset asserts at once and is released through its two-flop synchronizer on jtag_tck"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_request", "u_mbist.done_toggle"]
+reason = "BIST start request and done toggle of the handshake between jtag_tck and clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.passed", "u_mbist.refused", "u_mbist.fail_map"]
+to = ["u_tap.result_passed", "u_tap.result_refused", "u_tap.result_fail_map"]
+reason = "BIST results are held from before the done toggle, and the TAP copies them only when the synchronized toggle changes"
