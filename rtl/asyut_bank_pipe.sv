@@ -484,8 +484,8 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
   assign pipeline_empty = !x_valid && !t_valid && !m_valid && !d_valid;
 
   // ISSUE AND MACRO CHECKS
-  issue_accepted: assert property (@(posedge clk) disable iff (!rst_n) !req_valid || accept[req.port]);
-  one_data_command: assert property (@(posedge clk) disable iff (!rst_n)
+  issue_accepted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !req_valid || accept[req.port]);
+  one_data_command: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(engine_data_enable && e_write) && !(engine_data_enable && (a_read || a_store)) && !(e_write && (a_read || a_store)));
 
   // MISS QUEUE

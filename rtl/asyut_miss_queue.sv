@@ -81,7 +81,7 @@ module asyut_miss_queue import asyut_pkg::*; #(
   end
 
   // A request at M joins only while its port's share has room, which the issue control ensures.
-  join_has_room: assert property (@(posedge clk) disable iff (!rst_n) !enqueue_valid || enqueue_room);
+  join_has_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !enqueue_valid || enqueue_room);
 
   // ENTRIES
   always_ff @(posedge clk or negedge rst_n) begin

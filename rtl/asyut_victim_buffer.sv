@@ -269,7 +269,7 @@ module asyut_victim_buffer import asyut_pkg::*; #(
   end
 
   // A push into an entry freed under fetch never writes a word that the fetch has still to read.
-  push_behind_fetch: assert property (@(posedge clk) disable iff (!rst_n)
+  push_behind_fetch: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(grant_push && fetch_active && reserved_entry[push_choice] == fetch_entry_held && push_word[push_choice] >= fetch_word));
 
   assign ram_enable = grant_fetch | grant_push | grant_drain;
