@@ -85,9 +85,9 @@ A commit clears all speculative bits in one cycle, and Speculative lines become 
 Sizing parameter
 ~~~~~~~~~~~~~~~~
 
-``PIPELINES`` sets the number of bank pipelines, 4 by default. With 2, pipeline k serves banks k and k+2, and only the bank addressed in a cycle enables its macros. The other units and all the macros stay at full size whatever the value.
+``PIPELINES`` sets the number of bank pipelines, 2 by default. With 2, pipeline k serves banks k and k+2, and only the bank addressed in a cycle enables its macros. The other units and all the macros stay at full size whatever the value.
 
-Peak throughput is one hit per pipeline per cycle, which is 4000 hits per 1000 cycles with four pipelines and 2000 with two. The specification's goal is at least 3900 hits per 1000 cycles, which only four pipelines meet. We therefore keep ``PIPELINES`` at 4. Setting it to 2 to save cells would leave that goal as a listed miss.
+Peak throughput is one hit per pipeline per cycle, which is 4000 hits per 1000 cycles with four pipelines and 2000 with two. The requirements set the size by the pipelines, four planned and two to four accepted, and ask for the value that comes nearest about 95,000 placed cells. The first synthesis gave 133,474 cells with four pipelines (156,933 placed) and 96,582 with two, and the two-pipeline layout placed about 120,000 instances (runs synth-1 and place-6 in runs/). We therefore set ``PIPELINES`` to 2. The specification's goal of at least 3900 hits per 1000 cycles assumes four pipelines, so it stands as a listed miss at 2000, with the reason.
 
 Units
 -----
@@ -240,7 +240,7 @@ A request that hits at M is served in the pipeline.
    * - to a Speculative line
      - as above, state unchanged
 
-A request joins the miss queue when it misses, when its tag word has an error, or when its line address matches a queue entry or the engine's current line (design review, DR-2). Each port has a share of ``MISS_SHARE`` = 2 entries in every pipeline, eight entries in all.
+A request joins the miss queue when it misses, when its tag word has an error, or when its line address matches a queue entry or the engine's current line (design review, DR-2). Each port has a share of ``MISS_SHARE`` = 3 entries in every pipeline, twelve entries in all. Three entries cover a port's requests in X, T and M, so a port issuing every cycle into one pipeline is never held by its own share (with two it ran at about two thirds of the rate).
 
 .. list-table:: Data errors at E
    :header-rows: 1
@@ -403,7 +403,7 @@ Between choosing the victim and writing the fill, the engine gives the bank back
 Per-port shares
 ~~~~~~~~~~~~~~~
 
-A full victim buffer parks a miss with no state changed, closes its port and raises ``ckpt_vb_full``. Requests of the same port to the same line join behind the parked entry. With one queue shared by all ports, such a port could fill the queue and stop every other port's hits in that bank until the next checkpoint (design review, section Second review, case 6). Each port therefore has its own share of two entries, and the room check that drops ``pipe_accept[k][p]`` counts only port p's share and port p's requests in X, T and M. Only the requesting port stalls.
+A full victim buffer parks a miss with no state changed, closes its port and raises ``ckpt_vb_full``. Requests of the same port to the same line join behind the parked entry. With one queue shared by all ports, such a port could fill the queue and stop every other port's hits in that bank until the next checkpoint (design review, section Second review, case 6). Each port therefore has its own share of three entries, and the room check that drops ``pipe_accept[k][p]`` counts only port p's share and port p's requests in X, T and M. The requesting port stalls, and so does a port whose requests to the parked line have filled its own share, since they wait behind the parked entry (the message model showed this).
 
 One copy outside the banks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -734,8 +734,8 @@ Budgets
 
    * - Item
      - Planned
-   * - synthesized cells, four pipelines
-     - about 60,000 to 85,000 (estimate, counted at the first synthesis)
+   * - synthesized cells
+     - about 60,000 to 85,000 with four pipelines (estimate); the first synthesis counted 133,474 with four and 96,582 with two (run synth-1)
    * - flops
      - about 12,000 (estimate)
    * - macro area
@@ -750,7 +750,7 @@ Budgets
 Test plan
 ---------
 
-The message protocol and the bank pipeline are model-checked in Murphi before their RTL is written, with two small models at the smallest size at which requests collide. One covers the messages between ports, victim buffer, writeback buffer, memory and the checkpoint controller, and treats a message that a state does not expect as an error. The other follows one bank pipeline cycle by cycle, with its tables and only the stalls and bypasses stated here. Both include a full victim buffer with a full miss queue (DR-1), and both check ownership, data, order and deadlock. ``make model`` runs them outside CI. No model result is recorded in this plan yet. Each counterexample becomes a bench case.
+The message protocol and the bank pipeline are model-checked in Murphi before their RTL is written, with two small models at the smallest size at which requests collide. One covers the messages between ports, victim buffer, writeback buffer, memory and the checkpoint controller, and treats a message that a state does not expect as an error. The other follows one bank pipeline cycle by cycle, with its tables and only the stalls and bypasses stated here. Both include a full victim buffer with a full miss queue (DR-1), and both check ownership, data, order and deadlock. ``make model`` runs them outside CI, and ``make model-cases`` shows that each of seven rules, changed alone, gives a counterexample. Both models ran clean in under three minutes each (model/README.rst gives the state counts and what each model leaves out). The models settled four rules that are now part of this plan and the interface specification: a victim-buffer entry under a read is not overwritten before the read ends, an error in a commit's drain switches the drain to the rollback rules, the drop and early-commit rules end at the apply, and a port queued behind another port's parked line stalls in that pipeline. Each counterexample is a case of the bench run ``test=models``.
 
 .. list-table::
    :header-rows: 1
