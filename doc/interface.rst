@@ -132,6 +132,7 @@ Each bank serves requests one at a time in the order in which they win its round
 - Two ports on one word in one cycle: the order between them is free, and the outcome is that of one of the two orders.
 - A store and then a load to one line from one port: the load returns the stored data. Its response comes after the store's.
 - A store and then a load to one line from two ports: the order is free, unless the store's response came before the load was issued, in which case the load returns the stored data.
+- A fill takes an Invalid way first (way 0 before way 1), then a Clean way, and otherwise the least recently used way.
 - Misses to one line fill it once. A request that finds its line in the miss queue or under fill waits behind it, hit or not, so a load never passes an older store to its line.
 - A store to a Dirty line (committed, not yet in memory) first copies the line to the writeback buffer, and memory receives the committed value. The line then becomes Speculative.
 - A miss whose line is in the victim buffer refills from it. If that entry is Speculative the entry is freed and the line returns Speculative. A line found in a Committed victim-buffer entry or in the writeback buffer is copied and enters the bank Clean.
@@ -156,7 +157,7 @@ During a commit the victim buffer's Speculative entries stay Speculative until t
 
 If an uncorrectable error hits Speculative data while a commit drains and no entry was committed early, the commit is turned into a rollback from that cycle on (Speculative entries are freed, later Speculative victims are dropped and nothing is committed early), and ``ckpt_failed`` is high with ``ckpt_ack``. If entries were already committed early, the operation completes as a commit with ``ckpt_failed`` low, and ``ckpt_lost`` rises because the previous checkpoint no longer exists.
 
-``ckpt_error`` rises when a request is answered Uncorrectable, and stays high until a rollback completes. ``ckpt_lost`` rises when committed data is lost (a double error in a Dirty line's data or tag, a write error response from memory, or the case above), and stays high until ``rst_n``. ``ckpt_vb_full`` is high while any miss is parked on a full victim buffer. None of the three waits on core traffic.
+``ckpt_error`` rises when a request is answered Uncorrectable, and stays high until a rollback completes, including a commit turned into a rollback. Such a commit counts in ROLLBACKS, not in COMMITS. ``ckpt_lost`` rises when committed data is lost (a double error in a Dirty line's data or tag, a write error response from memory, or the case above), and stays high until ``rst_n``. ``ckpt_vb_full`` is high while any miss is parked on a full victim buffer. None of the three waits on core traffic.
 
 Errors and their outcome
 ------------------------
@@ -276,6 +277,8 @@ The AXI4-Lite slave answers every access OKAY. Unmapped addresses read as zero a
 
 A store with no byte enable set never enters a miss queue, so it counts as a hit when its line is present and in neither counter otherwise.
 
+The macro words that error injection addresses are laid out as follows. A data macro word is the 64-bit data word. A code macro word holds the check bits of the low half in bits 6:0 and those of the high half in bits 14:8, and bits 7 and 15 are unused. A tag macro word holds way 0 in bits 31:0 and way 1 in bits 63:32, each as the 18-bit tag (address bits 31:14) in bits 17:0 and its six check bits in bits 23:18.
+
 Error injection is one-shot. Writing INJECT with bit 0 set arms it, and the next write into the selected macro (tag macro of the bank, or data or code macro of the bank and way) flips the given bits of the word written. Bit numbers count within the macro word (0 to 63, or 0 to 15 for a code macro). Bit 0 reads 1 until the flip has been applied.
 
 Test access and memory BIST
@@ -299,12 +302,12 @@ The TAP has a 4-bit instruction register, reset to IDCODE.
      - 1111 and every other code
      - 1 bit
 
-The MBIST register captures {fail map (bits 25:5), refused (4), passed (3), done (2), running (1), 0}. An Update-DR with bit 0 set requests a run. A run starts only when the cache is quiet: the ports close as for a checkpoint, every unit drains, and if any line is Dirty or Speculative the start is refused, reported, and the ports reopen. A run tests one bank's five macros at a time, then the victim buffer, with a March C- sequence. The ports stay closed during the run, and every line is Invalid afterwards. Fail map bit 5b is bank b's tag macro, 5b+1 and 5b+2 the data and code macros of way 0, 5b+3 and 5b+4 those of way 1, and bit 20 the victim buffer.
+The MBIST register captures {fail map (bits 25:5), refused (4), passed (3), done (2), running (1), 0}. An Update-DR with bit 0 set requests a run. Running is high from the request until its result is captured, and done is high once a result has been captured since the last request. After a TAP reset no result shows until the next run ends. A run starts only when the cache is quiet: the ports close as for a checkpoint, every unit drains, and if any line is Dirty or Speculative the start is refused, reported, and the ports reopen. A run tests one bank's five macros at a time, then the victim buffer, with a March C- sequence. The ports stay closed during the run, and every line is Invalid afterwards. Fail map bit 5b is bank b's tag macro, 5b+1 and 5b+2 the data and code macros of way 0, 5b+3 and 5b+4 those of way 1, and bit 20 the victim buffer.
 
 Resets
 ------
 
-``rst_n`` and ``cfg_rst_n`` are asserted and released through a synchronizer in their own domain, so that a reset of one never disturbs the other, related domain. ``jtag_trst_n`` asserts at once and is released through a synchronizer. No port accepts a transfer while the logic behind it is in reset.
+``rst_n`` and ``cfg_rst_n`` are asserted and released through a synchronizer in their own domain, so that a reset of one never disturbs the other, related domain. ``jtag_trst_n`` asserts at once and is released through a synchronizer. No port accepts a transfer while the logic behind it is in reset: ``core_req_ready`` and the memory master's valid outputs are low from the second ``clk`` edge that samples ``rst_n`` low, and the control slave's ready outputs from the second ``cfg_clk`` edge that samples ``cfg_rst_n`` low.
 
 .. list-table::
    :header-rows: 1
