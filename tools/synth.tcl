@@ -30,6 +30,7 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 set out $::env(SYNTH_OUT)
 synthesize -stages $out/stages
 write_netlist $out/asyut_l2.v
+write_hints $out/hints
 
 # REPORTS
 report_results > $out/results.txt

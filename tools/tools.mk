@@ -26,3 +26,85 @@ synthesize = SYNTH_OUT=$(1) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_TOP=$(DESIGN) S
 # The flow's stages run on the router in place of the stock executable.
 PNR_EXE := $(LAYPNR)
 pnr_script = nice $(PNR_EXE) -exit -no_splash $(1)
+
+# EQUIVALENCE
+EQUIVALENCE_CLOCKS := clk cfg_clk jtag_tck
+EQUIVALENCE_WALL_S := 1800
+EQUIVALENCE_THREADS := 8
+empty :=
+space := $(empty) $(empty)
+comma := ,
+yaml_list = [$(subst $(space),$(comma)$(space),$(strip $(1)))]
+
+# The reference has x in the miss queue's pick, so an x of the RTL may take any value in the netlist.
+# Clock gates stand for the enables that synthesis gated, as the hints ask. With three clocks glitches
+# on clocks and resets go unchecked.
+# scan_en and scan_mode are held low. The scan swap ties the test enable of every inferred clock gate to
+# scan_mode, which the RTL does not, so the two differ by design in scan mode.
+define equivalence_job
+input_paths:
+  - [in/reference.v, in/reference.v.boxes]
+  - [in/$(DESIGN).v, in/reference.v.boxes]
+verilog_design1_top: $(DESIGN)
+verilog_design2_top: $(DESIGN)
+liberty_files: $(call yaml_list,$(SYNTH_LIBERTY))
+mode: replace
+golden_x: dont_care
+coarse_cells: true
+clock: $(call yaml_list,$(EQUIVALENCE_CLOCKS))
+control_rule: off
+clock_gates: as_enables
+constants: {scan_en: 0, scan_mode: 0}
+hints: [in/hints]
+threads: $(EQUIVALENCE_THREADS)
+budget_wall_s: $(EQUIVALENCE_WALL_S)
+report_json: report.json
+log_file: check.log
+endef
+
+.PHONY: eqcheck
+
+# The checker refuses paths through a symbolic link and inputs in its working folder, so it runs in the
+# real build folder with its inputs one folder below. Only exit 0 is a proof: 2 is no answer.
+eqcheck: place
+	$(file > $(BUILD_DIR)/eqcheck.yaml,$(equivalence_job))
+	@set -e; work=$$(realpath $(BUILD_DIR))/eqcheck; \
+	rm -rf $$work && mkdir -p $$work/in && cp $(BUILD_DIR)/eqcheck.yaml $$work/job.yaml && \
+	cp -r $(SYNTH_DIR)/hints $$work/in/hints && \
+	STAGE=$(RESULTS)/3_place NETLIST=$(RESULTS)/3_place.v EQUIVALENCE_NETLIST=$$work/in/$(DESIGN).v \
+		$(call pnr_script,flow/write_netlist.tcl) > $$work/netlist.log 2>&1 && \
+	nice $(GATESYN) ref --top $(DESIGN) $(foreach lib,$(SYNTH_LIBERTY),--lib $(lib)) \
+		$(foreach assignment,$(RTL_PARAMETERS),-G $(assignment)) --remove-port scan_out \
+		--threads $(EQUIVALENCE_THREADS) --findings $$work/in/reference.findings -o $$work/in/reference.v \
+		$(RTL_FILES) > $$work/reference.log 2>&1 && \
+	cd $$work && nice $(EQCHECK) --config job.yaml > verdict.log 2>&1; \
+	status=$$?; grep "Verdict:" $$work/verdict.log || true; \
+	test $$status -eq 0 || { echo "eqcheck: exit $$status, not proved (see $$work/verdict.log)"; exit 1; }
+
+# BENCH
+# The testbench also runs in the simulator, from a file list that puts the kit's cell and SRAM models first.
+BENCH_DIR := build/bench
+BENCH_SEED ?= 1
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_PERIOD = $(shell python3 -c 'import json; print([c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"][0])')
+BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+BENCH_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+BENCH_SRAMS := $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(foreach cell,$(SRAM_CELLS),$(SRAM_VIEWS)/verilog/$(cell).v)
+
+.PHONY: bench
+
+bench:
+	@test -n "$(BENCH_RUNS)" || { echo "design.json lists no bench runs"; exit 1; }
+	@mkdir -p $(BENCH_DIR)
+	@printf '%s\n' -DFUNCTIONAL +incdir+tb $(foreach model,$(BENCH_MODELS),"-v $(model)") \
+		$(BENCH_SRAMS) $(BENCH_FILES) > $(BENCH_DIR)/bench.f
+	@failed=0; for run in $(BENCH_RUNS); do \
+		log=$(BENCH_DIR)/$$(echo $$run | tr -d + | tr = -).log; \
+		nice $(POPPY) sim -f $(BENCH_DIR)/bench.f --top asyut_l2_tb --seed $(BENCH_SEED) --threads 4 \
+			$$(echo $$run | tr , ' ') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+		last=$$(grep -v '^-' $$log | grep . | tail -1); \
+		if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+			echo "PASS $$run"; else echo "FAIL $$run (exit $$status, see $$log)"; failed=1; fi; \
+	done; exit $$failed
