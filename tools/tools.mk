@@ -68,7 +68,7 @@ endef
 # real build folder with its inputs one folder below. Only exit 0 is a proof: 2 is no answer.
 eqcheck: place
 	$(file > $(BUILD_DIR)/eqcheck.yaml,$(equivalence_job))
-	@set -e; work=$$(realpath $(BUILD_DIR))/eqcheck; \
+	@work=$$(realpath $(BUILD_DIR))/eqcheck && \
 	rm -rf $$work && mkdir -p $$work/in && cp $(BUILD_DIR)/eqcheck.yaml $$work/job.yaml && \
 	cp -r $(SYNTH_DIR)/hints $$work/in/hints && \
 	STAGE=$(RESULTS)/3_place NETLIST=$(RESULTS)/3_place.v EQUIVALENCE_NETLIST=$$work/in/$(DESIGN).v \
@@ -76,10 +76,10 @@ eqcheck: place
 	nice $(GATESYN) ref --top $(DESIGN) $(foreach lib,$(SYNTH_LIBERTY),--lib $(lib)) \
 		$(foreach assignment,$(RTL_PARAMETERS),-G $(assignment)) --remove-port scan_out \
 		--threads $(EQUIVALENCE_THREADS) --findings $$work/in/reference.findings -o $$work/in/reference.v \
-		$(RTL_FILES) > $$work/reference.log 2>&1 && \
-	cd $$work && nice $(EQCHECK) --config job.yaml > verdict.log 2>&1; \
-	status=$$?; grep "Verdict:" $$work/verdict.log || true; \
-	test $$status -eq 0 || { echo "eqcheck: exit $$status, not proved (see $$work/verdict.log)"; exit 1; }
+		$(RTL_FILES) > $$work/reference.log 2>&1 || { echo "eqcheck: inputs not written, see $$work"; exit 1; }; \
+	cd $$work && nice $(EQCHECK) --config job.yaml > verdict.log 2>&1; status=$$?; \
+	grep "Verdict:" verdict.log || echo "eqcheck: no verdict in $$work/verdict.log"; \
+	test $$status -eq 0 || { echo "eqcheck: exit $$status, not proved"; exit 1; }
 
 # BENCH
 # The testbench also runs in the simulator, from a file list that puts the kit's cell and SRAM models first.
