@@ -20,6 +20,7 @@ place-4     placement      -2.828      -1188.3      -0.169      n/a        n/a  
 place-5     placement      +0.237      0.0          +0.142      n/a        n/a    6.69 mm2 core, 155,226 instances
 place-6     placement      +0.046      0.0          +0.094      n/a        n/a    5.81 mm2 core, 123,471 instances
 ci-1        placement      +0.084      0.0          +0.102      n/a        n/a    5.81 mm2 core, 118,678 instances
+ci-2        placement      +0.084      0.0          +0.102      n/a        n/a    5.81 mm2 core, 118,678 instances
 ==========  =============  ==========  ===========  ==========  =========  =====  ====================================
 
 The RTL was still being written during these runs, and each placement
@@ -35,5 +36,7 @@ well as in the flow. The records say which flow change each run tested.
 - :doc:`place-6` places the block with two pipelines.
 - :doc:`early-1` is the early sign-off run on place-5, and on the committed
   configuration in ci-1.
+- :doc:`ci-2` is the landing check from a clean clone, with the time of each
+  step, the equivalence proof of the placed netlist and its fault case.
 - :doc:`check-floorplan-fault` shows the floorplan check refusing a DEF with
   a macro turned R90.
