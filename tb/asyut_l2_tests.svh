@@ -608,6 +608,88 @@
     load_expect(2, other);
   endtask
 
+  // LINE STATE SWEEP
+  // Every set of every bank takes two Clean lines and a store that hits one
+  // of them, then a commit, two more fills and a reload of the stored line,
+  // since a fault in the state of a single set and way shows nowhere else. A
+  // stored line that loses its Dirty state is dropped and reads back stale,
+  // and a Clean line that gains it is written back, which WRITEBACKS shows.
+  // The second pass stores the other line of each pair, so that under any
+  // fill policy that treats the sets alike the stored line sits in each way
+  // once. Tags differ between banks, so that a tag word written into the
+  // wrong bank loses a line.
+  function automatic int sweep_tag(int pass, int group, int bank, int line);
+    return 400 + 32 * pass + 8 * group + 2 * bank + line;
+  endfunction
+
+  // Polls WRITEBACKS until it holds for 200 cycles, so that no write burst is
+  // still on its way.
+  task automatic settled_writebacks(output logic [31:0] count);
+    logic [31:0] previous;
+    read_register(REG_WRITEBACKS, count);
+    do begin
+      previous = count;
+      idle_cycles(200);
+      read_register(REG_WRITEBACKS, count);
+    end while (count != previous);
+  endtask
+
+  task automatic sweep_pass(input int pass);
+    int id;
+    logic [31:0] line[2];
+    logic [31:0] stored[$];
+    logic [31:0] earlier;
+    logic [31:0] later;
+    string name;
+    name = $sformatf("line state sweep, pass %0d", pass);
+
+    // fill and store
+    settled_writebacks(earlier);
+    for (int set = 0; set < 64; set++)
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int i = 0; i < 2; i++) begin
+          line[i] = word_address(sweep_tag(pass, 0, bank, i), set, bank, set % 8);
+          issue(bank, 0, line[i], 0, 0, 0, id);
+        end
+        issue(bank, 1, line[pass], random_word(), 8'hFF, 0, id);
+        stored.push_back(line[pass]);
+      end
+    wait_ports_idle();
+    settled_writebacks(later);
+    if (later != earlier)
+      fail($sformatf("%s: %0d writebacks while filling sets of Clean lines", name, later - earlier));
+    commit();
+
+    // evict
+    for (int set = 0; set < 64; set++)
+      for (int bank = 0; bank < 4; bank++)
+        for (int i = 0; i < 2; i++)
+          issue(bank, 0, word_address(sweep_tag(pass, 1, bank, i), set, bank, 7 - set % 8), 0, 0, 0, id);
+    wait_ports_idle();
+    earlier = later;
+    settled_writebacks(later);
+    $display("NOTE %s: %0d writebacks for %0d Dirty lines", name, later - earlier, stored.size());
+    if (later - earlier > stored.size())
+      fail($sformatf("%s: %0d writebacks for %0d Dirty lines", name, later - earlier, stored.size()));
+
+    // reload
+    foreach (stored[i])
+      issue(i % 4, 0, stored[i], 0, 0, 0, id);
+    wait_ports_idle();
+    earlier = later;
+    settled_writebacks(later);
+    if (later != earlier)
+      fail($sformatf("%s: %0d writebacks of Clean lines", name, later - earlier));
+    passed(name);
+  endtask
+
+  task automatic line_state_sweep();
+    restart();
+    r_valid_percent = 100;
+    sweep_pass(0);
+    sweep_pass(1);
+  endtask
+
   task automatic test_review();
     watchdog_cycles = 30000;
     r_valid_percent = 90;
@@ -622,6 +704,8 @@
     wait_ports_idle();
     commit();
     expect_register(REG_STATUS, 32'h7, 32'h0, "STATUS");
+    watchdog_cycles = cycle + 60000;
+    line_state_sweep();
   endtask
 
 
@@ -658,13 +742,13 @@
     expect_register(REG_ECC_UNCORRECTABLE, 32'hFFFFFFFF, uncorrectable, {name, ": ECC_UNCORRECTABLE"});
   endtask
 
-  task automatic expect_log(input bit tag, input bit lost, input int set, input logic [31:0] addresses[$], input string name);
+  task automatic expect_log(input bit tag, input bit lost, input int way, input int set, input logic [31:0] addresses[$], input string name);
     logic [31:0] log;
     logic [31:0] address;
     read_register(REG_ERROR_LOG, log);
     read_register(REG_ERROR_ADDR, address);
-    if (log[31] !== 1'b1 || log[30] !== tag || log[29] !== lost || log[28:27] !== 2'(ECC_BANK) || log[26] !== 1'b0 || log[5:0] !== 6'(set))
-      fail($sformatf("%s: ERROR_LOG %h, expected valid, tag %0d, lost %0d, bank %0d, way 0, set %0d", name, log, tag, lost, ECC_BANK, set));
+    if (log[31] !== 1'b1 || log[30] !== tag || log[29] !== lost || log[28:27] !== 2'(ECC_BANK) || log[26] !== 1'(way) || log[5:0] !== 6'(set))
+      fail($sformatf("%s: ERROR_LOG %h, expected valid, tag %0d, lost %0d, bank %0d, way %0d, set %0d", name, log, tag, lost, ECC_BANK, way, set));
     else if (!(address inside {addresses}))
       fail($sformatf("%s: ERROR_ADDR %h is not a request of the case", name, address));
     else
@@ -682,27 +766,28 @@
 
   // DATA AND CODE, SINGLE BIT
   // Full-word stores to two lines of one set write the injected macro once,
-  // in whichever of the two lines sits in way 0.
-  task automatic case_single_word(input int target, input int set, input int bit_number);
+  // in whichever of the two lines sits in the injected way.
+  task automatic case_single_word(input int target, input int way, input int set, input int bit_number);
     logic [31:0] a;
     logic [31:0] b;
     logic [31:0] addresses[$];
     string name;
     name = choose(target == INJECT_DATA, "data single", "code single");
+    name = {name, $sformatf(", way %0d", way)};
     a = word_address(70, set, ECC_BANK, 3);
     b = word_address(71, set, ECC_BANK, 3);
     addresses = '{a, b};
     load_expect(0, a);
     load_expect(0, b);
     clear_errors();
-    arm(target, 0, bit_number, 0, 0);
+    arm(target, way, bit_number, 0, 0);
     store(3, a, random_word(), 8'hFF);
     store(3, b, random_word(), 8'hFF);
     expect_injected(name);
     load_expect(1, a);
     load_expect(1, b);
     expect_counts(1, 0, name);
-    expect_log(0, 0, set, addresses, name);
+    expect_log(0, 0, way, set, addresses, name);
     expect_flags(0, 0, name);
     passed(name);
   endtask
@@ -737,7 +822,7 @@
     if (errors != 1)
       fail($sformatf("%s: %0d Uncorrectable reads, 1 expected", name, errors));
     expect_counts(0, 1, name);
-    expect_log(0, 0, set, addresses, name);
+    expect_log(0, 0, 0, set, addresses, name);
     expect_flags(1, 0, name);
     for (int w = 0; w < 8; w++) begin
       load_expect(1, a + 32'(8 * w));
@@ -789,7 +874,7 @@
     bad = status_a == 2'd1 ? a : b;
     load_outcome(2, bad, 1, status_a, data);
     expect_counts(0, 2, name);
-    expect_log(0, dirty, set, addresses, name);
+    expect_log(0, dirty, 0, set, addresses, name);
     expect_flags(1, dirty, name);
     if (dirty) begin
       restart();
@@ -824,7 +909,7 @@
     load_expect(1, a);
     load_expect(1, b);
     expect_counts(!double, double, name);
-    expect_log(1, 0, set, addresses, name);
+    expect_log(1, 0, 0, set, addresses, name);
     expect_flags(0, 0, name);
     if (double && read_bursts[line_index(a)] + read_bursts[line_index(b)] != 3)
       fail($sformatf("%s: %0d fills, the invalidated way should be fetched again once", name, read_bursts[line_index(a)] + read_bursts[line_index(b)]));
@@ -882,7 +967,7 @@
     else if (!lost_line && data !== kept)
       fail($sformatf("%s: kept line read %h, %h stored", name, data, kept));
     expect_counts(0, 1, name);
-    expect_log(1, dirty && lost_line, set, addresses, name);
+    expect_log(1, dirty && lost_line, 0, set, addresses, name);
     expect_flags(!dirty && lost_line, dirty && lost_line, name);
     if (lost_line)
       model_lose_line(stored);
@@ -930,10 +1015,31 @@
     load_expect(2, b);
   endtask
 
+  // ERROR LOG CLEAR
+  // Only a write of ERROR_LOG with bit 31 set clears the log. Writes of bit 31
+  // elsewhere, and of ERROR_LOG without it, must leave the entry and the counts.
+  task automatic case_log_clear(input int set, input logic [31:0] addresses[$]);
+    string name;
+    name = "log clear";
+    write_register(REG_UNMAPPED, 32'hFFFF_FFFF);
+    write_register(REG_COUNTER_CLEAR, 32'h8000_0000);
+    write_register(REG_ERROR_LOG, 32'h7FFF_FFFF);
+    expect_counts(1, 0, {name, ", other writes"});
+    expect_log(0, 0, 1, set, addresses, {name, ", other writes"});
+    write_register(REG_ERROR_LOG, 32'h8000_0000);
+    expect_register(REG_ERROR_LOG, 32'h8000_0000, 32'h0, {name, ": ERROR_LOG after its clear"});
+    expect_counts(1, 0, {name, ", log cleared"});
+    write_register(REG_COUNTER_CLEAR, 32'h1);
+    expect_counts(0, 0, {name, ", counters cleared"});
+    passed(name);
+  endtask
+
   task automatic test_ecc();
     watchdog_cycles = 30000;
-    case_single_word(INJECT_DATA, 1, 9);
-    case_single_word(INJECT_CODE, 2, 2);
+    case_single_word(INJECT_DATA, 0, 1, 9);
+    case_single_word(INJECT_CODE, 0, 2, 2);
+    case_single_word(INJECT_DATA, 1, 14, 40);
+    case_log_clear(14, '{word_address(70, 14, ECC_BANK, 3), word_address(71, 14, ECC_BANK, 3)});
     case_double_clean(INJECT_DATA, 3, 3, 17);
     case_double_clean(INJECT_CODE, 4, 2, 5);
     case_double_stored(5, 0);
@@ -1199,6 +1305,46 @@
     passed("minimum-length resets");
   endtask
 
+  // RESETS IN SCAN MODE
+  // Scan mode bypasses the reset synchronizers, so each reset must act while
+  // its pin is low even though the synchronizer has let go by the time scan
+  // mode ends. scan_mode also moves the control logic onto clk, so it changes
+  // only in a cycle where clk and cfg_clk are both low, which gives the clock
+  // mux no edge.
+  task automatic set_scan_mode(input bit level);
+    @(negedge clk);
+    if (cfg_clk !== 1'b0)
+      @(negedge clk);
+    scan_mode = level;
+  endtask
+
+  task automatic scan_mode_resets();
+    logic [31:0] commits;
+    write_register(REG_INJECT, INJECT_PATTERN);
+    commit();
+    read_register(REG_COMMITS, commits);
+    if (commits == 0)
+      fail("COMMITS reads 0 before the scan-mode resets");
+    idle_cycles(8);
+    set_scan_mode(1);
+    idle_cycles(4);
+    @(negedge clk);
+    cfg_rst_n = 0;
+    rst_n = 0;
+    flush_ports();
+    idle_cycles(4);
+    @(negedge clk);
+    cfg_rst_n = 1;
+    rst_n = 1;
+    idle_cycles(8);
+    set_scan_mode(0);
+    idle_cycles(8);
+    expect_register(REG_INJECT, 32'hFFFFFFFF, 32'h0, "INJECT after a control reset in scan mode");
+    expect_register(REG_COMMITS, 32'hFFFFFFFF, 32'h0, "COMMITS after a core reset in scan mode");
+    load_expect(0, word_address(6, 9, 2, 1));
+    passed("resets in scan mode");
+  endtask
+
   task automatic test_reset();
     watchdog_cycles = 20000;
     r_valid_percent = 80;
@@ -1209,6 +1355,7 @@
     for (int which = 0; which < 3; which++)
       for (int offset = 0; offset < 6; offset++)
         reset_in_transfer(offset, which);
+    scan_mode_resets();
     commit();
   endtask
 

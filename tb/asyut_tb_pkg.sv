@@ -36,6 +36,7 @@ package asyut_tb_pkg;
   localparam logic [11:0] REG_ROLLBACKS = 12'h040;
   localparam logic [11:0] REG_COUNTER_CLEAR = 12'h044;
   localparam logic [11:0] REG_BIST_FAILS = 12'h050;
+  localparam logic [11:0] REG_UNMAPPED = 12'h0FC;
 
   localparam logic [11:0] counter_registers[7] = '{REG_ECC_CORRECTED, REG_ECC_UNCORRECTABLE, REG_HITS, REG_MISSES, REG_WRITEBACKS, REG_COMMITS, REG_ROLLBACKS};
 
