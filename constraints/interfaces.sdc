@@ -13,7 +13,7 @@ set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # PORT BUDGETS
-# Budgets count from the mean clock arrival at the registers, which the helper finds once the tree is built.
+# Budgets count from the mean clock arrival at the registers, which the sign-off command's SDC procedure finds once the tree is built.
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 set cfg_outside [at_mean_arrival cfg_clk]

@@ -29,14 +29,14 @@ Total                                   389
 The placed figures equal those of ci-1, since the RTL, the constraints and the
 flow gave the same netlist.
 
-In the clone, the sign-off command's ``lock`` check is not applicable in both
-the function and the early run: it compares against a lock file that lies
-beside the main checkout, and a clone elsewhere has none. In the main
-checkout the same check runs and passes.
+In the clone, the sign-off command's ``lock`` check reported nothing to compare
+in both the function and the early run, because the locked limits are kept
+outside the repository and a scratch clone has no copy beside it. In the
+project's own checkout the same check runs and passes.
 
 Early sign-off::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no locked copy beside the scratch clone, so nothing was compared)
     N/A   placement    an early run judges only taps, and this kit needs none
     PASS  exceptions   3 of 3 items passed, 128 s
     PASS  constrained  26 of 26 items passed, 129 s
