@@ -10,7 +10,7 @@ include flow/flow.mk
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci function
-CI_CHECKS := lock,design,bench
+CI_CHECKS := lock,design,bench,mutants
 
 function:
 	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) -j 4 --out build/signoff/function

@@ -40,3 +40,4 @@ well as in the flow. The records say which flow change each run tested.
   step, the equivalence proof of the placed netlist and its fault case.
 - :doc:`check-floorplan-fault` shows the floorplan check refusing a DEF with
   a macro turned R90.
+- :doc:`function-1` gives the report lines of the function, gatesim, crossings and early checks.
