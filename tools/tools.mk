@@ -108,3 +108,14 @@ bench:
 		if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
 			echo "PASS $$run"; else echo "FAIL $$run (exit $$status, see $$log)"; failed=1; fi; \
 	done; exit $$failed
+
+# NETLIST SIMULATION
+# The netlist runs in four states from x, with the kit's cell models and their specify blocks off.
+NETSIM_THREADS := 4
+
+# $(1) file list, $(2) include folders, $(3) SRAM models, $(4) netlist and testbench files
+netsim_file_list = printf '%s\n' -DFUNCTIONAL $(foreach folder,$(2),+incdir+$(folder)) \
+	$(foreach model,$(BENCH_MODELS),"-v $(model)") $(3) $(4) > $(1)
+
+# $(1) file list, $(2) testbench top, $(3) log file
+netsim_run = nice $(POPPY) sim -f $(1) --top $(2) --seed 1 --threads $(NETSIM_THREADS) -nospecify > $(3) 2>&1
