@@ -119,3 +119,16 @@ netsim_file_list = printf '%s\n' -DFUNCTIONAL $(foreach folder,$(2),+incdir+$(fo
 
 # $(1) file list, $(2) testbench top, $(3) log file
 netsim_run = nice $(POPPY) sim -f $(1) --top $(2) --seed 1 --threads $(NETSIM_THREADS) -nospecify > $(3) 2>&1
+
+# ACTIVITY SIMULATION
+# One bench run on a netlist, which writes the SAIF activity of the design's nets from a start time in ns.
+# With an end time in ns the run stops there. Both times are given to Poppy in ticks, which are the
+# bench's precision of 1 ps. The status file reads "finish" or "timeout" with the time the run ended.
+# $(1) file list, $(2) testbench top, $(3) plusargs, $(4) activity file, $(5) start ns, $(6) log, $(7) end ns
+activity_run = nice $(POPPY) sim -f $(1) --top $(2) --seed $(BENCH_SEED) --threads $(NETSIM_THREADS) -nospecify \
+	$(3) --activity $(4) --activity-scope $(2).dut --activity-from $$(( $(5) * 1000 )) \
+	$(if $(7),-timeout $$(( $(7) * 1000 ))) --status $(6).status --status-ended > $(6) 2>&1
+
+# $(1) log: true if the run reached its own $finish, or stopped at its end time
+activity_finished = grep -q "^finish " $(1).status
+activity_stopped = grep -q "^timeout " $(1).status
