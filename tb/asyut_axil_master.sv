@@ -114,6 +114,10 @@ module asyut_axil_master
   // TRANSFERS
   // Each transfer gives up when cfg_rst_n is seen low, as the link resets both ends.
   task automatic write(input logic [11:0] address, input logic [31:0] data, output bit done);
+    write_strobed(address, data, 4'hF, done);
+  endtask
+
+  task automatic write_strobed(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes, output bit done);
     bit address_taken;
     bit data_taken;
     int delay;
@@ -125,7 +129,7 @@ module asyut_axil_master
     awaddr <= address;
     awvalid <= 1;
     wdata <= data;
-    wstrb <= 4'hF;
+    wstrb <= strobes;
     wvalid <= 1;
     address_taken = 0;
     data_taken = 0;

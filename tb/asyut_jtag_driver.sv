@@ -66,4 +66,57 @@ module asyut_jtag_driver (
     step(0, 0, tdo);
   endtask
 
+  // PAUSED SHIFTS
+  // Capture goes straight to Exit1 and Pause, the shift stops in Pause once more
+  // after pause_after bits, and the last bit leaves through Pause and Exit2, so
+  // every Pause and Exit2 arc is taken.
+  task automatic pause(input int cycles);
+    bit tdo;
+    step(0, 0, tdo);
+    repeat (cycles)
+      step(0, 0, tdo);
+    step(1, 0, tdo);
+  endtask
+
+  task automatic shift_ir_paused(input logic [3:0] instruction, input int pause_after);
+    bit tdo;
+    step(1, 0, tdo);
+    step(1, 0, tdo);
+    step(0, 0, tdo);
+    step(1, 0, tdo);
+    pause(2);
+    step(0, 0, tdo);
+    for (int i = 0; i < 4; i++) begin
+      step(i == 3 || i == pause_after - 1, instruction[i], tdo);
+      if (i == pause_after - 1 && i != 3) begin
+        pause(1);
+        step(0, 0, tdo);
+      end
+    end
+    pause(1);
+    step(1, 0, tdo);
+    step(0, 0, tdo);
+  endtask
+
+  task automatic shift_dr_paused(input logic [63:0] data_in, input int length, input int pause_after, output logic [63:0] data_out);
+    bit tdo;
+    data_out = '0;
+    step(1, 0, tdo);
+    step(0, 0, tdo);
+    step(1, 0, tdo);
+    pause(2);
+    step(0, 0, tdo);
+    for (int i = 0; i < length; i++) begin
+      step(i == length - 1 || i == pause_after - 1, data_in[i], tdo);
+      data_out[i] = tdo;
+      if (i == pause_after - 1 && i != length - 1) begin
+        pause(3);
+        step(0, 0, tdo);
+      end
+    end
+    pause(1);
+    step(1, 0, tdo);
+    step(0, 0, tdo);
+  endtask
+
 endmodule

@@ -673,6 +673,13 @@ module asyut_l2_tb;
       fail($sformatf("control write of %h did not complete", address));
   endtask
 
+  task automatic write_register_strobed(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes);
+    bit done;
+    control.write_strobed(address, data, strobes, done);
+    if (!done)
+      fail($sformatf("control write of %h with strobes %b did not complete", address, strobes));
+  endtask
+
   task automatic expect_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value, input string name);
     logic [31:0] data;
     read_register(address, data);

@@ -608,6 +608,42 @@
     load_expect(2, other);
   endtask
 
+  // REFILL FROM THE WRITEBACK BUFFER
+  // Two Dirty lines of one set are evicted while AWREADY is held low, so both
+  // wait complete in the writeback buffer. A miss on each must copy the line
+  // from there without a read from memory, and the copy enters Clean, so that
+  // evicting it again writes nothing.
+  task automatic case_writeback_refill();
+    logic [31:0] line[4];
+    logic [31:0] earlier;
+    logic [31:0] later;
+    for (int i = 0; i < 4; i++)
+      line[i] = line_address(64 + i, 57, 2);
+    store(0, line[0], random_word(), 8'hFF);
+    store(0, line[1] + 8, random_word(), 8'hFF);
+    commit();
+    hold_aw_ready = 1;
+    load_expect(1, line[2]);
+    store(1, line[2] + 16, random_word(), 8'hFF);
+    load_expect(1, line[3]);
+    load_expect(2, line[0]);
+    load_expect(2, line[1] + 8);
+    for (int i = 0; i < 2; i++)
+      if (read_bursts[line_index(line[i])] != 1)
+        fail($sformatf("line %h in the writeback buffer read %0d times from memory", line[i], read_bursts[line_index(line[i])]));
+      else
+        passed("refill from the writeback buffer");
+    hold_aw_ready = 0;
+    commit();
+    settled_writebacks(earlier);
+    load_expect(3, line_address(68, 57, 2));
+    settled_writebacks(later);
+    if (later != earlier)
+      fail($sformatf("a line copied from the writeback buffer was written again (%0d writebacks)", later - earlier));
+    else
+      passed("refill from the writeback buffer");
+  endtask
+
   // LINE STATE SWEEP
   // Every set of every bank takes two Clean lines and a store that hits one
   // of them, then a commit, two more fills and a reload of the stored line,
@@ -701,6 +737,7 @@
     case_parked_misses(0);
     case_parked_misses(1);
     case_two_versions();
+    case_writeback_refill();
     wait_ports_idle();
     commit();
     expect_register(REG_STATUS, 32'h7, 32'h0, "STATUS");
@@ -1034,11 +1071,109 @@
     passed(name);
   endtask
 
+  // WRITE STROBES AND UNMAPPED READS
+  // A byte lane whose strobe is low keeps its value, so a clear or an arm whose
+  // bit lies in such a lane does nothing. Unmapped addresses read as zero after
+  // a write of all ones.
+  localparam logic [31:0] INJECT_FIELDS = 32'h001F_FFFE;          // every field set, bit 0 clear
+  localparam logic [11:0] unmapped_registers[5] = '{12'h00C, 12'h024, 12'h048, 12'h0FC, 12'hFFC};
+
+  task automatic case_write_strobes(input int set, input logic [31:0] addresses[$]);
+    string name;
+    name = "write strobes";
+    write_register(REG_INJECT, INJECT_FIELDS);
+    write_register_strobed(REG_INJECT, 32'h0, 4'b0001);
+    expect_register(REG_INJECT, 32'hFFFFFFFF, 32'h001F_FF00, {name, ": INJECT after a write of byte 0"});
+    write_register_strobed(REG_INJECT, 32'hFFFF_FFFF, 4'b1110);
+    expect_register(REG_INJECT, 32'hFFFFFFFF, 32'h001F_FF00, {name, ": INJECT after a write of bytes 1 to 3"});
+    write_register_strobed(REG_INJECT, 32'h0, 4'b0110);
+    expect_register(REG_INJECT, 32'hFFFFFFFF, 32'h0, {name, ": INJECT after a write of bytes 1 and 2"});
+    write_register_strobed(REG_INJECT, 32'hFFFF_FFFE, 4'b1101);
+    expect_register(REG_INJECT, 32'hFFFFFFFF, 32'h001F_00FE, {name, ": INJECT after a write of bytes 0, 2 and 3"});
+    write_register(REG_INJECT, 32'h0);
+    write_register_strobed(REG_COUNTER_CLEAR, 32'hFFFF_FFFF, 4'b1110);
+    write_register_strobed(REG_ERROR_LOG, 32'hFFFF_FFFF, 4'b0111);
+    expect_counts(1, 0, {name, ", clears without their byte"});
+    expect_log(0, 0, 1, set, addresses, {name, ", clears without their byte"});
+    foreach (unmapped_registers[i]) begin
+      write_register(unmapped_registers[i], 32'hFFFF_FFFF);
+      expect_register(unmapped_registers[i], 32'hFFFFFFFF, 32'h0, $sformatf("unmapped register %h", unmapped_registers[i]));
+    end
+    passed(name);
+  endtask
+
+  // ERRORS IN A VICTIM
+  // Both lines of a set are stored after the injection is armed, so the line
+  // in way 0 holds the flip in word 2. A store to the first replacement keeps
+  // it from being chosen again, so two misses evict both stored lines, and
+  // the read-out of the victim finds the error. A single error is corrected
+  // on its way out, which the check of memory writes sees. A double error in a
+  // Speculative victim travels to the victim buffer with its code and comes
+  // back with the line. One in a Dirty victim reaches memory and loses
+  // committed data.
+  task automatic evict_stored_pair(input int set);
+    load_expect(1, line_address(78, set, ECC_BANK));
+    store(1, line_address(78, set, ECC_BANK) + 8, random_word(), 8'hFF);
+    load_expect(1, line_address(79, set, ECC_BANK));
+  endtask
+
+  task automatic case_victim_error(input int set, input bit double, input bit dirty);
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [31:0] addresses[$];
+    logic [1:0] status_a;
+    logic [1:0] status_b;
+    logic [63:0] data;
+    string name;
+    name = {choose(double, "victim double, ", "victim single, "), choose(dirty, "Dirty", "Speculative")};
+    a = word_address(76, set, ECC_BANK, 2);
+    b = word_address(77, set, ECC_BANK, 2);
+    addresses = '{a, b};
+    load_expect(0, a);
+    load_expect(0, b);
+    clear_errors();
+    arm(INJECT_DATA, 0, 9, 20, double);
+    store(3, a, random_word(), 8'hFF);
+    store(3, b, random_word(), 8'hFF);
+    expect_injected(name);
+    if (dirty) begin
+      memory_check_off = double;
+      commit();
+    end
+    evict_stored_pair(set);
+    expect_counts(!double, double, name);
+    expect_log(0, double && dirty, 0, set, addresses, name);
+    expect_flags(double && !dirty, double && dirty, name);
+    if (double && dirty) begin
+      restart();
+    end else if (double) begin
+      load_outcome(2, a, 0, status_a, data);
+      if (status_a == 2'd0 && data !== model_value(a))
+        fail($sformatf("%s: load at %h returned %h", name, a, data));
+      load_outcome(2, b, 0, status_b, data);
+      if (status_b == 2'd0 && data !== model_value(b))
+        fail($sformatf("%s: load at %h returned %h", name, b, data));
+      if (status_a + status_b != 1)
+        fail($sformatf("%s: statuses %0d and %0d after the refill, one Uncorrectable expected", name, status_a, status_b));
+      load_outcome(2, status_a == 2'd1 ? a : b, 1, status_a, data);
+      rollback();
+      expect_flags(0, 0, {name, " after rollback"});
+      load_expect(2, a);
+      load_expect(2, b);
+    end else begin
+      load_expect(2, a);
+      load_expect(2, b);
+      rollback();
+    end
+    passed(name);
+  endtask
+
   task automatic test_ecc();
     watchdog_cycles = 30000;
     case_single_word(INJECT_DATA, 0, 1, 9);
     case_single_word(INJECT_CODE, 0, 2, 2);
     case_single_word(INJECT_DATA, 1, 14, 40);
+    case_write_strobes(14, '{word_address(70, 14, ECC_BANK, 3), word_address(71, 14, ECC_BANK, 3)});
     case_log_clear(14, '{word_address(70, 14, ECC_BANK, 3), word_address(71, 14, ECC_BANK, 3)});
     case_double_clean(INJECT_DATA, 3, 3, 17);
     case_double_clean(INJECT_CODE, 4, 2, 5);
@@ -1051,6 +1186,9 @@
     case_tag_stored(11, 1, 1);
     case_tag_stored(12, 1, 0);
     case_double_stored(13, 1);
+    case_victim_error(15, 0, 1);
+    case_victim_error(16, 1, 0);
+    case_victim_error(17, 1, 1);
   endtask
 
 
@@ -1073,8 +1211,11 @@
   // installed, and ckpt_error asks for a rollback.
   task automatic case_fill_error();
     logic [31:0] line;
+    logic [31:0] neighbour;
     int id;
     line = line_address(90, 60, 0);
+    neighbour = line_address(95, 60, 2);
+    load_expect(3, neighbour);
     fill_error_lines.push_back(line_index(line));
     issue(0, 0, line, 0, 0, 0, id);
     expect_outcome(0, 0, 1, 1);
@@ -1082,6 +1223,10 @@
     expect_outcome(1, 0, 1, 1);
     issue(2, 1, line + 16, random_word(), 8'hFF, 0, id);
     expect_outcome(2, 0, 1, 1);
+    // Hits of port 3 in the bank that shares the pipeline are still in flight
+    // when the failed fill ends, so the engine waits for them before answering.
+    for (int i = 0; i < 80; i++)
+      issue(3, 0, neighbour + 32'(8 * (i % 8)), 0, 0, 0, id);
     wait_ports_idle();
     expect_flags(1, 0, "fill error");
     load_expect(3, line + 16);
@@ -1408,6 +1553,7 @@
     bit previous_running;
     logic [3:0] ready_sample;
     int id;
+    int slow_id;
     watchdog_cycles = 60000;
 
     // IDCODE AND BYPASS
@@ -1423,6 +1569,20 @@
       fail($sformatf("BYPASS shifted %h", captured[8:0]));
     else
       passed("BYPASS");
+
+    // PAUSED SHIFTS
+    tap.shift_ir_paused(tap.IR_IDCODE, 2);
+    tap.shift_dr_paused(0, 32, 13, captured);
+    if (captured[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE through Pause-DR reads %h", captured[31:0]));
+    else
+      passed("paused shifts");
+    tap.shift_ir_paused(tap.IR_BYPASS, 0);
+    tap.shift_dr_paused(64'h5A, 9, 4, captured);
+    if (captured[8:1] !== 8'h5A || captured[0] !== 1'b0)
+      fail($sformatf("BYPASS through Pause-DR shifted %h", captured[8:0]));
+    else
+      passed("paused shifts");
 
     // REFUSED IN MID-TRAFFIC AND WITH DIRTY LINES (DR-8)
     end_cycle = cycle + 2500;
@@ -1443,11 +1603,17 @@
 
     // RUN ON A CLEAN CACHE
     // The ports stay closed during the run, a TAP reset alone leaves it
-    // going, and every line is Invalid afterwards.
+    // going, and every line is Invalid afterwards. A slow fill is still out
+    // when the start arrives, so the run waits for it to go quiet.
     restart();
     for (int b = 0; b < 4; b++)
       load_expect(b, line_address(3, 7, b));
     wait_ports_idle();
+    read_latency_min = 600;
+    read_latency_max = 600;
+    issue(2, 0, line_address(4, 7, 2), 0, 0, 0, slow_id);
+    while (outstanding[2].size() == 0)
+      @(posedge clk);
     bist_request();
     issue(1, 0, line_address(3, 7, 1) + 8, 0, 0, 0, id);
     // Ready is sampled between two STATUS reads that both show the run, so
@@ -1471,6 +1637,10 @@
     end while (!(running_seen && !status[STATUS_BIST_RUNNING]) && cycle < watchdog_cycles - 2000);
     if (!running_seen)
       fail("STATUS never showed the BIST running");
+    read_latency_min = 6;
+    read_latency_max = 6;
+    if (!answer_status.exists(slow_id))
+      fail("the fill that was out at the BIST start was not answered before the run ended");
     bist_wait(result);
     if (!result[MBIST_PASSED] || result[MBIST_REFUSED] || result[25:5] !== 21'd0)
       fail($sformatf("BIST on a clean cache: register %h", result));
@@ -1481,6 +1651,9 @@
     wait_answer(id);
 
     // TRAFFIC AFTER THE RUN
+    load_expect(2, line_address(4, 7, 2));
+    if (read_bursts[line_index(line_address(4, 7, 2))] < 2)
+      fail($sformatf("line %h still valid after the BIST run", line_address(4, 7, 2)));
     for (int b = 0; b < 4; b++) begin
       load_expect(b, line_address(3, 7, b));
       if (read_bursts[line_index(line_address(3, 7, b))] < 2)
@@ -1664,6 +1837,80 @@
     passed("model case match joins the queue");
   endtask
 
+  // RESERVATIONS OF BOTH PIPELINES
+  // Ports 0 and 1 miss in banks 0 and 1 in one cycle, each on a set whose two
+  // lines are Speculative, so both pipelines ask the victim buffer for a slot
+  // at once and one of them waits a cycle. With one slot left and a commit
+  // draining, the pipeline that gets no slot parks, and the early commit comes
+  // while the other still holds its reservation. Its victim must then enter
+  // Committed and reach memory with the rest of the epoch.
+  task automatic case_reservation_race(input bit last_slot);
+    int set;
+    int id;
+    bit failed;
+    bit full_seen;
+    set = last_slot ? 35 : 34;
+    if (last_slot)
+      fill_victim_buffer(2, 2, set, 420, 9);
+    for (int b = 0; b < 2; b++) begin
+      store(b, word_address(400, set, b, b), random_word(), 8'hFF);
+      store(b, word_address(401, set, b, b), random_word(), 8'hFF);
+    end
+    idle_cycles(20);
+    for (int b = 0; b < 2; b++)
+      issue(b, 0, word_address(402, set, b, b), 0, 0, 0, id);
+    while (outstanding[0].size() == 0 || outstanding[1].size() == 0)
+      @(posedge clk);
+    full_seen = 0;
+    if (last_slot) begin
+      fork
+        checkpoint(0, 0, failed);
+        repeat (400) begin
+          full_seen |= ckpt_vb_full === 1'b1;
+          @(posedge clk);
+        end
+      join
+      if (failed)
+        fail("commit with a parked miss beside a reservation refused");
+      else if (!full_seen)
+        fail("no miss parked beside the reservation of the other pipeline");
+      else
+        passed("model case early commit beside a reservation");
+    end
+    wait_ports_idle();
+    for (int b = 0; b < 2; b++)
+      for (int t = 400; t < 403; t++)
+        load_expect(3, word_address(t, set, b, b));
+    if (last_slot)
+      check_lines(3, 2, set, 420, 9);
+    commit();
+    passed("model case reservations of both pipelines");
+  endtask
+
+  // Rollback at the reservation: the victim buffer is full and a store misses
+  // on a set of two Speculative lines. The rollback is raised at each offset
+  // 0 to 15, so that in one of them the drop rule starts while the engine
+  // waits for a slot, and the victim must then be dropped.
+  task automatic case_rollback_at_reservation();
+    int set;
+    int id;
+    bit failed;
+    for (int d = 0; d < 16; d++) begin
+      set = 44 + d;
+      fill_victim_buffer(0, 2, set, 440, 10);
+      issue(1, 1, word_address(450, set, 2, 1), random_word(), 8'hFF, 0, id);
+      while (outstanding[1].size() == 0)
+        @(posedge clk);
+      idle_cycles(d);
+      checkpoint(1, 0, failed);
+      wait_ports_idle();
+      load_expect(3, word_address(450, set, 2, 1));
+      load_expect(3, word_address(440, set, 2, 0));
+      load_expect(3, word_address(449, set, 2, 0));
+    end
+    passed("model case rollback at the reservation");
+  endtask
+
   task automatic test_models();
     watchdog_cycles = 30000;
     case_subword_then_load();
@@ -1675,4 +1922,11 @@
     case_error_before_early_commit();
     wait_ports_idle();
     commit();
+    watchdog_cycles = cycle + 30000;
+    idle_cycles(200);
+    case_reservation_race(0);
+    idle_cycles(200);
+    case_reservation_race(1);
+    idle_cycles(200);
+    case_rollback_at_reservation();
   endtask
