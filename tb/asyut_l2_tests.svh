@@ -1554,6 +1554,7 @@
     logic [3:0] ready_sample;
     int id;
     int slow_id;
+    bit mid_run_checked;
     watchdog_cycles = 60000;
 
     // IDCODE AND BYPASS
@@ -1619,6 +1620,7 @@
     // Ready is sampled between two STATUS reads that both show the run, so
     // that the run surely covers the sample.
     running_seen = 0;
+    mid_run_checked = 0;
     status = 0;
     do begin
       ready_sample = core_req_ready;
@@ -1628,6 +1630,15 @@
         running_seen = 1;
         if (previous_running && ready_sample !== 4'b0)
           fail($sformatf("core_req_ready %b during a BIST run", ready_sample));
+        // The request stays pending at the TAP, with no result, until the run ends.
+        if (previous_running && !mid_run_checked) begin
+          tap.shift_dr(64'h0, 26, captured);
+          mid_run_checked = 1;
+          if (captured[MBIST_RUNNING] !== 1'b1 || captured[MBIST_DONE] !== 1'b0)
+            fail($sformatf("MBIST register %h in mid-run, running without a result expected", captured[25:0]));
+          else
+            passed("BIST run");
+        end
       end
       if (running_seen && !reset_edges && cycle % 4096 < 16) begin
         reset_tap(3);
