@@ -71,3 +71,18 @@ scheme = "qualified"
 from = ["u_mbist.passed", "u_mbist.refused", "u_mbist.fail_map"]
 to = ["u_tap.result_passed", "u_tap.result_refused", "u_tap.result_fail_map"]
 reason = "BIST results are held from before the done toggle, and the TAP copies them only when the synchronized toggle changes"
+
+[[coverage.exclude]]
+module = "asyut_bank_pipe"
+text = ["tag_capture[j] != {64{bist_expect_captured}}", "data_capture[j][w] != {64{bist_expect_captured}}", "code_capture[j][w] != {16{bist_expect_captured}}"]
+reason = "A BIST miscompare needs a failing macro cell, since the BIST writes reach the macros on their own pins, which no input of the block can corrupt."
+
+[[coverage.exclude]]
+module = "asyut_victim_buffer"
+text = ["bist_check_captured & (capture != {64{bist_expect_captured}})"]
+reason = "A BIST miscompare needs a failing macro cell, since the BIST writes reach the macro on its own pins, which no input of the block can corrupt."
+
+[[coverage.exclude]]
+module = "asyut_miss_engine"
+text = ["default: begin"]
+reason = "The engine state only ever holds one of its declared codes, so no input reaches the default arm of the next-state case."
