@@ -27,6 +27,9 @@ synthesize = SYNTH_OUT=$(1) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_TOP=$(DESIGN) S
 PNR_EXE := $(LAYPNR)
 pnr_script = nice $(PNR_EXE) -exit -no_splash $(1)
 
+# The hook after detailed routing sources this file, which holds the router's own commands.
+export ROUTED_REPAIR_TCL = $(PROJECT_ROOT)/tools/hooks/routed_repair.tcl
+
 # EQUIVALENCE
 EQUIVALENCE_CLOCKS := clk cfg_clk jtag_tck
 EQUIVALENCE_WALL_S := 1800
@@ -66,12 +69,12 @@ endef
 
 # The checker refuses paths through a symbolic link and inputs in its working folder, so it runs in the
 # real build folder with its inputs one folder below. Only exit 0 is a proof: 2 is no answer.
-eqcheck: place
+eqcheck: final
 	$(file > $(BUILD_DIR)/eqcheck.yaml,$(equivalence_job))
 	@work=$$(realpath $(BUILD_DIR))/eqcheck && \
 	rm -rf $$work && mkdir -p $$work/in && cp $(BUILD_DIR)/eqcheck.yaml $$work/job.yaml && \
 	cp -r $(SYNTH_DIR)/hints $$work/in/hints && \
-	STAGE=$(RESULTS)/3_place NETLIST=$(RESULTS)/3_place.v EQUIVALENCE_NETLIST=$$work/in/$(DESIGN).v \
+	STAGE=$(RESULTS)/6_final NETLIST=$$work/whole.v EQUIVALENCE_NETLIST=$$work/in/$(DESIGN).v \
 		$(call pnr_script,flow/write_netlist.tcl) > $$work/netlist.log 2>&1 && \
 	nice $(GATESYN) ref --top $(DESIGN) $(foreach lib,$(SYNTH_LIBERTY),--lib $(lib)) \
 		$(foreach assignment,$(RTL_PARAMETERS),-G $(assignment)) --remove-port scan_out \
