@@ -9,10 +9,21 @@ include flow/flow.mk
 -include tests/tests.mk
 
 # CONTINUOUS INTEGRATION
-.PHONY: ci function
+# The function checks and the layout run side by side under make -j 2.
+.PHONY: ci function layout-checks signoff
 CI_CHECKS := lock,design,bench,mutants
 
 function:
 	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) -j 4 --out build/signoff/function
 
-ci: function ci-flow eqcheck
+layout-checks: ci-flow
+	$(MAKE) eqcheck
+	$(MAKE) netsim netsim-faults
+
+ci: function layout-checks
+
+# SIGN-OFF
+# Every result from a clean checkout to GDS, the sign-off command's whole run and the project's own checks.
+signoff: final
+	$(MAKE) routed-checks eqcheck netsim netsim-faults
+	signoff run signoff/$(DESIGN).toml -j 4

@@ -16,7 +16,11 @@ set_load 0.020 [all_outputs]
 # Budgets count from the mean clock arrival at the registers, which the sign-off command's SDC procedure finds once the tree is built.
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
-set cfg_outside [at_mean_arrival cfg_clk]
+# In scan mode the control registers take clk through the clock mux, so the shift mode names clk here.
+if {![info exists control_clock]} {
+    set control_clock cfg_clk
+}
+set cfg_outside [at_mean_arrival $control_clock]
 set jtag_outside [at_mean_arrival jtag_tck]
 
 # CORE PORTS

@@ -9,4 +9,7 @@ create_clock -name jtag_tck -period 50.0 -waveform {0 25.0} [get_ports jtag_tck]
 set_case_analysis 1 [get_ports scan_mode]
 # scan_en has no case value, so both the shift paths and the capture paths through the muxed clock are timed here.
 
+# The tester drives and samples the control port on clk, which clocks the control registers in scan mode.
+set control_clock clk
+
 source [file join [file dirname [info script]] interfaces.sdc]

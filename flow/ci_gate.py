@@ -20,7 +20,11 @@ def main():
     parser.add_argument("--reports", required=True)
     parser.add_argument("--design", required=True)
     parser.add_argument("--pending", required=True)
+    parser.add_argument("--route-log", help="the detailed router's log; judges the routed design")
+    parser.add_argument("--modes", nargs="*", default=["func", "shift", "mbist"])
     args = parser.parse_args()
+    if args.route_log:
+        return routed(args)
 
     failures = []
     log_path = os.path.join(args.reports, "placed_timing.log")
@@ -65,6 +69,80 @@ def main():
     if failures:
         return 1
     print("ci gate passed")
+    return 0
+
+
+def listed_slack(args, kind, mode, corner):
+    for key in pending_keys(args.pending):
+        if re.fullmatch(re.escape(args.design) + r":slack(:" + kind + r"/" + mode + r"/" + corner + r"|:\*)?", key):
+            return key
+    return None
+
+
+def routed(args):
+    failures = []
+
+    # ROUTER
+    if not os.path.exists(args.route_log):
+        sys.exit(f"ci gate: {args.route_log} is missing")
+    counts = re.findall(r"Number of violations = (\d+)", open(args.route_log).read())
+    if not counts:
+        sys.exit("ci gate: the router's log gives no violation count")
+    if int(counts[-1]) > 0 and not [k for k in pending_keys(args.pending) if k.startswith(args.design + ":routing")]:
+        failures.append(f"the router leaves {counts[-1]} violations")
+    print(f"router violations: {counts[-1]}")
+
+    # TIMING BY MODE AND CORNER
+    for mode in args.modes:
+        for corner in ("slow", "fast"):
+            path = os.path.join(args.reports, f"routed_{mode}_{corner}.log")
+            if not os.path.exists(path):
+                sys.exit(f"ci gate: {path} is missing")
+            log = open(path).read()
+            setup = re.search(r"worst slack max (\S+)", log)
+            hold = re.search(r"worst slack min (\S+)", log)
+            if not setup or not hold:
+                sys.exit(f"ci gate: {path} holds no worst slack")
+            for kind, value in (("setup", float(setup.group(1))), ("hold", float(hold.group(1)))):
+                key = listed_slack(args, kind, mode, corner)
+                if value < 0 and not key:
+                    failures.append(f"{kind} slack {value:.3f} ns in {mode} at {corner} is not listed in {args.pending}")
+                elif value < 0:
+                    print(f"listed  {kind} slack {value:.3f} ns in {mode} at {corner}, pending as {key}")
+            unmatched = re.findall(r"^.*(?:not found|matches nothing|no matching).*$", log, re.M | re.I)
+            if unmatched:
+                failures.append(f"{mode}: {len(unmatched)} constraints match nothing, such as: {unmatched[0].strip()}")
+            setup_report = os.path.join(args.reports, f"routed_{mode}_{corner}_check_setup.rpt")
+            if not os.path.exists(setup_report):
+                sys.exit(f"ci gate: {setup_report} is missing")
+            text = open(setup_report).read().strip()
+            if text:
+                failures.append(f"check_setup in {mode} at {corner}: " + text.splitlines()[0])
+
+    # WIRING, ANTENNAS, SUPPLY
+    log = open(os.path.join(args.reports, "routed_func_slow.log")).read()
+    unrouted = re.search(r"unrouted nets: (\d+)", log)
+    if not unrouted:
+        sys.exit("ci gate: no count of unrouted nets")
+    if int(unrouted.group(1)) > 0:
+        failures.append(f"{unrouted.group(1)} nets are not routed")
+    for net in ("VDD", "VSS"):
+        if f"supply check: {net} connected" not in log:
+            failures.append(f"{net} is not shown connected")
+    antennas = re.search(r"Found (\d+) net violations", log)
+    if not antennas:
+        sys.exit("ci gate: no antenna count")
+    if int(antennas.group(1)) > 0:
+        failures.append(f"{antennas.group(1)} nets break the antenna rules")
+    placement = open(os.path.join(args.reports, "routed_check_placement.rpt")).read()
+    if re.search(r"violat|overlap|not legal|ERROR", placement, re.I):
+        failures.append("check_placement reports: " + placement.strip().splitlines()[0])
+
+    for failure in failures:
+        print(f"FAIL {failure}")
+    if failures:
+        return 1
+    print("ci gate passed on the routed design")
     return 0
 
 

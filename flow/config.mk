@@ -34,3 +34,23 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/hooks/post_global_place.tcl
 # ROUTING
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = TopMetal1
+
+# CLOCK TREE
+# Port budgets follow the tree, so the constraints are read again after it and repair runs in the hook.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/hooks/pre_cts.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/hooks/post_cts.tcl
+export CLOCK_TREE_SDC = $(PROJECT_ROOT)/constraints/func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_size 8 -repair_clock_nets -max_skew 0.15
+# The advance is tuned on placement estimates, which gave it about 0.3 ns smaller than sign-off's
+# extraction found on the same tree, so the estimate aims at 0.25 ns for about 0.5 ns at sign-off.
+export MACRO_CLOCK_ADVANCE = 0.25
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTING AND FINISH
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/hooks/pre_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/hooks/post_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

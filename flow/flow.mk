@@ -14,6 +14,11 @@ SYNTH_THREADS := 8
 FLOW_THREADS := 8
 export PROJECT_ROOT FLOORPLAN_DIR
 
+# EXTRACTION
+# The rules that sign-off extracts with, in place of the platform's default set.
+RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+export RCX_RULES
+
 # SCAN
 # Plain flops and their scan twins. First stages of synchronizers stay plain, so no chain passes through them.
 export SCAN_TWINS := sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
@@ -27,22 +32,27 @@ SYNTH_SDC := constraints/func.sdc
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 STAMP := python3 flow/stamp.py
 FLOW_SCRIPTS := flow/config.mk $(wildcard flow/platform/*.tcl) flow/pdn.tcl flow/supply_taps.tcl
-HOOKS := $(wildcard flow/hooks/*.tcl)
+FLOORPLAN_HOOKS := flow/hooks/post_floorplan.tcl flow/hooks/macro_place.tcl flow/hooks/post_pdn.tcl
 
 ORFS = nice $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE) \
-	RTL_FILES="$(RTL_FILES)"
+	RTL_FILES="$(RTL_FILES)" RCX_RULES=$(RCX_RULES)
 
 KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(foreach cell,$(SRAM_CELLS),$(SRAM_VIEWS)/lef/$(cell).lef)
 
-.PHONY: synth floorplan place early timing picture check-floorplan check-floorplan-fault ci-flow
+.PHONY: synth floorplan place cts route final routed-checks early timing picture check-floorplan check-floorplan-fault ci-flow
 
 # SYNTHESIS
+# The stamp holds the synthesis command and its settings, so that other edits of the tools' make file
+# leave the netlist alone.
+SYNTH_SETTINGS = --value "$(RTL_PARAMETERS)" --value '$(value synthesize)' \
+	--value "$(SYNTH_LIBERTY) $(SYNTH_LEF) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE)"
+
 synth:
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
-	@if $(STAMP) fresh $(STAMP_DIR)/synth --output $(RESULTS)/1_synth.odb --value "$(RTL_PARAMETERS)" \
-		$(RTL_FILES) design.json tools/synth.tcl tools/tools.mk $(CONSTRAINTS); then \
+	@if $(STAMP) fresh $(STAMP_DIR)/synth --output $(RESULTS)/1_synth.odb $(SYNTH_SETTINGS) \
+		$(RTL_FILES) design.json tools/synth.tcl $(CONSTRAINTS); then \
 		echo "synthesis is up to date"; \
 	else \
 		rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR) $(RESULTS) && \
@@ -50,12 +60,12 @@ synth:
 		cp $(SYNTH_DIR)/$(DESIGN).v $(RESULTS)/1_2_yosys.v && \
 		echo "source $(PROJECT_ROOT)/$(SYNTH_SDC)" > $(RESULTS)/1_2_yosys.sdc && \
 		$(ORFS) do-1_synth && \
-		$(STAMP) save $(STAMP_DIR)/synth --value "$(RTL_PARAMETERS)" \
-			$(RTL_FILES) design.json tools/synth.tcl tools/tools.mk $(CONSTRAINTS); \
+		$(STAMP) save $(STAMP_DIR)/synth $(SYNTH_SETTINGS) \
+			$(RTL_FILES) design.json tools/synth.tcl $(CONSTRAINTS); \
 	fi
 
 # FLOORPLAN
-FLOORPLAN_INPUTS := $(STAMP_DIR)/synth flow/floorplan.py flow/scan_swap.tcl $(FLOW_SCRIPTS) $(HOOKS)
+FLOORPLAN_INPUTS := $(STAMP_DIR)/synth flow/floorplan.py flow/scan_swap.tcl $(FLOW_SCRIPTS) $(FLOORPLAN_HOOKS)
 SCAN_SETTINGS := --value "$(SCAN_TWINS) $(SCAN_EXCLUDE) $(SCAN_CHAINS)"
 
 floorplan: synth
@@ -73,7 +83,7 @@ floorplan: synth
 
 # PLACEMENT
 # Timing is repaired once on placement-estimated wires, and the repaired database becomes the placed one.
-PLACE_INPUTS := $(STAMP_DIR)/floorplan flow/scan_stitch.tcl flow/fanout_tree.tcl
+PLACE_INPUTS := $(STAMP_DIR)/floorplan flow/hooks/post_global_place.tcl flow/scan_stitch.tcl flow/fanout_tree.tcl
 PLACE_STEPS := do-place do-3_6_place_repair_timing
 
 place: floorplan
@@ -86,12 +96,64 @@ place: floorplan
 		$(STAMP) save $(STAMP_DIR)/place --value "$(PLACE_STEPS)" $(PLACE_INPUTS); \
 	fi
 
+# CLOCK TREE
+CTS_INPUTS := $(STAMP_DIR)/place flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/macro_clock.tcl flow/root_gates.tcl flow/port_buffers.tcl flow/platform/rc.tcl $(CONSTRAINTS)
+
+cts: place
+	@if $(STAMP) fresh $(STAMP_DIR)/cts --output $(RESULTS)/4_cts.def $(CTS_INPUTS); then \
+		echo "clock tree is up to date"; \
+	else \
+		$(ORFS) do-cts && \
+		STAGE=$(RESULTS)/4_cts $(call pnr_script,flow/write_def.tcl) && \
+		$(STAMP) save $(STAMP_DIR)/cts $(CTS_INPUTS); \
+	fi
+
+# ROUTING
+# Global routing repairs timing once more on its own wires, then detailed routing, antennas and fillers.
+ROUTE_INPUTS := $(STAMP_DIR)/cts flow/platform/fastroute.tcl flow/hooks/pre_global_route.tcl flow/hooks/post_route.tcl tools/hooks/routed_repair.tcl
+
+route: cts
+	@if $(STAMP) fresh $(STAMP_DIR)/route --output $(RESULTS)/5_route.odb $(ROUTE_INPUTS); then \
+		echo "routing is up to date"; \
+	else \
+		$(ORFS) do-route && \
+		$(STAMP) save $(STAMP_DIR)/route $(ROUTE_INPUTS); \
+	fi
+
+# FINISH AND GDS
+# The final report writes the database, DEF, netlist and parasitics, and KLayout merges the GDS.
+final: route
+	@if $(STAMP) fresh $(STAMP_DIR)/final --output $(RESULTS)/6_final.gds --output $(RESULTS)/6_final.def $(STAMP_DIR)/route; then \
+		echo "final layout is up to date"; \
+	else \
+		$(ORFS) do-finish && \
+		$(ORFS) do-gds && \
+		$(STAMP) save $(STAMP_DIR)/final $(STAMP_DIR)/route; \
+	fi
+
 # PLACED TIMING
 timing: place
 	@mkdir -p $(REPORT_DIR)
 	STAGE=$(RESULTS)/3_place REPORT_DIR=$(REPORT_DIR) SLOW_LIBS="$(SYNTH_LIBERTY)" \
 		$(call pnr_script,flow/placed_timing.tcl) > $(REPORT_DIR)/placed_timing.log 2>&1
 	python3 flow/timing_triage.py $(REPORT_DIR)/placed_paths.rpt | tee $(REPORT_DIR)/placed_triage.txt
+
+# ROUTED CHECKS
+# Each mode is timed on extracted wires with one corner loaded at a time, as sign-off times it.
+FAST_LIBERTY = $(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach cell,$(SRAM_CELLS),$(SRAM_VIEWS)/lib/$(cell)_fast_1p32V_m55C.lib)
+ROUTED_MODES := func shift mbist
+
+routed-checks: final
+	@mkdir -p $(REPORT_DIR)
+	@for mode in $(ROUTED_MODES); do \
+		for corner in slow fast; do \
+			if [ $$corner = slow ]; then libs="$(SYNTH_LIBERTY)"; else libs="$(FAST_LIBERTY)"; fi; \
+			STAGE=$(RESULTS)/6_final REPORT_DIR=$(REPORT_DIR) MODE=$$mode CORNER=$$corner CORNER_LIBS="$$libs" \
+				$(call pnr_script,flow/routed_checks.tcl) > $(REPORT_DIR)/routed_$${mode}_$${corner}.log 2>&1 || \
+				{ echo "routed checks: $$mode at $$corner failed, see $(REPORT_DIR)/routed_$${mode}_$${corner}.log"; exit 1; }; \
+			grep -h "worst slack" $(REPORT_DIR)/routed_$${mode}_$${corner}.log | sed "s/^/$$mode $$corner: /"; \
+		done; \
+	done
 
 # PICTURE
 picture: place
@@ -110,6 +172,9 @@ check-floorplan: place
 # CONTINUOUS INTEGRATION
 ci-flow: timing check-floorplan check-floorplan-fault early
 	python3 flow/ci_gate.py --reports $(REPORT_DIR) --design $(DESIGN) --pending signoff/pending
+	$(MAKE) routed-checks
+	python3 flow/ci_gate.py --reports $(REPORT_DIR) --design $(DESIGN) --pending signoff/pending \
+		--route-log $(LOGS)/5_2_route.log
 
 # FLOORPLAN CHECK ON A BAD INPUT
 # The victim buffer is turned R90 in a copy of the placed DEF, and the check must refuse it.

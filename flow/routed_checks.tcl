@@ -1,0 +1,48 @@
+foreach liberty $::env(CORNER_LIBS) {
+    read_liberty $liberty
+}
+read_db $::env(STAGE).odb
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/constraints/$::env(MODE).sdc
+set_propagated_clock [all_clocks]
+source $::env(PROJECT_ROOT)/flow/platform/rc.tcl
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+# SUMMARY
+puts "corner $::env(CORNER) mode $::env(MODE)"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# PATHS
+set prefix $::env(REPORT_DIR)/routed_$::env(MODE)_$::env(CORNER)
+report_checks -path_delay max -group_path_count 100 -endpoint_path_count 1 -digits 3 \
+    -fields {fanout cap slew} > ${prefix}_setup.rpt
+report_checks -path_delay min -group_path_count 100 -endpoint_path_count 1 -digits 3 \
+    -fields {fanout cap slew} > ${prefix}_hold.rpt
+check_setup -verbose > ${prefix}_check_setup.rpt
+
+# WIRING
+if {$::env(CORNER) == "slow" && $::env(MODE) == "func"} {
+    check_placement -verbose > $::env(REPORT_DIR)/routed_check_placement.rpt
+    check_antennas -report_file $::env(REPORT_DIR)/routed_antennas.rpt
+    set unrouted 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        if {[$net getWire] == "NULL"} {
+            incr unrouted
+            puts "unrouted net [$net getName]"
+        }
+    }
+    puts "unrouted nets: $unrouted"
+    foreach net {VDD VSS} {
+        if {[catch {check_power_grid -net $net} result]} {
+            puts "supply check: $net failed: $result"
+        } else {
+            puts "supply check: $net connected"
+        }
+    }
+}
