@@ -11,7 +11,7 @@ include flow/flow.mk
 # CONTINUOUS INTEGRATION
 # The function checks and the layout run side by side under make -j 2.
 .PHONY: ci function layout-checks signoff
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,coverage,mutants
 
 function:
 	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) -j 4 --out build/signoff/function

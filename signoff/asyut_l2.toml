@@ -4,7 +4,12 @@ patience = 3
 
 [files]
 synth = "build/asyut_l2/base/synth/asyut_l2.v"
-def = "build/asyut_l2/base/flow/results/ihp-sg13g2/asyut_l2/base/3_place.def"
+def = "build/asyut_l2/base/flow/results/ihp-sg13g2/asyut_l2/base/6_final.def"
+gds = "build/asyut_l2/base/flow/results/ihp-sg13g2/asyut_l2/base/6_final.gds"
+
+# The kit's extra rules run on one core for over an hour at this size, and a release leaves them out too
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"
