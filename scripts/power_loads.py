@@ -72,6 +72,8 @@ def read_power(path):
                 raise MeasureError(f"{path} has no {kind} power in {group}")
             result[group][kind] = float(data[group][kind]) * 1e3
     result["Cells"] = {kind: result["Total"][kind] - result["Macro"][kind] - result["Pad"][kind] for kind in GROUPS}
+    result["Groups"] = {group: float(data[group]["total"]) * 1e3 for group in ("Sequential", "Combinational", "Clock")
+                        if group in data}
     return result
 
 
@@ -127,6 +129,10 @@ def report(args):
             values = " ".join(f"{power[part][kind]:>10.3f}" for kind in GROUPS)
             window_text = f"{window_us:.1f}" if part == "Cells" else ""
             lines.append(f"{name if part == 'Cells' else '':<10} {window_text:>9} {label:<6} {values}")
+    lines.append("")
+    lines.append("Standard-cell power by group, mW")
+    for name, (power, _) in rows.items():
+        lines.append(f"  {name:<10} " + ", ".join(f"{group.lower()} {value:.3f}" for group, value in power["Groups"].items()))
     lines.append("")
 
     full_cells = rows[reference][0]["Cells"]["total"]

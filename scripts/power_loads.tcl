@@ -30,32 +30,14 @@ foreach sdc $sdc_files {
 }
 
 # PARASITICS
-set block [ord::get_db_block]
-set routed_nets 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    incr routed_nets
-  }
-}
-puts "power: $routed_nets routed nets"
-if {$parasitics eq "extract"} {
-  if {$routed_nets == 0} {
-    puts stderr "power: the layout has no routed wires, so nothing can be extracted"
-    exit 1
-  }
-  define_process_corner -ext_model_index 0 typical
-  extract_parasitics -ext_model_file [required MEASURE_RCX_RULES]
-  set_propagated_clock [all_clocks]
-} elseif {$parasitics eq "placement"} {
-  # Development runs on the placed layout only, with ideal clocks.
-  source [required MEASURE_SET_RC]
-  estimate_parasitics -placement
-} elseif {[file exists $parasitics]} {
-  read_spef $parasitics
-  set_propagated_clock [all_clocks]
-} else {
-  puts stderr "power: MEASURE_PARASITICS is neither extract, placement nor a SPEF file: $parasitics"
+source [file join [file dirname [info script]] parasitics.tcl]
+if {[catch {load_parasitics $parasitics typical [required MEASURE_RCX_RULES] [required MEASURE_SET_RC] \
+      $out_dir/typical.spef} message]} {
+  puts stderr "power: $message"
   exit 1
+}
+if {$parasitics ne "placement"} {
+  set_propagated_clock [all_clocks]
 }
 
 # NET NAMES
