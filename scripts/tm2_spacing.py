@@ -63,6 +63,8 @@ def main():
             raise MeasureError(f"{args.gds} has {len(tops)} top cells, one expected")
         top = tops[0]
         dbu = layout.dbu
+        if top.bbox().empty():
+            raise MeasureError(f"{args.gds} has no shapes, so an absence of TopMetal2 would say nothing")
     except (MeasureError, OSError, RuntimeError, ValueError) as error:
         print(f"tm2-spacing: {error}", file=sys.stderr)
         return 1
@@ -100,6 +102,7 @@ def main():
     lines = [
         f"gds {args.gds}",
         f"top {top.name}",
+        f"extent {top.dbbox().width():.2f} x {top.dbbox().height():.2f} um",
         f"drawing_layer {drawing[0]}/{drawing[1]}",
         f"rule TM2.bR space {space:g} um for lines wider than {width:g} um over a parallel run beyond {run:g} um",
     ]
