@@ -1,0 +1,195 @@
+# LAYOUT MEASUREMENTS
+MEASURE_DIR := build/measure
+MEASURE_THREADS := 4
+MEASURE_STAGE ?= $(RESULTS)/6_final
+MEASURE_DEF ?= $(MEASURE_STAGE).def
+MEASURE_NETLIST ?= $(MEASURE_STAGE).v
+MEASURE_GDS ?= $(MEASURE_STAGE).gds
+MEASURE_SDC ?= constraints/func.sdc
+MEASURE_SYNTH_NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
+MEASURE_PARASITICS ?= extract
+MEASURE_SIGNOFF ?= build/signoff/*/report.json
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+KIT_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+KIT_DRC_VALUES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+# $(1) cell corner, $(2) macro corner: the kit characterizes the fast cells at -40 C and the macros at -55 C
+corner_liberty = $(KIT_LIB)/sg13g2_stdcell_$(1).lib $(foreach cell,$(SRAM_CELLS),$(SRAM_VIEWS)/lib/$(cell)_$(2).lib)
+TYPICAL_LIBERTY := $(call corner_liberty,typ_1p20V_25C,typ_1p20V_25C)
+SLOW_LIBERTY := $(call corner_liberty,slow_1p08V_125C,slow_1p08V_125C)
+FAST_LIBERTY := $(call corner_liberty,fast_1p32V_m40C,fast_1p32V_m55C)
+
+design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+MEASURE_TB := $(call design_field,d["bench"]["top"])
+MEASURE_TB_FILES := $(call design_field," ".join(d["bench"]["files"]))
+MEASURE_TB_INCLUDES := $(call design_field," ".join(d["bench"]["inc"]))
+MEASURE_PACKAGES := $(call design_field," ".join(f for f in d["files"] if f.endswith("_pkg.sv")))
+MEASURE_CLOCK_PORTS := $(call design_field," ".join(c["port"] for c in d["clocks"]))
+
+# $(1) target, $(2) files that must exist
+measure_inputs = for file in $(2); do test -s $$file || { echo "$(1): FAIL, $$file is missing"; exit 1; }; done
+
+.PHONY: measure measure-faults power-loads power-loads-fault gated-share gated-share-fault \
+	layout-figures layout-figures-fault tm2-spacing tm2-spacing-fault
+
+measure: power-loads gated-share layout-figures tm2-spacing
+
+measure-faults: power-loads-fault gated-share-fault layout-figures-fault tm2-spacing-fault
+
+# POWER AT THREE LOADS
+# Each load runs once on the netlist from the end of reset to its $finish. The full-load run marks its
+# loaded part with two figures, and a second run writes the activity of that window alone. The other
+# two runs mark no window, so their whole run after reset is measured.
+POWER_DIR ?= $(MEASURE_DIR)/power
+POWER_LOADS := full_load idle one_port
+POWER_TARGETS := idle=15 one_port=40
+POWER_START_CYCLES := 16
+POWER_TIMER = MEASURE_LEFS="$(KIT_LEFS)" MEASURE_LIBS="$(TYPICAL_LIBERTY)" MEASURE_DEF=$(MEASURE_DEF) \
+	MEASURE_SDC="$(MEASURE_SDC)" MEASURE_PARASITICS=$(MEASURE_PARASITICS) MEASURE_RCX_RULES=$(RCX_RULES) \
+	MEASURE_SET_RC=$(PLATFORM_DIR)/setRC.tcl MEASURE_SCOPE=$(MEASURE_TB)/dut MEASURE_OUT=$(POWER_DIR) \
+	MEASURE_LOADS="full_load=$(POWER_DIR)/full_load.window.saif idle=$(POWER_DIR)/idle.run.saif \
+	one_port=$(POWER_DIR)/one_port.run.saif" \
+	nice openroad -threads $(MEASURE_THREADS) -exit -no_splash -no_init scripts/power_loads.tcl
+POWER_REPORT = python3 scripts/power_loads.py report $(foreach load,$(POWER_LOADS),--load $(load)=$(1)/$(load)) \
+	$(foreach target,$(POWER_TARGETS),--target $(target))
+
+power-loads:
+	@$(call measure_inputs,$@,$(MEASURE_NETLIST) $(MEASURE_DEF))
+	@rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
+	@start=$$(date +%s); \
+	$(call netsim_file_list,$(POWER_DIR)/netlist.f,$(MEASURE_TB_INCLUDES),$(BENCH_SRAMS),$(MEASURE_PACKAGES) \
+		$(MEASURE_NETLIST) $(MEASURE_TB_FILES)); \
+	from=$$(python3 -c "print(int($(POWER_START_CYCLES) * $(BENCH_PERIOD)))"); \
+	for load in $(POWER_LOADS); do \
+		log=$(POWER_DIR)/$$load.run.log; \
+		$(call activity_run,$(POWER_DIR)/netlist.f,$(MEASURE_TB),+test=$$load +period_ns=$(BENCH_PERIOD),$(POWER_DIR)/$$load.run.saif,$$from,$$log); \
+		status=$$?; \
+		if [ $$status -ne 0 ] || ! $(call activity_finished,$$log); then \
+			echo "power-loads: FAIL, the $$load run ended with exit $$status (see $$log)"; exit 1; fi; \
+		echo "power-loads: $$load simulated from $$from ns to its end"; \
+	done; \
+	window=$$(python3 scripts/power_loads.py window $(POWER_DIR)/full_load.run.log) || exit 1; \
+	set -- $$window; log=$(POWER_DIR)/full_load.window.log; \
+	$(call activity_run,$(POWER_DIR)/netlist.f,$(MEASURE_TB),+test=full_load +period_ns=$(BENCH_PERIOD),$(POWER_DIR)/full_load.window.saif,$$1,$$log,$$2); \
+	if ! $(call activity_stopped,$$log) || grep -q "BENCH FAIL" $$log; then \
+		echo "power-loads: FAIL, the full-load window run did not reach $$2 ns cleanly (see $$log)"; exit 1; fi; \
+	echo "power-loads: full_load window $$1 ns to $$2 ns"; \
+	$(POWER_TIMER) > $(POWER_DIR)/timer.log 2>&1 || { echo "power-loads: FAIL, the timer stopped (see $(POWER_DIR)/timer.log)"; exit 1; }; \
+	$(call POWER_REPORT,$(POWER_DIR)) $(foreach load,$(POWER_LOADS),--log $(load)=$(POWER_DIR)/$(load).run.log) \
+		--expect-window full_load=$$(( $$2 - $$1 )) \
+		--signoff '$(MEASURE_SIGNOFF)' --source "$(MEASURE_DEF), parasitics: $(MEASURE_PARASITICS)" \
+		--out $(POWER_DIR)/power_loads.txt; status=$$?; \
+	echo "power-loads: $$(( $$(date +%s) - start )) s"; exit $$status
+
+# Made-up timer reports in which idle takes 30% of the full load's cell power must fail the idle target.
+power-loads-fault:
+	@rm -rf $(MEASURE_DIR)/power-fault && mkdir -p $(MEASURE_DIR)/power-fault
+	@python3 tests/cases/power_ratio_miss.py --out $(MEASURE_DIR)/power-fault
+	@if $(call POWER_REPORT,$(MEASURE_DIR)/power-fault) --out $(MEASURE_DIR)/power-fault/power_loads.txt \
+		> $(MEASURE_DIR)/power-fault/report.log 2>&1; then \
+		echo "power-loads-fault: FAIL, the ratio check passed on idle at 30%"; exit 1; fi; \
+	if grep -q "FAIL idle: 30.0% of full_load" $(MEASURE_DIR)/power-fault/power_loads.txt && \
+		! grep -q "FAIL one_port" $(MEASURE_DIR)/power-fault/power_loads.txt; then \
+		echo "power-loads-fault: PASS, idle at 30.0% failed as expected"; \
+	else echo "power-loads-fault: FAIL, not the expected failure (see $(MEASURE_DIR)/power-fault)"; exit 1; fi
+
+# GATED FLOPS
+# Each flop's clock pin is traced back through buffers and inverters; a flop counts as gated when every
+# path from a clock port to it passes a clock-gating cell of the Liberty.
+GATED_DIR ?= $(MEASURE_DIR)/gated
+GATED_LEAST := 90
+GATED_SHARE = python3 scripts/gated_share.py --top $(DESIGN) $(foreach library,$(TYPICAL_LIBERTY),--liberty $(library)) \
+	$(foreach port,$(MEASURE_CLOCK_PORTS),--clock $(port)) --least $(GATED_LEAST)
+
+gated-share:
+	@$(call measure_inputs,$@,$(MEASURE_NETLIST))
+	@mkdir -p $(GATED_DIR)
+	@start=$$(date +%s); \
+	$(GATED_SHARE) --netlist $(MEASURE_NETLIST) --report $(GATED_DIR)/ungated.txt; status=$$?; \
+	echo "gated-share: $$(( $$(date +%s) - start )) s, ungated flops by module in $(GATED_DIR)/ungated.txt"; exit $$status
+
+# The root gate of pipeline 0 turned into a buffer in a copy of the netlist must take the share under 90%.
+gated-share-fault:
+	@$(call measure_inputs,$@,$(MEASURE_NETLIST))
+	@mkdir -p $(MEASURE_DIR)/gated-fault
+	@sed -f tests/cases/gated_share_bypass_pipe_gate.sed $(MEASURE_NETLIST) > $(MEASURE_DIR)/gated-fault/netlist.v
+	@! cmp -s $(MEASURE_NETLIST) $(MEASURE_DIR)/gated-fault/netlist.v || \
+		{ echo "gated-share-fault: FAIL, the gate of pipeline 0 was not found"; exit 1; }
+	@if $(GATED_SHARE) --netlist $(MEASURE_DIR)/gated-fault/netlist.v --report $(MEASURE_DIR)/gated-fault/ungated.txt \
+		> $(MEASURE_DIR)/gated-fault/report.log 2>&1; then \
+		echo "gated-share-fault: FAIL, the share passed with the gate bypassed"; exit 1; fi; \
+	if grep -q "GATED SHARE FAIL" $(MEASURE_DIR)/gated-fault/report.log && \
+		grep -q "^g_pipe\[0\]\.u_pipe" $(MEASURE_DIR)/gated-fault/ungated.txt; then \
+		echo "gated-share-fault: PASS, $$(grep -o '[0-9.]*%' $(MEASURE_DIR)/gated-fault/report.log | head -1) gated with pipeline 0 ungated"; \
+	else echo "gated-share-fault: FAIL, not the expected failure (see $(MEASURE_DIR)/gated-fault)"; exit 1; fi
+
+# TOPMETAL2 SPACING
+# The layer number and the rule's values are read from the kit's layer map and rule file.
+TM2_DIR ?= $(MEASURE_DIR)/tm2
+TM2_CHECK = $(PYTHON_EXE) scripts/tm2_spacing.py --layer-map $(KIT_LAYER_MAP) --rules $(KIT_DRC_VALUES)
+
+tm2-spacing:
+	@$(call measure_inputs,$@,$(MEASURE_GDS))
+	@mkdir -p $(TM2_DIR)
+	@start=$$(date +%s); \
+	$(TM2_CHECK) --gds $(MEASURE_GDS) --report $(TM2_DIR)/tm2_spacing.txt; status=$$?; \
+	echo "tm2-spacing: $$(( $$(date +%s) - start )) s"; exit $$status
+
+# Two 6 um lines 4 um apart over 60 um must fail, and the pairs that the rule allows must pass.
+tm2-spacing-fault:
+	@rm -rf $(MEASURE_DIR)/tm2-fault && mkdir -p $(MEASURE_DIR)/tm2-fault
+	@layer=$$($(TM2_CHECK) --print-layer) && \
+		$(PYTHON_EXE) tests/cases/tm2_pairs.py --layer $$layer --out $(MEASURE_DIR)/tm2-fault
+	@$(TM2_CHECK) --gds $(MEASURE_DIR)/tm2-fault/clear.gds --report $(MEASURE_DIR)/tm2-fault/clear.txt \
+		> $(MEASURE_DIR)/tm2-fault/clear.log 2>&1 || \
+		{ echo "tm2-spacing-fault: FAIL, the allowed pairs did not pass (see $(MEASURE_DIR)/tm2-fault)"; exit 1; }
+	@if $(TM2_CHECK) --gds $(MEASURE_DIR)/tm2-fault/close.gds --report $(MEASURE_DIR)/tm2-fault/close.txt \
+		> $(MEASURE_DIR)/tm2-fault/close.log 2>&1; then \
+		echo "tm2-spacing-fault: FAIL, lines 4 um apart passed"; exit 1; fi; \
+	if grep -q "^violations 1$$" $(MEASURE_DIR)/tm2-fault/close.txt && grep -q "distance 4.000 um" $(MEASURE_DIR)/tm2-fault/close.txt; then \
+		echo "tm2-spacing-fault: PASS, one violation at 4.000 um, and the allowed pairs passed"; \
+	else echo "tm2-spacing-fault: FAIL, not the expected failure (see $(MEASURE_DIR)/tm2-fault)"; exit 1; fi
+
+# UTILIZATION, INSERTION DELAY AND SKEW
+# The starting utilization counts the synthesized cells with flops at their scan size, as the floorplan
+# script does, against the core of the measured layout. Latencies come from one timer run per corner.
+LAYOUT_DIR ?= $(MEASURE_DIR)/layout
+LAYOUT_CORNERS ?= slow fast
+LAYOUT_SYNTH_NETLIST ?= $(RESULTS)/1_2_yosys.v
+# $(1) corner, $(2) Liberty files, $(3) DEF, $(4) output folder
+CLOCK_TIMER = MEASURE_LEFS="$(KIT_LEFS)" MEASURE_LIBS="$(2)" MEASURE_DEF=$(3) MEASURE_SDC="$(MEASURE_SDC)" \
+	MEASURE_PARASITICS=$(MEASURE_PARASITICS) MEASURE_RCX_RULES=$(RCX_RULES) MEASURE_SET_RC=$(PLATFORM_DIR)/setRC.tcl \
+	MEASURE_CORNER=$(1) MEASURE_MACROS="$(SRAM_CELLS)" MEASURE_OUT=$(4)/clock_$(1).tsv \
+	nice openroad -threads $(MEASURE_THREADS) -exit -no_splash -no_init scripts/clock_figures.tcl > $(4)/clock_$(1).log 2>&1
+LAYOUT_CORNER_LIBERTY = $(if $(filter slow,$(1)),$(SLOW_LIBERTY),$(FAST_LIBERTY))
+# $(1) DEF, $(2) output folder, $(3) corners
+LAYOUT_FIGURES = python3 scripts/layout_figures.py $(foreach lef,$(KIT_LEFS),--lef $(lef)) \
+	--synth-netlist $(LAYOUT_SYNTH_NETLIST) --def $(1) --scan-twins "$(SCAN_TWINS)" --scan-exclude '$(SCAN_EXCLUDE)' \
+	$(foreach corner,$(3),--clock-report $(corner)=$(2)/clock_$(corner).tsv) --out $(2)/layout_figures.txt
+
+layout-figures:
+	@$(call measure_inputs,$@,$(MEASURE_DEF) $(LAYOUT_SYNTH_NETLIST))
+	@rm -rf $(LAYOUT_DIR) && mkdir -p $(LAYOUT_DIR)
+	@start=$$(date +%s); \
+	$(foreach corner,$(LAYOUT_CORNERS),$(call CLOCK_TIMER,$(corner),$(call LAYOUT_CORNER_LIBERTY,$(corner)),$(MEASURE_DEF),$(LAYOUT_DIR)) || \
+		{ echo "layout-figures: FAIL, the $(corner) timer stopped (see $(LAYOUT_DIR)/clock_$(corner).log)"; exit 1; }; ) \
+	$(call LAYOUT_FIGURES,$(MEASURE_DEF),$(LAYOUT_DIR),$(LAYOUT_CORNERS)); status=$$?; \
+	echo "layout-figures: $$(( $$(date +%s) - start )) s"; exit $$status
+
+# The victim buffer's clock pins taken off their net in a copy of the DEF must fail, at the slow corner.
+layout-figures-fault:
+	@$(call measure_inputs,$@,$(MEASURE_DEF))
+	@rm -rf $(MEASURE_DIR)/layout-fault && mkdir -p $(MEASURE_DIR)/layout-fault
+	@sed -f tests/cases/layout_figures_victim_clock_off.sed $(MEASURE_DEF) > $(MEASURE_DIR)/layout-fault/layout.def
+	@! cmp -s $(MEASURE_DEF) $(MEASURE_DIR)/layout-fault/layout.def || \
+		{ echo "layout-figures-fault: FAIL, the victim buffer's clock pins were not found"; exit 1; }
+	@run=$(MEASURE_DIR)/layout-fault; \
+	$(call CLOCK_TIMER,slow,$(SLOW_LIBERTY),$$run/layout.def,$$run) || \
+		{ echo "layout-figures-fault: FAIL, the timer stopped (see $$run/clock_slow.log)"; exit 1; }; \
+	if $(call LAYOUT_FIGURES,$$run/layout.def,$$run,slow) > $$run/run.log 2>&1; then \
+		echo "layout-figures-fault: FAIL, the figures passed without the victim buffer's clock"; exit 1; fi; \
+	if grep -q "FAIL slow: u_victim_buffer.u_data_ram.u_macro/A_CLK is not on a clock tree" $(MEASURE_DIR)/layout-fault/run.log && \
+		[ $$(grep -c "^FAIL slow:" $(MEASURE_DIR)/layout-fault/run.log) -le 2 ]; then \
+		echo "layout-figures-fault: PASS, the victim buffer's clock pin failed as expected"; \
+	else echo "layout-figures-fault: FAIL, not the expected failure (see $(MEASURE_DIR)/layout-fault)"; exit 1; fi
