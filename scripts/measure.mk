@@ -10,22 +10,23 @@ MEASURE_SYNTH_NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
 MEASURE_PARASITICS ?= extract
 MEASURE_SIGNOFF ?= build/signoff/*/report.json
 
-PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
-RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
-KIT_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
-KIT_DRC_VALUES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+MEASURE_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+# Sign-off and the flow extract with the same rules, which flow.mk names.
+MEASURE_RCX_RULES ?= $(or $(RCX_RULES),$(MEASURE_PLATFORM)/IHP_rcx_patterns.rules)
+MEASURE_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+MEASURE_RULE_VALUES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
 # $(1) cell corner, $(2) macro corner: the kit characterizes the fast cells at -40 C and the macros at -55 C
-corner_liberty = $(KIT_LIB)/sg13g2_stdcell_$(1).lib $(foreach cell,$(SRAM_CELLS),$(SRAM_VIEWS)/lib/$(cell)_$(2).lib)
-TYPICAL_LIBERTY := $(call corner_liberty,typ_1p20V_25C,typ_1p20V_25C)
-SLOW_LIBERTY := $(call corner_liberty,slow_1p08V_125C,slow_1p08V_125C)
-FAST_LIBERTY := $(call corner_liberty,fast_1p32V_m40C,fast_1p32V_m55C)
+measure_liberty = $(KIT_LIB)/sg13g2_stdcell_$(1).lib $(foreach cell,$(SRAM_CELLS),$(SRAM_VIEWS)/lib/$(cell)_$(2).lib)
+MEASURE_TYPICAL_LIBERTY := $(call measure_liberty,typ_1p20V_25C,typ_1p20V_25C)
+MEASURE_SLOW_LIBERTY := $(call measure_liberty,slow_1p08V_125C,slow_1p08V_125C)
+MEASURE_FAST_LIBERTY := $(call measure_liberty,fast_1p32V_m40C,fast_1p32V_m55C)
 
-design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
-MEASURE_TB := $(call design_field,d["bench"]["top"])
-MEASURE_TB_FILES := $(call design_field," ".join(d["bench"]["files"]))
-MEASURE_TB_INCLUDES := $(call design_field," ".join(d["bench"]["inc"]))
-MEASURE_PACKAGES := $(call design_field," ".join(f for f in d["files"] if f.endswith("_pkg.sv")))
-MEASURE_CLOCK_PORTS := $(call design_field," ".join(c["port"] for c in d["clocks"]))
+measure_design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+MEASURE_TB := $(call measure_design_field,d["bench"]["top"])
+MEASURE_TB_FILES := $(call measure_design_field," ".join(d["bench"]["files"]))
+MEASURE_TB_INCLUDES := $(call measure_design_field," ".join(d["bench"]["inc"]))
+MEASURE_PACKAGES := $(call measure_design_field," ".join(f for f in d["files"] if f.endswith("_pkg.sv")))
+MEASURE_CLOCK_PORTS := $(call measure_design_field," ".join(c["port"] for c in d["clocks"]))
 
 # $(1) target, $(2) files that must exist
 measure_inputs = for file in $(2); do test -s $$file || { echo "$(1): FAIL, $$file is missing"; exit 1; }; done
@@ -45,9 +46,9 @@ POWER_DIR ?= $(MEASURE_DIR)/power
 POWER_LOADS := full_load idle one_port
 POWER_TARGETS := idle=15 one_port=40
 POWER_START_CYCLES := 16
-POWER_TIMER = MEASURE_LEFS="$(KIT_LEFS)" MEASURE_LIBS="$(TYPICAL_LIBERTY)" MEASURE_DEF=$(MEASURE_DEF) \
-	MEASURE_SDC="$(MEASURE_SDC)" MEASURE_PARASITICS=$(MEASURE_PARASITICS) MEASURE_RCX_RULES=$(RCX_RULES) \
-	MEASURE_SET_RC=$(PLATFORM_DIR)/setRC.tcl MEASURE_SCOPE=$(MEASURE_TB)/dut MEASURE_OUT=$(POWER_DIR) \
+POWER_TIMER = MEASURE_LEFS="$(KIT_LEFS)" MEASURE_LIBS="$(MEASURE_TYPICAL_LIBERTY)" MEASURE_DEF=$(MEASURE_DEF) \
+	MEASURE_SDC="$(MEASURE_SDC)" MEASURE_PARASITICS=$(MEASURE_PARASITICS) MEASURE_RCX_RULES=$(MEASURE_RCX_RULES) \
+	MEASURE_SET_RC=$(MEASURE_PLATFORM)/setRC.tcl MEASURE_SCOPE=$(MEASURE_TB)/dut MEASURE_OUT=$(POWER_DIR) \
 	MEASURE_LOADS="full_load=$(POWER_DIR)/full_load.window.saif idle=$(POWER_DIR)/idle.run.saif \
 	one_port=$(POWER_DIR)/one_port.run.saif" \
 	nice openroad -threads $(MEASURE_THREADS) -exit -no_splash -no_init scripts/power_loads.tcl
@@ -99,7 +100,7 @@ power-loads-fault:
 # path from a clock port to it passes a clock-gating cell of the Liberty.
 GATED_DIR ?= $(MEASURE_DIR)/gated
 GATED_LEAST := 90
-GATED_SHARE = python3 scripts/gated_share.py --top $(DESIGN) $(foreach library,$(TYPICAL_LIBERTY),--liberty $(library)) \
+GATED_SHARE = python3 scripts/gated_share.py --top $(DESIGN) $(foreach library,$(MEASURE_TYPICAL_LIBERTY),--liberty $(library)) \
 	$(foreach port,$(MEASURE_CLOCK_PORTS),--clock $(port)) --least $(GATED_LEAST)
 
 gated-share:
@@ -127,7 +128,7 @@ gated-share-fault:
 # TOPMETAL2 SPACING
 # The layer number and the rule's values are read from the kit's layer map and rule file.
 TM2_DIR ?= $(MEASURE_DIR)/tm2
-TM2_CHECK = $(PYTHON_EXE) scripts/tm2_spacing.py --layer-map $(KIT_LAYER_MAP) --rules $(KIT_DRC_VALUES)
+TM2_CHECK = $(PYTHON_EXE) scripts/tm2_spacing.py --layer-map $(MEASURE_LAYER_MAP) --rules $(MEASURE_RULE_VALUES)
 
 tm2-spacing:
 	@$(call measure_inputs,$@,$(MEASURE_GDS))
@@ -159,10 +160,10 @@ LAYOUT_CORNERS ?= slow fast
 LAYOUT_SYNTH_NETLIST ?= $(RESULTS)/1_2_yosys.v
 # $(1) corner, $(2) Liberty files, $(3) DEF, $(4) output folder
 CLOCK_TIMER = MEASURE_LEFS="$(KIT_LEFS)" MEASURE_LIBS="$(2)" MEASURE_DEF=$(3) MEASURE_SDC="$(MEASURE_SDC)" \
-	MEASURE_PARASITICS=$(MEASURE_PARASITICS) MEASURE_RCX_RULES=$(RCX_RULES) MEASURE_SET_RC=$(PLATFORM_DIR)/setRC.tcl \
+	MEASURE_PARASITICS=$(MEASURE_PARASITICS) MEASURE_RCX_RULES=$(MEASURE_RCX_RULES) MEASURE_SET_RC=$(MEASURE_PLATFORM)/setRC.tcl \
 	MEASURE_CORNER=$(1) MEASURE_MACROS="$(SRAM_CELLS)" MEASURE_OUT=$(4)/clock_$(1).tsv \
 	nice openroad -threads $(MEASURE_THREADS) -exit -no_splash -no_init scripts/clock_figures.tcl > $(4)/clock_$(1).log 2>&1
-LAYOUT_CORNER_LIBERTY = $(if $(filter slow,$(1)),$(SLOW_LIBERTY),$(FAST_LIBERTY))
+LAYOUT_CORNER_LIBERTY = $(if $(filter slow,$(1)),$(MEASURE_SLOW_LIBERTY),$(MEASURE_FAST_LIBERTY))
 # $(1) DEF, $(2) output folder, $(3) corners
 LAYOUT_FIGURES = python3 scripts/layout_figures.py $(foreach lef,$(KIT_LEFS),--lef $(lef)) \
 	--synth-netlist $(LAYOUT_SYNTH_NETLIST) --def $(1) --scan-twins "$(SCAN_TWINS)" --scan-exclude '$(SCAN_EXCLUDE)' \
@@ -185,7 +186,7 @@ layout-figures-fault:
 	@! cmp -s $(MEASURE_DEF) $(MEASURE_DIR)/layout-fault/layout.def || \
 		{ echo "layout-figures-fault: FAIL, the victim buffer's clock pins were not found"; exit 1; }
 	@run=$(MEASURE_DIR)/layout-fault; \
-	$(call CLOCK_TIMER,slow,$(SLOW_LIBERTY),$$run/layout.def,$$run) || \
+	$(call CLOCK_TIMER,slow,$(MEASURE_SLOW_LIBERTY),$$run/layout.def,$$run) || \
 		{ echo "layout-figures-fault: FAIL, the timer stopped (see $$run/clock_slow.log)"; exit 1; }; \
 	if $(call LAYOUT_FIGURES,$$run/layout.def,$$run,slow) > $$run/run.log 2>&1; then \
 		echo "layout-figures-fault: FAIL, the figures passed without the victim buffer's clock"; exit 1; fi; \
