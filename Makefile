@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include model/model.mk
 -include tests/tests.mk
+include scripts/measure.mk
 
 # CONTINUOUS INTEGRATION
 # The function checks and the layout run side by side under make -j 2.
@@ -25,5 +26,5 @@ ci: function layout-checks
 # SIGN-OFF
 # Every result from a clean checkout to GDS, the sign-off command's whole run and the project's own checks.
 signoff: final
-	$(MAKE) routed-checks eqcheck netsim netsim-faults
+	$(MAKE) routed-checks eqcheck netsim netsim-faults measure measure-faults
 	signoff run signoff/$(DESIGN).toml -j 4

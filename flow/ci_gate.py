@@ -22,6 +22,7 @@ def main():
     parser.add_argument("--pending", required=True)
     parser.add_argument("--route-log", help="the detailed router's log; judges the routed design")
     parser.add_argument("--modes", nargs="*", default=["func", "shift", "mbist"])
+    parser.add_argument("--config", default="signoff/asyut_l2.toml")
     args = parser.parse_args()
     if args.route_log:
         return routed(args)
@@ -74,9 +75,34 @@ def main():
 
 def listed_slack(args, kind, mode, corner):
     for key in pending_keys(args.pending):
-        if re.fullmatch(re.escape(args.design) + r":slack(:" + kind + r"/" + mode + r"/" + corner + r"|:\*)?", key):
+        if re.fullmatch(re.escape(args.design) + r":routed-check(:" + kind + r"/" + mode + r"/" + corner + r"|:\*)?", key):
             return key
     return None
+
+
+def unread_inputs(config):
+    import tomllib
+    with open(config, "rb") as source:
+        entries = tomllib.load(source).get("allow", [])
+    names = set()
+    for entry in entries:
+        if entry.get("what") == "unread_input":
+            names.update(entry["names"])
+    return names
+
+
+# Inputs that the specification leaves unread have no path, so the timer lists them as unconstrained
+# endpoints. They are passed here only if the sign-off configuration allows them by name or bus.
+def unexplained_setup(text, allowed):
+    leftover = []
+    for line in text.splitlines():
+        line = line.strip()
+        if not line or re.match(r"Warning: There are \d+ unconstrained endpoints", line):
+            continue
+        if line in allowed or line.split("[")[0] in allowed:
+            continue
+        leftover.append(line)
+    return leftover
 
 
 def routed(args):
@@ -115,9 +141,9 @@ def routed(args):
             setup_report = os.path.join(args.reports, f"routed_{mode}_{corner}_check_setup.rpt")
             if not os.path.exists(setup_report):
                 sys.exit(f"ci gate: {setup_report} is missing")
-            text = open(setup_report).read().strip()
-            if text:
-                failures.append(f"check_setup in {mode} at {corner}: " + text.splitlines()[0])
+            leftover = unexplained_setup(open(setup_report).read(), unread_inputs(args.config))
+            if leftover:
+                failures.append(f"check_setup in {mode} at {corner}: " + leftover[0])
 
     # WIRING, ANTENNAS, SUPPLY
     log = open(os.path.join(args.reports, "routed_func_slow.log")).read()

@@ -42,8 +42,9 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/hooks/post_cts.tcl
 export CLOCK_TREE_SDC = $(PROJECT_ROOT)/constraints/func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_size 8 -repair_clock_nets -max_skew 0.15
-# The advance is tuned on placement estimates, which gave it about 0.3 ns smaller than sign-off's
-# extraction found on the same tree, so the estimate aims at 0.25 ns for about 0.5 ns at sign-off.
+# The advance is tuned on placement estimates, which do not match extraction on the macros' short
+# branches: an aim of 0.5 ns gave up to 0.83 ns extracted, and the present aim of 0.25 ns gave 0.17 to
+# 0.43 ns, short of the plan's 0.5 ns.
 export MACRO_CLOCK_ADVANCE = 0.25
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.1

@@ -97,7 +97,7 @@ place: floorplan
 	fi
 
 # CLOCK TREE
-CTS_INPUTS := $(STAMP_DIR)/place flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/macro_clock.tcl flow/root_gates.tcl flow/port_buffers.tcl flow/platform/rc.tcl $(CONSTRAINTS)
+CTS_INPUTS := $(STAMP_DIR)/place flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/macro_clock.tcl flow/root_gates.tcl flow/port_buffers.tcl flow/clock_balance.tcl flow/platform/rc.tcl $(CONSTRAINTS)
 
 cts: place
 	@if $(STAMP) fresh $(STAMP_DIR)/cts --output $(RESULTS)/4_cts.def $(CTS_INPUTS); then \
@@ -149,11 +149,18 @@ routed-checks: final
 		for corner in slow fast; do \
 			if [ $$corner = slow ]; then libs="$(SYNTH_LIBERTY)"; else libs="$(FAST_LIBERTY)"; fi; \
 			STAGE=$(RESULTS)/6_final REPORT_DIR=$(REPORT_DIR) MODE=$$mode CORNER=$$corner CORNER_LIBS="$$libs" \
-				$(call pnr_script,flow/routed_checks.tcl) > $(REPORT_DIR)/routed_$${mode}_$${corner}.log 2>&1 || \
-				{ echo "routed checks: $$mode at $$corner failed, see $(REPORT_DIR)/routed_$${mode}_$${corner}.log"; exit 1; }; \
-			grep -h "worst slack" $(REPORT_DIR)/routed_$${mode}_$${corner}.log | sed "s/^/$$mode $$corner: /"; \
+				$(call pnr_script,flow/routed_checks.tcl) > $(REPORT_DIR)/routed_$${mode}_$${corner}.log 2>&1 & \
 		done; \
-	done
+	done; \
+	wait; failed=0; \
+	for mode in $(ROUTED_MODES); do \
+		for corner in slow fast; do \
+			log=$(REPORT_DIR)/routed_$${mode}_$${corner}.log; \
+			grep -q "worst slack min" $$log || { echo "routed checks: $$mode at $$corner failed, see $$log"; failed=1; }; \
+			grep -h "worst slack" $$log | sed "s/^/$$mode $$corner: /"; \
+		done; \
+	done; \
+	exit $$failed
 
 # PICTURE
 picture: place

@@ -1,5 +1,6 @@
 # PORT BUFFERS
-# Every input port drives a buffer alone, including those that scan stitching or repair left bare.
+# Every input port drives a buffer alone, including those that scan stitching or repair left bare, and
+# the buffers are held, since later repairs remove buffers that they did not insert.
 proc buffer_bare_inputs {} {
   set count 0
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -14,9 +15,11 @@ proc buffer_bare_inputs {} {
       }
     }
     if {$bare} {
-      set name [$bterm getName]
-      insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -buffer_name port_buffer -net_name port_net
+      set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -buffer_name port_buffer -net_name port_net]
       incr count
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set_dont_touch [[$iterm getInst] getName]
     }
   }
   puts "port buffers: $count inputs buffered"

@@ -2,11 +2,13 @@ foreach liberty $::env(CORNER_LIBS) {
     read_liberty $liberty
 }
 read_db $::env(STAGE).odb
+
+# The port budgets count from the mean clock arrival, so the wires are extracted before the constraints are read.
+source $::env(PROJECT_ROOT)/flow/platform/rc.tcl
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/$::env(MODE).sdc
 set_propagated_clock [all_clocks]
-source $::env(PROJECT_ROOT)/flow/platform/rc.tcl
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 
 # SUMMARY
 puts "corner $::env(CORNER) mode $::env(MODE)"
