@@ -91,3 +91,42 @@ reason = "A BIST miscompare needs a failing macro cell, since the BIST writes re
 module = "asyut_miss_engine"
 text = ["default: begin"]
 reason = "The engine state only ever holds one of its declared codes, so no input reaches the default arm of the next-state case."
+
+# Constant outputs and unread inputs that the interface specification fixes
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]",
+  "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]", "m_axi_awaddr[5]"]
+reason = "fills and writebacks move whole 64-byte lines from word 0, so the low six address bits are always zero"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arburst", "m_axi_arlen", "m_axi_arsize", "m_axi_awburst", "m_axi_awlen", "m_axi_awsize", "m_axi_awid", "m_axi_wstrb"]
+reason = "every burst is an eight-beat INCR burst of 64-bit beats, writes use AWID 0 and set every strobe"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "the control slave answers every access OKAY, and unmapped addresses read as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["core_req_addr[0]", "core_req_addr[1]", "core_req_addr[2]", "core_req_addr[32]", "core_req_addr[33]", "core_req_addr[34]",
+  "core_req_addr[64]", "core_req_addr[65]", "core_req_addr[66]", "core_req_addr[96]", "core_req_addr[97]", "core_req_addr[98]"]
+reason = "requests address 64-bit words, and the byte enables select the bytes within the word"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bid", "m_axi_rid[1]"]
+reason = "writes go out one burst at a time with one ID, and RID is the bank, whose low bit names the pipeline that takes the beats"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "the control registers are 32-bit words at word-aligned addresses"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]",
+  "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]"]
+reason = "no control register has a writable field in bits 30 to 21"
