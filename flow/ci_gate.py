@@ -75,7 +75,7 @@ def main():
 
 def listed_slack(args, kind, mode, corner):
     for key in pending_keys(args.pending):
-        if re.fullmatch(re.escape(args.design) + r":routed-check(:" + kind + r"/" + mode + r"/" + corner + r"|:\*)?", key):
+        if re.fullmatch(r"routed:(" + kind + r"/" + mode + r"/" + corner + r"|\*)", key):
             return key
     return None
 

@@ -97,7 +97,7 @@ place: floorplan
 	fi
 
 # CLOCK TREE
-CTS_INPUTS := $(STAMP_DIR)/place flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/macro_clock.tcl flow/root_gates.tcl flow/port_buffers.tcl flow/clock_balance.tcl flow/platform/rc.tcl $(CONSTRAINTS)
+CTS_INPUTS := $(STAMP_DIR)/place flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/macro_clock.tcl flow/root_gates.tcl flow/port_buffers.tcl flow/platform/rc.tcl $(CONSTRAINTS)
 
 cts: place
 	@if $(STAMP) fresh $(STAMP_DIR)/cts --output $(RESULTS)/4_cts.def $(CTS_INPUTS); then \
@@ -163,7 +163,12 @@ routed-checks: final
 	exit $$failed
 
 # PICTURE
-picture: place
+# The routed DEF with its fillers takes OpenROAD over ten minutes to draw, so KLayout draws the GDS.
+picture: final
+	GDS=$(RESULTS)/6_final.gds LAYER_PROPERTIES=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+		PICTURE=doc/asyut_l2_routed.png nice $(PYTHON_EXE) flow/picture_gds.py
+
+picture-placed: place
 	QT_QPA_PLATFORM=offscreen LEFS="$(KIT_LEFS)" DEF=$(RESULTS)/3_place.def PICTURE=doc/asyut_l2_placed.png \
 		nice openroad -exit -no_splash -no_init flow/picture.tcl
 
