@@ -1,5 +1,6 @@
 source $::env(PROJECT_ROOT)/flow/macro_clock.tcl
 source $::env(PROJECT_ROOT)/flow/port_buffers.tcl
+source $::env(PROJECT_ROOT)/flow/clock_balance.tcl
 
 # CONSTRAINTS AFTER THE TREE
 set ::clock_tree_built 1
@@ -7,6 +8,10 @@ read_sdc $::env(CLOCK_TREE_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PROJECT_ROOT)/flow/platform/rc.tcl
 estimate_parasitics -placement
+
+# CONTROL CLOCK
+balance_control_clock
+detailed_placement
 
 # MACRO CLOCKS
 attach_macro_clocks
