@@ -557,6 +557,10 @@ Synthesis infers leaf gates for register groups with enables. Only the gate-enab
 
 Macro clock pins are tapped about 0.5 ns ahead of their bank's flops at the slow corner. That gives the read more room and cuts the hold fix on the macro inputs (see Sizes and margins). ``A_BIST_CLK`` is on the same net as ``A_CLK``.
 
+In the flow, the tree builder drives the trunk from the north pin to the root gates, which are placed at the centre of the core, and builds the trees below them with at most eight loads a net. The macros' clock pins are taken off their gated nets before the tree is built. Afterwards each macro gets a buffer of its own beside its clock pin, fed from the level of its gate's tree that comes nearest the advance. Placement estimates and extraction differ on these short branches, so the advance is set on the estimates and measured after routing (runs route-1 and measure-2).
+
+``cfg_clk`` reaches the control registers through the clock mux and a short tree of its own, while ``clk`` reaches its registers through the trunk and the root gates. The two clocks are timed together, so delay cells between the ``cfg_clk`` pin and the mux bring the control registers to the core registers' mean latency. In scan mode the mux takes ``clk`` from a leaf of the core tree, which is late enough without them (run route-4).
+
 Floorplan
 ---------
 

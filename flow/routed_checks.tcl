@@ -3,10 +3,13 @@ foreach liberty $::env(CORNER_LIBS) {
 }
 read_db $::env(STAGE).odb
 
-# The port budgets count from the mean clock arrival, so the wires are extracted before the constraints are read.
+# The port budgets count from the mean clock arrival through the tree, so the constraints are read a
+# second time once the wires are extracted and the clocks propagated.
 source $::env(PROJECT_ROOT)/flow/platform/rc.tcl
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/constraints/$::env(MODE).sdc
+set_propagated_clock [all_clocks]
 read_sdc $::env(PROJECT_ROOT)/constraints/$::env(MODE).sdc
 set_propagated_clock [all_clocks]
 

@@ -2,11 +2,14 @@ Runs
 ====
 
 Each row is one run of the flow on the block at full size, at the slow corner
-with ideal clocks, 5% derates and 0.25 ns of setup uncertainty in the ``func``
-mode. Slack is read on placement-estimated wires. Overflow and router DRC
-count need global and detailed routing, which no run has reached yet (n/a).
-Area is the core's, with the cell area and the placed instance count beside
-it. A run that decided something has a record of its own.
+with 5% derates and 0.25 ns of setup uncertainty in the ``func`` mode. Up to
+ci-2, slack is read with ideal clocks on placement-estimated wires. From
+route-1 on, it is sign-off's reading of the routed layout with extracted
+wires, the worst of every mode and corner, and the run in brackets is the
+sign-off run. Overflow is the global router's, in tracks over the adjusted
+capacity (every such edge still had free tracks). DRC is the detailed
+router's count. Area is the core's, with the placed instance count beside it.
+A run that decided something has a record of its own.
 
 ==========  =============  ==========  ===========  ==========  =========  =====  ====================================
 Run         Stage reached  WNS (ns)    TNS (ns)     Hold (ns)   Overflow   DRC    Area
@@ -21,6 +24,10 @@ place-5     placement      +0.237      0.0          +0.142      n/a        n/a  
 place-6     placement      +0.046      0.0          +0.094      n/a        n/a    5.81 mm2 core, 123,471 instances
 ci-1        placement      +0.084      0.0          +0.102      n/a        n/a    5.81 mm2 core, 118,678 instances
 ci-2        placement      +0.084      0.0          +0.102      n/a        n/a    5.81 mm2 core, 118,678 instances
+route-1     GDS            -0.295      -7.004       met         1583       0      5.81 mm2 core (timing-1)
+route-2     GDS            -0.245      -0.786       -0.0001     952        0      5.81 mm2 core, 124,771 cells (signoff-1)
+route-3     GDS            -0.354      -1.405       -1.443      973        0      5.81 mm2 core (timing-2)
+route-4     GDS            met         0.0          met         1077       0      5.81 mm2 core (timing-3)
 ==========  =============  ==========  ===========  ==========  =========  =====  ====================================
 
 The RTL was still being written during these runs, and each placement
@@ -41,3 +48,9 @@ well as in the flow. The records say which flow change each run tested.
 - :doc:`check-floorplan-fault` shows the floorplan check refusing a DEF with
   a macro turned R90.
 - :doc:`function-1` gives the report lines of the function, gatesim, crossings and early checks.
+- :doc:`route-1` is the first clock tree and routing, and what sign-off's
+  timing of it showed about the flow's estimates.
+- :doc:`signoff-1` is the first whole sign-off run, on route-2.
+- :doc:`route-3` balances the control clock's tree, first after the clock mux
+  and then before it (route-4), which meets setup and hold in sign-off's
+  reading.
