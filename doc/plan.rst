@@ -801,7 +801,7 @@ The constraints set no slew limit on clock paths, and sign-off's electrical chec
 Open points and weaknesses
 --------------------------
 
-These follow from reasoning about the plan. None has been measured yet.
+The first list follows from reasoning about the plan. The second comes from the routed runs.
 
 - The hit latency has no cycle to spare. Any stage added between the port queue and the output register breaks the limit.
 - The X-stage path runs from the port queue in the west zone through the arbiter to the tag macro of the far bank column, about 2 mm, and loses 0.5 ns of its budget to the macro clock advance.
@@ -812,3 +812,10 @@ These follow from reasoning about the plan. None has been measured yet.
 - If a miss parks during a commit drain and the victim buffer commits early, a later error in that drain can't be rolled back, and ``ckpt_lost`` calls for a restart.
 - Synchronous reset assertion needs each clock running during its reset. This holds for ``jtag_trst_n`` too, unlike the usual asynchronous TAP reset.
 - The macro clock advance is set at the slow corner and shrinks at the fast corner, where a hold shortfall of about 0.1 ns a macro input remains.
+
+From the routed runs:
+
+- The macro clock advance came out at 0.17 ns to 0.43 ns at the slow corner (run measure-2), not 0.5 ns. Placement estimates and extraction disagree on the macros' short clock branches, so the advance is aimed on estimates and can only be measured after routing.
+- The ``test=reset`` run fails on the routed netlist (runs signoff-1 and signoff-2). In scan mode the scan swap opens the inferred leaf gates, whose registers then load on every edge where the RTL's hold, and the bench returns to functional mode without another reset. Run scanfix-1 tied the leaf gates' test enable to ``scan_en`` instead: the run then passed, and the final netlist was proved equal to the RTL with only ``scan_en`` held, scan mode included. Its new placement missed setup by 0.344 ns at 486 endpoints, so the change is not in the flow yet.
+- The project's routed check reads hold misses of up to 0.36 ns on paths that sign-off reads as met (runs route-4 and timing-3). The two readings have not been reconciled.
+- With two pipelines, one port's traffic takes 74% of the full-load standard-cell power (run measure-2), against the specification's 40%, which assumes four.

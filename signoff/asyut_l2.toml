@@ -2,10 +2,14 @@ include = "signoff/asyut_l2.limits.toml"
 design = "design.json"
 patience = 3
 
+# A flow variant is signed off with -D variant=NAME
+[vars]
+variant = "base"
+
 [files]
-synth = "build/asyut_l2/base/synth/asyut_l2.v"
-def = "build/asyut_l2/base/flow/results/ihp-sg13g2/asyut_l2/base/6_final.def"
-gds = "build/asyut_l2/base/flow/results/ihp-sg13g2/asyut_l2/base/6_final.gds"
+synth = "build/asyut_l2/$variant/synth/asyut_l2.v"
+def = "build/asyut_l2/$variant/flow/results/ihp-sg13g2/asyut_l2/base/6_final.def"
+gds = "build/asyut_l2/$variant/flow/results/ihp-sg13g2/asyut_l2/base/6_final.gds"
 
 # The kit's extra rules run on one core for over an hour at this size, and a release leaves them out too
 [decks]
