@@ -27,7 +27,7 @@ ci-2        placement      +0.084      0.0          +0.102      n/a        n/a  
 route-1     GDS            -0.295      -7.004       met         1583       0      5.81 mm2 core (timing-1)
 route-2     GDS            -0.245      -0.786       -0.0001     952        0      5.81 mm2 core, 124,771 cells (signoff-1)
 route-3     GDS            -0.354      -1.405       -1.443      973        0      5.81 mm2 core (timing-2)
-route-4     GDS            met         0.0          met         1077       0      5.81 mm2 core (timing-3)
+route-4     GDS            +0.036      0.0          +0.026      1077       0      5.81 mm2 core, 124,890 cells (signoff-2)
 scanfix-1   GDS            -0.344      -19.96       met         317        0      5.81 mm2 core (scanfix-1)
 ==========  =============  ==========  ===========  ==========  =========  =====  ====================================
 
@@ -55,5 +55,8 @@ well as in the flow. The records say which flow change each run tested.
 - :doc:`route-3` balances the control clock's tree, first after the clock mux
   and then before it (route-4), which meets setup and hold in sign-off's
   reading.
+- :doc:`signoff-2` is the whole sign-off run on route-4, SIGNOFF OPEN with
+  every failing item listed. ``runs/signoff.csv`` holds its main figures, as
+  the sign-off command's ``--record`` wrote them.
 - :doc:`scanfix-1` ties the leaf gates' test enable to ``scan_en``, which
   mends the routed netlist's ``test=reset`` run but misses setup.
