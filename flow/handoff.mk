@@ -30,11 +30,11 @@ handoff_inputs = for file in $(2); do test -s $$file || { echo "$(1): FAIL, $$fi
 # $(1) target, $(2) log, $(3) views that the session must have written
 handoff_outputs = for file in $(3); do test -s $$file || { echo "$(1): FAIL, $$file was not written, see $(2)"; exit 1; }; done
 
-.PHONY: handoff handoff-views handoff-gds handoff-layout \
+.PHONY: handoff handoff-views handoff-check handoff-check-fault handoff-gds handoff-layout \
 	$(foreach corner,$(HANDOFF_CORNERS),handoff-corner-$(corner)) $(foreach mode,$(HANDOFF_MODES),handoff-sdc-$(mode))
 
 handoff: final
-	$(MAKE) handoff-views
+	$(MAKE) handoff-views handoff-check
 
 handoff-views: handoff-gds handoff-layout $(foreach corner,$(HANDOFF_CORNERS),handoff-corner-$(corner)) \
 	$(foreach mode,$(HANDOFF_MODES),handoff-sdc-$(mode))
@@ -120,3 +120,22 @@ $(foreach mode,$(HANDOFF_MODES),handoff-sdc-$(mode)): handoff-sdc-%: handoff-cor
 		$(STAMP) save $(HANDOFF_STAMPS)/sdc_$* $(call handoff_sdc_inputs,$*) && \
 		echo "$@: $$view in $$(( $$(date +%s) - start )) s"; \
 	fi
+
+# VIEW CHECK
+# The LEF's pins, each Liberty cell's pins and the netlist's ports must agree by name and direction.
+HANDOFF_CHECK = python3 scripts/check_handoff.py --top $(DESIGN) --netlist $(HANDOFF_DIR)/$(DESIGN).v \
+	--pg-netlist $(HANDOFF_DIR)/$(DESIGN).pg.v \
+	$(foreach corner,$(HANDOFF_CORNERS),--liberty $(HANDOFF_CELL_CORNER_$(corner))=$(call handoff_corner_view,$(corner)).lib \
+		--view $(call handoff_corner_view,$(corner)).spef) \
+	$(foreach mode,$(HANDOFF_MODES),--view $(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc) --view $(HANDOFF_DIR)/$(DESIGN).gds
+
+handoff-check: | $(filter handoff-views,$(MAKECMDGOALS))
+	$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(DESIGN).lef
+
+# VIEW CHECK ON A BAD INPUT
+# One pin is taken out of a copy of the LEF, and the check must refuse it.
+handoff-check-fault: | $(filter handoff-views,$(MAKECMDGOALS))
+	@mkdir -p $(HANDOFF_WORK)/fault
+	sed -f tests/cases/handoff_lef_pin_removed.sed $(HANDOFF_DIR)/$(DESIGN).lef > $(HANDOFF_WORK)/fault/$(DESIGN).lef
+	! $(HANDOFF_CHECK) --lef $(HANDOFF_WORK)/fault/$(DESIGN).lef > $(HANDOFF_WORK)/fault/check.log
+	grep "pin jtag_tdo is in the netlist but not in the LEF" $(HANDOFF_WORK)/fault/check.log

@@ -1,0 +1,1 @@
+/^  PIN jtag_tdo$/,/^  END jtag_tdo$/d
