@@ -176,29 +176,140 @@ After a run every line is Invalid. A run is therefore meant for start-up or for 
 Hand-off views
 --------------
 
+``make handoff`` builds the views once the flow has reached its final layout, and checks them. ``make handoff-views`` writes them from the routed layout in the flow's results alone and never starts a flow stage. Each view is written again only when the content of its inputs changes. The views go to ``build/asyut_l2/VARIANT/handoff/``, and the router runs each step with four threads.
+
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Contents
-     - State
-   * - GDS
+     - Corner or mode
+     - Made by
+   * - ``asyut_l2.gds``
      - the routed block with the SRAM layouts merged in
-     - not yet built
-   * - LEF
-     - abstract with outline, pins, supply taps and obstructions
-     - not yet built
-   * - Liberty
-     - timing model at the slow and fast corners
-     - not yet built
-   * - netlist
-     - the final Verilog netlist, with the macros as instances
-     - not yet built
-   * - SPEF
-     - parasitics extracted from the final layout
-     - not yet built
-   * - SDC
-     - the block's constraints for the modes ``func``, ``shift`` and ``mbist``
-     - not yet built
+     - 
+     - the flow's GDS, copied unchanged
+   * - ``asyut_l2.lef``
+     - the abstract: outline, signal pins with their antenna figures, the ten supply taps, and an obstruction over the whole block on each layer from Metal1 to TopMetal1
+     - 
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - ``asyut_l2_slow_1p08V_125C.lib``, ``asyut_l2_typ_1p20V_25C.lib``, ``asyut_l2_fast_1p32V_m40C.lib``
+     - an interface timing model of the block as the one cell ``asyut_l2``
+     - slow, typical and fast, in mode ``func``
+     - ``write_timing_model``, in one router session for each corner
+   * - ``asyut_l2.v``
+     - the final netlist for timing and simulation, with the macros as instances and without fill cells
+     - 
+     - ``write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2}``
+   * - ``asyut_l2.pg.v``
+     - the final netlist with ``VDD`` and ``VSS`` on every instance, fill cells included, for the chip's LVS
+     - 
+     - ``write_verilog -include_pwr_gnd``
+   * - ``asyut_l2_slow_1p08V_125C.spef``, ``asyut_l2_typ_1p20V_25C.spef``, ``asyut_l2_fast_1p32V_m40C.spef``
+     - parasitics of every routed net
+     - slow, typical and fast
+     - ``extract_parasitics -lef_res`` with the extraction rules scaled as sign-off scales them (capacitance times 1.12, 1.0 and 0.88), then ``write_spef``
+   * - ``asyut_l2_func.sdc``, ``asyut_l2_shift.sdc``, ``asyut_l2_mbist.sdc``
+     - the block's constraints of each mode in one file, with the port budgets' reference pins resolved
+     - ``func``, ``shift`` and ``mbist``
+     - ``read_sdc`` on the routed layout with the slow corner's parasitics and the clocks propagated, then ``write_sdc``
 
-The Makefile does not build these views yet. The run records say how far the flow has gone.
+The abstract closes each layer that the block uses over the whole block, rather than growing the block's own shapes into obstructions. The block leaves TopMetal2 to the chip, so the chip may route over the block on TopMetal2 alone. The grown shapes would leave gaps between the block's wires on the lower layers, in which a chip wire could pass without the spacing to those wires being checked (about 16,000 obstruction rectangles on the same layout).
+
+``make handoff-check`` fails unless every view exists and is not empty, the LEF macro's pins, each Liberty cell's pins and the netlist module's ports agree by name and direction, the supplied netlist has the LEF's supply pins besides, and each Liberty file names its own corner's voltage and temperature. ``make handoff-check-fault`` runs the check on a copy of the LEF without the pin ``jtag_tdo`` and passes only if the check names that pin.
+
+What the chip needs to know
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty views are interface models made by the router from the routed layout. They hold the setup and hold checks of the inputs, the clock-to-output arcs of the outputs, the pin loads and the limits, with extracted wires and propagated clocks. Paths inside the block are not in them and are covered by the block's own sign-off. The models are of mode ``func`` (``scan_mode`` = 0). Scan shift and BIST are timed at the chip with the netlist, the SPEF and the SDC of their mode.
+
+Each model carries the block's clock tree. Every check and arc of a port counts from the block's clock pin, with the tree inside, and the clock ports have arcs of type ``min_clock_tree_path`` and ``max_clock_tree_path`` that give the insertion delay to the chip's tree builder. The models were written without the block's boundary drivers, so each arc starts at the pin with the slew that the chip gives it.
+
+.. list-table:: Clock insertion delay and minimum period in the models, at zero input slew (run handoff-1)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` (ns)
+     - ``cfg_clk`` (ns)
+     - ``jtag_tck`` (ns)
+     - ``clk`` minimum period (ns)
+   * - slow
+     - 1.348 to 2.411
+     - 2.158 to 2.170
+     - 0.419 to 0.456
+     - 8.286
+   * - typical
+     - 0.851 to 1.565
+     - 1.358 to 1.366
+     - 0.263 to 0.286
+     - 5.320
+   * - fast
+     - 0.569 to 1.091
+     - 0.926 to 0.931
+     - 0.177 to 0.198
+     - 3.970
+
+The models carry no on-chip-variation derate. Each arc is the block's timing without its 5% derates, and the chip applies its own derates to the block's arcs. With 5% applied, the two ports compared gave the block's own reading at the slow corner (run handoff-1): ``core_rsp_valid[0]`` rises 2.318 ns after ``clk`` at the earliest, 0.95 times the model's 2.440 ns, and ``core_req_ready[0]`` 3.570 ns at the latest, 1.05 times the model's 3.400 ns.
+
+Each view rests on the SRAMs' Liberty of its own corner. The fast view takes the SRAMs' ``fast_1p32V_m55C`` view, at -55 C, since the kit has no SRAM view at -40 C, and names the cells' -40 C as its temperature.
+
+The SDC views keep the ``sg13g2_buf_2`` drivers and 20 fF loads of the block's sign-off. Their port budgets are referred to the clock pin of one block register for each clock, the one nearest the mean arrival, so at the chip that pin takes the block instance's path. Read back on the same layout at the slow corner, each SDC view gave the same worst setup and hold slack and total negative slack as the constraints it was made from (run handoff-1).
+
+``asyut_l2.v`` keeps the 35 antenna diodes, since the SPEF names their pins.
+
+Results
+~~~~~~~
+
+Run handoff-1 built every view from the layout of run scanfix-1 (``make handoff-views handoff-check handoff-check-fault VARIANT=scanfix``). The whole run took 144 s, of which 30 s went to each corner's session, 7 to 8 s to each mode's, 4 s to the abstract and netlists and 2 s to the GDS. Both checks passed, and the fault case was caught.
+
+.. list-table:: Views of run handoff-1
+   :header-rows: 1
+
+   * - View
+     - Size (MB)
+     - Contents
+   * - GDS
+     - 197.4
+     - 
+   * - LEF
+     - 0.57
+     - 3070.08 um by 1927.8 um, 1086 signal pins on Metal2 and Metal3, ``VDD`` and ``VSS`` on TopMetal1
+   * - Liberty
+     - 3.4 at each corner
+     - 1086 pins
+   * - netlist
+     - 17.6
+     - 129,496 instances
+   * - netlist with supplies
+     - 45.6
+     - 540,375 instances, 410,879 of them fill cells
+   * - SPEF
+     - 271.8 (slow), 264.4 (typical), 253.5 (fast)
+     - 130,984 nets
+   * - SDC
+     - 0.48 (``func``, ``mbist``), 0.51 (``shift``)
+     - 
+
+.. list-table:: Clock-to-output of ``core_rsp_valid[0]``, rising, at zero clock slew and each table's smallest load (run handoff-1)
+   :header-rows: 1
+
+   * - Corner
+     - Load (fF)
+     - Delay (ns)
+   * - slow
+     - 2.7
+     - 2.440
+   * - typical
+     - 2.4
+     - 1.508
+   * - fast
+     - 2.1
+     - 0.995
+
+The layout of scanfix-1 misses setup, so the slow model's minimum period of ``clk`` is 8.286 ns, above the 8 ns clock. Views of a layout that meets timing have not been built yet.
+
+These points are open or unchecked:
+
+- Path exceptions with ``-through`` or ``-to`` are left out of the models, which may then be too tight. In this block those are the bounds and hold exceptions between ``jtag_tck`` and ``clk``.
+- The check compares names and directions only. Pin positions and the LEF against the GDS are not compared, and the models' figures were compared with the block's own timing only for the two ports above.
+- Whether the chip's grid lands vias on the TopMetal1 taps, which lie under the TopMetal1 obstruction, has not been tried.
