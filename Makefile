@@ -8,6 +8,7 @@ include flow/flow.mk
 -include model/model.mk
 -include tests/tests.mk
 include scripts/measure.mk
+-include flow/handoff.mk
 
 # CONTINUOUS INTEGRATION
 # The function checks and the layout run side by side under make -j 2.

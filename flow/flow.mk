@@ -19,6 +19,20 @@ export PROJECT_ROOT FLOORPLAN_DIR
 RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 export RCX_RULES
 
+# Sign-off scales the extracted capacitance by corner (the C_UNIT of its parasitics files), so repair and
+# the routed checks extract with copies of the rules scaled the same way.
+CORNER_RULES_DIR := $(BUILD_DIR)/rules
+RULES_SCALE_slow := 1.12
+RULES_SCALE_typ := 1.0
+RULES_SCALE_fast := 0.88
+RULES_SETTINGS = --value "$(RULES_SCALE_slow) $(RULES_SCALE_typ) $(RULES_SCALE_fast)"
+export SLOW_RCX_RULES := $(CORNER_RULES_DIR)/slow.rules
+export FAST_RCX_RULES := $(CORNER_RULES_DIR)/fast.rules
+
+$(CORNER_RULES_DIR)/%.rules: flow/scale_rules.py $(RCX_RULES)
+	@mkdir -p $(CORNER_RULES_DIR)
+	python3 flow/scale_rules.py --rules $(RCX_RULES) --factor $(RULES_SCALE_$*) --out $@
+
 # SCAN
 # Plain flops and their scan twins. First stages of synchronizers stay plain, so no chain passes through them.
 export SCAN_TWINS := sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
@@ -97,7 +111,8 @@ place: floorplan
 	fi
 
 # CLOCK TREE
-CTS_INPUTS := $(STAMP_DIR)/place flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/macro_clock.tcl flow/root_gates.tcl flow/port_buffers.tcl flow/clock_balance.tcl flow/platform/rc.tcl $(CONSTRAINTS)
+CTS_INPUTS := $(STAMP_DIR)/place flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/macro_clock.tcl flow/root_gates.tcl flow/port_buffers.tcl \
+	flow/clock_balance.tcl flow/useful_skew.tcl flow/platform/rc.tcl $(CONSTRAINTS)
 
 cts: place
 	@if $(STAMP) fresh $(STAMP_DIR)/cts --output $(RESULTS)/4_cts.def $(CTS_INPUTS); then \
@@ -110,14 +125,15 @@ cts: place
 
 # ROUTING
 # Global routing repairs timing once more on its own wires, then detailed routing, antennas and fillers.
-ROUTE_INPUTS := $(STAMP_DIR)/cts flow/platform/fastroute.tcl flow/hooks/pre_global_route.tcl flow/hooks/post_route.tcl tools/hooks/routed_repair.tcl
+ROUTE_INPUTS := $(STAMP_DIR)/cts flow/platform/fastroute.tcl flow/hooks/pre_global_route.tcl flow/hooks/post_route.tcl \
+	tools/hooks/routed_repair.tcl flow/scale_rules.py
 
-route: cts
-	@if $(STAMP) fresh $(STAMP_DIR)/route --output $(RESULTS)/5_route.odb $(ROUTE_INPUTS); then \
+route: cts $(SLOW_RCX_RULES) $(FAST_RCX_RULES)
+	@if $(STAMP) fresh $(STAMP_DIR)/route --output $(RESULTS)/5_route.odb $(RULES_SETTINGS) $(ROUTE_INPUTS); then \
 		echo "routing is up to date"; \
 	else \
 		$(ORFS) do-route && \
-		$(STAMP) save $(STAMP_DIR)/route $(ROUTE_INPUTS); \
+		$(STAMP) save $(STAMP_DIR)/route $(RULES_SETTINGS) $(ROUTE_INPUTS); \
 	fi
 
 # FINISH AND GDS
@@ -143,12 +159,13 @@ timing: place
 FAST_LIBERTY = $(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach cell,$(SRAM_CELLS),$(SRAM_VIEWS)/lib/$(cell)_fast_1p32V_m55C.lib)
 ROUTED_MODES := func shift mbist
 
-routed-checks: final
+routed-checks: final $(SLOW_RCX_RULES) $(FAST_RCX_RULES)
 	@mkdir -p $(REPORT_DIR)
 	@for mode in $(ROUTED_MODES); do \
 		for corner in slow fast; do \
 			if [ $$corner = slow ]; then libs="$(SYNTH_LIBERTY)"; else libs="$(FAST_LIBERTY)"; fi; \
 			STAGE=$(RESULTS)/6_final REPORT_DIR=$(REPORT_DIR) MODE=$$mode CORNER=$$corner CORNER_LIBS="$$libs" \
+				CORNER_RULES=$(CORNER_RULES_DIR)/$$corner.rules \
 				$(call pnr_script,flow/routed_checks.tcl) > $(REPORT_DIR)/routed_$${mode}_$${corner}.log 2>&1 & \
 		done; \
 	done; \

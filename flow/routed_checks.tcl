@@ -6,7 +6,7 @@ read_db $::env(STAGE).odb
 # The port budgets count from the mean clock arrival through the tree, so the constraints are read a
 # second time once the wires are extracted and the clocks propagated.
 source $::env(PROJECT_ROOT)/flow/platform/rc.tcl
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(CORNER_RULES) -lef_res -for_timing
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/$::env(MODE).sdc
 set_propagated_clock [all_clocks]
