@@ -42,8 +42,7 @@ yaml_list = [$(subst $(space),$(comma)$(space),$(strip $(1)))]
 # The reference has x in the miss queue's pick, so an x of the RTL may take any value in the netlist.
 # Clock gates stand for the enables that synthesis gated, as the hints ask. With three clocks glitches
 # on clocks and resets go unchecked.
-# scan_en and scan_mode are held low. The scan swap ties the test enable of every inferred clock gate to
-# scan_mode, which the RTL does not, so the two differ by design in scan mode.
+# scan_en is held low, so that the proof covers functional and capture behaviour in scan mode.
 define equivalence_job
 input_paths:
   - [in/reference.v, in/reference.v.boxes]
@@ -57,7 +56,7 @@ coarse_cells: true
 clock: $(call yaml_list,$(EQUIVALENCE_CLOCKS))
 control_rule: off
 clock_gates: as_enables
-constants: {scan_en: 0, scan_mode: 0}
+constants: {scan_en: 0}
 hints: [in/hints]
 threads: $(EQUIVALENCE_THREADS)
 budget_wall_s: $(EQUIVALENCE_WALL_S)
