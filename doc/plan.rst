@@ -553,11 +553,13 @@ The kit's clock gate (``sg13g2_slgcp_1``) latches its enable while the clock is 
 
 The enable flops sit beside the port registers, at their clock latency, and their outputs have most of a cycle to reach the root gates. The request queue, ready register and outstanding counter of each port are on the ungated ``clk`` with enables, so they get leaf gates, and a port's response buffer and output register are behind ``port_clk[p]``. A bank with no request enables no macro.
 
-Synthesis infers leaf gates for register groups with enables. Only the gate-enable flops, the reset synchronizers, the checkpoint controller's state and the TAP stay ungated, which must be under 10% of the flops (the specification asks for at least 90% behind gates). The test enable of every gate is ``scan_mode``.
+Synthesis infers leaf gates for register groups with enables. Only the gate-enable flops, the reset synchronizers, the checkpoint controller's state and the TAP stay ungated, which must be under 10% of the flops (the specification asks for at least 90% behind gates). The test enable of the root gates is ``scan_mode``, and that of the leaf gates is ``scan_en``. The leaf gates thus open for shifting, and in capture their registers load only when enabled, as in the RTL.
 
 Macro clock pins are tapped about 0.5 ns ahead of their bank's flops at the slow corner. That gives the read more room and cuts the hold fix on the macro inputs (see Sizes and margins). ``A_BIST_CLK`` is on the same net as ``A_CLK``.
 
 In the flow, the tree builder drives the trunk from the north pin to the root gates, which are placed at the centre of the core, and builds the trees below them with at most eight loads a net. The macros' clock pins are taken off their gated nets before the tree is built. Afterwards each macro gets a buffer of its own beside its clock pin, fed from the level of its gate's tree that comes nearest the advance. Placement estimates and extraction differ on these short branches, so the advance is set on the estimates and measured after routing (runs route-1 and measure-2).
+
+A few state registers launch most of the paths that miss setup once the tree is built: the miss engines' state, the data capture registers and some request registers. The tree puts them on late leaves, 0.4 ns to 0.6 ns after the registers they feed, while their own inputs have about 1 ns to spare. After the macro clocks, each register that launches a failing path gets an earlier clock, by up to 0.5 ns and never more than its input slack less 0.3 ns. A buffer beside each group of up to eight such registers is fed from the level of their tree that gives the advance, in up to four rounds on placement estimates. Hold repair after the tree and after routing covers the paths that these registers launch early.
 
 ``cfg_clk`` reaches the control registers through the clock mux and a short tree of its own, while ``clk`` reaches its registers through the trunk and the root gates. The two clocks are timed together, so delay cells between the ``cfg_clk`` pin and the mux bring the control registers to the core registers' mean latency. In scan mode the mux takes ``clk`` from a leaf of the core tree, which is late enough without them (run route-4).
 

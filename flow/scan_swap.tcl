@@ -1,7 +1,6 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
-set scan_mode [[$block findBTerm scan_mode] getNet]
 
 set twins {}
 foreach pair $::env(SCAN_TWINS) {
@@ -73,13 +72,14 @@ foreach inst [$block getInsts] {
 puts "scan swap: $swapped flops on chains, $kept left plain"
 
 # CLOCK GATE TEST ENABLES
-# Synthesis ties the test enable of the gates that it infers; scan mode must open them like the wrapped ones.
+# Synthesis ties the test enable of the gates that it infers. They open for shifting alone, so that in
+# capture their registers hold as the RTL's do.
 set gates 0
 foreach inst [$block getInsts] {
     if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
     set enable [$inst findITerm SCE]
     set net [$enable getNet]
-    if {$net eq $scan_mode} continue
+    if {$net eq $scan_enable} continue
     set tied 1
     if {$net ne "NULL"} {
         foreach candidate [$net getITerms] {
@@ -91,10 +91,10 @@ foreach inst [$block getInsts] {
     }
     if {!$tied} continue
     $enable disconnect
-    $enable connect $scan_mode
+    $enable connect $scan_enable
     incr gates
 }
-puts "scan swap: $gates inferred clock gates take scan_mode"
+puts "scan swap: $gates inferred clock gates take scan_en"
 
 # UNUSED TIES
 foreach inst [$block getInsts] {
