@@ -25,7 +25,11 @@ layout-checks: ci-flow
 ci: function layout-checks
 
 # SIGN-OFF
-# Every result from a clean checkout to GDS, the sign-off command's whole run and the project's own checks.
+# Every result from a clean checkout to GDS, the hand-off views, the sign-off command's whole run and the
+# project's own checks. A failing own check does not stop the others or the sign-off run, and fails the
+# target at the end.
 signoff: final
-	$(MAKE) routed-checks eqcheck netsim netsim-faults measure measure-faults
-	signoff run signoff/$(DESIGN).toml -j 4
+	@status=0; \
+	$(MAKE) -k routed-checks eqcheck netsim netsim-faults measure measure-faults handoff handoff-check-fault || status=1; \
+	signoff run signoff/$(DESIGN).toml -j 4 || status=1; \
+	exit $$status

@@ -818,6 +818,7 @@ The first list follows from reasoning about the plan. The second comes from the 
 From the routed runs:
 
 - The macro clock advance came out at 0.17 ns to 0.43 ns at the slow corner (run measure-2), not 0.5 ns. Placement estimates and extraction disagree on the macros' short clock branches, so the advance is aimed on estimates and can only be measured after routing.
-- The ``test=reset`` run fails on the routed netlist (runs signoff-1 and signoff-2). In scan mode the scan swap opens the inferred leaf gates, whose registers then load on every edge where the RTL's hold, and the bench returns to functional mode without another reset. Run scanfix-1 tied the leaf gates' test enable to ``scan_en`` instead: the run then passed, and the final netlist was proved equal to the RTL with only ``scan_en`` held, scan mode included. Its new placement missed setup by 0.344 ns at 486 endpoints, so the change is not in the flow yet.
-- The project's routed check reads hold misses of up to 0.36 ns on paths that sign-off reads as met (runs route-4 and timing-3). The two readings have not been reconciled.
+- The ``test=reset`` run failed on the routed netlist of runs signoff-1 and signoff-2, where the scan swap tied the inferred leaf gates' test enable to ``scan_mode``. Their registers then loaded on every edge in scan mode where the RTL's hold. From route-5 on the leaf gates take ``scan_en``, the run passes, and the final netlist is proved equal to the RTL with only ``scan_en`` held.
+- The project's routed check read hold misses of up to 0.36 ns on paths that sign-off read as met (runs route-4 and timing-3), because it timed the layout without its wire parasitics. From route-5 on it times the extracted wires and agrees with the router's repair loop.
+- The early launch takes some miss engine state registers and the checkpoint apply register more than 0.5 ns ahead of the mean register latency, which breaks the port skew limit (run timing-4). Through ``scan_en``, which the functional mode leaves free, nearly every register counts as a port register. Holding the advance within 0.35 ns or 0.42 ns of the mean left setup 0.08 ns short (runs route-7 and route-8).
 - With two pipelines, one port's traffic takes 74% of the full-load standard-cell power (run measure-2), against the specification's 40%, which assumes four.

@@ -9,7 +9,8 @@ wires, the worst of every mode and corner, and the run in brackets is the
 sign-off run. Overflow is the global router's, in tracks over the adjusted
 capacity (every such edge still had free tracks). DRC is the detailed
 router's count. Area is the core's, with the placed instance count beside it.
-A run that decided something has a record of its own.
+A run that decided something has a record of its own. "own" marks the
+router's and the routed checks' reading where sign-off's timing did not run.
 
 ==========  =============  ==========  ===========  ==========  =========  =====  ====================================
 Run         Stage reached  WNS (ns)    TNS (ns)     Hold (ns)   Overflow   DRC    Area
@@ -29,6 +30,10 @@ route-2     GDS            -0.245      -0.786       -0.0001     952        0    
 route-3     GDS            -0.354      -1.405       -1.443      973        0      5.81 mm2 core (timing-2)
 route-4     GDS            +0.036      0.0          +0.026      1077       0      5.81 mm2 core, 124,890 cells (signoff-2)
 scanfix-1   GDS            -0.344      -19.96       met         317        0      5.81 mm2 core (scanfix-1)
+route-5     GDS            -0.289 own  n/a          +0.042 own  not kept   0      5.81 mm2 core
+route-6     GDS            +0.149      0.0          +0.086      356        0      5.81 mm2 core (timing-4, signoff-3)
+route-7     GDS            -0.080 own  n/a          +0.073 own  175        0      5.81 mm2 core
+route-8     GDS            -0.088 own  n/a          +0.071 own  not kept   0      5.81 mm2 core
 ==========  =============  ==========  ===========  ==========  =========  =====  ====================================
 
 The RTL was still being written during these runs, and each placement
@@ -60,3 +65,9 @@ well as in the flow. The records say which flow change each run tested.
   the sign-off command's ``--record`` wrote them.
 - :doc:`scanfix-1` ties the leaf gates' test enable to ``scan_en``, which
   mends the routed netlist's ``test=reset`` run but misses setup.
+- :doc:`route-5` takes that change into the flow, has the repair loop and the
+  routed checks read the slow corner's wires as sign-off does, and clocks the
+  registers that launch the failing paths earlier (route-6), which meets setup
+  and hold in sign-off's reading and breaks the port skew limit at two
+  registers.
+- :doc:`signoff-3` is the whole sign-off run on route-6.
