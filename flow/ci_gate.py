@@ -57,12 +57,13 @@ def main():
     hold = re.search(r"worst slack min (\S+)", log)
     if not found or not hold:
         sys.exit("ci gate: the timing log holds no worst slack")
-    listed = [key for key in pending_keys(args.pending) if re.match(re.escape(args.design) + r":slack\b", key)]
+    # The project's own rows have keys without a colon: placed_setup and placed_hold.
     for kind, value in (("setup", float(found.group(1))), ("hold", float(hold.group(1)))):
+        listed = f"placed_{kind}" in pending_keys(args.pending)
         if value < 0 and not listed:
             failures.append(f"{kind} slack {value:.3f} ns is negative and not listed in {args.pending}")
         elif value < 0:
-            print(f"listed  {kind} slack {value:.3f} ns, pending as {listed[0]}")
+            print(f"listed  {kind} slack {value:.3f} ns, pending as placed_{kind}")
 
     print("unrouted nets and router violations: not judged, the flow ends at placement")
     for failure in failures:
@@ -75,7 +76,7 @@ def main():
 
 def listed_slack(args, kind, mode, corner):
     for key in pending_keys(args.pending):
-        if re.fullmatch(r"routed:(" + kind + r"/" + mode + r"/" + corner + r"|\*)", key):
+        if re.fullmatch(r"routed_" + kind + r"(/" + mode + r"/" + corner + r")?", key):
             return key
     return None
 
