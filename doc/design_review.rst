@@ -110,7 +110,7 @@ A second reading of the plan against the requirements gave six more cases. They 
    * - 5
      - The scan constraints fix ``scan_en`` at 1, so only shift paths are timed with the muxed clock. The capture paths between ``clk`` flops and the muxed ``cfg_clk`` flops are timed in no mode, and a late muxed branch captures the new value.
      - Fixed in the constraints. The ``shift`` mode leaves ``scan_en`` without a case value. Shift and capture paths are both closed for setup and hold.
-     - Sign-off's slack check in mode ``shift`` at every corner: setup met in run signoff-1 (+1.449 ns at slow) and setup and hold met in run timing-3. Run timing-2, with the control clock delayed behind the mux, showed 175 hold misses there, which is the case this mode exists to catch.
+     - Sign-off's slack check in mode ``shift`` at every corner: setup met in run signoff-1 (+1.449 ns at slow), and setup and hold met in runs timing-3 and signoff-3. Run timing-2, with the control clock delayed behind the mux, showed 175 hold misses there, which is the case this mode exists to catch.
    * - 6
      - With the victim buffer full, port 0's first load to a missing line parks, and three more loads to that line join behind it and fill the shared miss queue. X then issues nothing into the bank, and port 1's hits there wait until the next checkpoint.
      - Fixed in the plan. Each port has its own share of three miss-queue entries in every pipeline (two, first chosen, held a port issuing every cycle to two thirds of the rate), and the room check counts only the requesting port's share. A port that queues behind another port's parked line also stalls in that pipeline once its share is full.
