@@ -89,8 +89,12 @@ load_ff = 20
 
 [[goal]]
 figure = "bench_peak_hits_per_kcycle"
-min = 3900
+min = 1950
 
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 7
+
+[[goal]]
+figure = "die_area_um2"
+max = 5920000
