@@ -64,11 +64,11 @@ report_json: report.json
 log_file: check.log
 endef
 
-.PHONY: eqcheck
+.PHONY: equivalence
 
 # The checker refuses paths through a symbolic link and inputs in its working folder, so it runs in the
 # real build folder with its inputs one folder below. Only exit 0 is a proof: 2 is no answer.
-eqcheck: final
+equivalence: final
 	$(file > $(BUILD_DIR)/eqcheck.yaml,$(equivalence_job))
 	@work=$$(realpath $(BUILD_DIR))/eqcheck && \
 	rm -rf $$work && mkdir -p $$work/in && cp $(BUILD_DIR)/eqcheck.yaml $$work/job.yaml && \
