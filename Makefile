@@ -19,7 +19,7 @@ function:
 	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) -j 4 --out build/signoff/function
 
 layout-checks: ci-flow
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) netsim netsim-faults
 
 ci: function layout-checks
@@ -30,6 +30,6 @@ ci: function layout-checks
 # target at the end.
 signoff: final
 	@status=0; \
-	$(MAKE) -k routed-checks eqcheck netsim netsim-faults measure measure-faults handoff handoff-check-fault || status=1; \
+	$(MAKE) -k routed-checks equivalence netsim netsim-faults measure measure-faults handoff handoff-check-fault || status=1; \
 	signoff run signoff/$(DESIGN).toml -j 4 || status=1; \
 	exit $$status
