@@ -7,6 +7,6 @@ create_clock -name jtag_tck -period 50.0 -waveform {0 25.0} [get_ports jtag_tck]
 # TEST CONTROLS
 # Low scan_mode selects cfg_clk at the clock mux, enables the reset synchronizers and clears the gates' test enables.
 set_case_analysis 0 [get_ports scan_mode]
-# scan_en stays free, so the shift paths are timed at the functional clocks too and the flow repairs their hold.
+set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] interfaces.sdc]

@@ -3,7 +3,7 @@ export DESIGN_NAME = asyut_l2
 export DESIGN_NICKNAME = asyut_l2
 export PLATFORM = ihp-sg13g2
 export VERILOG_FILES = $(RTL_FILES)
-export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+export SDC_FILE = $(PROJECT_ROOT)/constraints/flow.sdc
 
 # MACROS
 SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -39,7 +39,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 # Port budgets follow the tree, so the constraints are read again after it and repair runs in the hook.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/hooks/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/hooks/post_cts.tcl
-export CLOCK_TREE_SDC = $(PROJECT_ROOT)/constraints/func.sdc
+export CLOCK_TREE_SDC = $(PROJECT_ROOT)/constraints/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_size 8 -repair_clock_nets -max_skew 0.15
 # The advance is tuned on placement estimates, which do not match extraction on the macros' short
