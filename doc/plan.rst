@@ -499,7 +499,7 @@ Modes
      - Settings
    * - ``func``
      - as above
-     - ``scan_mode`` = 0, ``scan_en`` free
+     - ``scan_mode`` = 0, ``scan_en`` = 0
    * - ``shift``
      - ``clk`` and ``cfg_clk`` at 40 ns, ``jtag_tck`` at 50 ns
      - ``scan_mode`` = 1, ``scan_en`` free
@@ -510,6 +510,8 @@ Modes
 In scan mode the clock mux ``u_cfg_clock_mux`` gives the ``cfg_clk`` flops ``clk``, the test enables of the clock gates are forced on, and the reset synchronizers are bypassed so that the tester drives the resets.
 
 The ``shift`` mode leaves ``scan_en`` without a case value. With ``scan_en`` fixed at 1, only shift paths would be timed with the muxed clock, and the capture paths between ``clk`` flops and the muxed ``cfg_clk`` flops would be timed in no mode. A late muxed branch could then capture the new value in the capture cycle while both modes sign off clean (design review, section Second review, case 5). With ``scan_en`` free, shift and capture paths are both closed for setup and hold.
+
+The layout flow repairs timing in one set of constraints. It reads the ``func`` constraints with ``scan_en`` freed again, so that the shift paths get their hold repair at the functional clocks. Sign-off's ``func`` mode holds ``scan_en`` at 0, as the mission does, and the ``shift`` mode closes the shift paths. With ``scan_en`` free in ``func``, nearly every register had counted as a port register in sign-off's port-skew check.
 
 Eight scan chains are balanced by location after global placement and stitched by script, with a buffer tree on ``scan_en``. The TAP stays off the chains, the first stage of each synchronizer stays a plain flop, and no chain ends on one.
 
@@ -585,12 +587,12 @@ Floorplan
 
 D0 and D1 are the macros of way 0 and way 1.
 
-- The outline is 1.6 times as wide as it is tall, at 62% starting utilization. The floorplan script derives it from the synthesized cell area (with the flops counted at their scan size) and the macro area, and the zone widths follow.
+- The outline is 1.6 times as wide as it is tall, at 62% starting utilization, derived below from the synthesized cell area (with the flops counted at their scan size) and the macro area. Since the RTL freeze the outline is fixed at 3070.08 um by 1927.8 um (5.92 mm2), the derivation's result for the frozen netlist. The floorplan script still derives it and prints both, places the zones in the fixed outline, and the floorplan check fails on any other die.
 - Macros are placed R0 or MX only, pins facing logic. The outer row (way 0) faces the bank street from the die edge, the inner row (way 1) faces it from the other side, and the tag macro sits back to back with the inner row, 20 um from it, facing the spine.
 - Bank streets are 140 um tall and open at both ends. They hold the D capture flops against the macro pins and the E stage.
 - The spine holds the X, T and M stages, the line-state flops, the miss engines and the checkpoint controller. The victim buffer is placed R0 or MX in the east part of the spine, pins toward its centre line, with about 240 um of rows or more on each side (DR-12).
 - West edge: core ports 0 to 3 from the north, each port's request pins and then its response pins, then the checkpoint pins. East edge: the AXI4 channels, in the middle half. North, in the centre gap: control, JTAG, scan, clocks and resets.
-- Each macro has a 20 um placement keep-out, and the channels between macros get soft blockages. The channel between the data and code macros of a row is 60 um wide.
+- Each macro has a 20 um placement keep-out, and the channels between macros get soft blockages. The channel between the data and code macros of a row is 90 um wide.
 - Signal routes cross macros only on Metal5 (east to west) and TopMetal1 (north to south). The bank street's signals to the spine go over the inner row on TopMetal1 and round its ends.
 - The floorplan script is Python and finds the macros by query on their masters and instance names.
 
@@ -622,13 +624,15 @@ The core area is the cell area plus the macro area, over the starting utilizatio
 
 The banks fix the rest of the plan::
 
-   bank block width    784.48 (data) + 60 (channel) + 236.8 (code)        = 1081.3 um
+   bank block width    784.48 (data) + 90 (channel) + 236.8 (code)        = 1111.3 um
    bank half height    2 x 191.34 (rows) + 140 (street) + 20 + 64.36 (tag) = 607.0 um
    spine height        1842 - 2 x 607.0                                   = 628 um
-   remainder           2947 - 2 x 1081.3                                  = 785 um
-   west zone           0.38 x 785                                         = 298 um
-   centre gap          0.253 x 785                                        = 199 um
-   east zone           785 - 298 - 199                                    = 288 um
+   remainder           2947 - 2 x 1111.3                                  = 724 um
+   west zone           0.38 x 724                                         = 275 um
+   centre gap          0.253 x 724                                        = 183 um
+   east zone           724 - 275 - 183                                    = 266 um
+
+In the fixed outline (core 3049.9 um by 1905.1 um) the spine is 691 um tall, and the west zone, centre gap and east zone are 314 um, 209 um and 304 um wide.
 
 The west zone takes the largest share because it holds the four ports with their queues, response buffers and output registers, and the request and response crossbars. The centre gap carries the clock trunk, the north pins and the routes between the two bank columns. The east zone holds the memory interface and its 1,024-bit writeback buffer.
 
@@ -665,10 +669,10 @@ About 220 signals run between each bank street and the spine. They cross the inn
    TopMetal1 over the bank block     1081 um / 3.28 um pitch             = 329 tracks
    less the supply straps            a 6 um VDD and VSS strap each 60 um
                                      take about 6 of 18 tracks           = about 220 tracks
-   60 um channel, Metal2 and Metal4  2 x 60 um / 0.48 um pitch           = 250 tracks
-   total                                                                 = about 470 tracks
+   90 um channel, Metal2 and Metal4  2 x 90 um / 0.48 um pitch           = 375 tracks
+   total                                                                 = about 595 tracks
 
-The capacity is about twice the demand (estimate, with the strap widths of the present grid). Metal5 over the macros is mostly taken by their supply straps and carries few signals across a bank.
+The capacity is well above the demand (estimate, with the strap widths of the present grid). The global router offers only part of each layer (35% of Metal2, 85% of Metal4), and with 60 um channels it overflowed at the inner rows' channels. That is why the channel was widened to 90 um. Metal5 over the macros is mostly taken by their supply straps and carries few signals across a bank.
 
 SRAM read margin
 ~~~~~~~~~~~~~~~~

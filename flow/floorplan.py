@@ -14,12 +14,14 @@ START_UTILIZATION = 0.62
 KEEP_OUT = 20.0
 STREET = 140.0
 ROW_TO_TAG = 20.0
-DATA_TO_CODE = 60.0
+DATA_TO_CODE = 90.0
 VICTIM_ABOVE_CENTRE = 10.0
 CORE_MARGIN_X = 10.08
 CORE_MARGIN_Y = 11.34
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
+# The outline was fixed at the RTL freeze, so the netlist of the day only sets the utilization.
+DIE_OUTLINE = (3070.08, 1927.8)
 WEST_SHARE = 0.38
 GAP_SHARE = 0.253
 
@@ -130,6 +132,9 @@ def outline(cells, macros):
     height = max(height, 2 * half_height + 300.0)
     width = snap(width, SITE_WIDTH)
     height = snap(height, ROW_HEIGHT)
+    derived = [width + 2 * CORE_MARGIN_X, height + 2 * CORE_MARGIN_Y]
+    width = DIE_OUTLINE[0] - 2 * CORE_MARGIN_X
+    height = DIE_OUTLINE[1] - 2 * CORE_MARGIN_Y
 
     rest = width - 2 * bank_width
     west = snap(WEST_SHARE * rest, SITE_WIDTH)
@@ -144,7 +149,7 @@ def outline(cells, macros):
         "spine": [half_height, height - half_height],
         "south_banks": [0.0, half_height],
     }
-    return width, height, macro_area, zones
+    return width, height, macro_area, zones, derived
 
 
 # MACRO PLACES
@@ -310,13 +315,14 @@ def main():
     excluded = os.environ.get("SCAN_EXCLUDE", "").split()
     area, scan_growth, flops = cell_area(block, twins, excluded)
     macros = macro_roles(block)
-    width, height, macro_area, zones = outline(area + scan_growth, macros)
+    width, height, macro_area, zones, derived = outline(area + scan_growth, macros)
     place_macros(macros, zones, height)
     keep_outs, channels = blockages(macros, width, height)
     die = [width + 2 * CORE_MARGIN_X, height + 2 * CORE_MARGIN_Y]
     pins = pin_places(block, die[0], die[1], zones, CORE_MARGIN_X, CORE_MARGIN_Y)
     result = {
         "die": die,
+        "derived_die": derived,
         "core": [CORE_MARGIN_X, CORE_MARGIN_Y, width + CORE_MARGIN_X, height + CORE_MARGIN_Y],
         "synthesized_area_um2": area,
         "scan_growth_um2": scan_growth,
@@ -331,7 +337,8 @@ def main():
         "pins": {name: list(place) for name, place in pins.items()},
     }
     write_outputs(args, result)
-    print(f"floorplan: core {width:.1f} x {height:.1f} um, cells {area:.0f} + scan {scan_growth:.0f} um2, "
+    print(f"floorplan: die {die[0]:.2f} x {die[1]:.2f} um (the netlist alone would give {derived[0]:.2f} x {derived[1]:.2f}), "
+          f"core {width:.1f} x {height:.1f} um, cells {area:.0f} + scan {scan_growth:.0f} um2, "
           f"macros {macro_area:.0f} um2, start utilization {100 * result['start_utilization']:.1f}%")
 
 

@@ -180,10 +180,11 @@ routed-checks: final $(SLOW_RCX_RULES) $(FAST_RCX_RULES)
 	exit $$failed
 
 # PICTURE
-# The routed DEF with its fillers takes OpenROAD over ten minutes to draw, so KLayout draws the GDS.
+# The routed cells coloured by unit, without the supply grid, small for the README and at full size.
+PICTURE_DEF ?= $(RESULTS)/6_final.def
 picture: final
-	GDS=$(RESULTS)/6_final.gds LAYER_PROPERTIES=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
-		PICTURE=doc/asyut_l2_routed.png nice $(PYTHON_EXE) flow/picture_gds.py
+	nice $(PYTHON_EXE) flow/picture_units.py --def $(PICTURE_DEF) $(foreach lef,$(KIT_LEFS),--lef $(lef)) \
+		--small doc/asyut_l2_routed.png --full doc/asyut_l2_routed_full.png
 
 picture-placed: place
 	QT_QPA_PLATFORM=offscreen LEFS="$(KIT_LEFS)" DEF=$(RESULTS)/3_place.def PICTURE=doc/asyut_l2_placed.png \
@@ -206,10 +207,16 @@ ci-flow: timing check-floorplan check-floorplan-fault early
 		--route-log $(LOGS)/5_2_route.log
 
 # FLOORPLAN CHECK ON A BAD INPUT
-# The victim buffer is turned R90 in a copy of the placed DEF, and the check must refuse it.
+# The victim buffer is turned R90 in one copy of the placed DEF, and the die is made two rows taller in
+# another. The check must refuse both.
 check-floorplan-fault: place
 	sed -f tests/cases/check_floorplan_r90.sed $(RESULTS)/3_place.def > $(REPORT_DIR)/turned_macro.def
 	! python3 scripts/check_floorplan.py --def $(REPORT_DIR)/turned_macro.def --floorplan $(RESULTS)/2_floorplan.def \
 		--plan $(FLOORPLAN_DIR)/floorplan.json --config flow/config.mk $(foreach lef,$(KIT_LEFS),--lef $(lef)) \
 		> $(REPORT_DIR)/turned_macro.log
 	grep "macro u_victim_buffer.u_data_ram.u_macro is E" $(REPORT_DIR)/turned_macro.log
+	sed -f tests/cases/check_floorplan_outline.sed $(RESULTS)/3_place.def > $(REPORT_DIR)/taller_die.def
+	! python3 scripts/check_floorplan.py --def $(REPORT_DIR)/taller_die.def --floorplan $(RESULTS)/2_floorplan.def \
+		--plan $(FLOORPLAN_DIR)/floorplan.json --config flow/config.mk $(foreach lef,$(KIT_LEFS),--lef $(lef)) \
+		> $(REPORT_DIR)/taller_die.log
+	grep "FAIL die 3070.08 x 1935.36 um, the fixed outline" $(REPORT_DIR)/taller_die.log

@@ -5,6 +5,7 @@ import re
 import sys
 
 START_UTILIZATION = 0.62
+DIE_OUTLINE = (3070.08, 1927.8)
 UTILIZATION_TOLERANCE = 0.01
 KEEP_OUT = 20.0
 FRONT_CLEARANCE = 100.0
@@ -98,6 +99,15 @@ def overlap(a, b):
 
 
 # CHECKS
+def check_outline(placed):
+    die = placed["die"]
+    size = (die[2] - die[0], die[3] - die[1])
+    if max(abs(a - b) for a, b in zip(size, DIE_OUTLINE)) > 0.005:
+        fail(f"die {size[0]:.2f} x {size[1]:.2f} um, the fixed outline is {DIE_OUTLINE[0]} x {DIE_OUTLINE[1]} um")
+    else:
+        passed(f"die {size[0]:.2f} x {size[1]:.2f} um, the fixed outline")
+
+
 def check_utilization(floorplan, sizes, plan):
     # The start counts the synthesized cells, their scan twins and the macros, over the core of the layout.
     core = plan["core"]
@@ -312,6 +322,7 @@ def main():
     if unknown:
         sys.exit(f"check_floorplan: no LEF size for {sorted(unknown)[:4]}")
 
+    check_outline(placed)
     check_utilization(floorplan, sizes, plan)
     boxes = check_macros(placed, sizes)
     check_keep_outs(placed, sizes, boxes)
