@@ -654,6 +654,13 @@
   // fill policy that treats the sets alike the stored line sits in each way
   // once. Tags differ between banks, so that a tag word written into the
   // wrong bank loses a line.
+  // Passes 2 and 3 store one byte, which is merged at E and marks the line
+  // there, apart from the full-word stores that set it at M. Each starts from
+  // rst_n, so the first fill of a set takes way 0 and the second way 1. When
+  // the evicting fills come, a set that started from rst_n holds one stored
+  // and one Clean line, both fills take the Clean way and WRITEBACKS must not
+  // move. Pass 1 starts with the Dirty lines of pass 0 in place and is only
+  // bounded by its own stores.
   function automatic int sweep_tag(int pass, int group, int bank, int line);
     return 400 + 32 * pass + 8 * group + 2 * bank + line;
   endfunction
@@ -687,9 +694,19 @@
           line[i] = word_address(sweep_tag(pass, 0, bank, i), set, bank, set % 8);
           issue(bank, 0, line[i], 0, 0, 0, id);
         end
-        issue(bank, 1, line[pass], random_word(), 8'hFF, 0, id);
-        stored.push_back(line[pass]);
+        stored.push_back(line[pass % 2]);
+        if (pass < 2)
+          issue(bank, 1, line[pass % 2], random_word(), 8'hFF, 0, id);
       end
+
+    // A store queued behind its line's fill is served before the second
+    // line of the set arrives, so the merge passes store only once every
+    // set holds both lines.
+    if (pass >= 2) begin
+      wait_ports_idle();
+      foreach (stored[i])
+        issue(i % 4, 1, stored[i], random_word(), 8'(1 << stored[i][5:3]), 0, id);
+    end
     wait_ports_idle();
     settled_writebacks(later);
     if (later != earlier)
@@ -707,6 +724,8 @@
     $display("NOTE %s: %0d writebacks for %0d Dirty lines", name, later - earlier, stored.size());
     if (later - earlier > stored.size())
       fail($sformatf("%s: %0d writebacks for %0d Dirty lines", name, later - earlier, stored.size()));
+    else if (pass != 1 && later != earlier)
+      fail($sformatf("%s: %0d writebacks, where both fills of each set take its Clean way", name, later - earlier));
 
     // reload
     foreach (stored[i])
@@ -724,6 +743,10 @@
     r_valid_percent = 100;
     sweep_pass(0);
     sweep_pass(1);
+    restart();
+    sweep_pass(2);
+    restart();
+    sweep_pass(3);
   endtask
 
   task automatic test_review();
@@ -741,7 +764,7 @@
     wait_ports_idle();
     commit();
     expect_register(REG_STATUS, 32'h7, 32'h0, "STATUS");
-    watchdog_cycles = cycle + 60000;
+    watchdog_cycles = cycle + 130000;
     line_state_sweep();
   endtask
 
@@ -779,13 +802,14 @@
     expect_register(REG_ECC_UNCORRECTABLE, 32'hFFFFFFFF, uncorrectable, {name, ": ECC_UNCORRECTABLE"});
   endtask
 
-  task automatic expect_log(input bit tag, input bit lost, input int way, input int set, input logic [31:0] addresses[$], input string name);
+  task automatic expect_log(input bit tag, input bit lost, input int way, input int set, input logic [31:0] addresses[$], input string name,
+                            input int bank = ECC_BANK);
     logic [31:0] log;
     logic [31:0] address;
     read_register(REG_ERROR_LOG, log);
     read_register(REG_ERROR_ADDR, address);
-    if (log[31] !== 1'b1 || log[30] !== tag || log[29] !== lost || log[28:27] !== 2'(ECC_BANK) || log[26] !== 1'(way) || log[5:0] !== 6'(set))
-      fail($sformatf("%s: ERROR_LOG %h, expected valid, tag %0d, lost %0d, bank %0d, way %0d, set %0d", name, log, tag, lost, ECC_BANK, way, set));
+    if (log[31] !== 1'b1 || log[30] !== tag || log[29] !== lost || log[28:27] !== 2'(bank) || log[26] !== 1'(way) || log[5:0] !== 6'(set))
+      fail($sformatf("%s: ERROR_LOG %h, expected valid, tag %0d, lost %0d, bank %0d, way %0d, set %0d", name, log, tag, lost, bank, way, set));
     else if (!(address inside {addresses}))
       fail($sformatf("%s: ERROR_ADDR %h is not a request of the case", name, address));
     else
@@ -1168,6 +1192,63 @@
     passed(name);
   endtask
 
+  // INJECTION TARGET
+  // An armed injection waits for a write into its own macro. Fills in the
+  // other three banks write their tag, data and code macros first and must
+  // leave it armed, and so must a store into the other way of its bank. Two
+  // banks share each pipeline and its engine, so every bank is a target once.
+  task automatic expect_armed(input string name);
+    logic [31:0] data;
+    read_register(REG_INJECT, data);
+    if (data[0] !== 1'b1)
+      fail($sformatf("%s: injection taken by a write into another macro", name));
+    else
+      passed("injection target");
+  endtask
+
+  task automatic case_injection_target(input int bank, input int set);
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [31:0] addresses[$];
+    string name;
+    a = word_address(92, set, bank, 0);
+    b = line_address(93, set, bank);
+
+    // tag of the bank
+    name = $sformatf("tag injection into bank %0d", bank);
+    clear_errors();
+    write_register(REG_INJECT, inject_word(INJECT_TAG, bank, 0, 4, 0, 0));
+    for (int other = 0; other < 4; other++)
+      if (other != bank)
+        load_expect(other, line_address(90, set, other));
+    expect_armed(name);
+    load_expect(bank, a);
+    expect_injected(name);
+    load_expect(bank, a);
+    expect_counts(1, 0, name);
+    expect_log(1, 0, 0, set, '{a}, name, bank);
+
+    // data of way 1
+    name = $sformatf("data injection into bank %0d, way 1", bank);
+    clear_errors();
+    write_register(REG_INJECT, inject_word(INJECT_DATA, bank, 1, 40, 0, 0));
+    for (int other = 0; other < 4; other++)
+      if (other != bank)
+        load_expect(other, line_address(91, set, other));
+    store(bank, a, random_word(), 8'hFF);
+    expect_armed(name);
+    for (int w = 0; w < 8; w++) begin
+      load_expect(bank, b + 32'(8 * w));
+      addresses.push_back(b + 32'(8 * w));
+    end
+    expect_injected(name);
+    expect_counts(1, 0, name);
+    expect_log(0, 0, 1, set, addresses, name, bank);
+    rollback();
+    expect_flags(0, 0, name);
+    passed(name);
+  endtask
+
   task automatic test_ecc();
     watchdog_cycles = 30000;
     case_single_word(INJECT_DATA, 0, 1, 9);
@@ -1189,6 +1270,8 @@
     case_victim_error(15, 0, 1);
     case_victim_error(16, 1, 0);
     case_victim_error(17, 1, 1);
+    for (int bank = 0; bank < 4; bank++)
+      case_injection_target(bank, 20 + bank);
   endtask
 
 
