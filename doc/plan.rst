@@ -218,7 +218,7 @@ Each pipeline has one response register, loaded at the E edge for a hit or by th
 Bank pipeline
 ~~~~~~~~~~~~~
 
-The line-state flops of bank b run on ``state_clk[b]``. Three one-cycle pulses act on them all at once: ``apply_commit`` (speculative bits cleared), ``apply_rollback`` (Speculative lines made Invalid) and ``bist_clear_state`` (all lines made Invalid).
+The line-state flops of bank b run on ``state_clk[b]``. Three one-cycle pulses act on them all at once: ``apply_commit`` (speculative bits cleared), ``apply_rollback`` (Speculative lines made Invalid) and ``bist_clear_state`` (all lines made Invalid). The checkpoint controller gives each bank its own copy of the two apply pulses (``bank_apply_commit[b]`` and ``bank_apply_rollback[b]``).
 
 A request that hits at M is served in the pipeline.
 
@@ -239,6 +239,8 @@ A request that hits at M is served in the pipeline.
      - sent to the miss queue, where the engine copies the line to the writeback buffer before the store writes it
    * - to a Speculative line
      - as above, state unchanged
+
+A merged word's code is not encoded from the corrected word. The encoder takes the merge of the uncorrected word with the store's bytes, in parallel with the check, and the syndrome is added to its result when the corrected bit lies in a byte that the store keeps. The path from the capture flops to the code macro's pins then has no encoder behind the correction, and an assertion compares the code with that of the corrected merge at every merging write.
 
 A request joins the miss queue when it misses, when its tag word has an error, or when its line address matches a queue entry or the engine's current line (design review, DR-2). Each port has a share of ``MISS_SHARE`` = 3 entries in every pipeline, twelve entries in all. Three entries cover a port's requests in X, T and M, so a port issuing every cycle into one pipeline is never held by its own share (with two it ran at about two thirds of the rate).
 
@@ -270,6 +272,8 @@ The engine takes the oldest queue entry that is not blocked. A parked entry bloc
 6. Release the bank to the pipeline. Push a Dirty victim to the writeback buffer and a Speculative one to the victim buffer. A Clean victim is dropped, and so is a Speculative one while ``drop_speculative_victims`` is high.
 7. Refill. A victim-buffer entry that holds the line, in any state but Free, is fetched with its codes, which are checked and corrected. The line enters Speculative if the entry was Speculative and Clean otherwise. Any other line is read through the memory interface, which serves it from the writeback buffer or from memory, and the engine computes its codes. An error on any fill beat fails the fill, nothing is installed, and every queue entry of that line is answered Uncorrectable.
 8. Own the bank again, write the eight words, the codes and the tag word, set the line state and LRU bit, and serve the entry and the queue entries of the same line behind it.
+
+The engine's request for the bank, which loads the accept flops, is decoded from its present state and the few inputs that move it between holding and releasing the bank, and not from the next state. Its ownership flag, which steers the lookup and the tag view at M, is a register loaded from the next state. Assertions compare both with the state decodes they replace.
 
 A tag error found at M goes through the engine as well. A single error is corrected and written back, and a double error clears that way's valid flop and writes a valid code word. The engine then looks the request up again, once (DR-7).
 
@@ -316,7 +320,9 @@ Checkpoint controller
 
 The controller is ungated. It starts an operation at the first edge that samples ``ckpt_req`` high while ``ckpt_ack`` is low and ``ckpt_req`` has been seen low since the last operation. At that edge it drops ``port_open`` for all four ports (a register). ``port_open[p]`` is also low while a miss of port p is parked, while the BIST closes the ports, and in reset.
 
-When all ports are idle (nothing queued and nothing unanswered) it pulses ``apply_commit`` or ``apply_rollback`` for one cycle, raises ``ckpt_ack`` and reopens the ports. ``ckpt_ack`` falls at the edge after ``ckpt_req`` is sampled low. The handling of the victim buffer and of errors during an operation is given under Misses, victims and checkpoints.
+When all ports are idle (nothing queued and nothing unanswered) it pulses ``apply_commit`` or ``apply_rollback`` for one cycle, raises ``ckpt_ack`` and reopens the ports. ``ckpt_ack`` falls at the edge after ``ckpt_req`` is sampled low.
+
+The apply pulse reaches the 384 valid, dirty and speculative flops of each bank. Its register is therefore copied once for each bank, with the same inputs, and each copy is placed beside the flops it drives. The copies load from the drain state, the port idle flags and the error flags alone. They leave out the start term, which is never true while an operation is applied, so no checkpoint pin reaches them in the same cycle. Synthesis keeps the copies apart, because it keeps equal registers, and an assertion checks that each copy equals ``apply_commit`` or ``apply_rollback``. The handling of the victim buffer and of errors during an operation is given under Misses, victims and checkpoints.
 
 Control registers, TAP and BIST
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -677,7 +683,7 @@ The capacity is well above the demand (estimate, with the strap widths of the pr
 SRAM read margin
 ~~~~~~~~~~~~~~~~
 
-The worst setup path is the 512x64 read into its capture flop. The kit's slow Liberty (1.08 V, 125 C) gives a clock-to-output of 6.42 ns to 6.47 ns for clock slews up to 0.11 ns and a load of 5 fF (the datasheet gives 6.48 ns rising and 6.37 ns falling). Its outputs go straight into a row of scan flops placed against the pin edge, with no logic between::
+The worst setup path is the 512x64 read into its capture flop. The kit's slow Liberty (1.08 V, 125 C) gives a clock-to-output of 6.42 ns to 6.47 ns for clock slews up to 0.11 ns and a load of 5 fF (the datasheet gives 6.48 ns rising and 6.37 ns falling). The kit's scan flop has no enable, so the data and code capture flops load at every edge. A macro holds its output until its next read, and each reader looks at the flops in the cycle after its read. The outputs therefore go straight into a row of scan flops placed against the pin edge, with no logic between::
 
    period                                         8.00 ns
    setup uncertainty                             -0.25 ns
@@ -812,7 +818,7 @@ The first list follows from reasoning about the plan. The second comes from the 
 - The hit latency has no cycle to spare. Any stage added between the port queue and the output register breaks the limit.
 - The X-stage path runs from the port queue in the west zone through the arbiter to the tag macro of the far bank column, about 2 mm, and loses 0.5 ns of its budget to the macro clock advance.
 - Root-gate enables come from flops beside the port registers and have to reach gates spread along the trunk within most of a cycle.
-- A commit or rollback reaches about a thousand state flops across the die in one cycle. Registering the operation at each bank keeps that fan-out local, but the apply pulse still crosses the spine.
+- A commit or rollback reaches about a thousand state flops across the die in one cycle. Each bank has its own copy of the apply register, so the fan-out stays local, but the copies' common inputs still cross the spine within a cycle.
 - The north edge has about three Metal2 tracks a pin in the centre gap.
 - The bank street's routing capacity is about twice its demand only if the channel between the data and code macros is used as well as TopMetal1.
 - If a miss parks during a commit drain and the victim buffer commits early, a later error in that drain can't be rolled back, and ``ckpt_lost`` calls for a restart.

@@ -15,8 +15,8 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
   output logic [SLOTS-1:0] bank_busy,
   output logic [SLOTS-1:0] bank_dirty,
   output logic [3:0] parked_ports,
-  input  logic apply_commit,
-  input  logic apply_rollback,
+  input  logic [SLOTS-1:0] apply_commit,
+  input  logic [SLOTS-1:0] apply_rollback,
   input  logic drop_speculative_victims,
   input  logic [VB_LINES-1:0][1:0] vb_entry_state,
   input  logic [VB_LINES-1:0][LINE_BITS-1:0] vb_entry_line,
@@ -162,7 +162,6 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
   logic [SLOTS-1:0][WAYS-1:0][63:0] data_capture;
   logic [SLOTS-1:0][WAYS-1:0][15:0] code_capture;
   logic [SLOTS-1:0] tag_read;                // the tag macro was read at the last edge
-  logic [SLOTS-1:0][WAYS-1:0] data_read;
 
   // LINE STATE CONNECTIONS
   logic [5:0] lookup_set;
@@ -373,6 +372,7 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
   logic e_single;
   logic [63:0] e_word;
   logic [63:0] e_merged;
+  logic [13:0] e_merged_code;
   logic e_write;
   logic e_clean;
   logic e_lost;
@@ -392,6 +392,11 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
       e_merged[i * 8 +: 8] = d_request.be[i] ? d_request.wdata[i * 8 +: 8] : e_word[i * 8 +: 8];
     end
   end
+
+  // The merged word's code is encoded beside the check, not behind the correction, so that the
+  // path from the capture flops to the code macro's pins holds one syndrome and no encoder after it.
+  assign e_merged_code = {half_merge_encode(word_data[63:32], word_code[13:7], d_request.wdata[63:32], d_request.be[7:4]),
+                          half_merge_encode(word_data[31:0], word_code[6:0], d_request.wdata[31:0], d_request.be[3:0])};
 
   // A double error in a Clean line invalidates it, unless a store at M makes it Speculative in this cycle.
   assign e_write = d_valid && d_action == ACTION_MERGE && !word_double;
@@ -659,12 +664,11 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
     end
   end
 
-  // A store at M and a merge at E never meet, so they share one encoder.
-  logic [63:0] store_data;
   logic [13:0] store_code;
 
-  assign store_data = (d_valid && d_action == ACTION_MERGE) ? e_merged : a_request.wdata;
-  assign store_code = word_encode(store_data);
+  assign store_code = word_encode(a_request.wdata);
+
+  merge_code: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !e_write || e_merged_code == word_encode(e_merged));
 
   always_comb begin
     if (engine_data_enable) begin
@@ -675,13 +679,13 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
       code_mask = '1;
     end else if (e_write) begin
       data_addr = {d_set, d_request.addr[5:3]};
-      data_wdata = store_data;
+      data_wdata = e_merged;
       data_mask = '1;
-      code_wdata = code_to_macro(store_code);
+      code_wdata = code_to_macro(e_merged_code);
       code_mask = '1;
     end else begin
       data_addr = {a_set, a_request.addr[5:3]};
-      data_wdata = store_data;
+      data_wdata = a_request.wdata;
       data_mask = store_mask;
       code_wdata = code_to_macro(store_code);
       code_mask = store_code_mask;
@@ -808,17 +812,16 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
   end
 
   // CAPTURE FLOPS
-  // Each macro's output goes straight into its own row of flops, loaded only after a read.
+  // The tag word is loaded only after a read. The data and code flops load on every edge, with
+  // nothing between the macro pins and D, because the 512-word reads leave no room for an enable.
+  // A macro holds its output until its next read, and every reader of these flops looks at them
+  // in the cycle after its read, so the extra loads change nothing that is used.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_read <= '0;
-      data_read <= '0;
     end else begin
       for (int j = 0; j < SLOTS; j++) begin
         tag_read[j] <= (tag_enable[j] && !tag_write[j]) || (bist_tag_enable[j] && bist.read);
-        for (int w = 0; w < WAYS; w++) begin
-          data_read[j][w] <= (data_enable[j][w] && !data_write[j][w]) || (bist_data_enable[j] && bist.read);
-        end
       end
     end
   end
@@ -887,10 +890,8 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
       );
 
       always_ff @(posedge clk) begin
-        if (data_read[j][w]) begin
-          data_capture[j][w] <= data_rdata[j][w];
-          code_capture[j][w] <= code_rdata[j][w];
-        end
+        data_capture[j][w] <= data_rdata[j][w];
+        code_capture[j][w] <= code_rdata[j][w];
       end
     end
 
@@ -918,8 +919,8 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
       .mark_speculative(e_write && d_slot == SLOT_BITS'(j)),
       .mark_set(d_set),
       .mark_way(d_way),
-      .apply_commit(apply_commit),
-      .apply_rollback(apply_rollback),
+      .apply_commit(apply_commit[j]),
+      .apply_rollback(apply_rollback[j]),
       .clear_all(bist_clear_state),
       .any_dirty(bank_dirty[j])
     );

@@ -1,5 +1,5 @@
 // Checkpoint controller: four-phase handshake, drain, commit and rollback broadcast.
-module asyut_ckpt_ctrl (
+module asyut_ckpt_ctrl import asyut_pkg::*; (
   input  logic clk,
   input  logic rst_n,
   input  logic ckpt_req,
@@ -19,6 +19,8 @@ module asyut_ckpt_ctrl (
   output logic [3:0] port_open,
   output logic apply_commit,
   output logic apply_rollback,
+  output logic [BANKS-1:0] bank_apply_commit,
+  output logic [BANKS-1:0] bank_apply_rollback,
   output logic drop_speculative_victims,
   output logic victims_committed,
   output logic vb_commit_now,
@@ -36,6 +38,7 @@ module asyut_ckpt_ctrl (
   logic convert;
   logic rollback_effective;
   logic early_commit;
+  logic apply_as_rollback;
 
   // OPERATION DECODE
   // An error sampled at the start edge comes from a request of the ending epoch, so it fails a
@@ -46,6 +49,10 @@ module asyut_ckpt_ctrl (
   assign convert = commit_error & ~victims_committed;
   assign rollback_effective = rollback_operation | convert;
   assign early_commit = draining & ~rollback_effective & ~victims_committed & (|parked_ports) & vb_full;
+
+  // Start is low whenever apply is high, so the apply terms leave it out. The apply registers then
+  // take nothing from the checkpoint pins.
+  assign apply_as_rollback = rollback_operation | (error_speculative & ~victims_committed);
 
   // HANDSHAKE AND DRAIN
   always_ff @(posedge clk or negedge rst_n) begin
@@ -86,17 +93,23 @@ module asyut_ckpt_ctrl (
   // BROADCASTS TO THE BANKS AND THE VICTIM BUFFER
   // The rollback pulse to the victim buffer leaves one edge after the start, once busy has opened
   // the buffer's clock. A commit turned into a rollback sends it at the conversion.
+  // Each bank's line state takes its own copy of the apply pulses, placed beside its flops, so
+  // that no single register drives the whole fan-out across the spine.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       apply_commit <= 1'b0;
       apply_rollback <= 1'b0;
+      bank_apply_commit <= '0;
+      bank_apply_rollback <= '0;
       drop_speculative_victims <= 1'b0;
       victims_committed <= 1'b0;
       vb_commit_now <= 1'b0;
       vb_rollback_now <= 1'b0;
     end else begin
-      apply_commit <= apply & ~rollback_effective;
-      apply_rollback <= apply & rollback_effective;
+      apply_commit <= apply & ~apply_as_rollback;
+      apply_rollback <= apply & apply_as_rollback;
+      bank_apply_commit <= {BANKS{apply & ~apply_as_rollback}};
+      bank_apply_rollback <= {BANKS{apply & apply_as_rollback}};
       drop_speculative_victims <= draining & ~apply & rollback_effective;
       victims_committed <= draining & ~apply & ~rollback_effective & (victims_committed | early_commit);
       vb_commit_now <= early_commit | (apply & ~rollback_effective & ~victims_committed);
@@ -118,5 +131,11 @@ module asyut_ckpt_ctrl (
   end
 
   assign busy = draining;
+
+  // CHECKS
+  apply_terms: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !apply || (!start && apply_as_rollback == rollback_effective));
+  bank_copies: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    bank_apply_commit == {BANKS{apply_commit}} && bank_apply_rollback == {BANKS{apply_rollback}});
 
 endmodule

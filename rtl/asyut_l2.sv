@@ -181,6 +181,8 @@ module asyut_l2 import asyut_pkg::*; #(
   logic [PIPELINES-1:0][3:0] pipe_parked_ports;
   logic apply_commit;
   logic apply_rollback;
+  logic [BANKS-1:0] bank_apply_commit;
+  logic [BANKS-1:0] bank_apply_rollback;
   logic drop_speculative_victims;
   logic victims_committed;
   logic vb_commit_now;
@@ -220,6 +222,8 @@ module asyut_l2 import asyut_pkg::*; #(
     .port_open(port_open),
     .apply_commit(apply_commit),
     .apply_rollback(apply_rollback),
+    .bank_apply_commit(bank_apply_commit),
+    .bank_apply_rollback(bank_apply_rollback),
     .drop_speculative_victims(drop_speculative_victims),
     .victims_committed(victims_committed),
     .vb_commit_now(vb_commit_now),
@@ -363,11 +367,15 @@ module asyut_l2 import asyut_pkg::*; #(
     logic [SLOTS-1:0] slot_state_clk;
     logic [SLOTS-1:0] slot_busy;
     logic [SLOTS-1:0] slot_dirty;
+    logic [SLOTS-1:0] slot_apply_commit;
+    logic [SLOTS-1:0] slot_apply_rollback;
 
     for (genvar j = 0; j < SLOTS; j++) begin : g_slot
       assign slot_state_clk[j] = state_clk[k + j * PIPELINES];
       assign bank_busy[k + j * PIPELINES] = slot_busy[j];
       assign bank_dirty[k + j * PIPELINES] = slot_dirty[j];
+      assign slot_apply_commit[j] = bank_apply_commit[k + j * PIPELINES];
+      assign slot_apply_rollback[j] = bank_apply_rollback[k + j * PIPELINES];
     end
 
     asyut_bank_pipe #(.PIPELINES(PIPELINES), .INDEX(k)) u_pipe (
@@ -382,8 +390,8 @@ module asyut_l2 import asyut_pkg::*; #(
       .bank_busy(slot_busy),
       .bank_dirty(slot_dirty),
       .parked_ports(pipe_parked_ports[k]),
-      .apply_commit(apply_commit),
-      .apply_rollback(apply_rollback),
+      .apply_commit(slot_apply_commit),
+      .apply_rollback(slot_apply_rollback),
       .drop_speculative_victims(drop_speculative_victims),
       .vb_entry_state(vb_entry_state),
       .vb_entry_line(vb_entry_line),

@@ -433,9 +433,57 @@ module asyut_miss_engine import asyut_pkg::*, asyut_secded_pkg::*; #(
     endcase
   end
 
-  assign want_next = !(state_next inside {IDLE, COPY_HOLD, PUSH, SOURCE, FETCH, MEM_READ, FILL});
-  assign active = !(state inside {IDLE, WAIT_BANK, COPY_HOLD, PUSH, SOURCE, FETCH, MEM_READ, FILL, FILL_BANK, FAIL_BANK});
+  // BANK REQUEST
+  // The accept flops load from want_next and the M stage steers by active, so neither may wait for
+  // the lookup decisions in state_next. want_next is decoded from the present state and the few
+  // inputs that move the engine between holding and releasing the bank, and active is a flop.
+  always_comb begin
+    want_next = 1'b0;
+    case (state)
+      IDLE: begin
+        want_next = pick_valid;
+      end
+      WAIT_BANK, TAG_WAIT, TAG_VIEW, TAG_CHECK, SERVE, FILL_BANK, WRITE_FILL, FAIL_BANK, FAIL_ANSWER: begin
+        want_next = 1'b1;
+      end
+      RESERVE: begin
+        want_next = vb_reserve_ready || drop_speculative_victims || !vb_full;
+      end
+      COPY_WAIT, COPY_HOLD: begin
+        want_next = !copy_outside;
+      end
+      CHOOSE: begin
+        want_next = push_kind != PUSH_NONE;
+      end
+      READOUT: begin
+        want_next = !readout_done || copy_store;
+      end
+      DRAIN: begin
+        want_next = !pipeline_empty || (pick_valid && !copy_store);
+      end
+      FILL: begin
+        want_next = fill_done;
+      end
+      FAIL_NEXT: begin
+        want_next = pick_valid || !pipeline_empty;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+    end else begin
+      active <= !(state_next inside {IDLE, WAIT_BANK, COPY_HOLD, PUSH, SOURCE, FETCH, MEM_READ, FILL, FILL_BANK, FAIL_BANK});
+    end
+  end
+
   assign busy = state != IDLE;
+
+  want_decode: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    want_next == !(state_next inside {IDLE, COPY_HOLD, PUSH, SOURCE, FETCH, MEM_READ, FILL}));
+  active_decode: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    active == !(state inside {IDLE, WAIT_BANK, COPY_HOLD, PUSH, SOURCE, FETCH, MEM_READ, FILL, FILL_BANK, FAIL_BANK}));
 
   // QUEUE HANDSHAKE
   // Outside IDLE the queue picks only entries of the engine's line, which are served while the bank is held.

@@ -76,6 +76,25 @@ package asyut_secded_pkg;
     return result;
   endfunction
 
+  // Code of a half whose enabled bytes take new data and whose other bytes keep the stored
+  // ones, corrected. A corrected bit in a kept byte changes the code by its column, which is the
+  // syndrome, so the encoder works on the uncorrected merge in parallel with the check.
+  function automatic logic [6:0] half_merge_encode(input logic [31:0] stored, input logic [6:0] check,
+                                                   input logic [31:0] fresh, input logic [3:0] take);
+    logic [31:0] merged;
+    logic [6:0] syndrome;
+    logic kept_error;
+    syndrome = half_encode(stored) ^ check;
+    kept_error = 1'b0;
+    for (int i = 0; i < 32; i++) begin
+      merged[i] = take[i / 8] ? fresh[i] : stored[i];
+      if (!take[i / 8] && syndrome == HALF_COLUMNS[i]) begin
+        kept_error = 1'b1;
+      end
+    end
+    return half_encode(merged) ^ (kept_error ? syndrome : 7'd0);
+  endfunction
+
   // TAG
   function automatic logic [5:0] tag_encode(input logic [17:0] tag);
     logic [5:0] check;
