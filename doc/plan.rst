@@ -737,6 +737,21 @@ Sign-off judges the 1.6% with the power of the ``test=full_load`` bench run and 
 
 The cells' share is not estimated here. It comes from the power check on the same run.
 
+Power at partial load
+~~~~~~~~~~~~~~~~~~~~~
+
+The specification limits the standard-cell power of one port hitting every cycle to 40% of the full load's. At best, the power above idle follows the traffic. The full load serves one hit per pipeline per cycle and one port serves one hit per cycle, so with ``PIPELINES`` pipelines, idle power Pi and full-load power Pf::
+
+   one port, at best    P1 = Pi + (Pf - Pi) / PIPELINES
+   as a ratio           P1 / Pf = i + (1 - i) / PIPELINES,  i = Pi / Pf
+
+   two pipelines        0.067 + 0.933 / 2                    = 53%
+   four pipelines       0.067 + 0.933 / 4                    = 30%
+
+The idle share i is 6.7% (run measure-5). With two pipelines the floor is therefore about 53%, and the 40% limit can only be met with four. Power drawn whenever any request flows lifts the ratio above the floor. Registers behind an open root gate that load nothing are the largest such term, because a hit stream over all banks keeps every pipeline, memory and victim gate open. The miss queues and the stage registers of each pipeline therefore have leaf gates of their own, opened by a joining request or a queued entry and by each stage's valid bit, and each port's request queue has leaf gates opened by the events that load it.
+
+Both loads are measured over the same pattern: a steady stream of alternating loads and full-word stores, then four phases with a commit in mid-stream and one at the end. The full-load and one-port runs mark their windows, so fills and idle time before and after stay out.
+
 Latency
 ~~~~~~~
 
@@ -831,4 +846,4 @@ From the routed runs:
 - The ``test=reset`` run failed on the routed netlist of runs signoff-1 and signoff-2, where the scan swap tied the inferred leaf gates' test enable to ``scan_mode``. Their registers then loaded on every edge in scan mode where the RTL's hold. From route-5 on the leaf gates take ``scan_en``, the run passes, and the final netlist is proved equal to the RTL with only ``scan_en`` held.
 - The project's routed check read hold misses of up to 0.36 ns on paths that sign-off read as met (runs route-4 and timing-3), because it timed the layout without its wire parasitics. From route-5 on it times the extracted wires and agrees with the router's repair loop.
 - The early launch takes some miss engine state registers and the checkpoint apply register more than 0.5 ns ahead of the mean register latency, which breaks the port skew limit (run timing-4). Through ``scan_en``, which the functional mode leaves free, nearly every register counts as a port register. Holding the advance within 0.35 ns or 0.42 ns of the mean left setup 0.08 ns short (runs route-7 and route-8).
-- With two pipelines, one port's traffic takes 74% of the full-load standard-cell power (run measure-2), against the specification's 40%, which assumes four.
+- With two pipelines, one port's traffic takes 78% of the full-load standard-cell power on route-6 (run measure-5), and 68.5% with the leaf gates of the queues and stages after the clock tree (run power-1), against the specification's 40%. The floor is 53% with two pipelines (see Power at partial load). Most of the rest is the victim buffer, the memory interface and the miss engines, whose gates open on any ``bank_busy``, so that they are clocked through every hit.

@@ -182,8 +182,27 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
   logic [5:0] touch_set;
   logic touch_way;
 
-  // X STAGE
+  // STAGE CLOCKS
+  // The request registers of each stage load only with a valid request, so each stage has a leaf
+  // gate opened by the valid bit that loads it. The test enables are tied here, and the flow
+  // connects them to scan_en.
+  logic x_clk;
+  logic t_clk;
+  logic m_clk;
+  logic d_clk;
+  logic rsp_clk;
   logic x_valid;
+  logic a_valid;
+  logic m_valid;
+  logic d_valid;
+
+  asyut_clock_gate u_x_gate (.clk(clk), .enable(req_valid), .test_enable(1'b0), .gated_clk(x_clk));
+  asyut_clock_gate u_t_gate (.clk(clk), .enable(x_valid), .test_enable(1'b0), .gated_clk(t_clk));
+  asyut_clock_gate u_m_gate (.clk(clk), .enable(a_valid), .test_enable(1'b0), .gated_clk(m_clk));
+  asyut_clock_gate u_d_gate (.clk(clk), .enable(m_valid), .test_enable(1'b0), .gated_clk(d_clk));
+  asyut_clock_gate u_rsp_gate (.clk(clk), .enable(d_valid), .test_enable(1'b0), .gated_clk(rsp_clk));
+
+  // X STAGE
   request_t x_request;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -194,10 +213,8 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (req_valid) begin
-      x_request <= req;
-    end
+  always_ff @(posedge x_clk) begin
+    x_request <= req;
   end
 
   // T STAGE
@@ -213,11 +230,9 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (x_valid) begin
-      t_request <= x_request;
-      t_slot <= slot_of(x_request.addr);
-    end
+  always_ff @(posedge t_clk) begin
+    t_request <= x_request;
+    t_slot <= slot_of(x_request.addr);
   end
 
   // TAG CHECK
@@ -277,7 +292,6 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
   assign enqueue_valid = t_join;
 
   // M ACTION
-  logic a_valid;
   request_t a_request;
   logic [SLOT_BITS-1:0] a_slot;
   logic [5:0] a_set;
@@ -310,12 +324,10 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
   assign a_store = a_valid && a_action == ACTION_STORE;
 
   // D STAGE
-  logic m_valid;
   request_t m_request;
   action_t m_action;
   logic [SLOT_BITS-1:0] m_slot;
   logic m_way;
-  logic d_valid;
   request_t d_request;
   action_t d_action;
   logic [SLOT_BITS-1:0] d_slot;
@@ -331,19 +343,18 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (a_valid) begin
-      m_request <= a_request;
-      m_action <= a_action;
-      m_slot <= a_slot;
-      m_way <= a_way;
-    end
-    if (m_valid) begin
-      d_request <= m_request;
-      d_action <= m_action;
-      d_slot <= m_slot;
-      d_way <= m_way;
-    end
+  always_ff @(posedge m_clk) begin
+    m_request <= a_request;
+    m_action <= a_action;
+    m_slot <= a_slot;
+    m_way <= a_way;
+  end
+
+  always_ff @(posedge d_clk) begin
+    d_request <= m_request;
+    d_action <= m_action;
+    d_slot <= m_slot;
+    d_way <= m_way;
   end
 
   // WORD CHECK
@@ -442,13 +453,11 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (d_valid) begin
-      rsp.port <= d_request.port;
-      rsp.seq <= d_request.seq;
-      rsp.rdata <= (d_action == ACTION_LOAD) ? e_word : '0;
-      rsp.status <= (e_double || d_action == ACTION_FAIL) ? STATUS_UNCORRECTABLE : STATUS_OK;
-    end
+  always_ff @(posedge rsp_clk) begin
+    rsp.port <= d_request.port;
+    rsp.seq <= d_request.seq;
+    rsp.rdata <= (d_action == ACTION_LOAD) ? e_word : '0;
+    rsp.status <= (e_double || d_action == ACTION_FAIL) ? STATUS_UNCORRECTABLE : STATUS_OK;
   end
 
   // ISSUE CONTROL
@@ -494,8 +503,20 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
     !(engine_data_enable && e_write) && !(engine_data_enable && (a_read || a_store)) && !(e_write && (a_read || a_store)));
 
   // MISS QUEUE
-  asyut_miss_queue #(.SLOTS(SLOTS)) u_miss_queue (
+  // The queue changes only with an entry in it or one joining, so it has a leaf gate of its own. The
+  // gate also opens in reset, because a two-state simulation may give the reset no falling edge. Its
+  // test enable is tied here, and the flow connects it to scan_en.
+  logic queue_clk;
+
+  asyut_clock_gate u_queue_gate (
     .clk(clk),
+    .enable(enqueue_valid || (|queue_busy) || !rst_n),
+    .test_enable(1'b0),
+    .gated_clk(queue_clk)
+  );
+
+  asyut_miss_queue #(.SLOTS(SLOTS)) u_miss_queue (
+    .clk(queue_clk),
     .rst_n(rst_n),
     .compare_line(compare_line),
     .line_match(queue_match),

@@ -66,53 +66,111 @@ module asyut_port import asyut_pkg::*; #(
     outstanding_bound = outstanding + (SEQ_BITS + 1)'(accept);
   end
 
+  // LEAF CLOCK GATES
+  // Each register group of the queue has a gate of its own, opened only by the event that loads it.
+  // The test enables are tied here, and the flow connects them to scan_en. The count gate also
+  // opens in reset, because a two-state simulation may give the reset no falling edge.
+  logic count_clk;
+  logic first_clk;
+  logic first_data_clk;
+  logic second_clk;
+  logic second_data_clk;
+
+  asyut_clock_gate u_count_gate (
+    .clk(clk),
+    .enable(accept | take | deliver | ~rst_n),
+    .test_enable(1'b0),
+    .gated_clk(count_clk)
+  );
+
+  asyut_clock_gate u_first_gate (
+    .clk(clk),
+    .enable(shift | load_first),
+    .test_enable(1'b0),
+    .gated_clk(first_clk)
+  );
+
+  asyut_clock_gate u_first_data_gate (
+    .clk(clk),
+    .enable(shift | (load_first & req_write)),
+    .test_enable(1'b0),
+    .gated_clk(first_data_clk)
+  );
+
+  asyut_clock_gate u_second_gate (
+    .clk(clk),
+    .enable(load_second),
+    .test_enable(1'b0),
+    .gated_clk(second_clk)
+  );
+
+  asyut_clock_gate u_second_data_gate (
+    .clk(clk),
+    .enable(load_second & req_write),
+    .test_enable(1'b0),
+    .gated_clk(second_data_clk)
+  );
+
+  // QUEUE CONTROL
   // The outstanding bound for ready ignores a response delivered in the same cycle, which keeps the
   // response return path out of the ready register's input. A stream of hits has at most six
-  // requests outstanding, so it never meets the bound.
+  // requests outstanding, so it never meets the bound. Ready can change in the cycle after a
+  // delivery with no event of its own, so it stays on clk.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_valid <= '0;
       ready_q <= 1'b0;
+    end else begin
+      ready_q <= ~entry_valid_next[1] & (outstanding_bound < (SEQ_BITS + 1)'(SLOTS));
+    end
+  end
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
       next_seq <= '0;
       outstanding <= '0;
     end else begin
       entry_valid <= entry_valid_next;
-      ready_q <= ~entry_valid_next[1] & (outstanding_bound < (SEQ_BITS + 1)'(SLOTS));
       if (accept) begin
         next_seq <= next_seq + 1'b1;
       end
-      if (accept | deliver) begin
-        outstanding <= outstanding_next;
-      end
+      outstanding <= outstanding_next;
     end
   end
 
+  // QUEUE ENTRIES
   // Write data is loaded only for stores, so that a stream of loads leaves those flops still.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge first_clk) begin
     if (shift) begin
       entry_seq[0] <= entry_seq[1];
       entry_write[0] <= entry_write[1];
       entry_addr[0] <= entry_addr[1];
-      entry_wdata[0] <= entry_wdata[1];
-      entry_be[0] <= entry_be[1];
-    end else if (load_first) begin
+    end else begin
       entry_seq[0] <= next_seq;
       entry_write[0] <= req_write;
       entry_addr[0] <= req_addr[31:3];
-      if (req_write) begin
-        entry_wdata[0] <= req_wdata;
-        entry_be[0] <= req_be;
-      end
     end
-    if (load_second) begin
-      entry_seq[1] <= next_seq;
-      entry_write[1] <= req_write;
-      entry_addr[1] <= req_addr[31:3];
-      if (req_write) begin
-        entry_wdata[1] <= req_wdata;
-        entry_be[1] <= req_be;
-      end
+  end
+
+  always_ff @(posedge first_data_clk) begin
+    if (shift) begin
+      entry_wdata[0] <= entry_wdata[1];
+      entry_be[0] <= entry_be[1];
+    end else begin
+      entry_wdata[0] <= req_wdata;
+      entry_be[0] <= req_be;
     end
+  end
+
+  always_ff @(posedge second_clk) begin
+    entry_seq[1] <= next_seq;
+    entry_write[1] <= req_write;
+    entry_addr[1] <= req_addr[31:3];
+  end
+
+  always_ff @(posedge second_data_clk) begin
+    entry_wdata[1] <= req_wdata;
+    entry_be[1] <= req_be;
   end
 
   assign head_valid = entry_valid[0];

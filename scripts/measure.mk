@@ -31,27 +31,48 @@ MEASURE_CLOCK_PORTS := $(call measure_design_field," ".join(c["port"] for c in d
 # $(1) target, $(2) files that must exist
 measure_inputs = for file in $(2); do test -s $$file || { echo "$(1): FAIL, $$file is missing"; exit 1; }; done
 
-.PHONY: measure measure-faults power-loads power-loads-fault gated-share gated-share-fault \
+.PHONY: measure measure-faults power-loads power-loads-fault power-breakdown-fault gated-share gated-share-fault \
 	layout-figures layout-figures-fault tm2-spacing tm2-spacing-fault
 
 measure: power-loads gated-share layout-figures tm2-spacing
 
-measure-faults: power-loads-fault gated-share-fault layout-figures-fault tm2-spacing-fault
+measure-faults: power-loads-fault power-breakdown-fault gated-share-fault layout-figures-fault tm2-spacing-fault
 
 # POWER AT THREE LOADS
-# Each load runs once on the netlist from the end of reset to its $finish. The full-load run marks its
-# loaded part with two figures, and a second run writes the activity of that window alone. The other
-# two runs mark no window, so their whole run after reset is measured.
+# Each load runs once on the netlist from the end of reset to its $finish. A load that marks its loaded
+# part with NAME_start_ns and NAME_end_ns runs a second time, which writes the activity of that window
+# alone. Idle marks no window, so its whole run after reset is measured.
 POWER_DIR ?= $(MEASURE_DIR)/power
 POWER_LOADS := full_load idle one_port
+POWER_WINDOWED := full_load one_port
 POWER_TARGETS := idle=15 one_port=40
 POWER_START_CYCLES := 16
+# Without a clock tree the timer finds gated flops far cheaper than after it (runs measure-6 and power-1),
+# so layouts are compared from the clock tree stage on, with propagated clocks even on estimated wires.
+POWER_CLOCKS ?= $(if $(filter placement,$(MEASURE_PARASITICS)),ideal,propagated)
+power_saif = $(POWER_DIR)/$(1).$(if $(filter $(1),$(POWER_WINDOWED)),window,run).saif
 POWER_TIMER = MEASURE_LEFS="$(KIT_LEFS)" MEASURE_LIBS="$(MEASURE_TYPICAL_LIBERTY)" MEASURE_DEF=$(MEASURE_DEF) \
 	MEASURE_SDC="$(MEASURE_SDC)" MEASURE_PARASITICS=$(MEASURE_PARASITICS) MEASURE_RCX_RULES=$(MEASURE_RCX_RULES) \
 	MEASURE_SET_RC=$(MEASURE_PLATFORM)/setRC.tcl MEASURE_SCOPE=$(MEASURE_TB)/dut MEASURE_OUT=$(POWER_DIR) \
-	MEASURE_LOADS="full_load=$(POWER_DIR)/full_load.window.saif idle=$(POWER_DIR)/idle.run.saif \
-	one_port=$(POWER_DIR)/one_port.run.saif" \
+	MEASURE_CLOCKS=$(POWER_CLOCKS) MEASURE_LOADS="$(foreach load,$(POWER_LOADS),$(load)=$(call power_saif,$(load)))" \
 	nice openroad -threads $(MEASURE_THREADS) -exit -no_splash -no_init scripts/power_loads.tcl
+
+# UNITS
+# Registers and macros keep their RTL names. Logic and clock cells are placed by their cones (see
+# power_loads.py), and the response crossbar, which has no register, by its rule alone.
+POWER_UNITS := port0=g_port[0].u_port port1=g_port[1].u_port port2=g_port[2].u_port port3=g_port[3].u_port \
+	request_xbar=u_request_xbar response_xbar= \
+	$(foreach k,0 1,pipe$(k)=g_pipe[$(k)].u_pipe \
+		pipe$(k).line_state=g_pipe[$(k)].u_pipe.g_bank[0].u_line_state,g_pipe[$(k)].u_pipe.g_bank[1].u_line_state \
+		pipe$(k).miss_queue=g_pipe[$(k)].u_pipe.u_miss_queue pipe$(k).miss_engine=g_pipe[$(k)].u_pipe.u_miss_engine) \
+	victim_buffer=u_victim_buffer mem_if=u_mem_if ckpt_ctrl=u_ckpt_ctrl \
+	cfg_regs=u_cfg_regs,u_control_reset_sync,u_cfg_clock_mux clock_control=u_clock_control,u_core_reset_sync \
+	tap=u_tap,u_tap_reset_sync mbist=u_mbist
+POWER_CROSSBARS := request_xbar=port:pipe response_xbar=pipe:port
+# $(1) netlist, $(2) units
+POWER_STRUCTURE = --netlist $(1) --top $(DESIGN) $(foreach library,$(MEASURE_TYPICAL_LIBERTY),--liberty $(library)) \
+	$(foreach port,$(MEASURE_CLOCK_PORTS),--clock $(port)) $(foreach cell,$(SRAM_CELLS),--macro-cell $(cell)) \
+	$(foreach unit,$(2),--unit '$(unit)') $(foreach crossbar,$(POWER_CROSSBARS),--crossbar $(crossbar))
 POWER_REPORT = python3 scripts/power_loads.py report $(foreach load,$(POWER_LOADS),--load $(load)=$(1)/$(load)) \
 	$(foreach target,$(POWER_TARGETS),--target $(target))
 
@@ -62,6 +83,7 @@ power-loads:
 	$(call netsim_file_list,$(POWER_DIR)/netlist.f,$(MEASURE_TB_INCLUDES),$(BENCH_SRAMS),$(MEASURE_PACKAGES) \
 		$(MEASURE_NETLIST) $(MEASURE_TB_FILES)); \
 	from=$$(python3 -c "print(int($(POWER_START_CYCLES) * $(BENCH_PERIOD)))"); \
+	windows=""; \
 	for load in $(POWER_LOADS); do \
 		log=$(POWER_DIR)/$$load.run.log; \
 		$(call activity_run,$(POWER_DIR)/netlist.f,$(MEASURE_TB),+test=$$load +period_ns=$(BENCH_PERIOD),$(POWER_DIR)/$$load.run.saif,$$from,$$log); \
@@ -69,16 +91,18 @@ power-loads:
 		if [ $$status -ne 0 ] || ! $(call activity_finished,$$log); then \
 			echo "power-loads: FAIL, the $$load run ended with exit $$status (see $$log)"; exit 1; fi; \
 		echo "power-loads: $$load simulated from $$from ns to its end"; \
+		case " $(POWER_WINDOWED) " in *" $$load "*) ;; *) continue;; esac; \
+		window=$$(python3 scripts/power_loads.py window $$log --load $$load) || exit 1; \
+		set -- $$window; log=$(POWER_DIR)/$$load.window.log; \
+		$(call activity_run,$(POWER_DIR)/netlist.f,$(MEASURE_TB),+test=$$load +period_ns=$(BENCH_PERIOD),$(POWER_DIR)/$$load.window.saif,$$1,$$log,$$2); \
+		if ! $(call activity_stopped,$$log) || grep -q "BENCH FAIL" $$log; then \
+			echo "power-loads: FAIL, the $$load window run did not reach $$2 ns cleanly (see $$log)"; exit 1; fi; \
+		echo "power-loads: $$load window $$1 ns to $$2 ns"; \
+		windows="$$windows --expect-window $$load=$$(( $$2 - $$1 ))"; \
 	done; \
-	window=$$(python3 scripts/power_loads.py window $(POWER_DIR)/full_load.run.log) || exit 1; \
-	set -- $$window; log=$(POWER_DIR)/full_load.window.log; \
-	$(call activity_run,$(POWER_DIR)/netlist.f,$(MEASURE_TB),+test=full_load +period_ns=$(BENCH_PERIOD),$(POWER_DIR)/full_load.window.saif,$$1,$$log,$$2); \
-	if ! $(call activity_stopped,$$log) || grep -q "BENCH FAIL" $$log; then \
-		echo "power-loads: FAIL, the full-load window run did not reach $$2 ns cleanly (see $$log)"; exit 1; fi; \
-	echo "power-loads: full_load window $$1 ns to $$2 ns"; \
 	$(POWER_TIMER) > $(POWER_DIR)/timer.log 2>&1 || { echo "power-loads: FAIL, the timer stopped (see $(POWER_DIR)/timer.log)"; exit 1; }; \
 	$(call POWER_REPORT,$(POWER_DIR)) $(foreach load,$(POWER_LOADS),--log $(load)=$(POWER_DIR)/$(load).run.log) \
-		--expect-window full_load=$$(( $$2 - $$1 )) \
+		$$windows $(call POWER_STRUCTURE,$(MEASURE_NETLIST),$(POWER_UNITS)) \
 		--signoff '$(MEASURE_SIGNOFF)' --source "$(MEASURE_DEF), parasitics: $(MEASURE_PARASITICS)" \
 		--out $(POWER_DIR)/power_loads.txt; status=$$?; \
 	echo "power-loads: $$(( $$(date +%s) - start )) s"; exit $$status
@@ -94,6 +118,28 @@ power-loads-fault:
 		! grep -q "FAIL one_port" $(MEASURE_DIR)/power-fault/power_loads.txt; then \
 		echo "power-loads-fault: PASS, idle at 30.0% failed as expected"; \
 	else echo "power-loads-fault: FAIL, not the expected failure (see $(MEASURE_DIR)/power-fault)"; exit 1; fi
+
+# The breakdown of the last power-loads run, once with a unit whose name matches no cell and once with
+# the one-port instance report cut short, must fail each time for that reason.
+POWER_BREAKDOWN = python3 scripts/power_loads.py breakdown $(foreach load,$(POWER_LOADS),--load $(load)=$(1)/$(load))
+
+power-breakdown-fault:
+	@$(call measure_inputs,$@,$(MEASURE_NETLIST) $(foreach load,$(POWER_LOADS),$(POWER_DIR)/$(load).instances.json))
+	@rm -rf $(MEASURE_DIR)/breakdown-fault && mkdir -p $(MEASURE_DIR)/breakdown-fault
+	@run=$(MEASURE_DIR)/breakdown-fault; \
+	if $(call POWER_BREAKDOWN,$(POWER_DIR)) $(call POWER_STRUCTURE,$(MEASURE_NETLIST),$(POWER_UNITS) spare=u_victim_bufer) \
+		> $$run/unit.log 2>&1; then \
+		echo "power-breakdown-fault: FAIL, a unit that matches no cell passed"; exit 1; fi; \
+	grep -q "^FAIL unit spare: u_victim_bufer matches no cell" $$run/unit.log || \
+		{ echo "power-breakdown-fault: FAIL, not the expected failure (see $$run/unit.log)"; exit 1; }; \
+	for load in $(POWER_LOADS); do cp $(POWER_DIR)/$$load.power.json $$run/; \
+		if [ $$load = one_port ]; then head -c 1000000 $(POWER_DIR)/$$load.instances.json > $$run/$$load.instances.json; \
+		else ln -s $(abspath $(POWER_DIR))/$$load.instances.json $$run/$$load.instances.json; fi; done; \
+	if $(call POWER_BREAKDOWN,$$run) $(call POWER_STRUCTURE,$(MEASURE_NETLIST),$(POWER_UNITS)) > $$run/cut.log 2>&1; then \
+		echo "power-breakdown-fault: FAIL, a cut instance report passed"; exit 1; fi; \
+	grep -q "one_port.instances.json is not understood" $$run/cut.log || \
+		{ echo "power-breakdown-fault: FAIL, not the expected failure (see $$run/cut.log)"; exit 1; }; \
+	echo "power-breakdown-fault: PASS, the unknown unit and the cut report each failed as expected"
 
 # GATED FLOPS
 # Each flop's clock pin is traced back through buffers and inverters; a flop counts as gated when every

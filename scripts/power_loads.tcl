@@ -36,7 +36,7 @@ if {[catch {load_parasitics $parasitics typical [required MEASURE_RCX_RULES] [re
   puts stderr "power: $message"
   exit 1
 }
-if {$parasitics ne "placement"} {
+if {[required MEASURE_CLOCKS] eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
 
@@ -141,4 +141,5 @@ foreach load $loads {
   close $summary
   puts "power: $name annotated $pins of $leaf_pins instance pins ([format %.1f $share]%) from $names nets"
   report_power -digits 6 -format json > $out_dir/$name.power.json
+  report_power -instances [get_cells *] -digits 9 -format json > $out_dir/$name.instances.json
 }

@@ -157,27 +157,45 @@
   endtask
 
   // ONE PORT
+  // Port 0 alone runs the full load's pattern over all four banks: a steady
+  // stream of half full-word stores, then four phases with a commit in
+  // mid-stream and one at the end. Phases are as long in cycles as those of the
+  // full load, whose two pipelines each take two ports.
   task automatic test_one_port();
     logic [31:0] lines[$];
     int responses_before;
+    longint start_ns;
     bit failed;
-    watchdog_cycles = 8000;
+    watchdog_cycles = 12000;
     for (int b = 0; b < 4; b++)
       for (int i = 0; i < 4; i++)
         lines.push_back(line_address(1 + i, 1 + i, b));
     warm(0, lines);
     wait_ports_idle();
-    idle_cycles(20);
-    stream(0, lines, 3000);
+    idle_cycles(40);
+
+    // STEADY STREAM
+    start_ns = longint'($realtime);
+    stream(0, lines, 2200);
     idle_cycles(40);
     responses_before = response_count;
     idle_cycles(1000);
     $display("FIGURE one_port_hits_per_kcycle %0d", response_count - responses_before);
-    checkpoint(0, 2, failed);
-    idle_cycles(1000);
-    checkpoint(0, 2, failed);
     wait_ports_idle();
-    commit();
+
+    // REGULAR COMMITS
+    for (int phase = 0; phase < 4; phase++) begin
+      stream(0, lines, 1000);
+      idle_cycles(250);
+      checkpoint(0, 2, failed);
+      wait_ports_idle();
+      commit();
+    end
+    $display("FIGURE one_port_start_ns %0d", start_ns);
+    $display("FIGURE one_port_end_ns %0d", longint'($realtime));
+
+    // The run goes on past the window, so that the window run stops at its end time and not at $finish.
+    idle_cycles(20);
   endtask
 
   // RANDOM TRAFFIC
