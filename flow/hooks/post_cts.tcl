@@ -1,7 +1,6 @@
 source $::env(PROJECT_ROOT)/flow/macro_clock.tcl
 source $::env(PROJECT_ROOT)/flow/port_buffers.tcl
 source $::env(PROJECT_ROOT)/flow/clock_balance.tcl
-source $::env(PROJECT_ROOT)/flow/useful_skew.tcl
 
 # CONSTRAINTS AFTER THE TREE
 set ::clock_tree_built 1
@@ -19,9 +18,6 @@ attach_macro_clocks
 detailed_placement
 tune_macro_clocks 6
 report_macro_clocks
-
-# EARLY LAUNCH
-advance_launching_registers 0.5 4
 
 # REPAIR
 buffer_bare_inputs
