@@ -467,8 +467,9 @@ class Structure:
         for name, (internal, switching, leakage) in power.items():
             index = self.index.get(name)
             if index is None:
-                # Fill, tap and decap cells are in the layout but not in the netlist, and switch nothing.
-                if internal + switching > 0:
+                # Fill, tap, decap and antenna cells are in the layout but not in the netlist. A diode on a
+                # switching net has a few picowatts of internal power, which is far below what is printed.
+                if internal + switching > 1e-6:
                     raise MeasureError(f"{load}: {name} draws {internal + switching:.6f} mW and is not in the netlist")
                 groups["Combinational"] += leakage
                 table[SHARED]["leakage"] += leakage
