@@ -563,11 +563,11 @@ The enable flops sit beside the port registers, at their clock latency, and thei
 
 Synthesis infers leaf gates for register groups with enables. Only the gate-enable flops, the reset synchronizers, the checkpoint controller's state and the TAP stay ungated, which must be under 10% of the flops (the specification asks for at least 90% behind gates). The test enable of the root gates is ``scan_mode``, and that of the leaf gates is ``scan_en``. The leaf gates thus open for shifting, and in capture their registers load only when enabled, as in the RTL.
 
-Macro clock pins are tapped about 0.5 ns ahead of their bank's flops at the slow corner. That gives the read more room and cuts the hold fix on the macro inputs (see Sizes and margins). ``A_BIST_CLK`` is on the same net as ``A_CLK``.
+Macro clock pins are tapped as near as the tree allows to 0.5 ns ahead of their bank's flops at the slow corner. That gives the read more room and cuts the hold fix on the macro inputs. The margins of Sizes and margins take the advance as measured, from none to 0.6 ns. ``A_BIST_CLK`` is on the same net as ``A_CLK``.
 
 In the flow, the tree builder drives the trunk from the north pin to the root gates, which are placed at the centre of the core, and builds the trees below them with at most eight loads a net. The macros' clock pins are taken off their gated nets before the tree is built. Afterwards each macro gets a buffer of its own beside its clock pin, fed from the level of its gate's tree that comes nearest the advance. Placement estimates and extraction differ on these short branches, so the advance is set on the estimates and measured after routing (runs route-1 and measure-2).
 
-A few state registers launch most of the paths that miss setup once the tree is built: the miss engines' state, the data capture registers and some request registers. The tree puts them on late leaves, 0.4 ns to 0.6 ns after the registers they feed, while their own inputs have about 1 ns to spare. After the macro clocks, each register that launches a failing path gets an earlier clock, by up to 0.5 ns and never more than its input slack less 0.3 ns. A buffer beside each group of up to eight such registers is fed from the level of their tree that gives the advance, in up to four rounds on placement estimates. Hold repair after the tree and after routing covers the paths that these registers launch early.
+No register is clocked early. Up to route-9 the flow advanced the few registers that launched the paths still failing after the tree (the miss engines' state, the capture flops and the apply register), which broke sign-off's port skew limit. The RTL now keeps those paths short (runs/route-9.rst), and the tree meets setup without it.
 
 ``cfg_clk`` reaches the control registers through the clock mux and a short tree of its own, while ``clk`` reaches its registers through the trunk and the root gates. The two clocks are timed together, so delay cells between the ``cfg_clk`` pin and the mux bring the control registers to the core registers' mean latency. In scan mode the mux takes ``clk`` from a leaf of the core tree, which is late enough without them (run route-4).
 
@@ -687,18 +687,20 @@ The worst setup path is the 512x64 read into its capture flop. The kit's slow Li
 
    period                                         8.00 ns
    setup uncertainty                             -0.25 ns
-   macro clock advance                           +0.50 ns
+   macro clock advance, least measured            -0.00 ns (0.004 ns late, route-12)
    derate on the divergent clock branches        -0.10 ns (estimate, 5% of about 1 ns each side)
-   available                                      8.15 ns
+   available                                      7.65 ns
 
    read, 6.47 ns x 1.05 late derate               6.79 ns
    wire from pin to flop                          0.05 ns (estimate)
    setup of sg13g2_sdfrbp_1                       0.35 ns
    needed                                         7.19 ns
 
-   margin                                         0.96 ns (0.46 ns without the advance)
+   margin                                         0.46 ns (0.75 ns at the mean advance of 0.29 ns)
 
-The 512x16 reads in 6.31 ns and the 64x64 in 5.22 ns, and their capture paths have more margin. The advance is taken off the paths into the macro inputs. The tightest of those is the M-stage path into ``A_MEN`` of the hit way's macros, whose setup is about 0.46 ns, which leaves 8.00 - 0.25 - 0.50 - 0.46 = 6.79 ns for the compare and the route across the street. The X-stage path through the crossbar into the tag macro has the same budget over a longer route.
+The plan first counted on an advance of 0.5 ns at every macro. The tree delivers less. Each macro's clock is taken from the level of its gate's tree nearest the target, and the gated trees are too shallow to give 0.5 ns ahead of their own flops. On route-12 the macros ran 0.00 ns to 0.60 ns ahead of the flops behind the same gate at the slow corner, 0.29 ns on average (run measure-12). The margin above is therefore taken with no advance at all. It holds because the capture flops take the macro outputs with no logic between, so the advance is a bonus and not a need. The 512x16 reads in 6.31 ns and the 64x64 in 5.22 ns, and their capture paths have more margin.
+
+The advance is taken off the paths into the macro inputs, so these are budgeted with the largest measured advance. The tightest of those is the M-stage path into ``A_MEN`` of the hit way's macros, whose setup is about 0.46 ns, which leaves 8.00 - 0.25 - 0.60 - 0.46 = 6.69 ns for the compare and the route across the street. The X-stage path through the crossbar into the tag macro has the same budget over a longer route.
 
 Hold at the macro inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -708,16 +710,16 @@ The macros' inputs have a negative setup and a long hold. At the slow corner, fo
                                           A_DIN, A_BM    A_ADDR
    macro hold                               1.02 ns       0.85 ns
    hold uncertainty                        +0.05 ns      +0.05 ns
-   macro clock advance                     -0.50 ns      -0.50 ns
+   macro clock advance, least measured     -0.00 ns      -0.00 ns (route-12)
    derate on the divergent branches        +0.10 ns      +0.10 ns (estimate)
-   least delay needed from the launch      0.67 ns       0.50 ns
+   least delay needed from the launch      1.17 ns       1.00 ns
 
    clock-to-output of sg13g2_sdfrbp_1,
    0.43 ns x 0.95 early derate              0.41 ns       0.41 ns
 
-   delay to add at each pin                 0.26 ns       0.09 ns (0.76 ns and 0.59 ns without the advance)
+   delay to add at each pin                 0.76 ns       0.59 ns (0.47 ns and 0.30 ns at the mean advance of 0.29 ns)
 
-About 1,900 data and mask inputs (448 a bank and 128 on the victim buffer) need this fix. The advance cuts their hold buffers to about a third (estimate). At the fast corner the macro hold is about 0.40 ns, but the advance also shrinks with the tree's delay, to about 0.23 ns, and a shortfall of about 0.1 ns a pin remains (estimate).
+About 1,900 data and mask inputs (448 a bank and 128 on the victim buffer) need this fix, which the hold repair after routing makes at each corner. With the measured advance it takes about twice the delay a pin that the planned 0.5 ns would have needed (estimate). At the fast corner the macro hold is about 0.40 ns and the measured advance 0.02 ns to 0.29 ns (mean 0.12 ns, run measure-12), so a shortfall of up to 0.4 ns a pin remains for the repair. Sign-off's hold check on route-12 is the proof that the repair covered both corners.
 
 IR budget
 ~~~~~~~~~
@@ -831,19 +833,20 @@ Open points and weaknesses
 The first list follows from reasoning about the plan. The second comes from the routed runs.
 
 - The hit latency has no cycle to spare. Any stage added between the port queue and the output register breaks the limit.
-- The X-stage path runs from the port queue in the west zone through the arbiter to the tag macro of the far bank column, about 2 mm, and loses 0.5 ns of its budget to the macro clock advance.
+- The X-stage path runs from the port queue in the west zone through the arbiter to the tag macro of the far bank column, about 2 mm, and loses up to 0.6 ns of its budget to the macro clock advance.
 - Root-gate enables come from flops beside the port registers and have to reach gates spread along the trunk within most of a cycle.
 - A commit or rollback reaches about a thousand state flops across the die in one cycle. Each bank has its own copy of the apply register, so the fan-out stays local, but the copies' common inputs still cross the spine within a cycle.
 - The north edge has about three Metal2 tracks a pin in the centre gap.
 - The bank street's routing capacity is about twice its demand only if the channel between the data and code macros is used as well as TopMetal1.
 - If a miss parks during a commit drain and the victim buffer commits early, a later error in that drain can't be rolled back, and ``ckpt_lost`` calls for a restart.
 - Synchronous reset assertion needs each clock running during its reset. This holds for ``jtag_trst_n`` too, unlike the usual asynchronous TAP reset.
-- The macro clock advance is set at the slow corner and shrinks at the fast corner, where a hold shortfall of about 0.1 ns a macro input remains.
+- The macro clock advance is set at the slow corner and shrinks at the fast corner, where a hold shortfall of up to 0.4 ns a macro input is left to the hold repair.
 
 From the routed runs:
 
-- The macro clock advance came out at 0.17 ns to 0.43 ns at the slow corner (run measure-2), not 0.5 ns. Placement estimates and extraction disagree on the macros' short clock branches, so the advance is aimed on estimates and can only be measured after routing.
+- The macro clock advance came out at 0.17 ns to 0.43 ns at the slow corner (run measure-2), and at 0.00 ns to 0.60 ns, 0.29 ns on average, on route-12 (run measure-12), not 0.5 ns. The gated trees are too shallow to give more, and placement estimates and extraction disagree on the macros' short clock branches. The margins are derived with the measured figures, and the read path no longer needs the advance.
 - The ``test=reset`` run failed on the routed netlist of runs signoff-1 and signoff-2, where the scan swap tied the inferred leaf gates' test enable to ``scan_mode``. Their registers then loaded on every edge in scan mode where the RTL's hold. From route-5 on the leaf gates take ``scan_en``, the run passes, and the final netlist is proved equal to the RTL with only ``scan_en`` held.
 - The project's routed check read hold misses of up to 0.36 ns on paths that sign-off read as met (runs route-4 and timing-3), because it timed the layout without its wire parasitics. From route-5 on it times the extracted wires and agrees with the router's repair loop.
-- The early launch takes some miss engine state registers and the checkpoint apply register more than 0.5 ns ahead of the mean register latency, which breaks the port skew limit (run timing-4). Through ``scan_en``, which the functional mode leaves free, nearly every register counts as a port register. Holding the advance within 0.35 ns or 0.42 ns of the mean left setup 0.08 ns short (runs route-7 and route-8).
-- With two pipelines, one port's traffic takes 78% of the full-load standard-cell power on route-6 (run measure-5), and 68.5% with the leaf gates of the queues and stages after the clock tree (run power-1), against the specification's 40%. The floor is 53% with two pipelines (see Power at partial load). Most of the rest is the victim buffer, the memory interface and the miss engines, whose gates open on any ``bank_busy``, so that they are clocked through every hit.
+- The early launch took some miss engine state registers and the checkpoint apply register more than 0.5 ns ahead of the mean register latency, which broke the port skew limit (run timing-4). Through ``scan_en``, then free in the functional mode, nearly every register counted as a port register. The functional mode now holds ``scan_en`` at 0, and the reworked RTL needs no early launch (runs/route-9.rst).
+- The ``clk`` skew over all registers is 0.62 ns at the slow corner on route-12 (run measure-12), against 0.42 ns in measure-2. The leaf gates of the stages, queues and ports add gated branches whose latency the tree builder balances only coarsely. The largest spread behind one gate is 0.54 ns, behind pipeline 1's root gate.
+- With two pipelines, one port's traffic takes 78% of the full-load standard-cell power on route-6 (run measure-5), and 68.8% with the leaf gates of the queues and stages on the routed layout of route-12 (run measure-12), against the specification's 40%. The floor is 53% with two pipelines (see Power at partial load). Most of the rest is the victim buffer, the memory interface and the miss engines, whose gates open on any ``bank_busy``, so that they are clocked through every hit.
