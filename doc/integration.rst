@@ -1,77 +1,132 @@
 Asyut-L2 integration notes
 ==========================
 
-Asyut-L2 is the 32 KB shared L2 cache of the quad-core controller, delivered as one flat hard block, ``asyut_l2``, in IHP SG13G2 at 125 MHz. It holds 21 SRAM macros and about 95,000 cells. The planned core is about 2950 um by 1840 um, 1.6 times as wide as it is tall (an estimate from the plan's cell area, see the plan, section Sizes and margins). The hand-off LEF gives the final size.
+Asyut-L2 is the 32 KB shared L2 cache of the quad-core controller, delivered as one flat hard block, ``asyut_l2``, in IHP SG13G2 at 125 MHz. It holds 21 SRAM macros and 122,780 standard cells (15,648 flops) in the final netlist of run route-12, the closed layout. The outline is fixed at 3070.08 um by 1927.8 um (5.92 mm2), with the core rows starting 10.08 um inside the west edge and 15.12 um above the south edge.
 
-These notes give what the chip needs to place, feed, clock, reset and test the block. Ports, registers and the behaviour at the ports are specified in the interface specification, and the structure behind them in the plan.
+These notes give what the chip needs to place, feed, clock, reset and test the block. Ports, registers and the behaviour at the ports are specified in the interface specification, and the structure behind them in the plan. Every figure below names the run that made it. Runs measure-12, measure-13 and netsim-5 were made on route-12's layout and netlist. Older runs are named where their tables are kept.
 
 Placement and pins
 ------------------
 
-The block is meant to sit with its west edge toward the cores and its east edge toward the memory controller.
+The block is meant to sit with its west edge toward the cores and its east edge toward the memory controller. Every signal pin sits on the die edge, and the south edge has none. The table is read from route-12's DEF. Spans are pin centres, measured from the die's south-west corner.
 
-.. list-table::
+.. list-table:: Signal pins by edge (route-12)
    :header-rows: 1
 
    * - Edge
+     - Layer
      - Interface
      - Pins
+     - Span (um)
      - Clock
    * - west
-     - core ports 0 to 3 from the north, each port's request pins then its response pins
+     - Metal3
+     - core ports 0 to 3 from the north, each port's 107 request pins above its 67 response pins
      - 696
+     - y = 33.18 to 1913.94
      - ``clk``
-   * - west, south of the core ports
-     - checkpoint handshake (``ckpt_*``)
+   * - west
+     - Metal3
+     - checkpoint handshake (``ckpt_*``), south of the core ports
      - 7
+     - y = 13.86 to 30.24
      - ``clk``
-   * - east, middle half
+   * - east
+     - Metal3
      - AXI4 memory master (``m_axi_*``)
      - 250
+     - y = 485.94 to 1441.86
      - ``clk``
-   * - north, centre
+   * - north
+     - Metal2
      - AXI4-Lite control slave (``s_axil_*``)
      - 106
+     - x = 1437.12 to 1601.28
      - ``cfg_clk``
-   * - north, centre
-     - ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``
+   * - north
+     - Metal2
+     - ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``, in that order from the west
      - 4
-     - 
-   * - north, centre
+     - x = 1602.72 to 1607.52
+     -
+   * - north
+     - Metal2
      - JTAG (``jtag_*``)
      - 5
+     - x = 1608.96 to 1615.20
      - ``jtag_tck``
-   * - north, centre
+   * - north
+     - Metal2
      - scan (``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``)
      - 18
+     - x = 1617.12 to 1643.52
      - ``clk``
 
-The block routes on Metal1 to TopMetal1 and leaves TopMetal2 to the chip. Pin layers and exact positions are given by the hand-off LEF.
+That is 1086 signal pins. Each is a 0.72 um by 0.2 um rectangle whose centre lies 0.36 um inside the die edge. The pin pitch is 2.52 um or 2.94 um on the west edge, 3.78 um or 4.2 um on the east edge and 1.44 um or 1.92 um on the north edge, so the chip's routes into the north pins must arrive on Metal2 at that pitch. Exact positions are in the hand-off LEF.
+
+Keep-outs
+~~~~~~~~~
+
+- The chip places nothing inside the outline and routes nothing over it on Metal1 to TopMetal1. The block's own routes and supply straps use all of these layers, and the abstract closes each of them over the whole block.
+- TopMetal2 over the block belongs to the chip. The block has no TopMetal2 shape at all, fill included (run measure-13, on route-12's GDS), so the spacing and density of TopMetal2 over the block are the chip's to check.
+- TopVia2 may land only inside the ten supply taps. Anywhere else over the block, TopMetal1 carries the block's supply straps and signal routes.
 
 Supply
 ------
 
-The block has one supply, VDD, and one ground, VSS. The macros' array supply is tied to VDD inside the block. Each rail is fed through five taps on the block's TopMetal1, which are its supply pins.
+The block has one supply, VDD, and one ground, VSS. The macros' array supply is tied to VDD inside the block. TopMetal1 straps 6 um wide run north to south over the whole block at a 60 um pitch for each rail, and each rail is fed through five taps on them, which are its supply pins. A tap is a 6 um by 6 um TopMetal1 square on a strap of its rail, and the VDD and VSS taps of one position sit on neighbouring straps, 30 um apart.
 
-.. list-table::
+.. list-table:: Supply taps, centres in um from the die's south-west corner (route-12)
    :header-rows: 1
 
-   * - Tap
-     - Position (fraction of die width, height)
-   * - 1
-     - 0.25, 0.25
-   * - 2
-     - 0.75, 0.25
-   * - 3
-     - 0.50, 0.50
-   * - 4
-     - 0.25, 0.75
-   * - 5
-     - 0.75, 0.75
+   * - Position
+     - VDD
+     - VSS
+   * - south-west quarter point
+     - 772.08, 481.95
+     - 742.08, 481.95
+   * - south-east quarter point
+     - 2332.08, 481.95
+     - 2302.08, 481.95
+   * - centre
+     - 1552.08, 963.90
+     - 1522.08, 963.90
+   * - north-west quarter point
+     - 772.08, 1445.85
+     - 742.08, 1445.85
+   * - north-east quarter point
+     - 2332.08, 1445.85
+     - 2302.08, 1445.85
 
-Each tap lies on the TopMetal1 strap of its rail nearest to that position, so the VDD and VSS taps of one position sit on neighbouring straps. The chip's TopMetal2 grid must land vias on all ten taps.
+The chip's TopMetal2 grid must land vias on all ten taps. A tap holds at most a 3 by 3 array of TopVia2 (0.9 um cuts at 1.06 um spacing, 0.5 um inside the tap and inside the chip's TopMetal2). Because the two taps of a position share their y coordinate, a TopMetal2 strap that runs east to west through one tap also passes over the other, so each tap needs its own north-to-south piece of TopMetal2 or a jog. Where the chip runs wide TopMetal2 lines side by side, it must keep the kit's rule TM2.bR: lines wider than 5 um that run parallel for more than 50 um must be at least 5 um apart. Two parallel straps centred on the two taps of one position may therefore be at most 25 um wide each. Narrower lines need only the ordinary 2 um TopMetal2 spacing.
 
-The block's static drop is signed off at 1.6% of the supply at full-load power, measured from these taps (2% at 1.25 times full-load power). The drop in the chip's own grid up to the taps comes on top of that and must be budgeted by the chip. Where the chip runs TopMetal2 straps over the block, it keeps the kit's TopMetal2 spacing rules itself, since the block has no TopMetal2 of its own.
+Static drop
+~~~~~~~~~~~
+
+The specification allows a static drop of 2% of the supply at 1.25 times full-load power, on each rail, measured from the taps. We measured the block's share with OpenROAD's grid analysis, with the five taps of each rail as its only sources, at the typical corner (1.2 V, 25 C). The currents come from the standard-cell and macro power of the full-load bench run over its loaded window, from the same activity and parasitics as the power measurement (``make ir-drop``, run measure-12). The grid is linear in its currents, so the drop at 1.25 times the load is the measured drop times 1.25.
+
+.. list-table:: Static drop of the block from its taps (measure-12, on route-12)
+   :header-rows: 1
+
+   * - Rail
+     - At full load (140.3 mW)
+     - At 1.25 times full load
+     - Share of the 2% used
+     - Worst point
+   * - VDD
+     - 9.80 mV, 0.82%
+     - 12.25 mV, 1.02%
+     - 51%
+     - Metal1 rail at (3020.2, 90.7) um
+   * - VSS
+     - 10.01 mV, 0.83%
+     - 12.51 mV, 1.04%
+     - 52%
+     - Metal1 rail at (3033.1, 102.1) um
+
+Both worst points lie in the south-east corner of the core, about 790 um from the nearest tap. The 2% of 1.2 V is 24 mV on each rail, so at 1.25 times full load the block leaves 11.7 mV on VDD and 11.5 mV on VSS (0.96% of the supply) to the chip's grid, its TopVia2 and everything up to the pads. The block draws about 117 mA at full load and 146 mA at 1.25 times, which is about 29 mA a tap if the taps share it evenly (the share of each tap was not measured). With the kit LEF's 2.2 ohm a TopVia2 cut, a 3 by 3 array is about 0.24 ohm, or about 7 mV at 29 mA. The chip must count this in its part of the budget.
+
+Sign-off judges the block's drop at full-load power (1.6% of the supply) with its own workload window and extraction, and gave 10.0 mV (0.84%) on each rail for route-6 (run signoff-3). Our figure at full load on route-12 agrees within 0.2 mV.
 
 Clocks
 ------
@@ -96,50 +151,104 @@ Paths between ``clk`` and ``cfg_clk`` are timed, not synchronized. The block was
 
 In scan mode the block's ``cfg_clk`` flops are clocked from ``clk`` through an internal mux, and ``cfg_clk`` need not run during scan test.
 
+The insertion delay from each clock pin to the block's register clock pins is given below for the slow and fast corners. It is the tree's own delay, without the 5% derates and with nominal extraction, whereas sign-off scales the capacitance by 1.12 at the slow corner and 0.88 at the fast corner. The chip's tree builder should balance against the mean.
+
+.. list-table:: Insertion delay to the register clock pins, minimum, mean and maximum in ns (measure-13, on route-12)
+   :header-rows: 1
+
+   * - Clock
+     - Register pins
+     - Slow (1.08 V, 125 C)
+     - Fast (1.32 V, -40 C)
+   * - ``clk``
+     - 15,473
+     - 1.871, 1.992, 2.487
+     - 0.855, 0.912, 1.116
+   * - ``cfg_clk``
+     - 98
+     - 2.196, 2.201, 2.204
+     - 0.949, 0.952, 0.955
+   * - ``jtag_tck``
+     - 77
+     - 0.505, 0.517, 0.523
+     - 0.224, 0.237, 0.240
+
+Inside the block the mean ``cfg_clk`` register is 0.21 ns later than the mean ``clk`` register at the slow corner and 0.04 ns later at the fast corner. Sign-off times these paths with the clocks aligned at the pins. The typical corner was not measured on route-12. The interface models of run handoff-1 (scanfix-1's layout) give the typical figures, listed with the hand-off views below.
+
 Port budgets
 ------------
 
-Each interface has a share of the period outside the block, counted from the mean clock arrival at the block's registers. It applies to inputs and outputs alike, with a minimum delay of 0 ns. The chip's side of each path (launch and route for an input, route and capture for an output) must fit its budget.
+Each interface has a share of the period outside the block, counted from the mean clock arrival at the block's registers. It applies to inputs and outputs alike, with a minimum delay of 0 ns. The chip's side of each path (launch and route for an input, route and capture for an output) must fit its budget. Modes ``func`` and ``mbist`` run ``clk`` at 8 ns and ``cfg_clk`` at 16 ns. Mode ``shift`` runs ``clk`` at 40 ns, and the control slave is timed on ``clk`` there because the control registers take ``clk`` in scan mode.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Outside the block
+     - Outside the block, ``func`` and ``mbist``
+     - Outside the block, ``shift``
    * - ``core_*``
      - ``clk``
+     - 3.2 ns
      - 3.2 ns
    * - ``ckpt_*``
      - ``clk``
      - 3.6 ns
+     - 3.6 ns
    * - ``m_axi_*``
      - ``clk``
      - 4.0 ns
+     - 4.0 ns
    * - ``s_axil_*``
-     - ``cfg_clk``
+     - ``cfg_clk`` (``clk`` in ``shift``)
+     - 8.0 ns
      - 8.0 ns
    * - ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``
      - ``jtag_tck``
      - 20 ns
+     - 20 ns
    * - ``scan_*``
      - ``clk``
-     - 40% of the period
+     - 3.2 ns (40% of the period)
+     - 16 ns (40% of the period)
+   * - ``rst_n``, ``cfg_rst_n``, ``jtag_trst_n``
+     - none
+     - no budget, the pins are asynchronous
+     - the same
 
 Every input was timed as driven by a ``sg13g2_buf_2`` and every output as loaded with 20 fF. Core responses have no ready signal. The L1 side must accept a response in any cycle.
 
 Resets
 ------
 
-Each of the three resets passes through a synchronizer in its own domain that asserts as well as releases it on a clock edge. The minimum lengths and what each reset clears are given in the interface specification, section Resets. The chip must keep to these rules:
+Each of the three resets passes through a synchronizer in its own domain. ``rst_n`` and ``cfg_rst_n`` are asserted and released on a clock edge, and ``jtag_trst_n`` asserts at once and is released on a clock edge. What each reset clears is given in the interface specification, section Resets.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - At 125 MHz, 62.5 MHz and 20 MHz
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - 32 ns
+   * - ``cfg_rst_n``
+     - 4 ``cfg_clk`` cycles
+     - 64 ns
+   * - ``jtag_trst_n``
+     - 3 ``jtag_tck`` cycles
+     - 150 ns
+
+The chip must keep to these rules:
+
+- At power-up all three resets must be held low together with their clocks running.
 - The clock of a domain must run while its reset is low, for at least the minimum length. With the clock stopped, the reset is not applied.
+- The block needs no order of release. The domains are independent, and a reset of one domain alone leaves the others working. The netlist reset check released each reset at its own minimum length from time 0, so ``rst_n`` first, then ``cfg_rst_n`` and ``jtag_trst_n`` last.
 - ``rst_n`` must also reset the memory controller's end of the AXI4 link and the L1 side of the four core ports. ``cfg_rst_n`` must also reset the master of the control link. AXI resets both ends of a link together, and a reset of one end in mid-burst leaves the other end waiting for beats that never come.
 - Requests outstanding when ``rst_n`` falls get no response. The L1s drop them with their reset.
-- ``jtag_trst_n`` is also synchronized, and ``jtag_tck`` must run while it is low. Five ``jtag_tck`` cycles with ``jtag_tms`` high reset the TAP as usual.
-- At power-up all three resets must be held low with their clocks running.
+- ``jtag_tck`` must run while ``jtag_trst_n`` is low. Five ``jtag_tck`` cycles with ``jtag_tms`` high reset the TAP as usual.
 
-A reset of one domain alone leaves the others working. A control reset alone leaves the cache serving traffic, and a TAP reset alone leaves a BIST run going.
+A control reset alone leaves the cache serving traffic, and a TAP reset alone leaves a BIST run going.
 
 Checkpoint controller
 ---------------------
@@ -157,7 +266,7 @@ An operation takes as long as the accepted requests need to complete, which can 
 Scan test
 ---------
 
-The block has eight scan chains between ``scan_in[7:0]`` and ``scan_out[7:0]``, of about 1,500 flops each (an estimate from about 12,000 flops). Scan test runs with ``scan_mode`` = 1 throughout, ``scan_en`` = 1 to shift and 0 to capture, and ``clk`` at 25 MHz. In scan mode every clock gate is forced open, the ``cfg_clk`` flops take ``clk``, and the reset synchronizers are bypassed so that the tester drives the reset pins directly. The TAP and the first stage of each synchronizer are not on the chains.
+The block has eight scan chains between ``scan_in[7:0]`` and ``scan_out[7:0]``, each of 1946 flops, 15,568 scan flops in all. Run netsim-5 traced the chains in route-12's final netlist and shifted a marker through each, which came out after exactly its traced length (``make scan-flush``). Scan test runs with ``scan_mode`` = 1 throughout, ``scan_en`` = 1 to shift and 0 to capture, and ``clk`` at 25 MHz, so one load takes 1946 cycles, about 78 us. In scan mode every clock gate is forced open, the ``cfg_clk`` flops take ``clk``, and the reset synchronizers are bypassed so that the tester drives the reset pins directly. The TAP and the first stage of each synchronizer are not on the chains.
 
 In functional use the chip ties ``scan_mode`` and ``scan_en`` low.
 
@@ -171,10 +280,22 @@ The BIST is reached through the TAP (IDCODE, BYPASS and MBIST instructions, give
 3. Otherwise the engine runs March C- over each bank's five macros in turn and then over the victim buffer. The core ports stay closed during the run.
 4. Read the MBIST register until its done bit is set, and take the fail map from it or from the BIST_FAILS register.
 
-After a run every line is Invalid. A run is therefore meant for start-up or for a system that has committed and written back its data. It takes about 21,000 ``clk`` cycles, about 0.17 ms at 125 MHz (an estimate from 10 operations a word over 4 x 512 + 64 words).
+After a run every line is Invalid. A run is therefore meant for start-up or for a system that has committed and written back its data. A run took 21,438 ``clk`` cycles from the request to the result in the netlist simulation through the TAP, about 0.17 ms at 125 MHz (runs netsim-1 to netsim-4, up to route-6's netlist). It was not repeated on route-12's netlist.
+
+Timing assumptions
+------------------
+
+The block was closed and signed off under these assumptions, which the chip's timing of the block must share:
+
+- Every path carries a 5% on-chip-variation derate (0.95 early and 1.05 late on cell and net delays), a setup uncertainty of 0.25 ns and a hold uncertainty of 0.05 ns.
+- The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C). The SRAMs are timed with the kit's SRAM Liberty of the same corner, except at the fast corner, where the kit has no SRAM view at -40 C and the ``fast_1p32V_m55C`` view is used.
+- Extracted capacitance is scaled by 1.12 at the slow corner, 1.0 at the typical and 0.88 at the fast corner, as sign-off scales it.
+- Inputs are driven by a ``sg13g2_buf_2`` and outputs loaded with 20 fF.
 
 Hand-off views
 --------------
+
+The views of route-12 have not yet been built for these notes. The tables in this section are from run handoff-1, on the layout of scanfix-1, and the text names run handoff-2 where it was made on route-6. Outline and pin count in the LEF of handoff-1 are those of route-12.
 
 ``make handoff`` builds the views once the flow has reached its final layout, and checks them. ``make handoff-views`` writes them from the routed layout in the flow's results alone and never starts a flow stage. Each view is written again only when the content of its inputs changes. The views go to ``build/asyut_l2/VARIANT/handoff/``, and the router runs each step with four threads.
 
@@ -251,7 +372,7 @@ Each model carries the block's clock tree. Every check and arc of a port counts 
 
 The models carry no on-chip-variation derate. Each arc is the block's timing without its 5% derates, and the chip applies its own derates to the block's arcs. With 5% applied, the two ports compared gave the block's own reading at the slow corner (run handoff-1): ``core_rsp_valid[0]`` rises 2.318 ns after ``clk`` at the earliest, 0.95 times the model's 2.440 ns, and ``core_req_ready[0]`` 3.570 ns at the latest, 1.05 times the model's 3.400 ns.
 
-Each view rests on the SRAMs' Liberty of its own corner. The fast view takes the SRAMs' ``fast_1p32V_m55C`` view, at -55 C, since the kit has no SRAM view at -40 C, and names the cells' -40 C as its temperature.
+Each view rests on the SRAM Liberty given under Timing assumptions. The fast view names the cells' -40 C as its temperature.
 
 The SDC views keep the ``sg13g2_buf_2`` drivers and 20 fF loads of the block's sign-off. Their port budgets are referred to the clock pin of one block register for each clock, the one nearest the mean arrival, so at the chip that pin takes the block instance's path. Read back on the same layout at the slow corner, each SDC view gave the same worst setup and hold slack and total negative slack as the constraints it was made from (run handoff-1).
 
@@ -308,8 +429,16 @@ Run handoff-1 built every view from the layout of run scanfix-1 (``make handoff-
 
 The layout of scanfix-1 misses setup, so the slow model's minimum period of ``clk`` is 8.286 ns, above the 8 ns clock. Run handoff-2 built every view again with ``make handoff`` from the layout of route-6, the committed flow's, which meets timing. Its sessions read a worst setup slack of +0.127 ns at the slow corner (+1.836 ns typical, +2.541 ns fast) and a worst hold slack of +0.071 ns at the fast corner, both checks passed, and the fault case was caught. The tables above are those of handoff-1, and the sizes of handoff-2's views are within 3% of them.
 
+Open points
+-----------
+
 These points are open or unchecked:
 
+- The hand-off views, the interface models and their clock tables have not been rebuilt from route-12. The models' insertion delays (handoff-1, scanfix-1) differ from route-12's measured ones by up to 0.5 ns, so the chip must take route-12's views once they are built.
 - Path exceptions with ``-through`` or ``-to`` are left out of the models, which may then be too tight. In this block those are the bounds and hold exceptions between ``jtag_tck`` and ``clk``.
-- The check compares names and directions only. Pin positions and the LEF against the GDS are not compared, and the models' figures were compared with the block's own timing only for the two ports above.
+- The hand-off check compares names and directions only. Pin positions and the LEF against the GDS are not compared, and the models' figures were compared with the block's own timing only for the two ports above.
 - Whether the chip's grid lands vias on the TopMetal1 taps, which lie under the TopMetal1 obstruction, has not been tried.
+- The static drop of measure-12 uses the via resistances of the kit's technology LEF (20 ohm a cut from Via1 to Via4, 4 ohm for TopVia1), which are ten times those in the platform's RC settings. The figure is therefore on the pessimistic side if the LEF's are high. The current of each tap and the drop at the slow corner were not measured.
+- The TopVia2 resistance at the taps, about 7 mV at 1.25 times full load with an even share, rests on the LEF's 2.2 ohm a cut and on that even share.
+- The insertion delay at the typical corner was not measured on route-12.
+- Only one order of reset release was simulated (``rst_n``, ``cfg_rst_n``, ``jtag_trst_n``), and the memory BIST was not simulated on route-12's netlist.

@@ -698,7 +698,7 @@ The worst setup path is the 512x64 read into its capture flop. The kit's slow Li
 
    margin                                         0.46 ns (0.75 ns at the mean advance of 0.29 ns)
 
-The plan first counted on an advance of 0.5 ns at every macro. The tree delivers less. Each macro's clock is taken from the level of its gate's tree nearest the target, and the gated trees are too shallow to give 0.5 ns ahead of their own flops. On route-12 the macros ran 0.00 ns to 0.60 ns ahead of the flops behind the same gate at the slow corner, 0.29 ns on average (run measure-12). The margin above is therefore taken with no advance at all. It holds because the capture flops take the macro outputs with no logic between, so the advance is a bonus and not a need. The 512x16 reads in 6.31 ns and the 64x64 in 5.22 ns, and their capture paths have more margin.
+The plan first counted on an advance of 0.5 ns at every macro. The tree delivers less. Each macro's clock is taken from the level of its gate's tree nearest the target, and the gated trees are too shallow to give 0.5 ns ahead of their own flops. On route-12 the macros ran 0.00 ns to 0.60 ns ahead of the flops behind the same gate at the slow corner, 0.29 ns on average (run measure-13). The margin above is therefore taken with no advance at all. It holds because the capture flops take the macro outputs with no logic between, so the advance is a bonus and not a need. The 512x16 reads in 6.31 ns and the 64x64 in 5.22 ns, and their capture paths have more margin.
 
 The advance is taken off the paths into the macro inputs, so these are budgeted with the largest measured advance. The tightest of those is the M-stage path into ``A_MEN`` of the hit way's macros, whose setup is about 0.46 ns, which leaves 8.00 - 0.25 - 0.60 - 0.46 = 6.69 ns for the compare and the route across the street. The X-stage path through the crossbar into the tag macro has the same budget over a longer route.
 
@@ -719,7 +719,7 @@ The macros' inputs have a negative setup and a long hold. At the slow corner, fo
 
    delay to add at each pin                 0.76 ns       0.59 ns (0.47 ns and 0.30 ns at the mean advance of 0.29 ns)
 
-About 1,900 data and mask inputs (448 a bank and 128 on the victim buffer) need this fix, which the hold repair after routing makes at each corner. With the measured advance it takes about twice the delay a pin that the planned 0.5 ns would have needed (estimate). At the fast corner the macro hold is about 0.40 ns and the measured advance 0.02 ns to 0.29 ns (mean 0.12 ns, run measure-12), so a shortfall of up to 0.4 ns a pin remains for the repair. Sign-off's hold check on route-12 is the proof that the repair covered both corners.
+About 1,900 data and mask inputs (448 a bank and 128 on the victim buffer) need this fix, which the hold repair after routing makes at each corner. With the measured advance it takes about twice the delay a pin that the planned 0.5 ns would have needed (estimate). At the fast corner the macro hold is about 0.40 ns and the measured advance 0.02 ns to 0.29 ns (mean 0.12 ns, run measure-13), so a shortfall of up to 0.4 ns a pin remains for the repair. Sign-off's hold check on route-12 is the proof that the repair covered both corners.
 
 IR budget
 ~~~~~~~~~
@@ -738,6 +738,8 @@ Sign-off judges the 1.6% with the power of the ``test=full_load`` bench run and 
                         over five taps                                        = about 10 mA a tap (estimate)
 
 The cells' share is not estimated here. It comes from the power check on the same run.
+
+Our own measurement takes the same taps and the full load's window at the typical corner, and scales the drop to 1.25 times the load. On route-12 it gave 9.8 mV on VDD and 10.0 mV on VSS at full load (140.3 mW, 30.8 mW of it in the macros), which is 12.5 mV or 1.04% of 1.2 V at 1.25 times, about half of the 2% (run measure-12). That is also within the 21.6 mV that 2% of 1.08 V allows. The rest of the 2% is left to the chip's grid up to the taps.
 
 Power at partial load
 ~~~~~~~~~~~~~~~~~~~~~
@@ -844,9 +846,9 @@ The first list follows from reasoning about the plan. The second comes from the 
 
 From the routed runs:
 
-- The macro clock advance came out at 0.17 ns to 0.43 ns at the slow corner (run measure-2), and at 0.00 ns to 0.60 ns, 0.29 ns on average, on route-12 (run measure-12), not 0.5 ns. The gated trees are too shallow to give more, and placement estimates and extraction disagree on the macros' short clock branches. The margins are derived with the measured figures, and the read path no longer needs the advance.
+- The macro clock advance came out at 0.17 ns to 0.43 ns at the slow corner (run measure-2), and at 0.00 ns to 0.60 ns, 0.29 ns on average, on route-12 (run measure-13), not 0.5 ns. The gated trees are too shallow to give more, and placement estimates and extraction disagree on the macros' short clock branches. The margins are derived with the measured figures, and the read path no longer needs the advance.
 - The ``test=reset`` run failed on the routed netlist of runs signoff-1 and signoff-2, where the scan swap tied the inferred leaf gates' test enable to ``scan_mode``. Their registers then loaded on every edge in scan mode where the RTL's hold. From route-5 on the leaf gates take ``scan_en``, the run passes, and the final netlist is proved equal to the RTL with only ``scan_en`` held.
 - The project's routed check read hold misses of up to 0.36 ns on paths that sign-off read as met (runs route-4 and timing-3), because it timed the layout without its wire parasitics. From route-5 on it times the extracted wires and agrees with the router's repair loop.
 - The early launch took some miss engine state registers and the checkpoint apply register more than 0.5 ns ahead of the mean register latency, which broke the port skew limit (run timing-4). Through ``scan_en``, then free in the functional mode, nearly every register counted as a port register. The functional mode now holds ``scan_en`` at 0, and the reworked RTL needs no early launch (runs/route-9.rst).
-- The ``clk`` skew over all registers is 0.62 ns at the slow corner on route-12 (run measure-12), against 0.42 ns in measure-2. The leaf gates of the stages, queues and ports add gated branches whose latency the tree builder balances only coarsely. The largest spread behind one gate is 0.54 ns, behind pipeline 1's root gate.
+- The ``clk`` skew over all registers is 0.62 ns at the slow corner on route-12 (run measure-13), against 0.42 ns in measure-2. The leaf gates of the stages, queues and ports add gated branches whose latency the tree builder balances only coarsely. The largest spread behind one gate is 0.54 ns, behind pipeline 1's root gate.
 - With two pipelines, one port's traffic takes 78% of the full-load standard-cell power on route-6 (run measure-5), and 68.8% with the leaf gates of the queues and stages on the routed layout of route-12 (run measure-12), against the specification's 40%. The floor is 53% with two pipelines (see Power at partial load). Most of the rest is the victim buffer, the memory interface and the miss engines, whose gates open on any ``bank_busy``, so that they are clocked through every hit.

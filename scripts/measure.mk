@@ -32,11 +32,11 @@ MEASURE_CLOCK_PORTS := $(call measure_design_field," ".join(c["port"] for c in d
 measure_inputs = for file in $(2); do test -s $$file || { echo "$(1): FAIL, $$file is missing"; exit 1; }; done
 
 .PHONY: measure measure-faults power-loads power-loads-fault power-breakdown-fault gated-share gated-share-fault \
-	layout-figures layout-figures-fault tm2-spacing tm2-spacing-fault
+	layout-figures layout-figures-fault tm2-spacing tm2-spacing-fault ir-drop ir-drop-fault
 
-measure: power-loads gated-share layout-figures tm2-spacing
+measure: power-loads ir-drop gated-share layout-figures tm2-spacing
 
-measure-faults: power-loads-fault power-breakdown-fault gated-share-fault layout-figures-fault tm2-spacing-fault
+measure-faults: power-loads-fault power-breakdown-fault ir-drop-fault gated-share-fault layout-figures-fault tm2-spacing-fault
 
 # POWER AT THREE LOADS
 # Each load runs once on the netlist from the end of reset to its $finish. A load that marks its loaded
@@ -140,6 +140,61 @@ power-breakdown-fault:
 	grep -q "one_port.instances.json is not understood" $$run/cut.log || \
 		{ echo "power-breakdown-fault: FAIL, not the expected failure (see $$run/cut.log)"; exit 1; }; \
 	echo "power-breakdown-fault: PASS, the unknown unit and the cut report each failed as expected"
+
+# STATIC DROP
+# The full load's window activity and parasitics from the last power-loads run, at the typical corner, with
+# each rail fed through its TopMetal1 taps alone. The grid is linear in its currents, so the drop at 1.25
+# times the load is the measured drop times 1.25.
+IR_DIR ?= $(MEASURE_DIR)/ir
+IR_LOAD := full_load
+IR_SCALE := 1.25
+IR_LIMIT := 2
+IR_SUPPLY := 1.2
+IR_TAPS := 5
+IR_TAP_LAYER := TopMetal1
+IR_PARASITICS ?= $(if $(filter extract,$(MEASURE_PARASITICS)),$(POWER_DIR)/typical.spef,$(MEASURE_PARASITICS))
+# $(1) DEF, $(2) output folder
+IR_SOLVER = MEASURE_LEFS="$(KIT_LEFS)" MEASURE_LIBS="$(MEASURE_TYPICAL_LIBERTY)" MEASURE_DEF=$(1) \
+	MEASURE_SDC="$(MEASURE_SDC)" MEASURE_PARASITICS=$(IR_PARASITICS) MEASURE_RCX_RULES=$(MEASURE_RCX_RULES) \
+	MEASURE_SET_RC=$(MEASURE_PLATFORM)/setRC.tcl MEASURE_SCOPE=$(MEASURE_TB)/dut \
+	MEASURE_ACTIVITY=$(call power_saif,$(IR_LOAD)) MEASURE_SUPPLY=$(IR_SUPPLY) MEASURE_TAP_LAYER=$(IR_TAP_LAYER) \
+	MEASURE_TAPS=$(IR_TAPS) MEASURE_OUT=$(2) \
+	nice openroad -threads $(MEASURE_THREADS) -exit -no_splash -no_init scripts/ir_drop.tcl > $(2)/solver.log 2>&1
+IR_REPORT = python3 scripts/ir_drop.py --supply $(IR_SUPPLY) --taps $(IR_TAPS) --scale $(IR_SCALE) --limit $(IR_LIMIT)
+
+ir-drop:
+	@$(call measure_inputs,$@,$(MEASURE_DEF) $(call power_saif,$(IR_LOAD)) $(IR_PARASITICS) $(POWER_DIR)/$(IR_LOAD).power.json)
+	@rm -rf $(IR_DIR) && mkdir -p $(IR_DIR)
+	@start=$$(date +%s); \
+	$(call IR_SOLVER,$(MEASURE_DEF),$(IR_DIR)) || \
+		{ echo "ir-drop: FAIL, the solver stopped (see $(IR_DIR)/solver.log)"; tail -3 $(IR_DIR)/solver.log; exit 1; }; \
+	$(IR_REPORT) --log $(IR_DIR)/solver.log --folder $(IR_DIR) --power $(POWER_DIR)/$(IR_LOAD).power.json \
+		--source "$(MEASURE_DEF), parasitics $(IR_PARASITICS)" --out $(IR_DIR)/ir_drop.txt; status=$$?; \
+	echo "ir-drop: $$(( $$(date +%s) - start )) s"; exit $$status
+
+# A copy of the DEF without one VDD tap must stop at the tap check. The last ir-drop run's log without
+# the VSS worst drop must fail the report.
+ir-drop-fault:
+	@$(call measure_inputs,$@,$(MEASURE_DEF) $(IR_DIR)/solver.log $(IR_DIR)/taps.txt)
+	@rm -rf $(MEASURE_DIR)/ir-fault && mkdir -p $(MEASURE_DIR)/ir-fault/figure
+	@sed -f tests/cases/ir_drop_vdd_tap_removed.sed $(MEASURE_DEF) > $(MEASURE_DIR)/ir-fault/layout.def
+	@! cmp -s $(MEASURE_DEF) $(MEASURE_DIR)/ir-fault/layout.def || \
+		{ echo "ir-drop-fault: FAIL, no VDD tap was found to take out"; exit 1; }
+	@run=$(MEASURE_DIR)/ir-fault; \
+	if $(call IR_SOLVER,$$run/layout.def,$$run); then \
+		echo "ir-drop-fault: FAIL, the solver ran with a VDD tap missing"; exit 1; fi; \
+	grep -q "FAIL, VDD has 4 taps on $(IR_TAP_LAYER)" $$run/solver.log || \
+		{ echo "ir-drop-fault: FAIL, not the expected failure (see $$run/solver.log)"; exit 1; }; \
+	for file in taps.txt activity.txt VDD.voltage.csv VSS.voltage.csv; do \
+		ln -s $(abspath $(IR_DIR))/$$file $$run/figure/$$file; done; \
+	awk '/^Net *: VSS/ { vss = 1 } vss && /^Worstcase IR drop/ { vss = 0; next } { print }' \
+		$(IR_DIR)/solver.log > $$run/figure/solver.log; \
+	if $(IR_REPORT) --log $$run/figure/solver.log --folder $$run/figure --out $$run/figure/ir_drop.txt \
+		> $$run/figure/report.log 2>&1; then \
+		echo "ir-drop-fault: FAIL, a report without the VSS worst drop passed"; exit 1; fi; \
+	grep -q "^FAIL the solver's VSS report in .* has no worst_drop_v" $$run/figure/ir_drop.txt || \
+		{ echo "ir-drop-fault: FAIL, not the expected failure (see $$run/figure/ir_drop.txt)"; exit 1; }; \
+	echo "ir-drop-fault: PASS, the missing VDD tap and the missing VSS figure each failed as expected"
 
 # GATED FLOPS
 # Each flop's clock pin is traced back through buffers and inverters; a flop counts as gated when every
