@@ -115,3 +115,61 @@ A second reading of the plan against the requirements gave six more cases. They 
      - With the victim buffer full, port 0's first load to a missing line parks, and three more loads to that line join behind it and fill the shared miss queue. X then issues nothing into the bank, and port 1's hits there wait until the next checkpoint.
      - Fixed in the plan. Each port has its own share of three miss-queue entries in every pipeline (two, first chosen, held a port issuing every cycle to two thirds of the rate), and the room check counts only the requesting port's share. A port that queues behind another port's parked line also stalls in that pipeline once its share is full.
      - Bench run ``test=review``. Pipeline model.
+
+Third review
+------------
+
+The RTL was changed after the freeze to shorten four long paths. The data and code capture flops load at every edge, the miss engine decodes ``want_next`` from its present state and keeps ``active`` in a flop, the merged word's code is encoded beside the check, and each bank takes its own copy of the apply registers. A third reading of the plan and the changed RTL worked the cases below through each change. They were found by reasoning, and only the merge cases were then written as a bench test. No case gives a response, a line state or a checkpoint outcome that differs from the frozen RTL's. The findings are the gaps in the checks and in the plan's claims.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 36 24
+
+   * - Case
+     - Failing case or case worked
+     - Disposition
+     - Covered by
+   * - 1
+     - A data or code capture flop loads at an edge that follows no read of its macro. The wrapper drives ``A_REN`` as the inverse of ``A_WEN``, so a write never passes its data through, and a macro's output moves only at a read, functional or BIST. The flop therefore holds the same word as the old enabled flop in every cycle after the macro's first read, whenever its reader looks.
+     - No failing case. Back-to-back reads, a read followed by a write to the same macro, an idle macro whose bank is still clocked, and ``rst_n`` in the cycle after a read all leave the word seen by the next reader as it was.
+     - Load data checks in every run. ``test=full_load`` and ``test=random`` for back-to-back reads and writes.
+   * - 2
+     - Readers of the capture flops: E (load data, merge, error events), the engine's read-out (``read_captured`` one edge behind the read), the BIST compare (two edges behind the command) and error injection, which acts on the write pins alone.
+     - No failing case. Each reader looks in the cycle after the capture, as before, and by case 1 a later look would see the same word.
+     - ``test=ecc`` (read-out errors of victims), ``test=bist`` (a run that must pass, then traffic), ``test=reset``.
+   * - 3
+     - The parallel merge code against the code of the corrected merge. The check flips at most data bit i, where the syndrome equals column i, and the encoder is linear. The code of the corrected merge is then the code of the uncorrected merge, with column i added when bit i lies in a kept byte.
+     - No failing case. This holds for every syndrome, so for no error, a single error in a kept byte, in a written byte or in a check bit, and for every enable pattern. A double error gives an even syndrome that matches no column, and the write is blocked anyway.
+     - Assertion ``merge_code`` in every run. ``test=ecc``, merges into words with errors (new), which fails when the correction is dropped, taken for written bytes as well, or taken for check-bit errors.
+   * - 4
+     - A merge at E finds a double error in a Speculative line, with a second merge into the same word right behind it.
+     - No failing case. ``e_write`` stays low, nothing is written, both merges are answered Uncorrectable and ``ckpt_error`` rises until a rollback. No bench case merged into a word with an error before this review, so ``merge_code`` had only ever compared zero syndromes.
+     - ``test=ecc``, merges into words with errors (new).
+   * - 5
+     - The M-stage store code no longer shares the merge encoder. The old mux chose the merged word whenever a merge was at E, even one blocked by a double error, and a store at M in that cycle would then have written it.
+     - No failing case. A store at M never meets a merge at E, because X skips the two cycles behind a merging store and the engine serves with X to E empty.
+     - Assertion ``one_data_command`` in every run.
+   * - 6
+     - ``start`` and ``apply`` in every path of the checkpoint controller: request while idle, the start edge with an error, conversion in the drain, early commit with a parked miss, the drop rule on a rollback, ``ckpt_req`` held after ``ckpt_ack``, BIST closing the ports and ``rst_n`` in mid-operation.
+     - No failing case. ``start`` needs ``draining`` low and ``apply`` needs it high, so they are never high together. With ``start`` low, ``commit_error`` reduces to the drain term and the apply terms equal ``rollback_effective``. Every register of the controller is reset by ``rst_n``.
+     - Assertion ``apply_terms`` in every run. ``test=review`` (DR-1, DR-4), ``test=models`` (error before an early commit, rollback at 16 offsets), ``test=ecc`` (second review case 3), ``test=random``.
+   * - 7
+     - Each bank copy drives bank k + j * PIPELINES of pipeline k, as ``state_clk`` and ``bank_busy`` do. The line-state gate is open at the edge that applies the pulse, because ``ckpt_busy`` is high in the cycle before.
+     - No failing case. Assertion ``bank_copies`` compares registers loaded from the same term, so the RTL can't make it fail. It only has weight on a netlist, and a wrong bank index would not show in it.
+     - Rollback and commit checks of the reference model in ``test=review``, ``test=models`` and ``test=random``.
+   * - 8
+     - ``want_next`` in each of the 22 states against the old decode of ``state_next``: the exits of RESERVE (slot, drop rule, park), COPY_WAIT and COPY_HOLD, CHOOSE, READOUT, DRAIN, FILL and FAIL_NEXT, and 1 or 0 in the states that always or never hold the bank. The unused state codes give 0 in both.
+     - No failing case. ``active`` and ``state`` load from ``state_next`` at the same edges and reset together, so the flop equals the old decode in every declared state. After an upset into an unused code the old decode was high for that cycle and the flop is not, and both return to IDLE at the next edge. No input reaches those codes.
+     - Assertions ``want_decode`` and ``active_decode`` in every run. The sign-off coverage check reaches every arm of the new decode.
+   * - 9
+     - The plan's weakness list says a commit reaches about a thousand state flops, while the new checkpoint text gives 384 flops in each of four banks.
+     - Fixed in the plan, which now gives about 1,500 flops, 384 a bank.
+     - Reading only.
+   * - 10
+     - The plan places each apply copy beside the flops it drives, but nothing in the flow places them, and no netlist of the changed RTL was built in this review.
+     - Open, low. On route-12 the placer put the copies of pipeline 0's banks about 300 um from the median of their line-state flops and those of pipeline 1's banks 450 um to 640 um from theirs, since their common input comes from the centre. Their paths meet setup in sign-off's reading (run signoff-4), but nothing holds the copies near their banks. A placement region for each copy would.
+     - Placement of route-12, read from its DEF.
+   * - 11
+     - In scan capture the data and code capture flops now load the macro outputs at every capture edge, where a pattern could hold them through the old enable. With the macros outside the scan model those loads are unknown. Clock power of these 640 flops also rises while their pipeline is clocked.
+     - Open, low. Neither was measured. The sign-off fault and power checks were not run in this review.
+     - Not checked.

@@ -837,7 +837,7 @@ The first list follows from reasoning about the plan. The second comes from the 
 - The hit latency has no cycle to spare. Any stage added between the port queue and the output register breaks the limit.
 - The X-stage path runs from the port queue in the west zone through the arbiter to the tag macro of the far bank column, about 2 mm, and loses up to 0.6 ns of its budget to the macro clock advance.
 - Root-gate enables come from flops beside the port registers and have to reach gates spread along the trunk within most of a cycle.
-- A commit or rollback reaches about a thousand state flops across the die in one cycle. Each bank has its own copy of the apply register, so the fan-out stays local, but the copies' common inputs still cross the spine within a cycle.
+- A commit or rollback reaches about 1,500 state flops across the die in one cycle (384 a bank). Each bank has its own copy of the apply register, so the fan-out stays local, but the copies' common inputs still cross the spine within a cycle.
 - The north edge has about three Metal2 tracks a pin in the centre gap.
 - The bank street's routing capacity is about twice its demand only if the channel between the data and code macros is used as well as TopMetal1.
 - If a miss parks during a commit drain and the victim buffer commits early, a later error in that drain can't be rolled back, and ``ckpt_lost`` calls for a restart.

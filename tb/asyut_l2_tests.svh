@@ -1267,6 +1267,80 @@
     passed(name);
   endtask
 
+  // MERGES INTO A WORD WITH AN ERROR
+  // Full-word stores put the flip into the line of way 0, then two sub-word
+  // stores merge into that word of both lines back to back. The first merge
+  // finds the error. Its code is encoded beside the check, so a wrong code
+  // shows as a second error at the next merge or at the loads after it.
+  task automatic case_merge_error(input int target, input int set, input int first_bit, input int second_bit,
+                                  input bit double, input logic [7:0] first_enables, input logic [7:0] second_enables);
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [31:0] addresses[$];
+    int ids[$];
+    int id;
+    int failed;
+    logic [1:0] status;
+    logic [63:0] data;
+    string name;
+    name = $sformatf("merge, %s bit %0d%s, enables %h then %h", choose(target == INJECT_DATA, "data", "code"),
+                     first_bit, choose(double, " and more", ""), first_enables, second_enables);
+    a = word_address(90, set, ECC_BANK, 4);
+    b = word_address(91, set, ECC_BANK, 4);
+    addresses = '{a, b};
+    load_expect(0, a);
+    load_expect(0, b);
+    clear_errors();
+    arm(target, 0, first_bit, second_bit, double);
+    store(3, a, random_word(), 8'hFF);
+    store(3, b, random_word(), 8'hFF);
+    expect_injected(name);
+
+    foreach (addresses[i]) begin
+      issue(1, 1, addresses[i], random_word(), first_enables, 0, id);
+      expect_outcome(1, double, 0, 0);
+      ids.push_back(id);
+      issue(1, 1, addresses[i], random_word(), second_enables, 0, id);
+      expect_outcome(1, double, 0, 0);
+      ids.push_back(id);
+    end
+    failed = 0;
+    foreach (ids[i]) begin
+      wait_answer(ids[i]);
+      failed += answer_status[ids[i]] == 2'd1;
+    end
+
+    if (!double) begin
+      load_expect(2, a);
+      load_expect(2, b);
+      expect_counts(1, 0, name);
+      expect_log(0, 0, 0, set, addresses, name);
+      expect_flags(0, 0, name);
+    end else begin
+      if (failed != 2 || answer_status[ids[0]] != answer_status[ids[1]])
+        fail($sformatf("%s: %0d Uncorrectable merges, the two into the bad word expected", name, failed));
+      load_outcome(2, answer_status[ids[0]] == 2'd1 ? a : b, 1, status, data);
+      expect_counts(0, 3, name);
+      expect_log(0, 0, 0, set, addresses, name);
+      expect_flags(1, 0, name);
+      rollback();
+      expect_flags(0, 0, {name, " after rollback"});
+      load_expect(2, a);
+      load_expect(2, b);
+    end
+    passed("merge into a word with an error");
+  endtask
+
+  task automatic merge_errors();
+    case_merge_error(INJECT_DATA, 18, 3, 0, 0, 8'h02, 8'h24);
+    case_merge_error(INJECT_DATA, 19, 12, 0, 0, 8'h02, 8'h81);
+    case_merge_error(INJECT_DATA, 20, 50, 0, 0, 8'h02, 8'h18);
+    case_merge_error(INJECT_DATA, 21, 45, 0, 0, 8'h81, 8'h20);
+    case_merge_error(INJECT_CODE, 22, 2, 0, 0, 8'h02, 8'h10);
+    case_merge_error(INJECT_CODE, 23, 9, 0, 0, 8'h10, 8'h03);
+    case_merge_error(INJECT_DATA, 24, 3, 17, 1, 8'h02, 8'h40);
+  endtask
+
   task automatic test_ecc();
     watchdog_cycles = 30000;
     case_single_word(INJECT_DATA, 0, 1, 9);
@@ -1290,6 +1364,8 @@
     case_victim_error(17, 1, 1);
     for (int bank = 0; bank < 4; bank++)
       case_injection_target(bank, 20 + bank);
+    watchdog_cycles = cycle + 20000;
+    merge_errors();
   endtask
 
 
