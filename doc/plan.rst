@@ -567,7 +567,7 @@ Macro clock pins are tapped as near as the tree allows to 0.5 ns ahead of their 
 
 In the flow, the tree builder drives the trunk from the north pin to the root gates, which are placed at the centre of the core, and builds the trees below them with at most eight loads a net. The macros' clock pins are taken off their gated nets before the tree is built. Afterwards each macro gets a buffer of its own beside its clock pin, fed from the level of its gate's tree that comes nearest the advance. Placement estimates and extraction differ on these short branches, so the advance is set on the estimates and measured after routing (runs route-1 and measure-2).
 
-No register is clocked early. Up to route-9 the flow advanced the few registers that launched the paths still failing after the tree (the miss engines' state, the capture flops and the apply register), which broke sign-off's port skew limit. The RTL now keeps those paths short (runs/route-9.rst), and the tree meets setup without it.
+Sign-off holds every register that a block port reaches within 0.5 ns of those registers' mean latency, and the heads and tails of the scan chains are among them wherever the stitch puts them. After the macro clocks, each such register more than 0.35 ns from the mean is moved to the net of its own gated tree whose driver comes nearest the mean (run route-13). No register is clocked early. Up to route-9 the flow advanced the few registers that launched the paths still failing after the tree (the miss engines' state, the capture flops and the apply register), which broke sign-off's port skew limit. The RTL now keeps those paths short (runs/route-9.rst), and the tree meets setup without it.
 
 ``cfg_clk`` reaches the control registers through the clock mux and a short tree of its own, while ``clk`` reaches its registers through the trunk and the root gates. The two clocks are timed together, so delay cells between the ``cfg_clk`` pin and the mux bring the control registers to the core registers' mean latency. In scan mode the mux takes ``clk`` from a leaf of the core tree, which is late enough without them (run route-4).
 

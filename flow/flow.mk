@@ -112,7 +112,7 @@ place: floorplan
 
 # CLOCK TREE
 CTS_INPUTS := $(STAMP_DIR)/place flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/macro_clock.tcl flow/root_gates.tcl flow/port_buffers.tcl \
-	flow/clock_balance.tcl flow/platform/rc.tcl $(CONSTRAINTS)
+	flow/clock_balance.tcl flow/port_skew.tcl flow/platform/rc.tcl $(CONSTRAINTS)
 
 cts: place
 	@if $(STAMP) fresh $(STAMP_DIR)/cts --output $(RESULTS)/4_cts.def $(CTS_INPUTS); then \

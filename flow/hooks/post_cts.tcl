@@ -1,6 +1,7 @@
 source $::env(PROJECT_ROOT)/flow/macro_clock.tcl
 source $::env(PROJECT_ROOT)/flow/port_buffers.tcl
 source $::env(PROJECT_ROOT)/flow/clock_balance.tcl
+source $::env(PROJECT_ROOT)/flow/port_skew.tcl
 
 # CONSTRAINTS AFTER THE TREE
 set ::clock_tree_built 1
@@ -18,6 +19,9 @@ attach_macro_clocks
 detailed_placement
 tune_macro_clocks 6
 report_macro_clocks
+
+# PORT REGISTERS
+balance_port_registers clk 0.35
 
 # REPAIR
 buffer_bare_inputs
