@@ -316,3 +316,21 @@ proc nearest_child {net inst} {
   }
   return $best
 }
+
+# A macro's buffer may hang on a net whose tree buffer is small and loaded, which costs up to 0.5 ns of
+# its advance in a slow edge. Such drivers are raised to the eight-times size of their kind.
+proc strengthen_macro_sources {} {
+  set block [ord::get_db_block]
+  set swaps 0
+  foreach entry $::macro_clock_buffers {
+    set buffer [$block findInst [lindex $entry 1]]
+    set driver [[output_iterm [[$buffer findITerm A] getNet]] getInst]
+    set master [[$driver getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_([124])$} $master -> kind size]} {
+      $driver swapMaster [[ord::get_db] findMaster sg13g2_${kind}_8]
+      incr swaps
+      puts "macro clocks: [$driver getName] raised from $master to sg13g2_${kind}_8"
+    }
+  }
+  puts "macro clocks: $swaps source drivers raised"
+}

@@ -18,6 +18,9 @@ detailed_placement
 attach_macro_clocks
 detailed_placement
 tune_macro_clocks 6
+strengthen_macro_sources
+detailed_placement
+estimate_parasitics -placement
 report_macro_clocks
 
 # PORT REGISTERS
