@@ -119,7 +119,7 @@ A second reading of the plan against the requirements gave six more cases. They 
 Third review
 ------------
 
-The RTL was changed after the freeze to shorten four long paths. The data and code capture flops load at every edge, the miss engine decodes ``want_next`` from its present state and keeps ``active`` in a flop, the merged word's code is encoded beside the check, and each bank takes its own copy of the apply registers. A third reading of the plan and the changed RTL worked the cases below through each change. They were found by reasoning, and only the merge cases were then written as a bench test. No case gives a response, a line state or a checkpoint outcome that differs from the frozen RTL's. The findings are the gaps in the checks and in the plan's claims.
+The RTL was changed after the freeze to shorten four long paths. The data and code capture flops load at every edge, the miss engine decodes ``want_next`` from its present state and keeps ``active`` in a flop, the merged word's code is encoded beside the check, and each bank takes its own copy of the apply registers. A third reading of the plan and the changed RTL worked the cases below through each change. They were found by reasoning, and only the merge cases were then written as a bench test. No case gives a response, a line state or a checkpoint outcome that differs from the frozen RTL's. The findings are the gaps in the checks and in the plan's claims. The later power change, which puts the stage registers, the miss queues and the port request queues behind leaf gates of their own (``asyut_clock_gate``), was read as well, in cases 12 to 21.
 
 .. list-table::
    :header-rows: 1
@@ -173,3 +173,43 @@ The RTL was changed after the freeze to shorten four long paths. The data and co
      - In scan capture the data and code capture flops now load the macro outputs at every capture edge, where a pattern could hold them through the old enable. With the macros outside the scan model those loads are unknown. Clock power of these 640 flops also rises while their pipeline is clocked.
      - Open, low. Neither was measured. The sign-off fault and power checks were not run in this review.
      - Not checked.
+   * - 12
+     - The X, T, M and D request registers and the response register of each pipeline load on the edge of a gate opened by ``req_valid``, ``x_valid``, ``a_valid``, ``m_valid`` and ``d_valid``, which are exactly their old load enables. Back-to-back requests, a request in the cycle a stage empties, a request served by the engine (``serve_valid`` is part of ``a_valid``) and a merge at E reading ``d_request`` were worked through.
+     - No failing case. Each group moved whole behind its gate, none of these registers has a reset, and every reader qualifies them with the valid bit of their stage. A scratch copy whose M gate left out ``serve_valid`` failed ``test=reset`` and ``test=review``.
+     - Response and load data checks in every run. ``test=full_load``, ``test=review`` and ``test=models``.
+   * - 13
+     - Every register of the miss queue (valid, parked, age and block matrices, entries) sits behind a gate opened by ``enqueue_valid``, any ``queue_busy`` or reset. Take, park and dequeue name an entry that the engine picked, which stays valid until its dequeue, and ``slot_busy`` is the OR of the valid bits, so the gate is open at every such edge, including the dequeue of the last entry.
+     - No failing case.
+     - ``test=review`` (parked misses, DR-1), ``test=models`` and ``test=random``.
+   * - 14
+     - The port queue's five groups. The first entry loads at ``shift`` or ``load_first``, as the old two branches did, the data groups add ``req_write`` as the old inner condition did, and the second entry loads at ``load_second``. ``entry_valid`` changes only with ``accept`` or ``take``, because entry 1 is valid only with entry 0. ``next_seq`` keeps its own ``accept`` condition, and ``outstanding_next`` equals ``outstanding`` at an edge opened by ``take`` alone.
+     - No failing case. No register of a group loads under a condition other than its old one. A scratch copy whose first-entry data gate lacks ``shift`` failed ``test=review`` on load data.
+     - Response order and sequence checks in every run. ``test=random`` for a full queue with stores in both entries.
+   * - 15
+     - The ready register stays on ``clk``. A delivery takes a port from eight unanswered requests to seven with no request, take or delivery in the next cycle. The bound ignores the delivery in its own cycle, so ready rises one edge later with no event to open a gate.
+     - No failing case. On the count gate, ready would never rise after reset, because no request can open the gate while ready is low. A scratch copy of the RTL with that change hung in ``test=full_load``, ``test=review`` and ``test=random``.
+     - Watchdog in every run. The rise one edge after the delivery is not checked.
+   * - 16
+     - Reset of the gated groups. The count group and the miss queue take ``rst_n`` on their asynchronous pins, so they reset with their gate closed or the clock stopped, and the root gates above them are open in reset. The synchronized reset changes just after a ``clk`` edge, while the gate's latch is closed. In scan mode the tester drives the reset straight.
+     - No failing case. The reset term in the two enables serves only a simulator that gives the reset no falling edge. Removing it from either gate left ``test=reset`` and ``test=review`` passing on a scratch copy, because the simulator starts every register at 0, which is its reset value. It is a listed weakness that no run checks it.
+     - ``test=reset`` (``rst_n`` in mid-traffic, at minimum length and in scan mode). Run netsim-5 (no control output unknown after reset on route-12's netlist).
+   * - 17
+     - A checkpoint drain and apply, and a BIST run. The drain waits on ``outstanding`` and on ``bank_busy``, which reads the gated registers only through the stage valid bits and ``queue_busy``. Apply reaches the line state on ``state_clk``, which did not change. BIST closes the ports and drives the macros on their own pins, so the stage gates stay closed, and its compare reads the capture flops on the pipeline clock.
+     - No failing case.
+     - ``test=review``, ``test=models``, ``test=bist``.
+   * - 18
+     - Scan. The RTL ties the gates' test enables to 0, and the scan swap moves every gate test enable driven by a tie cell or by nothing to ``scan_en``. With ``scan_mode`` opening the root gates and ``scan_en`` at 1, every flop behind a leaf gate shifts. In capture the leaf gates follow their functional enables, as the RTL does.
+     - No failing case. No RTL run can show it, since the test enables are tied there.
+     - Run netsim-5 (eight chains of 1,946 flops flushed on route-12's netlist) and the equivalence proof with ``scan_en`` held.
+   * - 19
+     - Enable timing. The plan says the kit's gate needs the enable for edge N from a flop loaded at edge N-1, and still says that synthesis infers the leaf gates. The new gates take enables from paths within the cycle: ``a_valid`` after the tag check, queue compare and line state at M (the path that the margins name as the tightest into ``A_MEN``), ``t_join`` into the queue gate, ``deliver`` after the response return trip, and the core request pins through ``accept`` into the port gates. Each ends at the gate's enable pin, whose setup the kit's Liberty times against a clock that arrives earlier than at the gate's flops.
+     - Fixed in the plan, whose Clock tree and gating section now gives the rule for these leaf gates and names the four paths. Sign-off times each enable pin with every other path.
+     - Sign-off's timing of route-14 (run signoff-5).
+   * - 20
+     - The plan says the ready register gets a leaf gate, and its list of ungated flops omits it. The RTL keeps the four ready registers on ``clk`` (case 15).
+     - Fixed in the plan, which now names the ready registers among the ungated flops. The four flops leave the ungated share well under 10%.
+     - Reading only.
+   * - 21
+     - Glitches. The latch is open while the clock is low and the output is the clock ANDed with the latch, so an enable that settles in the low phase or moves in the high phase gives no pulse. The bench's model of the cell does the same.
+     - No failing case.
+     - Reading only.

@@ -559,9 +559,9 @@ The kit's clock gate (``sg13g2_slgcp_1``) latches its enable while the clock is 
 - ``ckpt_busy``,
 - ``bist_active``.
 
-The enable flops sit beside the port registers, at their clock latency, and their outputs have most of a cycle to reach the root gates. The request queue, ready register and outstanding counter of each port are on the ungated ``clk`` with enables, so they get leaf gates, and a port's response buffer and output register are behind ``port_clk[p]``. A bank with no request enables no macro.
+The enable flops sit beside the port registers, at their clock latency, and their outputs have most of a cycle to reach the root gates. Each port's request queue and outstanding counter sit behind leaf gates of their own, opened only by the events that load them, and a port's response buffer and output register are behind ``port_clk[p]``. The ready register stays on ``clk``, because it can change in the cycle after a delivery with no event of its own. A bank with no request enables no macro.
 
-Synthesis infers leaf gates for register groups with enables. Only the gate-enable flops, the reset synchronizers, the checkpoint controller's state and the TAP stay ungated, which must be under 10% of the flops (the specification asks for at least 90% behind gates). The test enable of the root gates is ``scan_mode``, and that of the leaf gates is ``scan_en``. The leaf gates thus open for shifting, and in capture their registers load only when enabled, as in the RTL.
+Synthesis infers leaf gates for register groups with enables, and the RTL instantiates leaf gates for the pipeline stage registers, the miss queues and the port queues (runs/power-1.rst). The enables of these leaf gates are formed within the cycle, unlike the root gates' enable flops, so each is a timed path into the gate's own enable pin, whose clock arrives earlier than at the gate's flops. The longest are ``a_valid`` after the tag check at M into the M-stage gate, ``t_join`` into the queue gate, ``deliver`` into the port's count gate and the core request pins through ``accept`` into the port gates. Sign-off times them with every other path. Only the gate-enable flops, the ports' ready registers, the reset synchronizers, the checkpoint controller's state and the TAP stay ungated, which must be under 10% of the flops (the specification asks for at least 90% behind gates). The test enable of the root gates is ``scan_mode``, and that of the leaf gates is ``scan_en``. The leaf gates thus open for shifting, and in capture their registers load only when enabled, as in the RTL.
 
 Macro clock pins are tapped as near as the tree allows to 0.5 ns ahead of their bank's flops at the slow corner. That gives the read more room and cuts the hold fix on the macro inputs. The margins of Sizes and margins take the advance as measured, from none to 0.6 ns. ``A_BIST_CLK`` is on the same net as ``A_CLK``.
 
