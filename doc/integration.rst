@@ -1,9 +1,9 @@
 Asyut-L2 integration notes
 ==========================
 
-Asyut-L2 is the 32 KB shared L2 cache of the quad-core controller, delivered as one flat hard block, ``asyut_l2``, in IHP SG13G2 at 125 MHz. It holds 21 SRAM macros and 122,780 standard cells (15,648 flops) in the final netlist of run route-12, the closed layout. The outline is fixed at 3070.08 um by 1927.8 um (5.92 mm2), with the core rows starting 10.08 um inside the west edge and 15.12 um above the south edge.
+Asyut-L2 is the 32 KB shared L2 cache of the quad-core controller, delivered as one flat hard block, ``asyut_l2``, in IHP SG13G2 at 125 MHz. It holds 21 SRAM macros and 122,780 standard cells (15,648 flops) in the final netlist of run route-12. The closed layout is that of route-14, which has route-12's floorplan, pins, taps and grid and differs from it only in its clock tree and wiring, so the floorplan and supply tables below hold for both. The outline is fixed at 3070.08 um by 1927.8 um (5.92 mm2), with the core rows starting 10.08 um inside the west edge and 15.12 um above the south edge.
 
-These notes give what the chip needs to place, feed, clock, reset and test the block. Ports, registers and the behaviour at the ports are specified in the interface specification, and the structure behind them in the plan. Every figure below names the run that made it. Runs measure-12, measure-13 and netsim-5 were made on route-12's layout and netlist. Older runs are named where their tables are kept.
+These notes give what the chip needs to place, feed, clock, reset and test the block. Ports, registers and the behaviour at the ports are specified in the interface specification, and the structure behind them in the plan. Every figure below names the run that made it. Runs measure-12, measure-13 and netsim-5 were made on route-12's layout and netlist, and run measure-14 on route-14's. Older runs are named where their tables are kept.
 
 Placement and pins
 ------------------
@@ -153,7 +153,7 @@ In scan mode the block's ``cfg_clk`` flops are clocked from ``clk`` through an i
 
 The insertion delay from each clock pin to the block's register clock pins is given below for the slow and fast corners. It is the tree's own delay, without the 5% derates and with nominal extraction, whereas sign-off scales the capacitance by 1.12 at the slow corner and 0.88 at the fast corner. The chip's tree builder should balance against the mean.
 
-.. list-table:: Insertion delay to the register clock pins, minimum, mean and maximum in ns (measure-13, on route-12)
+.. list-table:: Insertion delay to the register clock pins, minimum, mean and maximum in ns (measure-14, on route-14)
    :header-rows: 1
 
    * - Clock
@@ -162,18 +162,18 @@ The insertion delay from each clock pin to the block's register clock pins is gi
      - Fast (1.32 V, -40 C)
    * - ``clk``
      - 15,473
-     - 1.871, 1.992, 2.487
-     - 0.855, 0.912, 1.116
+     - 1.896, 2.010, 2.304
+     - 0.869, 0.925, 1.083
    * - ``cfg_clk``
      - 98
-     - 2.196, 2.201, 2.204
-     - 0.949, 0.952, 0.955
+     - 2.193, 2.196, 2.200
+     - 0.948, 0.950, 0.953
    * - ``jtag_tck``
      - 77
-     - 0.505, 0.517, 0.523
-     - 0.224, 0.237, 0.240
+     - 0.505, 0.516, 0.521
+     - 0.226, 0.236, 0.240
 
-Inside the block the mean ``cfg_clk`` register is 0.21 ns later than the mean ``clk`` register at the slow corner and 0.04 ns later at the fast corner. Sign-off times these paths with the clocks aligned at the pins. The typical corner was not measured on route-12. The interface models of run handoff-1 (scanfix-1's layout) give the typical figures, listed with the hand-off views below.
+Inside the block the mean ``cfg_clk`` register is 0.19 ns later than the mean ``clk`` register at the slow corner and 0.03 ns later at the fast corner. Sign-off times these paths with the clocks aligned at the pins. The typical corner was not measured on route-14. The interface models of run handoff-1 (scanfix-1's layout) give the typical figures, listed with the hand-off views below.
 
 Port budgets
 ------------
@@ -295,7 +295,7 @@ The block was closed and signed off under these assumptions, which the chip's ti
 Hand-off views
 --------------
 
-The views of route-12 have not yet been built for these notes. The tables in this section are from run handoff-1, on the layout of scanfix-1, and the text names run handoff-2 where it was made on route-6. Outline and pin count in the LEF of handoff-1 are those of route-12.
+Run handoff-4 built every view again with ``make handoff`` from the layout of route-14, the closed layout. Its corner sessions read a worst setup slack of +0.157 ns at the slow corner (+1.938 ns typical, +2.624 ns fast) and a worst hold slack of +0.043 ns at the fast corner, and both the pin check (1,086 ports agree in the netlist, the LEF and the three Liberty views) and its fault case passed. The tables in this section are still those of run handoff-1, on the layout of scanfix-1, and the text names run handoff-2 where it was made on route-6. Outline and pin count in the LEF of handoff-1 are those of route-14. The clock tables of the models were not read again from handoff-4.
 
 ``make handoff`` builds the views once the flow has reached its final layout, and checks them. ``make handoff-views`` writes them from the routed layout in the flow's results alone and never starts a flow stage. Each view is written again only when the content of its inputs changes. The views go to ``build/asyut_l2/VARIANT/handoff/``, and the router runs each step with four threads.
 
@@ -434,7 +434,7 @@ Open points
 
 These points are open or unchecked:
 
-- The hand-off views, the interface models and their clock tables have not been rebuilt from route-12. The models' insertion delays (handoff-1, scanfix-1) differ from route-12's measured ones by up to 0.5 ns, so the chip must take route-12's views once they are built.
+- The hand-off views were rebuilt from route-14 (run handoff-4), but the tables of this section still come from handoff-1 on scanfix-1's layout. Their insertion delays differ from route-14's measured ones (measure-14) by up to 0.5 ns, so the chip must take the views of handoff-4, not these tables.
 - Path exceptions with ``-through`` or ``-to`` are left out of the models, which may then be too tight. In this block those are the bounds and hold exceptions between ``jtag_tck`` and ``clk``.
 - The hand-off check compares names and directions only. Pin positions and the LEF against the GDS are not compared, and the models' figures were compared with the block's own timing only for the two ports above.
 - Whether the chip's grid lands vias on the TopMetal1 taps, which lie under the TopMetal1 obstruction, has not been tried.

@@ -563,7 +563,7 @@ The enable flops sit beside the port registers, at their clock latency, and thei
 
 Synthesis infers leaf gates for register groups with enables, and the RTL instantiates leaf gates for the pipeline stage registers, the miss queues and the port queues (runs/power-1.rst). The enables of these leaf gates are formed within the cycle, unlike the root gates' enable flops, so each is a timed path into the gate's own enable pin, whose clock arrives earlier than at the gate's flops. The longest are ``a_valid`` after the tag check at M into the M-stage gate, ``t_join`` into the queue gate, ``deliver`` into the port's count gate and the core request pins through ``accept`` into the port gates. Sign-off times them with every other path. Only the gate-enable flops, the ports' ready registers, the reset synchronizers, the checkpoint controller's state and the TAP stay ungated, which must be under 10% of the flops (the specification asks for at least 90% behind gates). The test enable of the root gates is ``scan_mode``, and that of the leaf gates is ``scan_en``. The leaf gates thus open for shifting, and in capture their registers load only when enabled, as in the RTL.
 
-Macro clock pins are tapped as near as the tree allows to 0.5 ns ahead of their bank's flops at the slow corner. That gives the read more room and cuts the hold fix on the macro inputs. The margins of Sizes and margins take the advance as measured, from none to 0.6 ns. ``A_BIST_CLK`` is on the same net as ``A_CLK``.
+Macro clock pins are tapped as near as the tree allows to 0.5 ns ahead of their bank's flops at the slow corner. That gives the read more room and cuts the hold fix on the macro inputs. The margins of Sizes and margins take the advance as measured, 0.19 ns to 0.62 ns on route-14. ``A_BIST_CLK`` is on the same net as ``A_CLK``.
 
 In the flow, the tree builder drives the trunk from the north pin to the root gates, which are placed at the centre of the core, and builds the trees below them with at most eight loads a net. The macros' clock pins are taken off their gated nets before the tree is built. Afterwards each macro gets a buffer of its own beside its clock pin, fed from the level of its gate's tree that comes nearest the advance. Placement estimates and extraction differ on these short branches, so the advance is set on the estimates and measured after routing (runs route-1 and measure-2).
 
@@ -687,20 +687,20 @@ The worst setup path is the 512x64 read into its capture flop. The kit's slow Li
 
    period                                         8.00 ns
    setup uncertainty                             -0.25 ns
-   macro clock advance, least measured            -0.00 ns (0.004 ns late, route-12)
+   macro clock advance, least measured           +0.19 ns (route-14)
    derate on the divergent clock branches        -0.10 ns (estimate, 5% of about 1 ns each side)
-   available                                      7.65 ns
+   available                                      7.84 ns
 
    read, 6.47 ns x 1.05 late derate               6.79 ns
    wire from pin to flop                          0.05 ns (estimate)
    setup of sg13g2_sdfrbp_1                       0.35 ns
    needed                                         7.19 ns
 
-   margin                                         0.46 ns (0.75 ns at the mean advance of 0.29 ns)
+   margin                                         0.65 ns (0.46 ns with no advance)
 
-The plan first counted on an advance of 0.5 ns at every macro. The tree delivers less. Each macro's clock is taken from the level of its gate's tree nearest the target, and the gated trees are too shallow to give 0.5 ns ahead of their own flops. On route-12 the macros ran 0.00 ns to 0.60 ns ahead of the flops behind the same gate at the slow corner, 0.29 ns on average (run measure-13). The margin above is therefore taken with no advance at all. It holds because the capture flops take the macro outputs with no logic between, so the advance is a bonus and not a need. The 512x16 reads in 6.31 ns and the 64x64 in 5.22 ns, and their capture paths have more margin.
+The plan first counted on an advance of 0.5 ns at every macro. The tree delivers less. Each macro's clock is taken from the level of its gate's tree nearest the target, and the gated trees are too shallow to give 0.5 ns ahead of their own flops. On route-14 the macros ran 0.19 ns to 0.62 ns ahead of the flops behind the same gate at the slow corner, 0.35 ns on average (run measure-14). On route-12, before the tree buffers that feed the macros' own buffers were raised in size, they ran from 0.004 ns behind to 0.60 ns ahead (run measure-13). The margin above is taken with the least measured advance. It would hold with none, because the capture flops take the macro outputs with no logic between. The 512x16 reads in 6.31 ns and the 64x64 in 5.22 ns, and their capture paths have more margin.
 
-The advance is taken off the paths into the macro inputs, so these are budgeted with the largest measured advance. The tightest of those is the M-stage path into ``A_MEN`` of the hit way's macros, whose setup is about 0.46 ns, which leaves 8.00 - 0.25 - 0.60 - 0.46 = 6.69 ns for the compare and the route across the street. The X-stage path through the crossbar into the tag macro has the same budget over a longer route.
+The advance is taken off the paths into the macro inputs, so these are budgeted with the largest measured advance. The tightest of those is the M-stage path into ``A_MEN`` of the hit way's macros, whose setup is about 0.46 ns, which leaves 8.00 - 0.25 - 0.62 - 0.46 = 6.67 ns for the compare and the route across the street. The X-stage path through the crossbar into the tag macro has the same budget over a longer route.
 
 Hold at the macro inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -710,16 +710,16 @@ The macros' inputs have a negative setup and a long hold. At the slow corner, fo
                                           A_DIN, A_BM    A_ADDR
    macro hold                               1.02 ns       0.85 ns
    hold uncertainty                        +0.05 ns      +0.05 ns
-   macro clock advance, least measured     -0.00 ns      -0.00 ns (route-12)
+   macro clock advance, least measured     -0.19 ns      -0.19 ns (route-14)
    derate on the divergent branches        +0.10 ns      +0.10 ns (estimate)
-   least delay needed from the launch      1.17 ns       1.00 ns
+   least delay needed from the launch      0.98 ns       0.81 ns
 
    clock-to-output of sg13g2_sdfrbp_1,
    0.43 ns x 0.95 early derate              0.41 ns       0.41 ns
 
-   delay to add at each pin                 0.76 ns       0.59 ns (0.47 ns and 0.30 ns at the mean advance of 0.29 ns)
+   delay to add at each pin                 0.57 ns       0.40 ns (0.41 ns and 0.24 ns at the mean advance of 0.35 ns)
 
-About 1,900 data and mask inputs (448 a bank and 128 on the victim buffer) need this fix, which the hold repair after routing makes at each corner. With the measured advance it takes about twice the delay a pin that the planned 0.5 ns would have needed (estimate). At the fast corner the macro hold is about 0.40 ns and the measured advance 0.02 ns to 0.29 ns (mean 0.12 ns, run measure-13), so a shortfall of up to 0.4 ns a pin remains for the repair. Sign-off's hold check on route-12 is the proof that the repair covered both corners.
+About 1,900 data and mask inputs (448 a bank and 128 on the victim buffer) need this fix, which the hold repair after routing makes at each corner. With the measured advance it takes up to twice the delay a pin that the planned 0.5 ns would have needed (estimate). At the fast corner the macro hold is about 0.40 ns and the measured advance 0.09 ns to 0.31 ns (mean 0.15 ns, run measure-14), so a shortfall of up to 0.3 ns a pin remains for the repair. Sign-off's hold check on route-14 (run signoff-5) is the proof that the repair covered both corners.
 
 IR budget
 ~~~~~~~~~
@@ -846,9 +846,9 @@ The first list follows from reasoning about the plan. The second comes from the 
 
 From the routed runs:
 
-- The macro clock advance came out at 0.17 ns to 0.43 ns at the slow corner (run measure-2), and at 0.00 ns to 0.60 ns, 0.29 ns on average, on route-12 (run measure-13), not 0.5 ns. The gated trees are too shallow to give more, and placement estimates and extraction disagree on the macros' short clock branches. The margins are derived with the measured figures, and the read path no longer needs the advance.
+- The macro clock advance came out at 0.17 ns to 0.43 ns at the slow corner (run measure-2), and at 0.19 ns to 0.62 ns, 0.35 ns on average, on route-14 (run measure-14), not 0.5 ns. The gated trees are too shallow to give more, and placement estimates and extraction disagree on the macros' short clock branches. The margins are derived with the measured figures, and the read path no longer needs the advance.
 - The ``test=reset`` run failed on the routed netlist of runs signoff-1 and signoff-2, where the scan swap tied the inferred leaf gates' test enable to ``scan_mode``. Their registers then loaded on every edge in scan mode where the RTL's hold. From route-5 on the leaf gates take ``scan_en``, the run passes, and the final netlist is proved equal to the RTL with only ``scan_en`` held.
 - The project's routed check read hold misses of up to 0.36 ns on paths that sign-off read as met (runs route-4 and timing-3), because it timed the layout without its wire parasitics. From route-5 on it times the extracted wires and agrees with the router's repair loop.
 - The early launch took some miss engine state registers and the checkpoint apply register more than 0.5 ns ahead of the mean register latency, which broke the port skew limit (run timing-4). Through ``scan_en``, then free in the functional mode, nearly every register counted as a port register. The functional mode now holds ``scan_en`` at 0, and the reworked RTL needs no early launch (runs/route-9.rst).
-- The ``clk`` skew over all registers is 0.62 ns at the slow corner on route-12 (run measure-13), against 0.42 ns in measure-2. The leaf gates of the stages, queues and ports add gated branches whose latency the tree builder balances only coarsely. The largest spread behind one gate is 0.54 ns, behind pipeline 1's root gate.
+- The ``clk`` skew over all registers was 0.62 ns at the slow corner on route-12 (run measure-13), with 0.54 ns behind pipeline 1's root gate alone, where one-times tree buffers drove loaded nets. With those drivers raised it is 0.41 ns on route-14 (run measure-14), against 0.42 ns in measure-2.
 - With two pipelines, one port's traffic takes 78% of the full-load standard-cell power on route-6 (run measure-5), and 68.8% with the leaf gates of the queues and stages on the routed layout of route-12 (run measure-12), against the specification's 40%. The floor is 53% with two pipelines (see Power at partial load). Most of the rest is the victim buffer, the memory interface and the miss engines, whose gates open on any ``bank_busy``, so that they are clocked through every hit.
