@@ -65,8 +65,8 @@ Findings
    * - DR-10
      - 12,000 scan flops alone take 0.76 mm2, so 1.3 mm2 of cells gives 67% starting utilization, not 62%.
      - low
-     - The floorplan script derives the outline from the synthesized area, with the flops counted at their scan size.
-     - CI's floorplan check of starting utilization.
+     - The floorplan script derives the outline from the synthesized area, with the flops counted at their scan size. Since the RTL freeze the outline is fixed at that derivation's result for the frozen netlist, 3070.08 um by 1927.8 um.
+     - CI's floorplan check of the fixed outline and of starting utilization.
    * - DR-11
      - The 64x64's ``VDDARRAY!`` pins span 18.9 um of its height, and a Metal5 grid at a 40 um pitch misses that band about half the time.
      - low
