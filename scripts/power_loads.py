@@ -18,6 +18,18 @@ class MeasureError(Exception):
     pass
 
 
+def finish(lines, failures, title, out_path):
+    for failure in failures:
+        lines.append(f"FAIL {failure}")
+    lines.append(title + (" FAIL" if failures else " PASS"))
+    text = "\n".join(lines) + "\n"
+    sys.stdout.write(text)
+    if out_path:
+        with open(out_path, "w") as out:
+            out.write(text)
+    return 1 if failures else 0
+
+
 def figures(log_path):
     values = {}
     with open(log_path) as log:
@@ -172,15 +184,7 @@ def report(args):
                          + (f", sign-off workload {window_ns} ns" if window_ns else ""))
     else:
         lines.append("No sign-off report with power_mw was found, so the full-load total stands alone.")
-    for failure in failures:
-        lines.append(f"FAIL {failure}")
-    lines.append("POWER LOADS " + ("FAIL" if failures else "PASS"))
-    text = "\n".join(lines) + "\n"
-    sys.stdout.write(text)
-    if args.out:
-        with open(args.out, "w") as out:
-            out.write(text)
-    return 1 if failures else 0
+    return finish(lines, failures, "POWER LOADS", args.out)
 
 
 # BREAKDOWN BY UNIT AND KIND
@@ -585,15 +589,7 @@ def breakdown(args):
         power = read_power(prefix + ".power.json")
         design_groups[name] = dict(power["Groups"], Macro=power["Macro"]["total"])
     lines, failures = breakdown_lines(args, loads, design_groups)
-    for failure in failures:
-        lines.append(f"FAIL {failure}")
-    lines.append("POWER BREAKDOWN " + ("FAIL" if failures else "PASS"))
-    text = "\n".join(lines) + "\n"
-    sys.stdout.write(text)
-    if args.out:
-        with open(args.out, "w") as out:
-            out.write(text)
-    return 1 if failures else 0
+    return finish(lines, failures, "POWER BREAKDOWN", args.out)
 
 
 def main():
