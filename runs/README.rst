@@ -34,6 +34,12 @@ route-5     GDS            -0.289 own  n/a          +0.042 own  not kept   0    
 route-6     GDS            +0.149      0.0          +0.086      356        0      5.81 mm2 core (timing-4, signoff-3)
 route-7     GDS            -0.080 own  n/a          +0.073 own  175        0      5.81 mm2 core
 route-8     GDS            -0.088 own  n/a          +0.071 own  not kept   0      5.81 mm2 core
+route-9     GDS            +0.013      0.0          +0.089      448        0      5.81 mm2 core (clocks-6)
+route-10    GDS            +0.196 own  n/a          +0.097 own  557        0      5.81 mm2 core
+route-11    GDS            +0.093 own  n/a          +0.098 own  1392       0      5.81 mm2 core
+route-12    GDS            +0.030      0.0          +0.068      78         0      5.81 mm2 core (timing-5)
+route-13    GDS            -0.019      -0.019       +0.077      54         0      5.81 mm2 core (timing-6)
+route-14    GDS            +0.204      0.0          +0.090      78         0      5.81 mm2 core, 119,909 cells (signoff-5)
 ==========  =============  ==========  ===========  ==========  =========  =====  ====================================
 
 The RTL was still being written during these runs, and each placement
@@ -71,3 +77,12 @@ well as in the flow. The records say which flow change each run tested.
   and hold in sign-off's reading and breaks the port skew limit at two
   registers.
 - :doc:`signoff-3` is the whole sign-off run on route-6.
+- :doc:`route-9` holds ``scan_en`` at 0 in the functional mode (route-9),
+  reworks the RTL of the long paths and drops the early launch (route-10),
+  adds the leaf clock gates of :doc:`power-1` (route-11), gives the global
+  router more of Metal2 and Metal3 (route-12), balances the port registers
+  (route-13) and raises the macro clocks' source drivers (route-14).
+- :doc:`power-1` measures the one-port load over its window, breaks power down
+  by unit and kind, and makes three clock-gating attempts.
+- :doc:`signoff-5` is the whole sign-off run on route-14, which renewed
+  ``runs/signoff.csv``.

@@ -4,18 +4,20 @@ asyut_l2,bench_full_load_end_ns,63196
 asyut_l2,bench_full_load_start_ns,3924
 asyut_l2,bench_hit_latency_cycles,7
 asyut_l2,bench_idle_polls,814
+asyut_l2,bench_one_port_end_ns,61900
 asyut_l2,bench_one_port_hits_per_kcycle,1000
+asyut_l2,bench_one_port_start_ns,6068
 asyut_l2,bench_peak_hits_per_kcycle,2000
-asyut_l2,cell_area_um2,2.03111e+06
+asyut_l2,cell_area_um2,1.94396e+06
 asyut_l2,core_area_um2,5.81046e+06
 asyut_l2,die_area_um2,5.9185e+06
-asyut_l2,excepted_endpoints,8294
-asyut_l2,exceptions,11
-asyut_l2,hold_slack_ns,0.085756
+asyut_l2,excepted_endpoints,8310
+asyut_l2,exceptions,12
+asyut_l2,hold_slack_ns,0.090242
 asyut_l2,max_delays_ns,8
 asyut_l2,period_ns,8
-asyut_l2,power_mw,156.519
-asyut_l2,setup_slack_ns,0.148691
-asyut_l2,synth_cells,102799
-asyut_l2,timed_endpoints,147781
-asyut_l2,wire_length_um,9.94446e+06
+asyut_l2,power_mw,137.579
+asyut_l2,setup_slack_ns,0.204015
+asyut_l2,synth_cells,98579
+asyut_l2,timed_endpoints,131984
+asyut_l2,wire_length_um,9.65304e+06
