@@ -1273,7 +1273,8 @@
   // finds the error. Its code is encoded beside the check, so a wrong code
   // shows as a second error at the next merge or at the loads after it.
   task automatic case_merge_error(input int target, input int set, input int first_bit, input int second_bit,
-                                  input bit double, input logic [7:0] first_enables, input logic [7:0] second_enables);
+                                  input bit double, input logic [7:0] first_enables, input logic [7:0] second_enables,
+                                  input int first_tag = 90, input int bank = ECC_BANK);
     logic [31:0] a;
     logic [31:0] b;
     logic [31:0] addresses[$];
@@ -1285,13 +1286,13 @@
     string name;
     name = $sformatf("merge, %s bit %0d%s, enables %h then %h", choose(target == INJECT_DATA, "data", "code"),
                      first_bit, choose(double, " and more", ""), first_enables, second_enables);
-    a = word_address(90, set, ECC_BANK, 4);
-    b = word_address(91, set, ECC_BANK, 4);
+    a = word_address(first_tag, set, bank, 4);
+    b = word_address(first_tag + 1, set, bank, 4);
     addresses = '{a, b};
     load_expect(0, a);
     load_expect(0, b);
     clear_errors();
-    arm(target, 0, first_bit, second_bit, double);
+    write_register(REG_INJECT, inject_word(target, bank, 0, first_bit, second_bit, double));
     store(3, a, random_word(), 8'hFF);
     store(3, b, random_word(), 8'hFF);
     expect_injected(name);
@@ -1314,14 +1315,14 @@
       load_expect(2, a);
       load_expect(2, b);
       expect_counts(1, 0, name);
-      expect_log(0, 0, 0, set, addresses, name);
+      expect_log(0, 0, 0, set, addresses, name, bank);
       expect_flags(0, 0, name);
     end else begin
       if (failed != 2 || answer_status[ids[0]] != answer_status[ids[1]])
         fail($sformatf("%s: %0d Uncorrectable merges, the two into the bad word expected", name, failed));
       load_outcome(2, answer_status[ids[0]] == 2'd1 ? a : b, 1, status, data);
       expect_counts(0, 3, name);
-      expect_log(0, 0, 0, set, addresses, name);
+      expect_log(0, 0, 0, set, addresses, name, bank);
       expect_flags(1, 0, name);
       rollback();
       expect_flags(0, 0, {name, " after rollback"});
@@ -1339,6 +1340,25 @@
     case_merge_error(INJECT_CODE, 22, 2, 0, 0, 8'h02, 8'h10);
     case_merge_error(INJECT_CODE, 23, 9, 0, 0, 8'h10, 8'h03);
     case_merge_error(INJECT_DATA, 24, 3, 17, 1, 8'h02, 8'h40);
+  endtask
+
+  // The merged code takes the syndrome of a corrected bit in a kept byte through one term for
+  // each bit of the half, so a term that is lost shows only when the error sits on its own bit.
+  // Each data bit is flipped once in a byte that both merges keep, in a set that no other case of
+  // this run uses: sets 25 to 63 of this bank, then sets 25 to 49 of the other bank of the same
+  // pipeline while PIPELINES is 2. Each case is committed, so that the next one starts with no
+  // Speculative line.
+  task automatic merge_bit_sweep();
+    int set;
+    int byte_number;
+    for (int bit_number = 0; bit_number < 64; bit_number++) begin
+      set = 25 + bit_number % 39;
+      byte_number = bit_number / 8;
+      case_merge_error(INJECT_DATA, set, bit_number, 0, 0, 8'(1 << ((byte_number + 1) % 8)),
+                       8'((1 << ((byte_number + 3) % 8)) | (1 << ((byte_number + 6) % 8))), 92,
+                       bit_number < 39 ? ECC_BANK : ECC_BANK + 2);
+      commit();
+    end
   endtask
 
   task automatic test_ecc();
@@ -1366,6 +1386,8 @@
       case_injection_target(bank, 20 + bank);
     watchdog_cycles = cycle + 20000;
     merge_errors();
+    watchdog_cycles = cycle + 64 * 1000;
+    merge_bit_sweep();
   endtask
 
 
