@@ -42,7 +42,7 @@ wire length                 9.65 m, 955,200 vias                   9.94 m
 mutants, all and control    90% and 85%                            90% and 75%
 ==========================  =====================================  ====================
 
-The mutants check drew three survivors of the 30 and three of the 20 in control logic. Five are those that tb/README.rst reasons to change nothing at the ports. The new one (number 1) holds the syndrome term of the merged code at 0 in pipeline 1 only, which the bench's merge cases, all in one bank, do not reach. It is listed among the weaknesses of the bench.
+The mutants check drew three survivors of the 30 and three of the 20 in control logic. Five are those that tb/README.rst reasons to change nothing at the ports. The new one (number 1) holds the syndrome term of the merged code at 0 in pipeline 1 for some bits of a half, which the bench's merge cases, with their errors on four data bits only, do not reach. The bench now sweeps the error over all 64 data bits (tb/README.rst).
 
 Open items
 ----------
