@@ -40,6 +40,7 @@ route-11    GDS            +0.093 own  n/a          +0.098 own  1392       0    
 route-12    GDS            +0.030      0.0          +0.068      78         0      5.81 mm2 core (timing-5)
 route-13    GDS            -0.019      -0.019       +0.077      54         0      5.81 mm2 core (timing-6)
 route-14    GDS            +0.204      0.0          +0.090      78         0      5.81 mm2 core, 119,909 cells (signoff-5)
+release-1   GDS            +0.204      0.0          +0.090      78         0      5.81 mm2 core, 119,909 cells (release-1)
 ==========  =============  ==========  ===========  ==========  =========  =====  ====================================
 
 The RTL was still being written during these runs, and each placement
@@ -86,3 +87,6 @@ well as in the flow. The records say which flow change each run tested.
   by unit and kind, and makes three clock-gating attempts.
 - :doc:`signoff-5` is the whole sign-off run on route-14, which renewed
   ``runs/signoff.csv``.
+- :doc:`release-1` is the release run of release 1.0: ``make signoff`` from a
+  clean clone of commit 6fe3b3d, with the sign-off command's release run on
+  the same build (release-bars-1), both SIGNOFF PASS.
