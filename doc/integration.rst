@@ -389,7 +389,7 @@ Each model carries the block's clock tree. Every check and arc of a port counts 
      - 0.176 to 0.186
      - 3.527
 
-Each range runs from the ``min_clock_tree_path`` to the ``max_clock_tree_path`` arc. These arcs and the register figures of ``layout-figures`` under Clocks are not measured the same way, and they differ. For ``clk`` the models start lower (1.413 ns against a register minimum of 1.896 ns at the slow corner, and below the earliest macro clock pin, 1.486 ns) and end slightly lower (2.298 ns against 2.304 ns at the slow corner, 0.973 ns against 1.083 ns at the fast corner), although at the slow corner the models' extraction scales the capacitance up by 1.12 and ``layout-figures`` uses nominal extraction. Release-1's outputs do not show which end points the arcs take, and the difference is listed under Open points. The chip's timer sees the models' arcs. The means under Clocks remain the figure to balance against. ``jtag_tck`` has negative-unate clock tree path arcs besides, for end points reached through an inversion: 0.442 ns (slow), 0.277 ns (typical) and 0.184 ns (fast) from a falling pin. The models' minimum periods of ``cfg_clk`` are 3.126, 2.007 and 1.375 ns, and of ``jtag_tck`` 3.672, 2.459 and 1.816 ns, at the slow, typical and fast corners.
+Each range runs from the ``min_clock_tree_path`` to the ``max_clock_tree_path`` arc, and it spans the macros' clock pins as well as the registers'. For ``clk`` at the slow corner the models give 1.413 ns to 2.298 ns, against 1.896 ns to 2.304 ns over the register pins under Clocks. A timing session on release-1's layout with the slow hand-off SPEF and the models' constraints (an ad-hoc reading, not one of the project's checks) found the earliest ``clk`` pin to be the clock pin of the tag macro of pipeline 1's bank 0, at 1.343 ns with the 0.95 early derate, which is 1.413 ns without it (``layout-figures`` puts the same pin at 1.486 ns, as a late arrival on nominal extraction), and the latest to be a register at 2.413 ns with the 1.05 late derate, 2.298 ns without it. The lower end of the arc is therefore a macro, which the block clocks early on purpose (see Clocks), and not a register. The fast corner's arcs (0.577 ns to 0.973 ns, against 0.869 ns to 1.083 ns over the registers) were not traced in the same way. The chip's timer sees the models' arcs. The means under Clocks remain the figure to balance against. ``jtag_tck`` has negative-unate clock tree path arcs besides, for end points reached through an inversion: 0.442 ns (slow), 0.277 ns (typical) and 0.184 ns (fast) from a falling pin. The models' minimum periods of ``cfg_clk`` are 3.126, 2.007 and 1.375 ns, and of ``jtag_tck`` 3.672, 2.459 and 1.816 ns, at the slow, typical and fast corners.
 
 The models carry no on-chip-variation derate. Each arc is the block's timing without its 5% derates, and the chip applies its own derates to the block's arcs. With 5% applied, the two ports compared gave the block's own reading at the slow corner in run handoff-1, on the older layout of scanfix-1: ``core_rsp_valid[0]`` rose 2.318 ns after ``clk`` at the earliest, 0.95 times that model's 2.440 ns, and ``core_req_ready[0]`` 3.570 ns at the latest, 1.05 times that model's 3.400 ns. This comparison was not made again on release-1, whose slow model gives 2.814 ns and 3.361 ns for the same two arcs at zero clock slew and the smallest load.
 
@@ -477,7 +477,7 @@ These points are open or unchecked:
 
 - Path exceptions with ``-through`` or ``-to`` are left out of the models, which may then be too tight. In this block those are the bounds and hold exceptions between ``jtag_tck`` and ``clk``. Each of release-1's corner sessions warns of it.
 - The hand-off check compares names and directions only. Pin positions and the LEF against the GDS are not compared. The models' figures were compared with the block's own timing only for the two ports above, and only in run handoff-1, not on release-1.
-- The models' clock tree path arcs and ``layout-figures``' register insertion delay differ (see Hand-off views), and which end points the arcs take was not looked into. At the typical corner there is no register-pin mean, only the models' range.
+- The models' clock tree path arcs span the macros and the registers, so they differ from the register insertion delay under Clocks (see Hand-off views). Their end points were traced at the slow corner only. At the typical corner there is no register-pin mean, only the models' range.
 - Whether the chip's grid lands vias on the TopMetal1 taps, which lie under the TopMetal1 obstruction, has not been tried.
 - The static drop of release-1 uses the via resistances of the kit's technology LEF (20 ohm a cut from Via1 to Via4, 4 ohm for TopVia1), which are ten times those in the platform's RC settings. The figure is therefore on the pessimistic side if the LEF's are high. The current of each tap and the drop at the slow corner were not measured.
 - The TopVia2 resistance at the taps, about 7 mV at 1.25 times full load with an even share, rests on the LEF's 2.2 ohm a cut and on that even share.

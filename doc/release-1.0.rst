@@ -139,6 +139,6 @@ Open
   tb/README.rst (two of 30 and three of 20 in release-1, all five reasoned
   there, none new).
 - The open points of the integration notes: the hand-off models' clock tree
-  arcs differ from the measured register insertion delay, each tap's current
-  and the drop at the slow corner are not measured, and only one order of
-  reset release was simulated.
+  arcs span the macros as well as the registers and were traced at the slow
+  corner only, each tap's current and the drop at the slow corner are not
+  measured, and only one order of reset release was simulated.
