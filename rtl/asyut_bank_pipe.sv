@@ -13,6 +13,7 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
   output logic rsp_valid,
   output response_t rsp,
   output logic [SLOTS-1:0] bank_busy,
+  output logic engine_busy,                  // miss engine away from idle, a flop
   output logic [SLOTS-1:0] bank_dirty,
   output logic [3:0] parked_ports,
   input  logic [SLOTS-1:0] apply_commit,
@@ -93,7 +94,6 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
 
   // ENGINE AND QUEUE CONNECTIONS
   logic engine_active;
-  logic engine_busy;
   logic engine_want_next;
   request_t engine_request;
   logic [SLOT_BITS-1:0] engine_slot;
@@ -539,8 +539,29 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
   );
 
   // MISS ENGINE
-  asyut_miss_engine #(.PIPELINES(PIPELINES)) u_miss_engine (
+  // The engine's registers change only with an entry in the queue, outside idle, or in the cycle after
+  // it returns to idle, when its read-out and fill staging flops settle. So it has a leaf gate opened by
+  // those terms, and also in reset for the same reason as the queue's gate.
+  logic engine_clk;
+  logic engine_busy_before;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_busy_before <= 1'b0;
+    end else begin
+      engine_busy_before <= engine_busy;
+    end
+  end
+
+  asyut_clock_gate u_engine_gate (
     .clk(clk),
+    .enable((|queue_busy) || engine_busy || engine_busy_before || !rst_n),
+    .test_enable(1'b0),
+    .gated_clk(engine_clk)
+  );
+
+  asyut_miss_engine #(.PIPELINES(PIPELINES)) u_miss_engine (
+    .clk(engine_clk),
     .rst_n(rst_n),
     .pick_valid(pick_valid),
     .pick_entry(pick_entry),

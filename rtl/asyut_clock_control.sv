@@ -15,6 +15,8 @@ module asyut_clock_control #(
   input  logic bist_active,
   input  logic memory_busy,
   input  logic victim_busy,
+  input  logic victim_draining,
+  input  logic [PIPELINES-1:0] engine_busy,
   output logic [3:0] port_clk,
   output logic [PIPELINES-1:0] pipe_clk,
   output logic [3:0] state_clk,
@@ -114,6 +116,10 @@ module asyut_clock_control #(
   end
 
   // MEMORY INTERFACE, VICTIM BUFFER AND BIST GATES
+  // Only a miss engine away from idle hands work to these units. It leaves idle at least one cycle
+  // before its first request to either, so its state flop opens their gates in time. Fill beats,
+  // write responses and drains follow from the units' own busy terms, and the edge after each term
+  // falls is still clocked, which settles their one-cycle strobes.
   logic memory_gate_enable;
   logic victim_gate_enable;
   logic bist_gate_enable;
@@ -124,8 +130,8 @@ module asyut_clock_control #(
       victim_gate_enable <= 1'b1;
       bist_gate_enable <= 1'b1;
     end else begin
-      memory_gate_enable <= memory_busy | (|bank_busy) | victim_busy;
-      victim_gate_enable <= victim_busy | (|bank_busy) | ckpt_busy;
+      memory_gate_enable <= memory_busy | (|engine_busy) | victim_draining;
+      victim_gate_enable <= victim_busy | (|engine_busy) | ckpt_busy | bist_active;
       bist_gate_enable <= bist_active;
     end
   end

@@ -146,6 +146,8 @@ module asyut_l2 import asyut_pkg::*; #(
   logic bist_active;
   logic memory_busy;
   logic victim_busy;
+  logic victim_draining;
+  logic [PIPELINES-1:0] engine_busy;
   logic [3:0][1:0] core_req_bank;
 
   for (genvar p = 0; p < 4; p++) begin : g_req_bank
@@ -166,6 +168,8 @@ module asyut_l2 import asyut_pkg::*; #(
     .bist_active(bist_active),
     .memory_busy(memory_busy),
     .victim_busy(victim_busy),
+    .victim_draining(victim_draining),
+    .engine_busy(engine_busy),
     .port_clk(port_clk),
     .pipe_clk(pipe_clk),
     .state_clk(state_clk),
@@ -388,6 +392,7 @@ module asyut_l2 import asyut_pkg::*; #(
       .rsp_valid(pipe_rsp_valid[k]),
       .rsp(pipe_rsp[k]),
       .bank_busy(slot_busy),
+      .engine_busy(engine_busy[k]),
       .bank_dirty(slot_dirty),
       .parked_ports(pipe_parked_ports[k]),
       .apply_commit(slot_apply_commit),
@@ -476,7 +481,8 @@ module asyut_l2 import asyut_pkg::*; #(
     .bist(bist_vb_command),
     .bist_select(bist_vb_select),
     .bist_fail(bist_vb_fail),
-    .busy(victim_busy)
+    .busy(victim_busy),
+    .draining(victim_draining)
   );
 
   // MEMORY INTERFACE

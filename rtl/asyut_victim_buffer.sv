@@ -37,7 +37,8 @@ module asyut_victim_buffer import asyut_pkg::*; #(
   input  bist_command_t bist,
   input  logic bist_select,
   output logic bist_fail,
-  output logic busy
+  output logic busy,
+  output logic draining
 );
 
   localparam int PIPE_BITS = (PIPELINES > 1) ? $clog2(PIPELINES) : 1;
@@ -643,5 +644,8 @@ module asyut_victim_buffer import asyut_pkg::*; #(
 
   // A drain keeps its entry until the write response, and the fill strobes settle one edge after the last read.
   assign busy = entries_held | (|reserved) | fetch_active | read_fetch_issued | bist.enable | bist_select;
+
+  // The memory interface takes part only while a Committed entry waits or drains.
+  assign draining = (|entry_committed) | drain_active;
 
 endmodule
