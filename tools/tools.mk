@@ -134,3 +134,49 @@ activity_run = nice $(POPPY) sim -f $(1) --top $(2) --seed $(BENCH_SEED) --threa
 # $(1) log: true if the run reached its own $finish, or stopped at its end time
 activity_finished = grep -q "^finish " $(1).status
 activity_stopped = grep -q "^timeout " $(1).status
+
+# PORT COMPARISON
+# Every bench run on the RTL of this checkout and on that of PORT_BASE, each with a bound monitor that
+# writes every output of the block at each core clock edge where one changed. The traces must be equal.
+PORT_BASE ?= 6fe3b3d
+PORT_DIR ?= build/port-compare
+PORT_RTL ?= rtl
+
+.PHONY: port-compare port-compare-fault
+
+port-compare:
+	@test -n "$(BENCH_RUNS)" || { echo "port-compare: FAIL, design.json lists no bench runs"; exit 1; }
+	@rm -rf $(PORT_DIR) && mkdir -p $(PORT_DIR)/base $(PORT_DIR)/new
+	@git archive $(PORT_BASE) rtl | tar -x -C $(PORT_DIR)/base
+	@cp -r $(PORT_RTL) $(PORT_DIR)/new/rtl
+	@for side in base new; do \
+		printf '%s\n' -DFUNCTIONAL +incdir+tb $(foreach model,$(BENCH_MODELS),"-v $(model)") $(BENCH_SRAMS) \
+			$(addprefix $(PORT_DIR)/$$side/,$(filter rtl/%,$(BENCH_FILES))) $(filter-out rtl/%,$(BENCH_FILES)) \
+			tests/trace/asyut_port_trace.sv > $(PORT_DIR)/$$side/bench.f; \
+	done
+	@failed=0; for run in $(BENCH_RUNS); do \
+		name=$$(echo $$run | tr -d + | tr = - | tr , _); \
+		for side in base new; do \
+			nice $(POPPY) sim -f $(PORT_DIR)/$$side/bench.f --top asyut_l2_tb --seed $(BENCH_SEED) --threads 4 \
+				$$(echo $$run | tr , ' ') +period_ns=$(BENCH_PERIOD) +port_trace=$(PORT_DIR)/$$side/$$name.trace \
+				> $(PORT_DIR)/$$side/$$name.log 2>&1; \
+		done; \
+		lines=$$(wc -l < $(PORT_DIR)/base/$$name.trace); \
+		if [ $$lines -gt 0 ] && cmp -s $(PORT_DIR)/base/$$name.trace $(PORT_DIR)/new/$$name.trace; then \
+			echo "SAME $$run ($$lines changes)"; \
+		else \
+			echo "DIFFERENT $$run: $$(diff $(PORT_DIR)/base/$$name.trace $(PORT_DIR)/new/$$name.trace | head -1)"; failed=1; \
+		fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "port-compare: PASS against $(PORT_BASE)"; else echo "port-compare: FAIL against $(PORT_BASE)"; exit 1; fi
+
+# The memory interface's gate without the miss engines' term must change the traces.
+port-compare-fault:
+	@rm -rf $(PORT_DIR)-fault && mkdir -p $(PORT_DIR)-fault
+	@cp -r rtl $(PORT_DIR)-fault/rtl
+	@sed -f tests/cases/port_compare_memory_gate.sed rtl/asyut_clock_control.sv > $(PORT_DIR)-fault/rtl/asyut_clock_control.sv
+	@! cmp -s rtl/asyut_clock_control.sv $(PORT_DIR)-fault/rtl/asyut_clock_control.sv || \
+		{ echo "port-compare-fault: FAIL, the fault case changed nothing"; exit 1; }
+	@if $(MAKE) --no-print-directory port-compare PORT_RTL=$(PORT_DIR)-fault/rtl PORT_DIR=$(PORT_DIR)-fault/run; then \
+		echo "port-compare-fault: FAIL, the late memory gate passed"; exit 1; \
+	else echo "port-compare-fault: PASS (the fault is found)"; fi
