@@ -162,6 +162,7 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
   logic [SLOTS-1:0][WAYS-1:0][63:0] data_capture;
   logic [SLOTS-1:0][WAYS-1:0][15:0] code_capture;
   logic [SLOTS-1:0] tag_read;                // the tag macro was read at the last edge
+  logic [SLOTS-1:0][WAYS-1:0] data_read;     // that way's data and code macros were read at the last edge
 
   // LINE STATE CONNECTIONS
   logic [5:0] lookup_set;
@@ -854,16 +855,20 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
   end
 
   // CAPTURE FLOPS
-  // The tag word is loaded only after a read. The data and code flops load on every edge, with
-  // nothing between the macro pins and D, because the 512-word reads leave no room for an enable.
-  // A macro holds its output until its next read, and every reader of these flops looks at them
-  // in the cycle after its read, so the extra loads change nothing that is used.
+  // The tag word is loaded only after a read. The data and code flops have nothing between the
+  // macro pins and D, because the 512-word reads leave no room for an enable, so each way's flops
+  // have a leaf gate opened by a read of that way at the last edge. A macro holds its output until
+  // its next read, so the flops hold the same word as before.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_read <= '0;
+      data_read <= '0;
     end else begin
       for (int j = 0; j < SLOTS; j++) begin
         tag_read[j] <= (tag_enable[j] && !tag_write[j]) || (bist_tag_enable[j] && bist.read);
+        for (int w = 0; w < WAYS; w++) begin
+          data_read[j][w] <= (data_enable[j][w] && !data_write[j][w]) || (bist_data_enable[j] && bist.read);
+        end
       end
     end
   end
@@ -931,7 +936,16 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
         .bist_mask('1)
       );
 
-      always_ff @(posedge clk) begin
+      logic capture_clk;
+
+      asyut_clock_gate u_capture_gate (
+        .clk(clk),
+        .enable(data_read[j][w]),
+        .test_enable(1'b0),
+        .gated_clk(capture_clk)
+      );
+
+      always_ff @(posedge capture_clk) begin
         data_capture[j][w] <= data_rdata[j][w];
         code_capture[j][w] <= code_rdata[j][w];
       end
