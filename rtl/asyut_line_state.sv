@@ -54,51 +54,87 @@ module asyut_line_state import asyut_pkg::*; (
   assign check_spec = spec[check_set];
   assign any_dirty = |dirty;
 
-  // LINE STATE
-  // Commit and rollback come only with every request answered, so they never meet a pipeline write.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid <= '0;
-      dirty <= '0;
-      spec <= '0;
-    end else if (clear_all) begin
-      valid <= '0;
-      dirty <= '0;
-      spec <= '0;
-    end else if (apply_rollback) begin
-      valid <= valid & ~spec;
-      dirty <= dirty & ~spec;
-      spec <= '0;
-    end else if (apply_commit) begin
-      spec <= '0;
-    end else begin
-      for (int s = 0; s < SETS; s++) begin
-        for (int w = 0; w < WAYS; w++) begin
-          if (update_valid && update_set == 6'(s) && update_ways[w]) begin
-            valid[s][w] <= update_state[2];
-            dirty[s][w] <= update_state[1];
-            spec[s][w] <= update_state[0];
-          end else if (mark_invalid && mark_set == 6'(s) && mark_way == 1'(w)) begin
-            valid[s][w] <= 1'b0;
-            dirty[s][w] <= 1'b0;
-            spec[s][w] <= 1'b0;
-          end else if (mark_speculative && mark_set == 6'(s) && mark_way == 1'(w)) begin
-            dirty[s][w] <= 1'b1;
-            spec[s][w] <= 1'b1;
+  // SET GROUPS
+  // Each group of eight sets has a leaf gate, opened by a write into one of its sets, by the
+  // checkpoint and BIST pulses that reach every line, and in reset for two-state simulation.
+  localparam int GROUPS = 8;
+  localparam int GROUP_SETS = SETS / GROUPS;
+
+  logic [GROUPS-1:0] group_enable;
+  logic [GROUP_SETS-1:0][WAYS-1:0] group_valid [GROUPS];
+  logic [GROUP_SETS-1:0][WAYS-1:0] group_dirty [GROUPS];
+  logic [GROUP_SETS-1:0][WAYS-1:0] group_spec [GROUPS];
+  logic [GROUP_SETS-1:0] group_lru [GROUPS];
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_enable[g] = !rst_n || clear_all || apply_rollback || apply_commit
+                     || (update_valid && update_set[5:3] == 3'(g))
+                     || ((mark_invalid || mark_speculative) && mark_set[5:3] == 3'(g))
+                     || (touch_valid && touch_set[5:3] == 3'(g));
+      valid[g * GROUP_SETS +: GROUP_SETS] = group_valid[g];
+      dirty[g * GROUP_SETS +: GROUP_SETS] = group_dirty[g];
+      spec[g * GROUP_SETS +: GROUP_SETS] = group_spec[g];
+      lru[g * GROUP_SETS +: GROUP_SETS] = group_lru[g];
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic group_clk;
+
+    asyut_clock_gate u_gate (
+      .clk(clk),
+      .enable(group_enable[g]),
+      .test_enable(1'b0),
+      .gated_clk(group_clk)
+    );
+
+    // LINE STATE
+    // Commit and rollback come only with every request answered, so they never meet a pipeline write.
+    always_ff @(posedge group_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        group_valid[g] <= '0;
+        group_dirty[g] <= '0;
+        group_spec[g] <= '0;
+      end else if (clear_all) begin
+        group_valid[g] <= '0;
+        group_dirty[g] <= '0;
+        group_spec[g] <= '0;
+      end else if (apply_rollback) begin
+        group_valid[g] <= group_valid[g] & ~group_spec[g];
+        group_dirty[g] <= group_dirty[g] & ~group_spec[g];
+        group_spec[g] <= '0;
+      end else if (apply_commit) begin
+        group_spec[g] <= '0;
+      end else begin
+        for (int s = 0; s < GROUP_SETS; s++) begin
+          for (int w = 0; w < WAYS; w++) begin
+            if (update_valid && update_set == 6'(g * GROUP_SETS + s) && update_ways[w]) begin
+              group_valid[g][s][w] <= update_state[2];
+              group_dirty[g][s][w] <= update_state[1];
+              group_spec[g][s][w] <= update_state[0];
+            end else if (mark_invalid && mark_set == 6'(g * GROUP_SETS + s) && mark_way == 1'(w)) begin
+              group_valid[g][s][w] <= 1'b0;
+              group_dirty[g][s][w] <= 1'b0;
+              group_spec[g][s][w] <= 1'b0;
+            end else if (mark_speculative && mark_set == 6'(g * GROUP_SETS + s) && mark_way == 1'(w)) begin
+              group_dirty[g][s][w] <= 1'b1;
+              group_spec[g][s][w] <= 1'b1;
+            end
           end
         end
       end
     end
-  end
 
-  // LRU
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lru <= '0;
-    end else if (clear_all) begin
-      lru <= '0;
-    end else if (touch_valid) begin
-      lru[touch_set] <= ~touch_way;
+    // LRU
+    always_ff @(posedge group_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        group_lru[g] <= '0;
+      end else if (clear_all) begin
+        group_lru[g] <= '0;
+      end else if (touch_valid && touch_set[5:3] == 3'(g)) begin
+        group_lru[g][touch_set[2:0]] <= ~touch_way;
+      end
     end
   end
 
