@@ -168,6 +168,10 @@ Each unit behind a root gate reports a busy signal from flops. The gate's enable
      - an entry is not Free, a push, fetch or drain is in progress, or a reservation is outstanding
    * - ``memory_busy``
      - a writeback entry or an AXI transaction is in flight, or a read request is pending
+   * - ``victim_draining``
+     - a victim-buffer entry is Committed, or its drain is under way
+   * - ``engine_busy[k]``
+     - pipeline k's miss engine is away from IDLE
    * - ``ckpt_busy``
      - from the edge that samples ``ckpt_req`` high until the operation is applied
    * - ``bist_active``
@@ -543,10 +547,10 @@ Clock tree and gating
      - OR of the enables of the banks it serves
    * - ``memory_clk``
      - 1
-     - ``memory_busy``, any ``bank_busy``, or ``victim_busy``
+     - ``memory_busy``, any ``engine_busy``, or ``victim_draining``
    * - ``victim_clk``
      - 1
-     - ``victim_busy``, any ``bank_busy``, or ``ckpt_busy``
+     - ``victim_busy``, any ``engine_busy``, ``ckpt_busy`` or ``bist_active``
    * - ``bist_clk``
      - 1
      - ``bist_active``
@@ -561,7 +565,9 @@ The kit's clock gate (``sg13g2_slgcp_1``) latches its enable while the clock is 
 
 The enable flops sit beside the port registers, at their clock latency, and their outputs have most of a cycle to reach the root gates. Each port's request queue and outstanding counter sit behind leaf gates of their own, opened only by the events that load them, and a port's response buffer and output register are behind ``port_clk[p]``. The ready register stays on ``clk``, because it can change in the cycle after a delivery with no event of its own. A bank with no request enables no macro.
 
-Synthesis infers leaf gates for register groups with enables, and the RTL instantiates leaf gates for the pipeline stage registers, the miss queues and the port queues (runs/power-1.rst). The enables of these leaf gates are formed within the cycle, unlike the root gates' enable flops, so each is a timed path into the gate's own enable pin, whose clock arrives earlier than at the gate's flops. The longest are ``a_valid`` after the tag check at M into the M-stage gate, ``t_join`` into the queue gate, ``deliver`` into the port's count gate and the core request pins through ``accept`` into the port gates. Sign-off times them with every other path. Only the gate-enable flops, the ports' ready registers, the reset synchronizers, the checkpoint controller's state and the TAP stay ungated, which must be under 10% of the flops (the specification asks for at least 90% behind gates). The test enable of the root gates is ``scan_mode``, and that of the leaf gates is ``scan_en``. The leaf gates thus open for shifting, and in capture their registers load only when enabled, as in the RTL.
+Only a miss engine hands work to the memory interface and the victim buffer, and it leaves IDLE at least one cycle before its first request to either, so its state flop opens their gates in time. Fill beats, write responses and drains then follow from the units' own busy terms. Hits alone therefore leave both units unclocked (runs/power-2.rst).
+
+Synthesis infers leaf gates for register groups with enables, and the RTL instantiates leaf gates for the pipeline stage registers, the miss queues, the miss engines, the data and code capture flops and the port queues (runs/power-1.rst and runs/power-2.rst). A miss engine's gate opens with a queued entry, while the engine is away from IDLE and in the cycle after it returns there, when its read-out and fill staging flops settle. Each way's capture flops load only at the edge after a read of that way, because the macro holds its output until its next read. The enables of these leaf gates are formed within the cycle, unlike the root gates' enable flops, so each is a timed path into the gate's own enable pin, whose clock arrives earlier than at the gate's flops. The longest are ``a_valid`` after the tag check at M into the M-stage gate, ``t_join`` into the queue gate, ``deliver`` into the port's count gate and the core request pins through ``accept`` into the port gates. Sign-off times them with every other path. Only the gate-enable flops, the ports' ready registers, the reset synchronizers, the checkpoint controller's state and the TAP stay ungated, which must be under 10% of the flops (the specification asks for at least 90% behind gates). The test enable of the root gates is ``scan_mode``, and that of the leaf gates is ``scan_en``. The leaf gates thus open for shifting, and in capture their registers load only when enabled, as in the RTL.
 
 Macro clock pins are tapped as near as the tree allows to 0.5 ns ahead of their bank's flops at the slow corner. That gives the read more room and cuts the hold fix on the macro inputs. The margins of Sizes and margins take the advance as measured, 0.19 ns to 0.62 ns on route-14. ``A_BIST_CLK`` is on the same net as ``A_CLK``.
 
