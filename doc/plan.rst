@@ -750,15 +750,15 @@ Our own measurement takes the same taps and the full load's window at the typica
 Power at partial load
 ~~~~~~~~~~~~~~~~~~~~~
 
-The specification limits the standard-cell power of one port hitting every cycle to 40% of the full load's. At best, the power above idle follows the traffic. The full load serves one hit per pipeline per cycle and one port serves one hit per cycle, so with ``PIPELINES`` pipelines, idle power Pi and full-load power Pf::
+The specification limits the standard-cell power of one port hitting every cycle to 40% of the full load's. At best, the power above idle follows the traffic. The ports and the pipelines follow it differently. Each port has its own branches, and one active port keeps one of the four open, as each port does at full load. The pipelines serve one hit each a cycle at full load, and one port's single hit a cycle loads them half as much with two pipelines. With idle power Pi, full-load power Pf, and the ports' share Pp of the full load above idle::
 
-   one port, at best    P1 = Pi + (Pf - Pi) / PIPELINES
-   as a ratio           P1 / Pf = i + (1 - i) / PIPELINES,  i = Pi / Pf
+   one port, at best    P1 = Pi + Pp / 4 + (Pf - Pi - Pp) / PIPELINES
+   as a ratio           P1 / Pf = i + p / 4 + (1 - i - p) / PIPELINES,  i = Pi / Pf,  p = Pp / Pf
 
-   two pipelines        0.067 + 0.933 / 2                    = 53%
-   four pipelines       0.067 + 0.933 / 4                    = 30%
+   two pipelines        0.073 + 0.321 / 4 + 0.606 / 2          = 45.6%
+   four pipelines       0.073 + 0.321 / 4 + 0.606 / 4          = 30.4%
 
-The idle share i is 6.7% (run measure-5). With two pipelines the floor is therefore about 53%, and the 40% limit can only be met with four. Power drawn whenever any request flows lifts the ratio above the floor. Registers behind an open root gate that load nothing are the largest such term, because a hit stream over all banks keeps every pipeline, memory and victim gate open. The miss queues and the stage registers of each pipeline therefore have leaf gates of their own, opened by a joining request or a queued entry and by each stage's valid bit, and each port's request queue has leaf gates opened by the events that load it.
+The shares are those of the routed layout of route-17 (run measure-18), where the full load draws 66.95 mW of cells, idle 4.91 mW and the four ports 21.48 mW above idle. With two pipelines the floor is therefore about 46%, and the 40% limit can only be met with four. Power drawn whenever any request flows lifts the ratio above the floor. Registers behind an open gate that load nothing are the largest such term, because a hit stream over all banks keeps every pipeline gate open. The miss queues, the stage registers, the capture flops and the line-state set groups of each pipeline therefore have leaf gates of their own, and each port's request queue has leaf gates opened by the events that load it. The memory interface, the victim buffer and the miss engines are clocked only while an engine works (runs/power-2.rst). On route-17 one port takes 54.0%.
 
 Both loads are measured over the same pattern: a steady stream of alternating loads and full-word stores, then four phases with a commit in mid-stream and one at the end. The full-load and one-port runs mark their windows, so fills and idle time before and after stay out.
 
@@ -857,4 +857,4 @@ From the routed runs:
 - The project's routed check read hold misses of up to 0.36 ns on paths that sign-off read as met (runs route-4 and timing-3), because it timed the layout without its wire parasitics. From route-5 on it times the extracted wires and agrees with the router's repair loop.
 - The early launch took some miss engine state registers and the checkpoint apply register more than 0.5 ns ahead of the mean register latency, which broke the port skew limit (run timing-4). Through ``scan_en``, then free in the functional mode, nearly every register counted as a port register. The functional mode now holds ``scan_en`` at 0, and the reworked RTL needs no early launch (runs/route-9.rst).
 - The ``clk`` skew over all registers was 0.62 ns at the slow corner on route-12 (run measure-13), with 0.54 ns behind pipeline 1's root gate alone, where one-times tree buffers drove loaded nets. With those drivers raised it is 0.41 ns on route-14 (run measure-14), against 0.42 ns in measure-2.
-- With two pipelines, one port's traffic takes 78% of the full-load standard-cell power on route-6 (run measure-5), and 68.8% with the leaf gates of the queues and stages on the routed layout of route-12 (run measure-12), against the specification's 40%. The floor is 53% with two pipelines (see Power at partial load). Most of the rest is the victim buffer, the memory interface and the miss engines, whose gates open on any ``bank_busy``, so that they are clocked through every hit.
+- With two pipelines, one port's traffic takes 78% of the full-load standard-cell power on route-6 (run measure-5), and 68.8% with the leaf gates of the queues and stages on the routed layout of route-12 (run measure-12), against the specification's 40%. Most of the rest was the victim buffer, the memory interface and the miss engines, whose gates opened on any ``bank_busy``, so that they were clocked through every hit. With those gates narrowed and leaf gates on the capture flops and the line state, it takes 54.0% on route-17 (run measure-18), against a floor of about 46% with two pipelines (see Power at partial load).
