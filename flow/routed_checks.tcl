@@ -28,6 +28,18 @@ report_checks -path_delay min -group_path_count 100 -endpoint_path_count 1 -digi
     -fields {fanout cap slew} > ${prefix}_hold.rpt
 check_setup -verbose > ${prefix}_check_setup.rpt
 
+# GATE ENABLES
+# A root gate latches an enable flop loaded an edge ahead, and a leaf gate takes its enable within the
+# cycle, so the worst path into each gate and each enable flop is listed apart.
+set gates [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp_*" *]
+set gate_enables [concat [get_pins -of_objects $gates -filter "lib_pin_name == GATE"] \
+    [get_pins -of_objects [get_cells u_clock_control.*gate_enable*] -filter "lib_pin_name == D"]]
+puts "gate enables: [llength $gate_enables]"
+report_checks -path_delay max -to $gate_enables -group_path_count 1000 -endpoint_path_count 1 -digits 3 \
+    -format end > ${prefix}_gate_enables.rpt
+report_checks -path_delay max -to $gate_enables -group_path_count 1000 -endpoint_path_count 1 -digits 3 \
+    -fields {fanout cap slew} >> ${prefix}_gate_enables.rpt
+
 # WIRING
 if {$::env(CORNER) == "slow" && $::env(MODE) == "func"} {
     check_placement -verbose > $::env(REPORT_DIR)/routed_check_placement.rpt
