@@ -12,7 +12,7 @@ include scripts/measure.mk
 
 # CONTINUOUS INTEGRATION
 # The function checks and the layout run side by side under make -j 2.
-.PHONY: ci function layout-checks signoff
+.PHONY: ci function layout-checks signoff drc-extra
 CI_CHECKS := lock,design,bench,coverage,mutants
 
 function:
@@ -33,3 +33,16 @@ signoff: final
 	$(MAKE) -k routed-checks equivalence netsim netsim-faults measure measure-faults handoff handoff-check-fault || status=1; \
 	signoff run signoff/$(DESIGN).toml -j 4 || status=1; \
 	exit $$status
+
+# EXTRA DESIGN RULES
+# The configuration leaves the kit's extra rules out, because they take over an hour on one core at this
+# size. This target runs the drc check once with them, from a copy of the configuration that turns them on.
+DRC_EXTRA_DIR := build/signoff/drc-extra
+
+drc-extra: final
+	@mkdir -p build/signoff
+	@sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '/^include = /a name = "$(DESIGN)"' \
+		signoff/$(DESIGN).toml > build/signoff/$(DESIGN)-extra.toml
+	@grep -q '^extra_rules = true$$' build/signoff/$(DESIGN)-extra.toml || \
+		{ echo "drc-extra: FAIL, the configuration has no extra_rules line to turn on"; exit 1; }
+	signoff run build/signoff/$(DESIGN)-extra.toml --only drc -j 1 --out $(DRC_EXTRA_DIR)
