@@ -132,6 +132,8 @@ Release-1's ``power-loads`` target ended in FAIL, on its own design target and n
 
 Sign-off judges the block's drop at full-load power (at most 1.6% of the supply) with its own workload window and extraction, with the five TopMetal1 pin shapes of each rail as ideal supplies. In release-1's sign-off run (check ``ir`` of ``build/signoff/asyut_l2/report.json``) it gave 9.67 mV (0.81%) on VDD and 9.89 mV (0.82%) on VSS at 137.6 mW. The figures of ``ir-drop`` at full load are 0.11 mV and 0.12 mV higher.
 
+The flow's own final report solves the same grid in the router. As released, it printed 34.9 mV (2.91%) on VDD and 37.5 mV (3.13%) on VSS, but those figures are not the block's: the report took slow-corner powers under the timer's default activity (214 mW) and layer resistances fitted to signal wires. Given the kit's resistances and the full load's instance powers, the router's solver reads 14.91 mV on VDD and 14.59 mV on VSS at full load on release-1's layout, 18.64 mV (1.55%) and 18.24 mV (1.52%) at 1.25 times (run ir-report-1, runs/ir-report-1.rst). The block meets the 2% limit in every reading. The chip team should budget with the router's reading, which leaves 5.36 mV on VDD and 5.76 mV on VSS for the chip's grid, TopVia2 and pads. It is the higher one, and the gap between the two solvers is only partly explained: OpenROAD's solver, which ``make ir-drop`` uses and whose reading sign-off's own comes within 2% of, behaves as if the rail under each cell's supply pin were lossless, which lowers its reading by about 11%, and the rest of the 30% to 36% is not explained. The final report leaves the drop out on a new layout, and says why, because the instance powers come from a simulation of that layout's own netlist.
+
 Clocks
 ------
 

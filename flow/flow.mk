@@ -137,14 +137,20 @@ route: cts $(SLOW_RCX_RULES) $(FAST_RCX_RULES)
 	fi
 
 # FINISH AND GDS
-# The final report writes the database, DEF, netlist and parasitics, and KLayout merges the GDS.
+# The final report writes the database, DEF, netlist and parasitics, and KLayout merges the GDS. Its grid
+# analysis takes the full load's instance powers from the last power measurement. Those come from a
+# simulation of this stage's own netlist, so the report leaves the drop out on a new layout and has it only
+# when the stage runs again on the same netlist after make power-loads.
+FINAL_INPUTS := $(STAMP_DIR)/route flow/hooks/pre_final_report.tcl
+
 final: route
-	@if $(STAMP) fresh $(STAMP_DIR)/final --output $(RESULTS)/6_final.gds --output $(RESULTS)/6_final.def $(STAMP_DIR)/route; then \
+	@if $(STAMP) fresh $(STAMP_DIR)/final --output $(RESULTS)/6_final.gds --output $(RESULTS)/6_final.def $(FINAL_INPUTS); then \
 		echo "final layout is up to date"; \
 	else \
-		$(ORFS) do-finish && \
+		$(ORFS) do-finish PRE_FINAL_REPORT_TCL=$(PROJECT_ROOT)/flow/hooks/pre_final_report.tcl \
+			FINAL_POWER_REPORT=$(abspath $(POWER_DIR))/$(IR_LOAD).instances.json && \
 		$(ORFS) do-gds && \
-		$(STAMP) save $(STAMP_DIR)/final $(STAMP_DIR)/route; \
+		$(STAMP) save $(STAMP_DIR)/final $(FINAL_INPUTS); \
 	fi
 
 # PLACED TIMING
