@@ -213,3 +213,121 @@ The RTL was changed after the freeze to shorten four long paths. The data and co
      - Glitches. The latch is open while the clock is low and the output is the clock ANDed with the latch, so an enable that settles in the low phase or moves in the high phase gives no pulse. The bench's model of the cell does the same.
      - No failing case.
      - Reading only.
+
+Fourth review
+-------------
+
+After release 1.0 the clock enables of the memory interface and the victim buffer were narrowed, so that hits alone no longer clock them, and each miss engine was put behind a leaf gate of its own. The memory gate now opens on ``memory_busy``, any ``engine_busy`` and ``victim_draining``, the victim gate on ``victim_busy``, any ``engine_busy``, ``ckpt_busy`` and ``bist_active``, and the engine gate on any ``queue_busy``, ``engine_busy``, ``engine_busy_before`` and reset. The change was reviewed against the specification. Each case below was worked through the changed RTL cycle by cycle, taking the rule of the plan's section Clocking and busy signals that a root-gated unit sees edge N only if one of its terms was true in the cycle before edge N-1, and the leaf gate's rule that its enable counts in the cycle that ends at the edge.
+
+The cases were then run. Assertions bound into the design hold the gating contract at every edge: while a gate is closed its unit has no request, handshake or unfinished work that needs the edge (the clock-gating testbench's notes, section Gating contract). They held in the eleven runs of the main bench with the assertions bound in, and a case monitor showed which runs reach which case. The cases that no run reached got four runs of their own in the clock-gating testbench. Each assertion was seen to fail on a copy of the RTL with one enable term taken out. No case worked here gives a response, a memory write, a line state or a checkpoint outcome other than the specification's, and in no run did a register that must change miss its edge. The findings are redundant terms, a stale plan and a gap in the main bench.
+
+Runs of the main bench are named by their plusargs, and runs of the clock-gating testbench by theirs with "gating" before them. Counts are those of the case monitor in the four-state simulator at seed 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Case
+     - Failing case or case worked
+     - Severity
+     - Fix, or why none
+     - Covered by
+   * - 1
+     - Fill beats in flight. ``read_pending`` holds the memory gate from the edge that accepts the read to RLAST, and the engine stays in FILL until it has taken the last beat. ``r_valid`` and the refill beat from the writeback buffer clear at the edge after their last beat, which is open because ``read_pending`` or ``buffer_fill_active`` was high in the cycle before.
+     - none
+     - The gate never closes behind a fill beat, since the engine is still busy then.
+     - Contract in every run. ``test=axi`` (R backpressure, latencies up to 90 cycles), ``test=review``.
+   * - 2
+     - A writeback in flight: the push into the writeback buffer, its AXI burst and the B response, with the engine already back in IDLE after a store to a Dirty line. ``wb_entry_valid`` and the write state hold the gate from the first push beat to the B response, and ``writeback_event``, ``write_error`` and ``drain_done`` clear at the edge after it, which the response cycle opened.
+     - none
+     - The unit's own busy terms cover the whole writeback.
+     - ``test=review`` (134 cycles of a write burst with every engine idle), ``test=one_port``, ``test=models``. The gate closing right behind a B response: ``test=one_port`` (7), gating ``test=apply_idle`` (15).
+   * - 3
+     - A victim in flight: reservation, push, fetch and drain. Counting from the edge that takes the engine out of IDLE, it enters RESERVE at the fifth edge at the earliest, FETCH and MEM_READ at the sixth and PUSH after its read-out, while ``engine_busy`` opens both root gates from the second. A reservation holds ``victim_busy`` until its push ends, and the entry holds it after. An entry turned Committed at edge A opens the memory gate from edge A+2, and its first drain beat needs edge A+4.
+     - none
+     - Four edges to spare for the engine's first request, and two for a drain's first beat.
+     - ``test=models`` (162 pushes, 32 into an otherwise empty victim buffer), ``test=random``, ``test=axi``.
+   * - 4
+     - A drain of the victim buffer that meets a rollback. ``vb_rollback_now`` frees the Speculative entries one edge after the start, while ``ckpt_busy`` holds the victim gate. The Committed entry under drain stays, so ``victim_busy`` and ``victim_draining`` hold both gates until its B response.
+     - none
+     - A rollback never touches a Committed entry.
+     - ``test=random +seed=2`` (8), gating ``test=drain_apply`` (a stalled drain with AWREADY held low).
+   * - 5
+     - A commit while a drain is under way, the early commit with ``vb_commit_now`` and ``victims_committed``, victims pushed Committed or dropped during the drain. At the apply ``vb_commit_now`` is high in the cycle after the apply edge, when ``ckpt_busy`` has already fallen, but it changes only Speculative entries and reservations, which hold ``victim_busy``. Entries it turns Committed join the drain behind the one under way.
+     - none
+     - Every pulse that changes the victim buffer meets a held term.
+     - Early commit and Committed pushes in both ``test=random`` runs, ``test=axi``, ``test=bist``, ``test=reset``, ``test=models``, ``test=review``. Dropped victims in ``test=models``, ``test=axi`` and ``test=random``. A commit applied during a drain in gating ``test=drain_apply`` only.
+   * - 6
+     - A commit applied in the cycle that an engine returns to IDLE, and in the cycle after. The line state takes the apply on ``state_clk``, which did not change. With the apply in the engine's last busy cycle, the entries turn Committed at the edge where ``engine_busy`` falls and ``victim_draining`` takes over at once. With the apply in its first idle cycle and no writeback pending, the memory gate holds back the edge after the entries turn Committed, and the drain's first beat needs an edge three later.
+     - none
+     - The edge held back has nothing for the memory interface.
+     - Gating ``test=apply_idle``, which sweeps the request over the engine's push so that the apply lands in its last busy cycle and in its first idle cycle (once each). No run of the main bench reaches either.
+   * - 7
+     - A new miss in the cycle after an engine returns to IDLE, and a queue entry parked on a full victim buffer with the engine in IDLE. ``queue_busy`` opens the engine gate for the pick and for a parked entry. ``vb_full`` is a flop of the victim buffer, which holds eight entries or reservations, and so ``victim_busy``, whenever it is set, so it falls at the edge that frees a slot and ``retry_parked`` follows at once.
+     - none
+     - The queue term alone starts the engine, and a full buffer is always clocked.
+     - New miss in the first idle cycle: ``test=review`` (4110) and most runs with misses. Parked entry retried: ``test=models`` (11), ``test=reset``, ``test=random``, ``test=review``, ``test=axi``, ``test=bist``.
+   * - 8
+     - ``rst_n`` alone in mid-traffic, and the first cycles after it. Every register of the three units takes ``core_reset_n`` on its asynchronous pin. The enable flops reset to 1, so the first edge after the release reaches every unit, where RREADY rises as before, and the engine gate is open in reset through its reset term.
+     - none
+     - Reset needs no edge, and the first edge is open.
+     - ``test=reset`` (a write burst). Gating ``test=reset_units`` (24 offsets around a victim's eviction, and ``rst_n`` in a BIST run) and gating ``test=drain_apply`` (``rst_n`` in a stalled drain), each followed by a request in the first cycles.
+   * - 9
+     - ``cfg_rst_n`` alone and ``jtag_trst_n`` alone in mid-traffic. Neither reset reaches a term of the three gates. A TAP reset leaves a BIST run going, and ``bist_active`` with it.
+     - none
+     - Neither domain feeds the changed enables.
+     - ``test=reset`` (one of each in traffic), ``test=bist`` (TAP reset during a run).
+   * - 10
+     - BIST: a start refused, a run and its exit. A refused start raises ``bist_active``, which opens the victim gate with nothing to do. The victim buffer acts on the BIST only from its select, which is in ``victim_busy``, and the BIST enable alone steers the macro's input multiplexer and needs no edge. The exit clears the line state on ``state_clk``, which did not change.
+     - low
+     - ``bist_active`` in the victim gate is not needed by any register. A copy of the RTL without it passed every run of both benches, the BIST run included. It costs edges only during BIST, so it may stay. ``ckpt_busy`` in the same gate is not needed either, since a checkpoint pulse changes only Speculative entries and reservations, but it predates this change.
+     - ``test=bist``. Fault copies in the clock-gating testbench's notes, section Contract seen failing.
+   * - 11
+     - Scan. ``scan_mode`` forces the root gates open through their test enables. The new engine gate ties its test enable like the other leaf gates, and the flow connects such pins to ``scan_en``, so in capture it follows its functional enable.
+     - none
+     - The engine gate is built like the miss queue's gate (third review, case 18).
+     - Gating ``test=scan_traffic``, 4000 cycles of traffic with ``scan_mode`` high, where the memory interface and the victim buffer take every edge. The ``scan_en`` connection is not reached by any RTL run.
+   * - 12
+     - Error injection and repair through the engine: tag mending in TAG_CHECK, read-out errors of a victim, error reports of a fill. All happen in states away from IDLE, and none hands work to a root-gated unit that a plain miss does not.
+     - none
+     - No new interaction with a gated unit.
+     - ``test=ecc`` (10 tag mends, 3 read-out errors).
+   * - 13
+     - AXI error responses. ``r_error`` settles with ``r_valid`` at the edge after the beat, and ``write_error`` is a one-cycle pulse that clears at the edge after the B response, both opened by the state of the cycle before.
+     - none
+     - Same edges as a clean response.
+     - ``test=axi`` (7 failed fill beats, 1 write error).
+   * - 14
+     - Read-after-write hold in the memory interface. A line whose write is unanswered is complete in the writeback buffer, which serves the read, or in a Committed victim-buffer entry, which the engine fetches. An incomplete writeback entry belongs to the engine of the line's own pipeline, which can't read while it pushes.
+     - none
+     - The hold is a guard that no port sequence reaches, before and after the change.
+     - Not reached by any run.
+   * - 15
+     - A refill served from the writeback buffer. ``buffer_fill_active`` holds the memory gate, and the engine is in FILL throughout.
+     - none
+     - Covered by the unit's own busy term.
+     - ``test=review`` (3), ``test=reset`` (1), gating ``test=apply_idle`` (2).
+   * - 16
+     - The engine gate's terms. The engine leaves IDLE only on a pick, while its entry is in the queue, and ``engine_busy_before`` is true in every cycle after a busy one. Either ``engine_busy`` or ``engine_busy_before``, with ``queue_busy``, therefore opens every edge the engine needs. The read-out and fill staging flops that the RTL comment names settle before the engine can return to IDLE, so the edge that ``engine_busy_before`` adds changes nothing.
+     - low
+     - One of the two terms could go. Copies without either one passed every run of both benches, and a copy without both failed them. Both stay, because the cycle after the return to idle costs one edge a miss and guards a later change of the staging flops. The RTL comment now gives that reason.
+     - Fault copies in the clock-gating testbench's notes, section Contract seen failing.
+   * - 17
+     - The plan's section Clock tree and gating still gives the old enable terms of ``memory_clk`` and ``victim_clk`` in its table of root gates. Its list of leaf gates does not name the miss engines, and its list of leaf-gate enables timed within the cycle leaves out the engine gate's. The table of busy terms in the section Clocking and busy signals has no row for ``engine_busy`` or ``victim_draining``.
+     - low
+     - The plan's tables and lists now give the new terms, the busy-term rows and the new leaf gates.
+     - Reading only.
+   * - 18
+     - Without ``victim_draining`` the memory interface still takes every drain, one edge late, because ``drain_valid`` is one of its busy terms and stays high until the beat is taken. The only change at the ports is a later AW, and the main bench passed all eleven runs on that copy of the RTL.
+     - low
+     - The main bench judges no AXI channel's timing. The contract now fails that copy (gating ``test=drain_apply``, at the first drain beat).
+     - Gating ``test=drain_apply``, ``test=reset_units``, and the main bench with the contract bound in.
+
+Not reached by any run:
+
+- The read-after-write hold of the memory interface (case 14), for the reason given there.
+- The memory gate closing behind a fill beat and the victim gate closing behind a fill strobe, which the engine's busy state rules out (case 1).
+- The leaf gates' test enables on ``scan_en``. RTL ties them, and no netlist of the changed RTL was built or simulated in this review.
+- The engine gate's reset term. Verilator starts the engine's registers at zero, their reset value, and the four-state simulator gives the reset a falling edge from unknown, so no run can show its use (third review, case 16).
+- Timing of the new leaf gate's enable path and the power saved. No synthesis, layout, sign-off timing or power run was made for this review.
+- ``PIPELINES`` = 4. Only the design's value of 2 was run.

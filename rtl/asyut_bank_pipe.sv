@@ -540,9 +540,11 @@ module asyut_bank_pipe import asyut_pkg::*, asyut_secded_pkg::*; #(
   );
 
   // MISS ENGINE
-  // The engine's registers change only with an entry in the queue, outside idle, or in the cycle after
-  // it returns to idle, when its read-out and fill staging flops settle. So it has a leaf gate opened by
-  // those terms, and also in reset for the same reason as the queue's gate.
+  // The engine's registers change only with an entry in the queue or outside idle, so it has a leaf gate
+  // opened by those terms, and in reset for the same reason as the queue's gate. The gate also opens in
+  // the cycle after the engine returns to idle. No register needs that edge now, because the read-out and
+  // fill staging flops settle before the engine can reach idle, but it costs one edge a miss and keeps
+  // the gate right if those flops change.
   logic engine_clk;
   logic engine_busy_before;
 

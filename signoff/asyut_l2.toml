@@ -135,3 +135,12 @@ what = "unread_input"
 names = ["s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]",
   "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]"]
 reason = "no control register has a writable field in bits 30 to 21"
+
+# Clock-gating cases that the main bench does not reach, with the gating contract bound into the design
+[[extra_bench]]
+top = "asyut_gating_tb"
+files = ["tb/asyut_tb_pkg.sv", "tests/gating/asyut_gating_pkg.sv", "tb/asyut_axi_memory.sv", "tb/asyut_axil_master.sv",
+  "tb/asyut_jtag_driver.sv", "tests/gating/asyut_gate_contract.sv", "tests/gating/asyut_gating_cases.sv",
+  "tests/gating/asyut_gating_tb.sv"]
+inc = ["tests/gating"]
+plusargs = ["+test=drain_apply", "+test=apply_idle", "+test=scan_traffic", "+test=reset_units"]

@@ -1,0 +1,249 @@
+// Gating contract of the memory interface, the victim buffer and the miss engines, bound into the design.
+`timescale 1ns/1ps
+
+// At an edge that a unit's gate holds back, the unit must have nothing to act on: no request or
+// handshake at its inputs, and no register of its own that still has to move. Each term below is
+// sampled in the cycle that ends at the edge, as the gate's latch holds its enable then.
+
+module asyut_root_gate_contract
+  import asyut_pkg::*;
+  import asyut_gating_pkg::*;
+#(
+  parameter int PIPELINES = 2
+) (
+  input  logic clk,
+  input  logic rst_n,
+
+  // MEMORY INTERFACE
+  input  logic memory_gate_enable,
+  input  logic memory_gate_test,
+  input  logic [PIPELINES-1:0] read_valid,
+  input  logic [PIPELINES-1:0] wb_push_valid,
+  input  logic drain_valid,
+  input  logic drain_ready,
+  input  logic m_axi_awvalid,
+  input  logic m_axi_awready,
+  input  logic m_axi_wvalid,
+  input  logic m_axi_wready,
+  input  logic m_axi_bvalid,
+  input  logic m_axi_bready,
+  input  logic m_axi_arvalid,
+  input  logic m_axi_arready,
+  input  logic m_axi_rvalid,
+  input  logic m_axi_rready,
+  input  logic [1:0] write_state,
+  input  logic [WB_LINES:0] write_pending,
+  input  logic push_active,
+  input  logic [PIPELINES-1:0] read_pending,
+  input  logic buffer_fill_active,
+  input  logic buffer_beat_valid,
+  input  logic r_valid,
+  input  logic drain_done,
+  input  logic drain_error,
+  input  logic write_error,
+  input  logic writeback_event,
+
+  // VICTIM BUFFER
+  input  logic victim_gate_enable,
+  input  logic victim_gate_test,
+  input  logic [PIPELINES-1:0] reserve_valid,
+  input  logic [PIPELINES-1:0] push_valid,
+  input  logic [PIPELINES-1:0] fetch_valid,
+  input  logic commit_now,
+  input  logic rollback_now,
+  input  logic drop_speculative_victims,
+  input  logic [VB_LINES-1:0][1:0] entry_state,
+  input  logic [PIPELINES-1:0] reserved,
+  input  logic fetch_active,
+  input  logic read_fetch_issued,
+  input  logic read_drain_issued,
+  input  logic drain_active,
+  input  logic [PIPELINES-1:0] fill_strobe,
+  input  logic bist_select,
+  input  logic bist_read_issued,
+  input  logic bist_check_issued,
+  input  logic bist_check_captured,
+  input  logic bist_fail
+);
+
+  // MEMORY INTERFACE TERMS
+  logic memory_requests;
+  logic memory_handshakes;
+  logic memory_work;
+  logic memory_settling;
+
+  assign memory_requests = (|read_valid) | (|wb_push_valid) | drain_valid;
+  assign memory_handshakes = (m_axi_awvalid & m_axi_awready) | (m_axi_wvalid & m_axi_wready)
+                           | (m_axi_bvalid & m_axi_bready) | (m_axi_arvalid & m_axi_arready)
+                           | (m_axi_rvalid & m_axi_rready);
+  assign memory_work = (write_state != 2'd0) | (|write_pending) | push_active | (|read_pending)
+                     | m_axi_arvalid | buffer_fill_active;
+  assign memory_settling = r_valid | buffer_beat_valid | drain_done | drain_error | write_error | writeback_event
+                         | !m_axi_rready;
+
+  // VICTIM BUFFER TERMS
+  // A checkpoint pulse matters only to Speculative entries and reservations. The BIST enable alone
+  // only steers the macro's input multiplexer, which needs no edge, so BIST counts from the select on.
+  logic any_speculative;
+  logic any_committed;
+  logic victim_requests;
+  logic victim_checkpoint;
+  logic victim_memory;
+  logic victim_work;
+  logic victim_bist;
+
+  always_comb begin
+    any_speculative = 1'b0;
+    any_committed = 1'b0;
+    for (int e = 0; e < VB_LINES; e++) begin
+      any_speculative |= entry_state[e] == VB_SPECULATIVE;
+      any_committed |= entry_state[e] == VB_COMMITTED;
+    end
+  end
+
+  assign victim_requests = (|reserve_valid) | (|push_valid) | (|fetch_valid);
+  assign victim_checkpoint = ((commit_now | rollback_now) & (any_speculative | (|reserved)))
+                           | (drop_speculative_victims & ((|reserved) | (|reserve_valid)));
+  assign victim_memory = (drain_valid & drain_ready) | drain_done;
+  assign victim_work = (|reserved) | fetch_active | read_fetch_issued | read_drain_issued | drain_active
+                     | any_committed | (|fill_strobe) | drain_valid;
+  assign victim_bist = bist_select | bist_read_issued | bist_check_issued | bist_check_captured | bist_fail;
+
+  // CHECKS
+  logic memory_open;
+  logic victim_open;
+
+  assign memory_open = memory_gate_enable | memory_gate_test;
+  assign victim_open = victim_gate_enable | victim_gate_test;
+
+  memory_gate_contract: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !memory_open |-> !(memory_requests | memory_handshakes | memory_work | memory_settling))
+  else begin
+    violation_count++;
+    asyut_tb_pkg::fail($sformatf("memory gate closed at an edge with requests %b, handshakes %b, work %b, settling %b",
+                                 $sampled(memory_requests), $sampled(memory_handshakes), $sampled(memory_work),
+                                 $sampled(memory_settling)));
+  end
+
+  victim_gate_contract: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !victim_open |-> !(victim_requests | victim_checkpoint | victim_memory | victim_work | victim_bist))
+  else begin
+    violation_count++;
+    asyut_tb_pkg::fail($sformatf("victim gate closed at an edge with requests %b, checkpoint %b, memory %b, work %b, BIST %b",
+                                 $sampled(victim_requests), $sampled(victim_checkpoint), $sampled(victim_memory),
+                                 $sampled(victim_work), $sampled(victim_bist)));
+  end
+
+endmodule
+
+// The engine's clock is the pipeline clock behind its own leaf gate, so it is judged at the
+// pipeline clock's edges. Whether the pipeline gate itself is open is outside this check.
+module asyut_engine_gate_contract
+  import asyut_gating_pkg::*;
+#(
+  parameter int INDEX = 0
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic gate_enable,
+  input  logic gate_test,
+  input  logic pick_valid,
+  input  logic [4:0] state,
+  input  logic active,
+  input  logic read_sent,
+  input  logic [2:0] read_sent_word,
+  input  logic read_captured,
+  input  logic [2:0] read_captured_word,
+  input  logic [2:0] issue_word,                 // word of the next read-out command
+  input  logic staged
+);
+
+  localparam logic [4:0] STATE_IDLE = 5'd0;
+
+  // Outside IDLE the engine is stepping or waiting for an input, and in IDLE a pick starts it.
+  // The read-out pipeline and the fill staging flop move one or two edges behind their own state.
+  logic engine_work;
+  logic engine_settling;
+
+  assign engine_work = pick_valid | (state != STATE_IDLE);
+  assign engine_settling = active | read_sent | read_captured | staged
+                         | (read_sent_word != issue_word) | (read_captured_word != read_sent_word);
+
+  engine_gate_contract: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(gate_enable | gate_test) |-> !(engine_work | engine_settling))
+  else begin
+    violation_count++;
+    asyut_tb_pkg::fail($sformatf("engine gate of pipeline %0d closed at an edge with work %b, settling %b",
+                                 INDEX, $sampled(engine_work), $sampled(engine_settling)));
+  end
+
+endmodule
+
+// BINDINGS
+bind asyut_l2 asyut_root_gate_contract #(.PIPELINES(PIPELINES)) root_gate_contract (
+  .clk(clk),
+  .rst_n(core_reset_n),
+  .memory_gate_enable(u_clock_control.u_memory_gate.enable),
+  .memory_gate_test(u_clock_control.u_memory_gate.test_enable),
+  .read_valid(mem_read_valid),
+  .wb_push_valid(wb_push_valid),
+  .drain_valid(drain_valid),
+  .drain_ready(drain_ready),
+  .m_axi_awvalid(m_axi_awvalid),
+  .m_axi_awready(m_axi_awready),
+  .m_axi_wvalid(m_axi_wvalid),
+  .m_axi_wready(m_axi_wready),
+  .m_axi_bvalid(m_axi_bvalid),
+  .m_axi_bready(m_axi_bready),
+  .m_axi_arvalid(m_axi_arvalid),
+  .m_axi_arready(m_axi_arready),
+  .m_axi_rvalid(m_axi_rvalid),
+  .m_axi_rready(m_axi_rready),
+  .write_state(u_mem_if.write_state),
+  .write_pending(u_mem_if.write_pending),
+  .push_active(u_mem_if.push_active),
+  .read_pending(u_mem_if.read_pending),
+  .buffer_fill_active(u_mem_if.buffer_fill_active),
+  .buffer_beat_valid(u_mem_if.buffer_beat_valid),
+  .r_valid(u_mem_if.r_valid),
+  .drain_done(drain_done),
+  .drain_error(drain_error),
+  .write_error(memory_error_lost),
+  .writeback_event(writeback_event),
+  .victim_gate_enable(u_clock_control.u_victim_gate.enable),
+  .victim_gate_test(u_clock_control.u_victim_gate.test_enable),
+  .reserve_valid(vb_reserve_valid),
+  .push_valid(vb_push_valid),
+  .fetch_valid(vb_fetch_valid),
+  .commit_now(vb_commit_now),
+  .rollback_now(vb_rollback_now),
+  .drop_speculative_victims(drop_speculative_victims),
+  .entry_state(vb_entry_state),
+  .reserved(u_victim_buffer.reserved),
+  .fetch_active(u_victim_buffer.fetch_active),
+  .read_fetch_issued(u_victim_buffer.read_fetch_issued),
+  .read_drain_issued(u_victim_buffer.read_drain_issued),
+  .drain_active(u_victim_buffer.drain_active),
+  .fill_strobe(u_victim_buffer.fill_strobe),
+  .bist_select(bist_vb_select),
+  .bist_read_issued(u_victim_buffer.bist_read_issued),
+  .bist_check_issued(u_victim_buffer.bist_check_issued),
+  .bist_check_captured(u_victim_buffer.bist_check_captured),
+  .bist_fail(bist_vb_fail)
+);
+
+bind asyut_bank_pipe asyut_engine_gate_contract #(.INDEX(INDEX)) engine_gate_contract (
+  .clk(clk),
+  .rst_n(rst_n),
+  .gate_enable(u_engine_gate.enable),
+  .gate_test(u_engine_gate.test_enable),
+  .pick_valid(pick_valid),
+  .state(u_miss_engine.state),
+  .active(engine_active),
+  .read_sent(u_miss_engine.read_sent),
+  .read_sent_word(u_miss_engine.read_sent_word),
+  .read_captured(u_miss_engine.read_captured),
+  .read_captured_word(u_miss_engine.read_captured_word),
+  .issue_word(u_miss_engine.issue_count[2:0]),
+  .staged(u_miss_engine.staged)
+);

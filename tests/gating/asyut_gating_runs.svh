@@ -1,0 +1,293 @@
+// Runs of the gating testbench, included into asyut_gating_tb.
+
+  // RUN SELECTION
+  initial begin
+    string test;
+    int seed;
+    test = "drain_apply";
+    seed = 1;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    startup();
+    $display("RUN %s seed %0d period %0.2f ns", test, seed, period_ns);
+    case (test)
+      "drain_apply": test_drain_apply();
+      "apply_idle": test_apply_idle();
+      "scan_traffic": test_scan_traffic();
+      "reset_units": test_reset_units();
+      default: fail($sformatf("no test named %s", test));
+    endcase
+    finish_run();
+  end
+
+  task automatic startup();
+    repeat (10)
+      @(posedge clk);
+    @(negedge clk);
+    jtag_trst_n = 1;
+    cfg_rst_n = 1;
+    rst_n = 1;
+    idle_cycles(4);
+  endtask
+
+  // A run fails when the case it was written for did not occur.
+  task automatic expect_reached(input string name);
+    if (asyut_gating_pkg::count_of(name) == 0)
+      fail($sformatf("case not reached: %s", name));
+    else
+      passed("cases reached");
+  endtask
+
+  // Stores one word into each of count lines of one set. The first two fill both ways and each
+  // later one evicts a Speculative line into the victim buffer.
+  task automatic speculative_victims(input int port, input int bank, input int set, input int first_tag, input int count);
+    for (int i = 0; i < count; i++)
+      store(port, word_address(first_tag + i, set, bank, port), random_word());
+  endtask
+
+  task automatic check_words(input int port, input int bank, input int set, input int first_tag, input int count, input int word);
+    for (int i = 0; i < count; i++)
+      load(port, word_address(first_tag + i, set, bank, word));
+  endtask
+
+  // Waits until memory has taken every write and no fill is out, with the ports idle.
+  task automatic wait_memory_quiet(input int limit);
+    int quiet;
+    quiet = 0;
+    repeat (limit) begin
+      @(posedge clk);
+      quiet = (m_axi_awvalid || m_axi_wvalid || m_axi_bready || m_axi_arvalid || memory.reads.size() != 0) ? 0 : quiet + 1;
+      if (quiet >= 100)
+        return;
+    end
+    fail("memory traffic did not end");
+  endtask
+
+  // DRAIN AND CHECKPOINTS
+  // Three Speculative victims turn Committed at a commit and start to drain, with AWREADY held low
+  // so that the drain stalls. Meanwhile the engines go idle and only hits flow, so the memory
+  // interface is held open by the drain alone. Two more victims enter Speculative, and a second
+  // operation is applied while the first drain is still under way: a commit, which turns them
+  // Committed behind it, or a rollback, which frees them and leaves the drain going. Last, rst_n
+  // cuts a stalled drain short.
+  task automatic drain_and_checkpoint(input bit second_rollback, input int set);
+    int id;
+    logic [31:0] hit_line;
+    hit_line = line_address(60, set, 3);
+    load(3, hit_line);
+    speculative_victims(0, 0, set, 100, 5);
+    hold_aw_ready = 1;
+    commit();
+    idle_cycles(30);
+    for (int i = 0; i < 24; i++)
+      issue(3, 0, hit_line + 32'(8 * (i % 8)), 0, 0, 0, id);
+    wait_ports_idle();
+    speculative_victims(1, 2, set, 110, 4);
+    checkpoint(second_rollback);
+    idle_cycles(40);
+    hold_aw_ready = 0;
+    wait_memory_quiet(4000);
+    check_words(2, 0, set, 100, 5, 0);
+    check_words(2, 2, set, 110, 4, 1);
+    commit();
+    wait_memory_quiet(4000);
+    passed(second_rollback ? "drain meets a rollback" : "drain under way at an apply");
+  endtask
+
+  task automatic drain_cut_by_reset(input int set);
+    speculative_victims(0, 0, set, 120, 5);
+    hold_aw_ready = 1;
+    commit();
+    idle_cycles(30);
+    reset_core(6);
+    hold_aw_ready = 0;
+    load(0, word_address(120, set, 0, 0));
+    check_words(1, 0, set, 120, 5, 0);
+    passed("drain cut by rst_n");
+  endtask
+
+  task automatic test_drain_apply();
+    watchdog_cycles = 30000;
+    drain_and_checkpoint(0, 10);
+    drain_and_checkpoint(1, 11);
+    drain_cut_by_reset(12);
+    expect_reached("drain under way at a commit's apply");
+    expect_reached("drain meets a rollback");
+    expect_reached("drain with every engine idle");
+    expect_reached("hit with the memory gate closed");
+    expect_reached("core reset asserted with a unit busy");
+  endtask
+
+  // CHECKPOINT AS AN ENGINE RETURNS TO IDLE
+  // A store to a Dirty line is served by the engine, which then pushes the old copy to the
+  // writeback buffer for eight cycles and returns to idle. The store is answered as the push
+  // starts, so a request raised 0 to 11 cycles after the answer is applied in every cycle of the
+  // push and of the first idle cycles after it.
+  task automatic apply_sweep(input bit rollback_case, input int first_set);
+    int id;
+    logic [31:0] line;
+    for (int d = 0; d < 12; d++) begin
+      line = line_address(200 + d, first_set + d, 1);
+      store(0, line, random_word());
+      commit();
+      wait_memory_quiet(400);
+      issue(1, 1, line + 8, random_word(), 8'hFF, 0, id);
+      wait_answer(id);
+      idle_cycles(d);
+      checkpoint(rollback_case);
+      wait_ports_idle();
+      load(2, line);
+      load(2, line + 8);
+    end
+  endtask
+
+  task automatic test_apply_idle();
+    watchdog_cycles = 30000;
+    apply_sweep(0, 20);
+    apply_sweep(1, 40);
+    wait_memory_quiet(2000);
+    expect_reached("commit applied in an engine's last busy cycle");
+    expect_reached("commit applied in an engine's first idle cycle");
+  endtask
+
+  // TRAFFIC IN SCAN MODE
+  // scan_mode forces every root gate open, so the memory interface and the victim buffer take
+  // every edge, as they did before the enables were narrowed. The leaf gates keep their
+  // functional enables, since their test enables are tied in RTL. The control port is left alone,
+  // because scan mode also moves the control registers onto clk.
+  task automatic set_scan_mode(input bit level);
+    @(negedge clk);
+    if (cfg_clk !== 1'b0)
+      @(negedge clk);
+    scan_mode = level;
+  endtask
+
+  task automatic random_port(input int port, input longint end_cycle);
+    int id;
+    int bank;
+    int set;
+    int tag;
+    int word;
+    bit write;
+    while (cycle < end_cycle) begin
+      if (port_queue[port].size() < 3) begin
+        bank = $urandom_range(3, 0);
+        set = 5 + 7 * $urandom_range(1, 0);
+        tag = $urandom_range(5, 1);
+        write = $urandom_range(99, 0) < 45;
+        word = write ? port + 4 * $urandom_range(1, 0) : $urandom_range(7, 0);
+        issue(port, write, word_address(tag, set, bank, word), random_word(), write ? 8'hFF : 8'h00,
+              ($urandom_range(9, 0) < 7) ? 0 : $urandom_range(5, 1), id);
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic random_checkpoints(input longint end_cycle);
+    int wait_cycles;
+    int full_cycles;
+    while (cycle < end_cycle) begin
+      wait_cycles = $urandom_range(400, 100);
+      full_cycles = 0;
+      while (wait_cycles > 0 && full_cycles < 40 && cycle < end_cycle) begin
+        @(posedge clk);
+        wait_cycles--;
+        full_cycles = ckpt_vb_full ? full_cycles + 1 : 0;
+      end
+      checkpoint($urandom_range(99, 0) < 30);
+    end
+  endtask
+
+  task automatic test_scan_traffic();
+    longint end_cycle;
+    watchdog_cycles = 20000;
+    ar_ready_percent = 70;
+    r_valid_percent = 80;
+    aw_ready_percent = 50;
+    w_ready_percent = 75;
+    b_valid_percent = 60;
+    read_latency_min = 3;
+    read_latency_max = 30;
+    set_scan_mode(1);
+    idle_cycles(4);
+    end_cycle = cycle + 4000;
+    fork
+      random_port(0, end_cycle);
+      random_port(1, end_cycle);
+      random_port(2, end_cycle);
+      random_port(3, end_cycle);
+      random_checkpoints(end_cycle);
+    join
+    wait_ports_idle();
+    commit();
+    wait_memory_quiet(4000);
+    set_scan_mode(0);
+    idle_cycles(8);
+    for (int b = 0; b < 4; b++)
+      for (int t = 1; t <= 5; t++)
+        for (int s = 0; s < 2; s++)
+          load(b, word_address(t, 5 + 7 * s, b, t % 8));
+    expect_register(REG_STATUS, 32'h7, 32'h0, "STATUS after traffic in scan mode");
+    expect_reached("scan mode with a request in a pipeline");
+    expect_reached("victim push");
+    expect_reached("drain with every engine idle");
+  endtask
+
+  // RESETS OF ONE DOMAIN
+  // rst_n at each offset after a miss that evicts a Speculative line, so that it meets the
+  // reservation, the read-out, the push into the victim buffer and the fill. A load follows in the
+  // first cycle after each reset. Then rst_n in the middle of a BIST run, which is abandoned, and
+  // traffic with victims right after it.
+  localparam int MBIST_RUNNING = 1;
+
+  task automatic reset_sweep();
+    int id;
+    for (int d = 0; d < 24; d++) begin
+      speculative_victims(0, 1, 30 + d % 8, 300 + 4 * d, 2);
+      issue(0, 1, word_address(302 + 4 * d, 30 + d % 8, 1, 0), random_word(), 8'hFF, 0, id);
+      wait_accepted(id);
+      idle_cycles(d);
+      reset_core(4);
+      load(1, word_address(300 + 4 * d, 30 + d % 8, 1, 0));
+      load(1, word_address(302 + 4 * d, 30 + d % 8, 1, 0));
+    end
+  endtask
+
+  task automatic reset_in_bist();
+    logic [63:0] captured;
+    logic [31:0] status;
+    int polls;
+    tap.reset_by_tms();
+    tap.shift_ir(tap.IR_MBIST);
+    tap.shift_dr(64'h1, 26, captured);
+    polls = 0;
+    do begin
+      read_register(REG_STATUS, status);
+      polls++;
+    end while (!status[STATUS_BIST_RUNNING] && polls < 200);
+    if (!status[STATUS_BIST_RUNNING])
+      fail("STATUS never showed the BIST running");
+    idle_cycles(200);
+    reset_core(6);
+    expect_register(REG_STATUS, 32'h8, 32'h0, "STATUS after rst_n in a BIST run");
+    speculative_victims(0, 0, 40, 500, 5);
+    speculative_victims(1, 1, 40, 510, 5);
+    commit();
+    check_words(2, 0, 40, 500, 5, 0);
+    check_words(3, 1, 40, 510, 5, 1);
+    wait_memory_quiet(4000);
+    tap.shift_dr(64'h0, 26, captured);
+    if (captured[MBIST_RUNNING] !== 1'b0)
+      fail($sformatf("MBIST register %h after rst_n in a run, no run pending expected", captured[25:0]));
+    else
+      passed("BIST run abandoned");
+  endtask
+
+  task automatic test_reset_units();
+    watchdog_cycles = 30000;
+    reset_sweep();
+    reset_in_bist();
+    expect_reached("core reset asserted with a unit busy");
+    expect_reached("request accepted in the first four cycles after a core reset");
+  endtask
