@@ -180,3 +180,77 @@ port-compare-fault:
 	@if $(MAKE) --no-print-directory port-compare PORT_RTL=$(PORT_DIR)-fault/rtl PORT_DIR=$(PORT_DIR)-fault/run; then \
 		echo "port-compare-fault: FAIL, the late memory gate passed"; exit 1; \
 	else echo "port-compare-fault: PASS (the fault is found)"; fi
+
+# GATING BENCH
+# The gating testbench takes its files, include folders and runs from its block in the sign-off
+# configuration. The main bench runs again with the gating contract and case monitor bound in, and
+# prints the cases each run reaches. Each fault copy listed in tests/cases/gating_faults.txt runs both, and
+# must fail a run where the list says caught and fail none where it says passes.
+GATING_DIR ?= build/gating
+GATING_RTL ?= rtl
+GATING_CONFIG = signoff/$(DESIGN).toml
+GATING_BOUND := tests/gating/asyut_gating_pkg.sv tests/gating/asyut_gate_contract.sv tests/gating/asyut_gating_cases.sv
+
+# $(1) Python expression over the block b
+gating_block = python3 -c 'import tomllib; b = [b for b in tomllib.load(open("$(GATING_CONFIG)", "rb"))["extra_bench"] \
+	if b["top"] == "asyut_gating_tb"][0]; print(" ".join($(1)))'
+GATING_FILES = $(shell $(call gating_block,b["files"]))
+GATING_INC = $(shell $(call gating_block,b["inc"]))
+GATING_RUNS = $(shell $(call gating_block,r.replace(" ", ",") for r in b["plusargs"]))
+GATING_DESIGN = $(patsubst rtl/%,$(GATING_RTL)/%,$(filter rtl/%,$(BENCH_FILES)))
+
+# $(1) folder: writes gating.f for the gating bench and main.f for the main bench with the contract
+gating_file_lists = mkdir -p $(1) && \
+	printf '%s\n' -DFUNCTIONAL $(foreach folder,$(GATING_INC),+incdir+$(folder)) $(foreach model,$(BENCH_MODELS),"-v $(model)") \
+		$(BENCH_SRAMS) $(GATING_DESIGN) $(GATING_FILES) > $(1)/gating.f && \
+	printf '%s\n' -DFUNCTIONAL +incdir+tb $(foreach model,$(BENCH_MODELS),"-v $(model)") \
+		$(BENCH_SRAMS) $(GATING_DESIGN) $(filter-out rtl/%,$(BENCH_FILES)) $(GATING_BOUND) > $(1)/main.f
+
+# $(1) file list, $(2) top, $(3) run with commas for spaces, $(4) log, $(5) more plusargs
+gating_run = nice $(POPPY) sim -f $(1) --top $(2) --seed $(BENCH_SEED) --threads 4 $$(echo $(3) | tr , ' ') \
+	+period_ns=$(BENCH_PERIOD) $(5) < /dev/null > $(4) 2>&1
+
+.PHONY: gating-bench gating-reach gating-faults
+
+gating-bench:
+	@test -n "$(GATING_RUNS)" || { echo "gating-bench: FAIL, $(GATING_CONFIG) has no asyut_gating_tb block"; exit 1; }
+	@$(call gating_file_lists,$(GATING_DIR))
+	@failed=0; for run in $(GATING_RUNS); do \
+		log=$(GATING_DIR)/$$(echo $$run | tr -d + | tr = - | tr , _).log; \
+		$(call gating_run,$(GATING_DIR)/gating.f,asyut_gating_tb,$$run,$$log); status=$$?; \
+		last=$$(grep -v '^-' $$log | grep . | tail -1); \
+		if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+			echo "PASS gating $$run"; else echo "FAIL gating $$run (exit $$status, see $$log)"; failed=1; fi; \
+	done; exit $$failed
+
+# The case report comes after the pass line here, from the monitor's final block.
+gating-reach:
+	@test -n "$(BENCH_RUNS)" || { echo "gating-reach: FAIL, design.json lists no bench runs"; exit 1; }
+	@$(call gating_file_lists,$(GATING_DIR))
+	@failed=0; for run in $(BENCH_RUNS); do \
+		log=$(GATING_DIR)/main-$$(echo $$run | tr -d + | tr = - | tr , _).log; \
+		$(call gating_run,$(GATING_DIR)/main.f,asyut_l2_tb,$$run,$$log,+gating_report_at_end); status=$$?; \
+		if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log \
+			&& grep -q "^CONTRACT violations: 0$$" $$log; then \
+			echo "PASS main $$run, $$(grep -c '^CASE .*: [1-9]' $$log) cases reached"; \
+		else echo "FAIL main $$run (exit $$status, see $$log)"; failed=1; fi; \
+	done; \
+	grep -h "^CASE" $(GATING_DIR)/main-*.log | sed 's/: \([0-9]*\)$$/\t\1/' \
+		| awk -F'\t' '{ count[$$1] += $$2 } END { for (name in count) if (count[name] == 0) print "NOT REACHED " name }' \
+		| sed 's/^NOT REACHED CASE /NOT REACHED /' | sort; \
+	exit $$failed
+
+gating-faults:
+	@rm -rf $(GATING_DIR)/faults && mkdir -p $(GATING_DIR)/faults
+	@failed=0; while read name file expected; do \
+		dir=$(GATING_DIR)/faults/$$name; mkdir -p $$dir && cp -r rtl $$dir/rtl; \
+		sed -f tests/cases/gating_$$name.sed $$file > $$dir/$$file; \
+		if cmp -s $$file $$dir/$$file; then echo "FAIL $$name: the script changed nothing in $$file"; failed=1; continue; fi; \
+		$(MAKE) --no-print-directory -k gating-bench gating-reach GATING_RTL=$$dir/rtl GATING_DIR=$$dir \
+			< /dev/null > $$dir/make.log 2>&1; \
+		passed=$$(grep -c "^PASS " $$dir/make.log); runs_failed=$$(grep -c "^FAIL " $$dir/make.log); \
+		if [ $$expected = caught ] && [ $$runs_failed -gt 0 ]; then echo "PASS $$name: caught by $$runs_failed runs"; \
+		elif [ $$expected = passes ] && [ $$runs_failed -eq 0 ] && [ $$passed -eq $(words $(GATING_RUNS) $(BENCH_RUNS)) ]; then \
+			echo "PASS $$name: all $$passed runs pass"; \
+		else echo "FAIL $$name: $$passed runs passed and $$runs_failed failed, expected $$expected (see $$dir/make.log)"; failed=1; fi; \
+	done < tests/cases/gating_faults.txt; exit $$failed
