@@ -41,6 +41,9 @@ route-12    GDS            +0.030      0.0          +0.068      78         0    
 route-13    GDS            -0.019      -0.019       +0.077      54         0      5.81 mm2 core (timing-6)
 route-14    GDS            +0.204      0.0          +0.090      78         0      5.81 mm2 core, 119,909 cells (signoff-5)
 release-1   GDS            +0.204      0.0          +0.090      78         0      5.81 mm2 core, 119,909 cells (release-1)
+route-15    GDS            +0.191 own  n/a          +0.094 own  97         0      5.81 mm2 core
+route-16    GDS            +0.212 own  n/a          +0.091 own  476        0      5.81 mm2 core
+route-17    GDS            +0.172 own  n/a          +0.094 own  49         0      5.81 mm2 core
 ==========  =============  ==========  ===========  ==========  =========  =====  ====================================
 
 The RTL was still being written during these runs, and each placement
@@ -90,3 +93,8 @@ well as in the flow. The records say which flow change each run tested.
 - :doc:`release-1` is the release run of release 1.0: ``make signoff`` from a
   clean clone of commit 6fe3b3d, with the sign-off command's release run on
   the same build (release-bars-1), both SIGNOFF PASS.
+- :doc:`power-2` narrows the memory and victim gates to a busy miss engine and
+  gives the miss engines (route-15), the capture flops (route-16) and the
+  line-state set groups (route-17) leaf gates, each routed and measured.
+- :doc:`ir-report-1` finds why the flow's own grid analysis read more than
+  twice the drop of sign-off, and gives it the right inputs.
