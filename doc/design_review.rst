@@ -223,6 +223,8 @@ The cases were then run. Assertions bound into the design hold the gating contra
 
 Runs of the main bench are named by their plusargs, and runs of the clock-gating testbench by theirs with "gating" before them. Counts are those of the case monitor in the four-state simulator at seed 1.
 
+The leaf gates that came next were reviewed the same way, in cases 19 to 31. Each way's data and code capture flops load only at an edge opened by ``data_read``, a flop set at the edge that read that way's macros, functionally or by the BIST. The line-state flops of each bank are split into eight groups of eight sets, each behind a leaf gate opened by an update, mark or touch of one of its sets, by the commit, rollback and BIST clear pulses, and in reset. For the capture gates the reference is the kit's behavioural model of the macro, whose output register moves only at an edge with memory and read enable high on the side that ``A_BIST_EN`` selects. The contract gained an assertion for each kind of gate, nine fault copies each changed one term of one of the two enables, and three runs were added to the clock-gating testbench. ``mark_update`` covers the only cases that no run reached, while ``bist_clear`` and ``lru_order`` were added because the copies without the BIST clear term and without the touch term passed every run of the main bench on its own checks. No case gives a response, a memory write, a line state or a BIST result other than the ungated flops gave, and no fault was found in either change.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 30 24
@@ -322,6 +324,71 @@ Runs of the main bench are named by their plusargs, and runs of the clock-gating
      - low
      - The main bench judges no AXI channel's timing. The contract now fails that copy (gating ``test=drain_apply``, at the first drain beat).
      - Gating ``test=drain_apply``, ``test=reset_units``, and the main bench with the contract bound in.
+   * - 19
+     - Readers of the capture flops, now behind their leaf gates: E (load data, merge, error events and ``merge_code``), the engine's read-out, the BIST compare and error injection. A read at edge N sets ``data_read`` at N, the gate lets N+1 through, and each reader looks in the cycle after N+1: E two edges behind M, the read-out at ``read_captured`` and the compare at ``bist_compare_captured``. Injection acts on the write pins alone.
+     - none
+     - The wrapper drives ``A_REN`` low at every write, so the macro output moves only at the edges that set ``data_read``, and the flops hold at every edge the word that the ungated flops held.
+     - Capture contract in every run. Read-out words in every run with misses (``test=review`` 2416), BIST compares in ``test=bist`` (10240) and gating ``test=bist_clear`` (10240).
+   * - 20
+     - A write to a way followed at the next edge by a read of the same way or of the other way, and a merge, read at M and written at E two edges later. A write leaves the macro output and ``data_read`` alone, and the read opens its own way's gate at the edge after it.
+     - none
+     - The flops load the word just read in every order.
+     - Same way: ``test=one_port`` (1519), ``test=ecc`` (141) and every other run but ``test=idle``. Other way: ``test=ecc`` (70), ``test=axi`` (4), ``test=reset`` (3), both ``test=random`` runs.
+   * - 21
+     - The engine's read-out back to back with pipeline reads. The engine reads eight words on consecutive edges with X to E empty, and ``read_slot`` and ``read_way`` follow each read. A store to a Dirty line that merges is read at M three edges after the last read-out read, when the engine serves it, and any other request reaches M later.
+     - none
+     - Each way's flops load at the edge after their own read, whoever issued it.
+     - Pipeline read within three edges of a read-out read: ``test=random +seed=1`` (21), ``test=axi`` (12), ``test=reset`` (10), ``test=bist`` (9), ``test=random +seed=2`` (9).
+   * - 22
+     - BIST reads and compares. A March read gives the selected slot's memory enable with ``bist.read``, which reads the data and code macros of both ways and sets ``data_read`` of both. The compare reads both ways' flops two edges behind the command, one edge after they loaded. A slot not selected has its BIST memory enable low under ``A_BIST_EN``, and a March write has ``A_BIST_REN`` low, so neither moves an output.
+     - none
+     - The BIST term of ``data_read`` is needed. A copy without it failed the contract and the BIST result in ``test=bist`` and gating ``test=bist_clear``, and passed the other ten runs of the main bench.
+     - ``test=bist``, gating ``test=bist_clear`` (all four banks in turn, both slots of each pipeline).
+   * - 23
+     - Scan. The capture and group gates tie their test enables like the other leaf gates, and the scan swap connects every gate test enable driven by a tie cell or by nothing to ``scan_en``, by cell and not by name. In capture the capture flops now load only where ``data_read``, itself a scan flop, is set, so a pattern can hold them (third review, case 11).
+     - none
+     - No change to the flow is needed.
+     - Gating ``test=scan_traffic`` (contract held with ``scan_mode`` high). The ``scan_en`` connection is not reached by any RTL run.
+   * - 24
+     - ``rst_n`` right behind a read, ``rst_n`` alone and the first cycles after reset. ``data_read`` takes ``rst_n`` on its asynchronous pin, so a read at the edge where the synchronized reset asserts is never loaded. The flops keep the word before it, where the ungated flops took the new one. No reader looks before the way's next read, because ``d_valid``, ``read_captured`` and the BIST compare flops reset too. In the four-state simulator the flops are unknown until their way's first read, as the macro output is.
+     - none
+     - The stale word is never read.
+     - ``rst_n`` right behind a read: gating ``test=reset_units`` (8), ``test=reset`` (1). First read with unknown flops in every run. The capture contract counts a way from its first read after reset.
+   * - 25
+     - Every assignment of the old line-state and LRU blocks against the group enables. Each update, mark and touch assignment sits under the term of its own set's group, the three pulses open every group, and each group keeps the old priority of clear, rollback, commit and then the writes.
+     - none
+     - No register lost an edge at which it changed.
+     - Group contract in every run. Fault copies in the clock-gating testbench's notes, section Contract seen failing.
+   * - 26
+     - A mark at E and an update or touch at M in one cycle. A merge's mark can't meet M, because X skips the two cycles behind a merging store, and the engine writes the line state only with X to E empty. A load that finds a double error in a Clean line marks it Invalid at E while a request issued two cycles behind it writes or touches at M. In different groups both gates open. In one group, in another set or the other way of the same set, one gate opens and the loop writes both. The same set and way is the overlap, where the store makes the line Speculative and no mark is sent, as before.
+     - none
+     - Both writes take effect in every pairing.
+     - Gating ``test=mark_update`` (different groups 1, one group 2, mark and touch 1). No run of the main bench reaches it, because its error cases issue one request at a time.
+   * - 27
+     - A touch and an update in one cycle. A store at M touches and updates its own set, and the engine's last fill edge its own line. An engine update at a tag mend or at CHOOSE comes with X to E empty, so no touch from M meets it.
+     - none
+     - The two always name one set, so one gate serves both.
+     - Every run but ``test=idle`` (``test=full_load`` 6232). A touch and an update of different groups is not reached by any run.
+   * - 28
+     - Commit, rollback and BIST clear with writes pending. The apply comes with every port idle, when an engine at most waits for its pipeline to empty or pushes a copied line out, and writes no line state. The BIST clear comes after the march with the ports closed.
+     - none
+     - A pulse opens all eight groups, and a write in its cycle would still be dropped as before.
+     - Apply in an engine's last busy cycle: gating ``test=apply_idle``. BIST clear: ``test=bist``, gating ``test=bist_clear``. A write in a pulse's cycle is not reached by any run.
+   * - 29
+     - Reset of the set groups. The group flops take ``rst_n`` on their asynchronous pins, and the reset term of the enable serves only a simulator that gives the reset no falling edge, as those of the miss queue's and the engine's gates do (third review, case 16).
+     - none
+     - A copy without the reset term passed every run of both benches.
+     - ``rst_n`` right behind a line-state write: gating ``test=reset_units`` (1).
+   * - 30
+     - The main bench does not judge which Clean way a fill replaces, and it checks the line state after a BIST run only by counting fills. A copy of the RTL without the touch term (the LRU bit then moves only with a write in its group) and one without the BIST clear term both passed all eleven runs on the main bench's own checks. Without the clear, a line valid before the run keeps its valid flop after the March has left zero in its tag and data, and a load of tag 0 in its set returns zero.
+     - low
+     - The contract fails both copies. Gating ``test=lru_order`` and ``test=bist_clear`` now fail them at the ports as well (a second fill of the line hit last, and eight loads answered with zero).
+     - Gating ``test=lru_order``, ``test=bist_clear``.
+   * - 31
+     - The plan's section Clock tree and gating names ``a_valid``, ``t_join``, ``deliver`` and the request pins through ``accept`` as the longest paths into leaf-gate enables. The group gates take ``a_valid`` after the tag check with a multiplexer and a set compare behind it, and the mark from E after the syndrome and the double-error decode. On route-17 the routed checks read +0.273 ns (runs/power-2.rst) for the worst group-gate enable, from the E stage's request through the mark's set decode, the tightest of the new gates, and +5.457 ns for the worst capture-gate enable.
+     - low
+     - The plan now names the group gates' enable path first among the longest. No timing was run in this review.
+     - Routed checks of route-17 (runs/power-2.rst).
 
 Not reached by any run:
 
@@ -331,3 +398,8 @@ Not reached by any run:
 - The engine gate's reset term. Verilator starts the engine's registers at zero, their reset value, and the four-state simulator gives the reset a falling edge from unknown, so no run can show its use (third review, case 16).
 - Timing of the new leaf gate's enable path and the power saved. No synthesis, layout, sign-off timing or power run was made for this review.
 - ``PIPELINES`` = 4. Only the design's value of 2 was run.
+- A touch and an update of different set groups in one cycle, and a line-state write in the cycle of a commit, rollback or BIST clear pulse, which the engine's ownership of the bank and the idle ports rule out (cases 27 and 28).
+- The test enables of the capture and group gates on ``scan_en``, for the reason given above.
+- The group gates' reset term, for the reason given for the engine gate's.
+- Timing of the capture and group gates' enable paths, and the power they save. No synthesis, layout, timing or power run was made in this review (case 31).
+- The clock-gating testbench with ``PIPELINES`` = 4. Its capture bindings name both slots of a pipeline, so it builds only with two pipelines.

@@ -567,7 +567,7 @@ The enable flops sit beside the port registers, at their clock latency, and thei
 
 Only a miss engine hands work to the memory interface and the victim buffer, and it leaves IDLE at least one cycle before its first request to either, so its state flop opens their gates in time. Fill beats, write responses and drains then follow from the units' own busy terms. Hits alone therefore leave both units unclocked (runs/power-2.rst).
 
-Synthesis infers leaf gates for register groups with enables, and the RTL instantiates leaf gates for the pipeline stage registers, the miss queues, the miss engines, the data and code capture flops, the line-state set groups and the port queues (runs/power-1.rst and runs/power-2.rst). A miss engine's gate opens with a queued entry, while the engine is away from IDLE and in the cycle after it returns there, when its read-out and fill staging flops settle. Each way's capture flops load only at the edge after a read of that way, because the macro holds its output until its next read. The enables of these leaf gates are formed within the cycle, unlike the root gates' enable flops, so each is a timed path into the gate's own enable pin, whose clock arrives earlier than at the gate's flops. The longest are ``a_valid`` after the tag check at M into the M-stage gate, ``t_join`` into the queue gate, ``deliver`` into the port's count gate and the core request pins through ``accept`` into the port gates. Sign-off times them with every other path. Only the gate-enable flops, the ports' ready registers, the reset synchronizers, the checkpoint controller's state and the TAP stay ungated, which must be under 10% of the flops (the specification asks for at least 90% behind gates). The test enable of the root gates is ``scan_mode``, and that of the leaf gates is ``scan_en``. The leaf gates thus open for shifting, and in capture their registers load only when enabled, as in the RTL.
+Synthesis infers leaf gates for register groups with enables, and the RTL instantiates leaf gates for the pipeline stage registers, the miss queues, the miss engines, the data and code capture flops, the line-state set groups and the port queues (runs/power-1.rst and runs/power-2.rst). A miss engine's gate opens with a queued entry and while the engine is away from IDLE. It also opens in the cycle after the engine returns there, which no register needs, since the read-out and fill staging flops settle before the engine can reach IDLE, but which keeps the gate right if those flops change. Each way's capture flops load only at the edge after a read of that way, because the macro holds its output until its next read. The enables of these leaf gates are formed within the cycle, unlike the root gates' enable flops, so each is a timed path into the gate's own enable pin, whose clock arrives earlier than at the gate's flops. The longest are the E stage's request through a store's set decode into the line-state group gates (+0.273 ns after the tree on route-17, runs/power-2.rst), ``a_valid`` after the tag check at M into the M-stage gate, ``t_join`` into the queue gate, ``deliver`` into the port's count gate and the core request pins through ``accept`` into the port gates. Sign-off times them with every other path. Only the gate-enable flops, the ports' ready registers, the reset synchronizers, the checkpoint controller's state and the TAP stay ungated, which must be under 10% of the flops (the specification asks for at least 90% behind gates). The test enable of the root gates is ``scan_mode``, and that of the leaf gates is ``scan_en``. The leaf gates thus open for shifting, and in capture their registers load only when enabled, as in the RTL.
 
 Macro clock pins are tapped as near as the tree allows to 0.5 ns ahead of their bank's flops at the slow corner. That gives the read more room and cuts the hold fix on the macro inputs. The margins of Sizes and margins take the advance as measured, 0.19 ns to 0.62 ns on route-14. ``A_BIST_CLK`` is on the same net as ``A_CLK``.
 

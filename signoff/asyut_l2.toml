@@ -143,4 +143,5 @@ files = ["tb/asyut_tb_pkg.sv", "tests/gating/asyut_gating_pkg.sv", "tb/asyut_axi
   "tb/asyut_jtag_driver.sv", "tests/gating/asyut_gate_contract.sv", "tests/gating/asyut_gating_cases.sv",
   "tests/gating/asyut_gating_tb.sv"]
 inc = ["tests/gating"]
-plusargs = ["+test=drain_apply", "+test=apply_idle", "+test=scan_traffic", "+test=reset_units"]
+plusargs = ["+test=drain_apply", "+test=apply_idle", "+test=scan_traffic", "+test=reset_units", "+test=mark_update",
+  "+test=bist_clear", "+test=lru_order"]

@@ -1,4 +1,4 @@
-// Gating contract of the memory interface, the victim buffer and the miss engines, bound into the design.
+// Gating contract of the memory interface, the victim buffer, the miss engines, the capture flops and the line-state set groups, bound into the design.
 `timescale 1ns/1ps
 
 // At an edge that a unit's gate holds back, the unit must have nothing to act on: no request or
@@ -179,6 +179,119 @@ module asyut_engine_gate_contract
 
 endmodule
 
+// Each way's data and code capture flops load only at an edge that their leaf gate lets through.
+// A held-back edge must find the macro outputs equal to the flops, so that the next reader sees the
+// word of the macro's last read. A macro's output moves only where memory and read enables are
+// both high on the side that A_BIST_EN selects, so a way counts as read from its first such edge
+// after reset. Before that the flops and the macro output hold unrelated words, which no reader
+// looks at, and an rst_n right behind a read leaves them so again.
+module asyut_capture_gate_contract
+  import asyut_gating_pkg::*;
+#(
+  parameter int INDEX = 0,
+  parameter int SLOTS = 2,
+  parameter int WAYS = 2
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic [SLOTS-1:0][WAYS-1:0] gate_enable,
+  input  logic [SLOTS-1:0][WAYS-1:0] gate_test,
+  input  logic [SLOTS-1:0][WAYS-1:0][1:0] memory_enable,         // data and code macro
+  input  logic [SLOTS-1:0][WAYS-1:0][1:0] read_enable,
+  input  logic [SLOTS-1:0][WAYS-1:0][1:0] bist_enable,
+  input  logic [SLOTS-1:0][WAYS-1:0][1:0] bist_memory_enable,
+  input  logic [SLOTS-1:0][WAYS-1:0][1:0] bist_read_enable,
+  input  logic [SLOTS-1:0][WAYS-1:0][63:0] data_rdata,
+  input  logic [SLOTS-1:0][WAYS-1:0][15:0] code_rdata,
+  input  logic [SLOTS-1:0][WAYS-1:0][63:0] data_capture,
+  input  logic [SLOTS-1:0][WAYS-1:0][15:0] code_capture
+);
+
+  for (genvar j = 0; j < SLOTS; j++) begin : g_slot
+    for (genvar w = 0; w < WAYS; w++) begin : g_way
+      logic [1:0] macro_read;
+      logic read_seen;
+      logic open;
+      logic differs;
+
+      always_comb
+        for (int m = 0; m < 2; m++)
+          macro_read[m] = bist_enable[j][w][m] ? (bist_memory_enable[j][w][m] & bist_read_enable[j][w][m])
+                                               : (memory_enable[j][w][m] & read_enable[j][w][m]);
+
+      always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+          read_seen <= 1'b0;
+        else if (|macro_read)
+          read_seen <= 1'b1;
+
+      assign open = gate_enable[j][w] | gate_test[j][w];
+      assign differs = (data_rdata[j][w] !== data_capture[j][w]) | (code_rdata[j][w] !== code_capture[j][w]);
+
+      capture_gate_contract: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        !open && read_seen |-> !differs)
+      else begin
+        violation_count++;
+        asyut_tb_pkg::fail($sformatf("capture gate of pipeline %0d slot %0d way %0d closed at an edge with data %h code %h at the macros and %h %h in the flops",
+                                     INDEX, j, w, $sampled(data_rdata[j][w]), $sampled(code_rdata[j][w]),
+                                     $sampled(data_capture[j][w]), $sampled(code_capture[j][w])));
+      end
+    end
+  end
+
+endmodule
+
+// A set group's gate must be open at every edge of the bank's state clock where a write, a touch or
+// a pulse reaches one of its sets. An update counts only with a way named, and the three pulses
+// reach every group. Edges that the root gate of state_clk holds back are outside this check.
+module asyut_group_gate_contract
+  import asyut_gating_pkg::*;
+#(
+  parameter int GROUPS = 8
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic [GROUPS-1:0] gate_enable,
+  input  logic [GROUPS-1:0] gate_test,
+  input  logic update_valid,
+  input  logic [5:0] update_set,
+  input  logic [1:0] update_ways,
+  input  logic touch_valid,
+  input  logic [5:0] touch_set,
+  input  logic mark_invalid,
+  input  logic mark_speculative,
+  input  logic [5:0] mark_set,
+  input  logic apply_commit,
+  input  logic apply_rollback,
+  input  logic clear_all
+);
+
+  localparam int GROUP_SETS = 64 / GROUPS;
+
+  logic pulse;
+
+  assign pulse = apply_commit | apply_rollback | clear_all;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic update_here;
+    logic mark_here;
+    logic touch_here;
+
+    assign update_here = update_valid && (|update_ways) && int'(update_set) / GROUP_SETS == g;
+    assign mark_here = (mark_invalid || mark_speculative) && int'(mark_set) / GROUP_SETS == g;
+    assign touch_here = touch_valid && int'(touch_set) / GROUP_SETS == g;
+
+    group_gate_contract: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      !(gate_enable[g] | gate_test[g]) |-> !(pulse | update_here | mark_here | touch_here))
+    else begin
+      violation_count++;
+      asyut_tb_pkg::fail($sformatf("set group %0d of %m closed at an edge with pulse %b, update %b, mark %b, touch %b",
+                                   g, $sampled(pulse), $sampled(update_here), $sampled(mark_here), $sampled(touch_here)));
+    end
+  end
+
+endmodule
+
 // BINDINGS
 bind asyut_l2 asyut_root_gate_contract #(.PIPELINES(PIPELINES)) root_gate_contract (
   .clk(clk),
@@ -246,4 +359,59 @@ bind asyut_bank_pipe asyut_engine_gate_contract #(.INDEX(INDEX)) engine_gate_con
   .read_captured_word(u_miss_engine.read_captured_word),
   .issue_word(u_miss_engine.issue_count[2:0]),
   .staged(u_miss_engine.staged)
+);
+
+// The capture bindings name both slots of a pipeline, so they build only with PIPELINES = 2.
+bind asyut_bank_pipe asyut_capture_gate_contract #(.INDEX(INDEX), .SLOTS(SLOTS)) capture_gate_contract (
+  .clk(clk),
+  .rst_n(rst_n),
+  .gate_enable({g_bank[1].g_way[1].u_capture_gate.enable, g_bank[1].g_way[0].u_capture_gate.enable,
+                g_bank[0].g_way[1].u_capture_gate.enable, g_bank[0].g_way[0].u_capture_gate.enable}),
+  .gate_test({g_bank[1].g_way[1].u_capture_gate.test_enable, g_bank[1].g_way[0].u_capture_gate.test_enable,
+              g_bank[0].g_way[1].u_capture_gate.test_enable, g_bank[0].g_way[0].u_capture_gate.test_enable}),
+  .memory_enable({g_bank[1].g_way[1].u_data_ram.enable, g_bank[1].g_way[1].u_code_ram.enable,
+                  g_bank[1].g_way[0].u_data_ram.enable, g_bank[1].g_way[0].u_code_ram.enable,
+                  g_bank[0].g_way[1].u_data_ram.enable, g_bank[0].g_way[1].u_code_ram.enable,
+                  g_bank[0].g_way[0].u_data_ram.enable, g_bank[0].g_way[0].u_code_ram.enable}),
+  .read_enable({g_bank[1].g_way[1].u_data_ram.read, g_bank[1].g_way[1].u_code_ram.read,
+                g_bank[1].g_way[0].u_data_ram.read, g_bank[1].g_way[0].u_code_ram.read,
+                g_bank[0].g_way[1].u_data_ram.read, g_bank[0].g_way[1].u_code_ram.read,
+                g_bank[0].g_way[0].u_data_ram.read, g_bank[0].g_way[0].u_code_ram.read}),
+  .bist_enable({g_bank[1].g_way[1].u_data_ram.bist_enable, g_bank[1].g_way[1].u_code_ram.bist_enable,
+                g_bank[1].g_way[0].u_data_ram.bist_enable, g_bank[1].g_way[0].u_code_ram.bist_enable,
+                g_bank[0].g_way[1].u_data_ram.bist_enable, g_bank[0].g_way[1].u_code_ram.bist_enable,
+                g_bank[0].g_way[0].u_data_ram.bist_enable, g_bank[0].g_way[0].u_code_ram.bist_enable}),
+  .bist_memory_enable({g_bank[1].g_way[1].u_data_ram.bist_memory_enable, g_bank[1].g_way[1].u_code_ram.bist_memory_enable,
+                       g_bank[1].g_way[0].u_data_ram.bist_memory_enable, g_bank[1].g_way[0].u_code_ram.bist_memory_enable,
+                       g_bank[0].g_way[1].u_data_ram.bist_memory_enable, g_bank[0].g_way[1].u_code_ram.bist_memory_enable,
+                       g_bank[0].g_way[0].u_data_ram.bist_memory_enable, g_bank[0].g_way[0].u_code_ram.bist_memory_enable}),
+  .bist_read_enable({g_bank[1].g_way[1].u_data_ram.bist_read, g_bank[1].g_way[1].u_code_ram.bist_read,
+                     g_bank[1].g_way[0].u_data_ram.bist_read, g_bank[1].g_way[0].u_code_ram.bist_read,
+                     g_bank[0].g_way[1].u_data_ram.bist_read, g_bank[0].g_way[1].u_code_ram.bist_read,
+                     g_bank[0].g_way[0].u_data_ram.bist_read, g_bank[0].g_way[0].u_code_ram.bist_read}),
+  .data_rdata(data_rdata),
+  .code_rdata(code_rdata),
+  .data_capture(data_capture),
+  .code_capture(code_capture)
+);
+
+bind asyut_line_state asyut_group_gate_contract group_gate_contract (
+  .clk(clk),
+  .rst_n(rst_n),
+  .gate_enable({g_group[7].u_gate.enable, g_group[6].u_gate.enable, g_group[5].u_gate.enable, g_group[4].u_gate.enable,
+                g_group[3].u_gate.enable, g_group[2].u_gate.enable, g_group[1].u_gate.enable, g_group[0].u_gate.enable}),
+  .gate_test({g_group[7].u_gate.test_enable, g_group[6].u_gate.test_enable, g_group[5].u_gate.test_enable,
+              g_group[4].u_gate.test_enable, g_group[3].u_gate.test_enable, g_group[2].u_gate.test_enable,
+              g_group[1].u_gate.test_enable, g_group[0].u_gate.test_enable}),
+  .update_valid(update_valid),
+  .update_set(update_set),
+  .update_ways(update_ways),
+  .touch_valid(touch_valid),
+  .touch_set(touch_set),
+  .mark_invalid(mark_invalid),
+  .mark_speculative(mark_speculative),
+  .mark_set(mark_set),
+  .apply_commit(apply_commit),
+  .apply_rollback(apply_rollback),
+  .clear_all(clear_all)
 );

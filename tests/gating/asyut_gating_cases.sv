@@ -217,6 +217,116 @@ module asyut_engine_gating_cases
 
 endmodule
 
+// Capture gates. Reads and writes are taken from the way's macro commands, and the engine's
+// read-out from its read pipeline.
+module asyut_capture_gating_cases
+  import asyut_gating_pkg::*;
+#(
+  parameter int SLOTS = 2,
+  parameter int WAYS = 2
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic [SLOTS-1:0][WAYS-1:0] gate_enable,
+  input  logic [SLOTS-1:0][WAYS-1:0] data_enable,
+  input  logic [SLOTS-1:0][WAYS-1:0] data_write,
+  input  logic [SLOTS-1:0][WAYS-1:0][63:0] data_capture,
+  input  logic engine_read,
+  input  logic engine_slot,
+  input  logic pipeline_read,
+  input  logic pipeline_slot,
+  input  logic engine_word_taken,
+  input  logic [SLOTS-1:0] bist_compare
+);
+
+  logic [SLOTS-1:0][WAYS-1:0] read_before;
+  logic [SLOTS-1:0][WAYS-1:0] write_before;
+  logic reset_before;
+  int engine_read_age[SLOTS];
+
+  initial
+    for (int j = 0; j < SLOTS; j++)
+      engine_read_age[j] = 1000;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1) begin
+      for (int j = 0; j < SLOTS; j++)
+        for (int w = 0; w < WAYS; w++) begin
+          if (data_enable[j][w] && !data_write[j][w] && write_before[j][w])
+            reached("data read right after a write to the same way");
+          if (data_enable[j][w] && !data_write[j][w] && write_before[j][1 - w])
+            reached("data read right after a write to the other way");
+          if (gate_enable[j][w] && $isunknown(data_capture[j][w]))
+            reached("capture gate opened with the capture flops unknown");
+        end
+      if (pipeline_read && engine_read_age[pipeline_slot] <= 3)
+        reached("pipeline read within three edges of an engine read-out");
+      if (engine_word_taken)
+        reached("engine read-out word taken from the capture flops");
+      if (|bist_compare)
+        reached("BIST compare of both ways' capture flops");
+    end else if (reset_before && |read_before)
+      reached("rst_n right behind a data read");
+    for (int j = 0; j < SLOTS; j++) begin
+      engine_read_age[j] = (engine_read && engine_slot == 1'(j)) ? 1 : engine_read_age[j] + 1;
+      for (int w = 0; w < WAYS; w++) begin
+        read_before[j][w] = data_enable[j][w] && !data_write[j][w];
+        write_before[j][w] = data_enable[j][w] && data_write[j][w];
+      end
+    end
+    reset_before = rst_n === 1'b1;
+  end
+
+endmodule
+
+// Line-state set groups, seen at the edges of the bank's state clock.
+module asyut_group_gating_cases
+  import asyut_gating_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic update_valid,
+  input  logic [5:0] update_set,
+  input  logic touch_valid,
+  input  logic [5:0] touch_set,
+  input  logic mark_invalid,
+  input  logic mark_speculative,
+  input  logic [5:0] mark_set,
+  input  logic apply_commit,
+  input  logic apply_rollback,
+  input  logic clear_all
+);
+
+  logic mark;
+  logic write;
+  logic write_before;
+  logic reset_before;
+
+  assign mark = mark_invalid || mark_speculative;
+  assign write = update_valid || mark || touch_valid;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1) begin
+      if (mark && update_valid && mark_set[5:3] != update_set[5:3])
+        reached("mark and update in different set groups");
+      if (mark && update_valid && mark_set[5:3] == update_set[5:3])
+        reached("mark and update in one set group");
+      if (mark && touch_valid && !update_valid && mark_set[5:3] != touch_set[5:3])
+        reached("mark and touch in different set groups");
+      if (touch_valid && update_valid)
+        reached("touch and update in one cycle");
+      if (touch_valid && update_valid && touch_set[5:3] != update_set[5:3])
+        reached("touch and update in different set groups");
+      if (write && (apply_commit || apply_rollback || clear_all))
+        reached("line-state write with a checkpoint or BIST pulse");
+    end else if (reset_before && write_before)
+      reached("rst_n right behind a line-state write");
+    write_before = write;
+    reset_before = rst_n === 1'b1;
+  end
+
+endmodule
+
 // BINDINGS
 bind asyut_l2 asyut_root_gating_cases #(.PIPELINES(PIPELINES)) root_gating_cases (
   .clk(clk),
@@ -280,4 +390,35 @@ bind asyut_bank_pipe asyut_engine_gating_cases #(.SLOTS(SLOTS)) engine_gating_ca
   .apply_commit(apply_commit),
   .tag_mend(u_miss_engine.report_mend),
   .readout_report(u_miss_engine.report_readout)
+);
+
+bind asyut_bank_pipe asyut_capture_gating_cases #(.SLOTS(SLOTS)) capture_gating_cases (
+  .clk(clk),
+  .rst_n(rst_n),
+  .gate_enable({g_bank[1].g_way[1].u_capture_gate.enable, g_bank[1].g_way[0].u_capture_gate.enable,
+                g_bank[0].g_way[1].u_capture_gate.enable, g_bank[0].g_way[0].u_capture_gate.enable}),
+  .data_enable(data_enable),
+  .data_write(data_write),
+  .data_capture(data_capture),
+  .engine_read(engine_data_enable && !engine_data_write),
+  .engine_slot(engine_slot),
+  .pipeline_read(a_read),
+  .pipeline_slot(a_slot),
+  .engine_word_taken(u_miss_engine.read_captured),
+  .bist_compare(bist_compare_captured)
+);
+
+bind asyut_line_state asyut_group_gating_cases group_gating_cases (
+  .clk(clk),
+  .rst_n(rst_n),
+  .update_valid(update_valid),
+  .update_set(update_set),
+  .touch_valid(touch_valid),
+  .touch_set(touch_set),
+  .mark_invalid(mark_invalid),
+  .mark_speculative(mark_speculative),
+  .mark_set(mark_set),
+  .apply_commit(apply_commit),
+  .apply_rollback(apply_rollback),
+  .clear_all(clear_all)
 );

@@ -20,7 +20,7 @@ package asyut_gating_pkg;
   endfunction
 
   // Every case is listed, reached or not, so that a run's log shows what it missed.
-  localparam int CASES = 41;
+  localparam int CASES = 55;
   localparam string case_names[CASES] = '{
     "hit with the memory gate closed",
     "hit with the victim gate closed",
@@ -62,7 +62,21 @@ package asyut_gating_pkg;
     "refill from the writeback buffer",
     "engine leaves idle with the memory gate closed",
     "engine leaves idle with the victim gate closed",
-    "engine gate closed with the pipeline clocked"
+    "engine gate closed with the pipeline clocked",
+    "capture gate opened with the capture flops unknown",
+    "data read right after a write to the same way",
+    "data read right after a write to the other way",
+    "pipeline read within three edges of an engine read-out",
+    "engine read-out word taken from the capture flops",
+    "BIST compare of both ways' capture flops",
+    "rst_n right behind a data read",
+    "mark and update in different set groups",
+    "mark and update in one set group",
+    "mark and touch in different set groups",
+    "touch and update in one cycle",
+    "touch and update in different set groups",
+    "line-state write with a checkpoint or BIST pulse",
+    "rst_n right behind a line-state write"
   };
 
   function automatic void report_cases();

@@ -16,6 +16,9 @@
       "apply_idle": test_apply_idle();
       "scan_traffic": test_scan_traffic();
       "reset_units": test_reset_units();
+      "mark_update": test_mark_update();
+      "bist_clear": test_bist_clear();
+      "lru_order": test_lru_order();
       default: fail($sformatf("no test named %s", test));
     endcase
     finish_run();
@@ -290,4 +293,139 @@
     reset_in_bist();
     expect_reached("core reset asserted with a unit busy");
     expect_reached("request accepted in the first four cycles after a core reset");
+  endtask
+
+  // DOUBLE ERROR AT E BESIDE A WRITE AT M
+  // A load that finds a double error in a Clean line clears its valid flop at E. A store or a load
+  // issued two cycles behind it reaches M in that cycle and writes or touches the line state of the
+  // same bank: in another set group, in another set of the same group, and in the other way of the
+  // same set. The error comes from a double flip injected into the fill of word 0 of a fresh set,
+  // which the fill puts in way 0. A rollback then clears ckpt_error and the Speculative store.
+  // A lost mark shows as a second Uncorrectable load, and a lost update would show as stale data
+  // after the rollback.
+  localparam int MARK_BANK = 1;
+
+  task automatic mark_beside(input int set, input int other_set, input bit other_write, input string name);
+    int load_id;
+    int other_id;
+    int reached_before;
+    logic [31:0] bad_word;
+    logic [31:0] other_word;
+    logic [31:0] inject;
+    bad_word = word_address(700, set, MARK_BANK, 0);
+    other_word = word_address(701, other_set, MARK_BANK, 2);
+    if (other_set != set)
+      load(1, other_word);
+    write_register(REG_INJECT, inject_word(INJECT_DATA, MARK_BANK, 0, 3, 17, 1));
+    load(0, bad_word + 8);
+    read_register(REG_INJECT, inject);
+    if (inject[0] !== 1'b0)
+      fail($sformatf("%s: injection still armed after the fill", name));
+    if (other_set == set)
+      load(1, other_word);
+    reached_before = asyut_gating_pkg::count_of(name);
+    issue(0, 0, bad_word, 0, 0, 0, load_id);
+    port_queue[0][port_queue[0].size() - 1].must_fail = 1;
+    issue(1, other_write, other_word, random_word(), other_write ? 8'hFF : 8'h00, 2, other_id);
+    wait_answer(load_id);
+    wait_answer(other_id);
+    if (asyut_gating_pkg::count_of(name) == reached_before)
+      fail($sformatf("%s: the load at E and the request at M did not meet", name));
+    rollback();
+    load(0, bad_word);
+    load(1, other_word);
+  endtask
+
+  task automatic test_mark_update();
+    watchdog_cycles = 20000;
+    mark_beside(8, 16, 1, "mark and update in different set groups");
+    mark_beside(24, 25, 1, "mark and update in one set group");
+    mark_beside(32, 32, 1, "mark and update in one set group");
+    mark_beside(40, 48, 0, "mark and touch in different set groups");
+    wait_memory_quiet(2000);
+    expect_reached("mark and update in different set groups");
+    expect_reached("mark and update in one set group");
+    expect_reached("mark and touch in different set groups");
+  endtask
+
+  // BIST CLEAR OF THE LINE STATE
+  // Clean lines of two sets in every bank are valid when a BIST run starts. The march leaves zero
+  // in every tag, data and code word, which is a valid code word with tag 0, so a line whose
+  // valid flop survived the clear would answer a load of tag 0 in its set with zero. Loads of
+  // tag 0 follow the run, then the lines held before it.
+  task automatic test_bist_clear();
+    logic [63:0] captured;
+    logic [31:0] status;
+    int polls;
+    watchdog_cycles = 40000;
+    for (int b = 0; b < 4; b++) begin
+      load(b, line_address(3, 7, b));
+      load(b, line_address(5, 40, b) + 16);
+    end
+    wait_ports_idle();
+    tap.reset_by_tms();
+    tap.shift_ir(tap.IR_MBIST);
+    tap.shift_dr(64'h1, 26, captured);
+    polls = 0;
+    do begin
+      read_register(REG_STATUS, status);
+      polls++;
+    end while (!status[STATUS_BIST_RUNNING] && polls < 200);
+    if (!status[STATUS_BIST_RUNNING])
+      fail("STATUS never showed the BIST running");
+    do begin
+      idle_cycles(500);
+      read_register(REG_STATUS, status);
+    end while (status[STATUS_BIST_RUNNING] && cycle < watchdog_cycles - 2000);
+    expect_register(REG_STATUS, 32'h38, 32'h10, "STATUS after the BIST run");
+    for (int b = 0; b < 4; b++) begin
+      load(b, line_address(0, 7, b));
+      load(b, line_address(0, 40, b) + 16);
+    end
+    for (int b = 0; b < 4; b++) begin
+      load(b, line_address(3, 7, b));
+      load(b, line_address(5, 40, b) + 16);
+    end
+    expect_reached("BIST clear of the line state");
+    expect_reached("BIST compare of both ways' capture flops");
+  endtask
+
+  // LRU ORDER
+  // Two Clean lines fill a set, and a load that hits the first makes the second the least recently
+  // used, so the next miss in that set must replace the second. A load hit writes nothing in the
+  // line state but the LRU bit, and no other check of the benches judges which Clean way a fill
+  // replaces. A lost touch replaces the first line instead, which shows as a second fill of it.
+  // The case is taken twice in each bank, in sets of different groups.
+  function automatic int fills_of(logic [31:0] address);
+    if (read_bursts.exists(line_index(address)))
+      return read_bursts[line_index(address)];
+    return 0;
+  endfunction
+
+  task automatic lru_case(input int bank, input int set);
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] third;
+    first = line_address(800, set, bank);
+    second = line_address(801, set, bank);
+    third = line_address(802, set, bank);
+    load(bank, first);
+    load(bank, second + 8);
+    load(bank, first + 24);
+    load(bank, third);
+    load(bank, first + 32);
+    load(bank, second + 40);
+    if (fills_of(first) != 1 || fills_of(second) != 2)
+      fail($sformatf("bank %0d set %0d: %0d fills of the line hit last and %0d of the other, 1 and 2 expected",
+                     bank, set, fills_of(first), fills_of(second)));
+    else
+      passed("LRU order");
+  endtask
+
+  task automatic test_lru_order();
+    watchdog_cycles = 20000;
+    for (int b = 0; b < 4; b++) begin
+      lru_case(b, 9 + 8 * b);
+      lru_case(b, 44 + 4 * b);
+    end
   endtask

@@ -280,6 +280,7 @@ module asyut_gating_tb;
     logic [7:0] enables;
     int delay;                                  // idle cycles before it is presented
     bit unchecked;                              // load data not judged
+    bit must_fail;                              // answered Uncorrectable
     longint accepted;
   } request_t;
 
@@ -460,6 +461,14 @@ module asyut_gating_tb;
     answer_data[request.id] = data;
     answer_status[request.id] = status;
     answer_cycle[request.id] = cycle;
+    if (request.must_fail) begin
+      if (status !== 2'd1)
+        fail($sformatf("port %0d %s at %h answered with status %b, Uncorrectable expected", port,
+                       choose(request.write, "store", "load"), request.address, status));
+      else
+        passed("Uncorrectable answers");
+      return;
+    end
     if (status !== 2'd0) begin
       fail($sformatf("port %0d %s at %h answered with status %b", port, choose(request.write, "store", "load"), request.address, status));
       return;
@@ -490,6 +499,7 @@ module asyut_gating_tb;
     request.enables = write ? enables : 8'd0;
     request.delay = delay;
     request.unchecked = 0;
+    request.must_fail = 0;
     request.accepted = -1;
     port_queue[port].push_back(request);
     id = next_id;
@@ -599,6 +609,13 @@ module asyut_gating_tb;
     control.read(address, data, done);
     if (!done)
       fail($sformatf("control read of %h did not complete", address));
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    bit done;
+    control.write(address, data, done);
+    if (!done)
+      fail($sformatf("control write of %h did not complete", address));
   endtask
 
   task automatic expect_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value, input string name);
