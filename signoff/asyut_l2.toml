@@ -136,12 +136,14 @@ names = ["s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wda
   "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]"]
 reason = "no control register has a writable field in bits 30 to 21"
 
-# Clock-gating cases that the main bench does not reach, with the gating contract bound into the design
+# Clock-gating cases that the main bench does not reach. The mutant check simulates a flat netlist of the
+# design, where no internal signal can be named, so this bench is built here without the gating contract and
+# the case monitor and is judged at the ports alone. make gating-bench runs it with both.
 [[extra_bench]]
 top = "asyut_gating_tb"
 files = ["tb/asyut_tb_pkg.sv", "tests/gating/asyut_gating_pkg.sv", "tb/asyut_axi_memory.sv", "tb/asyut_axil_master.sv",
-  "tb/asyut_jtag_driver.sv", "tests/gating/asyut_gate_contract.sv", "tests/gating/asyut_gating_cases.sv",
-  "tests/gating/asyut_gating_tb.sv"]
+  "tb/asyut_jtag_driver.sv", "tests/gating/asyut_gating_tb.sv"]
 inc = ["tests/gating"]
+defines = ["GATING_PORTS_ONLY"]
 plusargs = ["+test=drain_apply", "+test=apply_idle", "+test=scan_traffic", "+test=reset_units", "+test=mark_update",
   "+test=bist_clear", "+test=lru_order"]

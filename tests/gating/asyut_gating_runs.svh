@@ -34,12 +34,15 @@
     idle_cycles(4);
   endtask
 
-  // A run fails when the case it was written for did not occur.
+  // A run fails when the case it was written for did not occur. A ports-only build has no case
+  // monitor, so the run is judged at the ports alone.
   task automatic expect_reached(input string name);
+`ifndef GATING_PORTS_ONLY
     if (asyut_gating_pkg::count_of(name) == 0)
       fail($sformatf("case not reached: %s", name));
     else
       passed("cases reached");
+`endif
   endtask
 
   // Stores one word into each of count lines of one set. The first two fill both ways and each
@@ -329,8 +332,10 @@
     issue(1, other_write, other_word, random_word(), other_write ? 8'hFF : 8'h00, 2, other_id);
     wait_answer(load_id);
     wait_answer(other_id);
+`ifndef GATING_PORTS_ONLY
     if (asyut_gating_pkg::count_of(name) == reached_before)
       fail($sformatf("%s: the load at E and the request at M did not meet", name));
+`endif
     rollback();
     load(0, bad_word);
     load(1, other_word);

@@ -651,7 +651,11 @@ module asyut_gating_tb;
     $display("CHECK memory: %0d fills, %0d write bursts, %0d words written", read_burst_count, write_burst_count, words_written);
     foreach (checks_passed[group])
       $display("CHECK %s: %0d passed", group, checks_passed[group]);
+`ifdef GATING_PORTS_ONLY
+    $display("CASES not counted: the gating contract and the case monitor are not bound in a ports-only build");
+`else
     asyut_gating_pkg::report_cases();
+`endif
     if (error_count == 0)
       $display("BENCH PASS");
     else begin
