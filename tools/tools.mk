@@ -183,7 +183,7 @@ port-compare-fault:
 
 # GATING BENCH
 # The gating testbench takes its files, include folders and runs from its block in the sign-off
-# configuration. The main bench runs again with the gating contract and case monitor bound in, and
+# configuration, and adds the gating contract and the case monitor, which that block leaves out. The main bench runs again with the gating contract and case monitor bound in, and
 # prints the cases each run reaches. Each fault copy listed in tests/cases/gating_faults.txt runs both, and
 # must fail a run where the list says caught and fail none where it says passes.
 GATING_DIR ?= build/gating
@@ -202,7 +202,7 @@ GATING_DESIGN = $(patsubst rtl/%,$(GATING_RTL)/%,$(filter rtl/%,$(BENCH_FILES)))
 # $(1) folder: writes gating.f for the gating bench and main.f for the main bench with the contract
 gating_file_lists = mkdir -p $(1) && \
 	printf '%s\n' -DFUNCTIONAL $(foreach folder,$(GATING_INC),+incdir+$(folder)) $(foreach model,$(BENCH_MODELS),"-v $(model)") \
-		$(BENCH_SRAMS) $(GATING_DESIGN) $(GATING_FILES) > $(1)/gating.f && \
+		$(BENCH_SRAMS) $(GATING_DESIGN) $(GATING_FILES) $(filter-out $(GATING_FILES),$(GATING_BOUND)) > $(1)/gating.f && \
 	printf '%s\n' -DFUNCTIONAL +incdir+tb $(foreach model,$(BENCH_MODELS),"-v $(model)") \
 		$(BENCH_SRAMS) $(GATING_DESIGN) $(filter-out rtl/%,$(BENCH_FILES)) $(GATING_BOUND) > $(1)/main.f
 
