@@ -8,16 +8,16 @@ asyut_l2,bench_one_port_end_ns,61900
 asyut_l2,bench_one_port_hits_per_kcycle,1000
 asyut_l2,bench_one_port_start_ns,6068
 asyut_l2,bench_peak_hits_per_kcycle,2000
-asyut_l2,cell_area_um2,1.94396e+06
+asyut_l2,cell_area_um2,1.9463e+06
 asyut_l2,core_area_um2,5.81046e+06
 asyut_l2,die_area_um2,5.9185e+06
-asyut_l2,excepted_endpoints,8310
+asyut_l2,excepted_endpoints,8398
 asyut_l2,exceptions,12
-asyut_l2,hold_slack_ns,0.090242
+asyut_l2,hold_slack_ns,0.088033
 asyut_l2,max_delays_ns,8
 asyut_l2,period_ns,8
-asyut_l2,power_mw,137.579
-asyut_l2,setup_slack_ns,0.204015
-asyut_l2,synth_cells,98579
-asyut_l2,timed_endpoints,131984
-asyut_l2,wire_length_um,9.65304e+06
+asyut_l2,power_mw,97.0723
+asyut_l2,setup_slack_ns,0.193559
+asyut_l2,synth_cells,98223
+asyut_l2,timed_endpoints,132253
+asyut_l2,wire_length_um,9.60196e+06
