@@ -43,7 +43,7 @@ route-14    GDS            +0.204      0.0          +0.090      78         0    
 release-1   GDS            +0.204      0.0          +0.090      78         0      5.81 mm2 core, 119,909 cells (release-1)
 route-15    GDS            +0.191 own  n/a          +0.094 own  97         0      5.81 mm2 core
 route-16    GDS            +0.212 own  n/a          +0.091 own  476        0      5.81 mm2 core
-route-17    GDS            +0.172 own  n/a          +0.094 own  49         0      5.81 mm2 core
+route-17    GDS            +0.194      0.0          +0.088      49         0      5.81 mm2 core, 120,882 cells (signoff-7)
 ==========  =============  ==========  ===========  ==========  =========  =====  ====================================
 
 The RTL was still being written during these runs, and each placement
@@ -96,5 +96,8 @@ well as in the flow. The records say which flow change each run tested.
 - :doc:`power-2` narrows the memory and victim gates to a busy miss engine and
   gives the miss engines (route-15), the capture flops (route-16) and the
   line-state set groups (route-17) leaf gates, each routed and measured.
+- :doc:`signoff-7` is the whole sign-off run on route-17, which renewed
+  ``runs/signoff.csv``, and whose mutant check could not build the clock-gating
+  testbench.
 - :doc:`ir-report-1` finds why the flow's own grid analysis read more than
   twice the drop of sign-off, and gives it the right inputs.
