@@ -427,10 +427,44 @@
       passed("LRU order");
   endtask
 
+  // A commit opens every set group's gate while the M stage still holds its last request. Set S of
+  // group 2 is left with its second line least recently used, and the last request before the commit
+  // is a hit in way 1 of the set with the same place in group 1. An LRU write that does not wait for
+  // its own touch then marks the first line of S least recently used, and the next miss in S replaces
+  // it, which shows as a second fill of the first line.
+  task automatic lru_commit_case(input int bank, input int place);
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] third;
+    logic [31:0] other_first;
+    logic [31:0] other_second;
+    first = line_address(810, 16 + place, bank);
+    second = line_address(811, 16 + place, bank);
+    third = line_address(812, 16 + place, bank);
+    other_first = line_address(813, 8 + place, bank);
+    other_second = line_address(814, 8 + place, bank);
+    load(bank, first);
+    load(bank, second + 8);
+    load(bank, first + 24);
+    load(bank, other_first);
+    load(bank, other_second + 8);
+    load(bank, other_second + 16);
+    commit();
+    load(bank, third);
+    load(bank, first + 32);
+    load(bank, second + 40);
+    if (fills_of(first) != 1 || fills_of(second) != 2)
+      fail($sformatf("bank %0d set %0d after a commit: %0d fills of the line hit last and %0d of the other, 1 and 2 expected",
+                     bank, 16 + place, fills_of(first), fills_of(second)));
+    else
+      passed("LRU order across a commit");
+  endtask
+
   task automatic test_lru_order();
     watchdog_cycles = 20000;
     for (int b = 0; b < 4; b++) begin
       lru_case(b, 9 + 8 * b);
       lru_case(b, 44 + 4 * b);
+      lru_commit_case(b, 3 + b);
     end
   endtask
