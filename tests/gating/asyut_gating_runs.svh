@@ -427,37 +427,38 @@
       passed("LRU order");
   endtask
 
-  // A commit opens every set group's gate while the M stage still holds its last request. Set S of
-  // group 2 is left with its second line least recently used, and the last request before the commit
-  // is a hit in way 1 of the set with the same place in group 1. An LRU write that does not wait for
-  // its own touch then marks the first line of S least recently used, and the next miss in S replaces
-  // it, which shows as a second fill of the first line.
-  task automatic lru_commit_case(input int bank, input int place);
-    logic [31:0] first;
-    logic [31:0] second;
-    logic [31:0] third;
-    logic [31:0] other_first;
-    logic [31:0] other_second;
-    first = line_address(810, 16 + place, bank);
-    second = line_address(811, 16 + place, bank);
-    third = line_address(812, 16 + place, bank);
-    other_first = line_address(813, 8 + place, bank);
-    other_second = line_address(814, 8 + place, bank);
-    load(bank, first);
-    load(bank, second + 8);
-    load(bank, first + 24);
-    load(bank, other_first);
-    load(bank, other_second + 8);
-    load(bank, other_second + 16);
+  // A commit opens every set group's gate while the M stage still holds its last request. The set at
+  // one place of each of the eight groups is left with its second line least recently used, and the
+  // last request before the commit is a hit in way 1 of the set of the trigger group. An LRU write that
+  // does not wait for its own touch then marks the first line least recently used in the set at that
+  // place of every group, and the next miss there replaces it, which shows as a second fill of the
+  // first line. The trigger group's own set is left out of the check.
+  task automatic lru_commit_case(input int bank, input int place, input int trigger);
+    logic [31:0] first [8];
+    logic [31:0] second [8];
+    logic [31:0] third [8];
+    for (int g = 0; g < 8; g++) begin
+      first[g] = line_address(810, 8 * g + place, bank);
+      second[g] = line_address(811, 8 * g + place, bank);
+      third[g] = line_address(812, 8 * g + place, bank);
+      load(bank, first[g]);
+      load(bank, second[g] + 8);
+      load(bank, first[g] + 24);
+    end
+    load(bank, second[trigger] + 16);
     commit();
-    load(bank, third);
-    load(bank, first + 32);
-    load(bank, second + 40);
-    if (fills_of(first) != 1 || fills_of(second) != 2)
-      fail($sformatf("bank %0d set %0d after a commit: %0d fills of the line hit last and %0d of the other, 1 and 2 expected",
-                     bank, 16 + place, fills_of(first), fills_of(second)));
-    else
-      passed("LRU order across a commit");
+    for (int g = 0; g < 8; g++) begin
+      if (g == trigger)
+        continue;
+      load(bank, third[g]);
+      load(bank, first[g] + 32);
+      load(bank, second[g] + 40);
+      if (fills_of(first[g]) != 1 || fills_of(second[g]) != 2)
+        fail($sformatf("bank %0d set %0d after a commit: %0d fills of the line hit last and %0d of the other, 1 and 2 expected",
+                       bank, 8 * g + place, fills_of(first[g]), fills_of(second[g])));
+      else
+        passed("LRU order across a commit");
+    end
   endtask
 
   task automatic test_lru_order();
@@ -465,6 +466,7 @@
     for (int b = 0; b < 4; b++) begin
       lru_case(b, 9 + 8 * b);
       lru_case(b, 44 + 4 * b);
-      lru_commit_case(b, 3 + b);
+      lru_commit_case(b, 7, 0);
+      lru_commit_case(b, 6, 7);
     end
   endtask
