@@ -83,7 +83,7 @@ of release 1.0, from ``g_pipe[1].u_pipe.u_miss_engine.request[88]`` to
 Open items
 ----------
 
-- The mutant check, until a run with the ports-only block passes it.
+- The mutant check was run again alone with the ports-only block (mutants-9, ``--only mutants``): PASS, 86.7% and 85%, 26 of 30 and 17 of 20 caught. Its new survivor, an LRU write without its touch, had first lived through the landing rehearsals ci-8 and ci-9 and is now caught by ``lru_order`` (tb/README.rst). A whole sign-off run with the block as it is now has not been made.
 - one_port_ratio, the project's own row: 54.0% against 40% (run measure-18 on
   route-17, runs/power-2.rst).
 - Global routing leaves 49 tracks over the adjusted capacity on its last pass,
