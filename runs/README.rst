@@ -99,5 +99,7 @@ well as in the flow. The records say which flow change each run tested.
 - :doc:`signoff-7` is the whole sign-off run on route-17, which renewed
   ``runs/signoff.csv``, and whose mutant check could not build the clock-gating
   testbench.
+- :doc:`drc-extra-1` tries the kit's extra DRC rules on release 1.0's GDS and
+  on route-17's, and gets no result from either.
 - :doc:`ir-report-1` finds why the flow's own grid analysis read more than
   twice the drop of sign-off, and gives it the right inputs.
