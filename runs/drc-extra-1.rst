@@ -13,7 +13,7 @@ Two runs were started in this session:
 Run                 GDS                                 Time                                       Result
 ==================  ==================================  =========================================  ==========================
 drc-extra-1 (a)     release 1.0 (run release-1)         stopped after 85 minutes of the deck       none
-drc-extra-1 (b)     route-17                            4 h 20 min of one core, not ended        none
+drc-extra-1 (b)     route-17                            4 h 20 min of one core, not ended          none
 ==================  ==================================  =========================================  ==========================
 
 The first was stopped to give memory to the whole sign-off run signoff-7,
