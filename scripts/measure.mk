@@ -211,16 +211,17 @@ gated-share:
 	$(GATED_SHARE) --netlist $(MEASURE_NETLIST) --report $(GATED_DIR)/ungated.txt; status=$$?; \
 	echo "gated-share: $$(( $$(date +%s) - start )) s, ungated flops by module in $(GATED_DIR)/ungated.txt"; exit $$status
 
-# The root gate of pipeline 0 turned into a buffer in a copy of the netlist must take the share under 90%.
+# Every clock gate of pipeline 0, root and leaves, turned into a buffer in a copy of the netlist must take
+# the share under 90%.
 gated-share-fault:
 	@$(call measure_inputs,$@,$(MEASURE_NETLIST))
 	@mkdir -p $(MEASURE_DIR)/gated-fault
 	@sed -f tests/cases/gated_share_bypass_pipe_gate.sed $(MEASURE_NETLIST) > $(MEASURE_DIR)/gated-fault/netlist.v
 	@! cmp -s $(MEASURE_NETLIST) $(MEASURE_DIR)/gated-fault/netlist.v || \
-		{ echo "gated-share-fault: FAIL, the gate of pipeline 0 was not found"; exit 1; }
+		{ echo "gated-share-fault: FAIL, no gate of pipeline 0 was found"; exit 1; }
 	@if $(GATED_SHARE) --netlist $(MEASURE_DIR)/gated-fault/netlist.v --report $(MEASURE_DIR)/gated-fault/ungated.txt \
 		> $(MEASURE_DIR)/gated-fault/report.log 2>&1; then \
-		echo "gated-share-fault: FAIL, the share passed with the gate bypassed"; exit 1; fi; \
+		echo "gated-share-fault: FAIL, the share passed with the gates bypassed"; exit 1; fi; \
 	if grep -q "GATED SHARE FAIL" $(MEASURE_DIR)/gated-fault/report.log && \
 		grep -q "^g_pipe\[0\]\.u_pipe" $(MEASURE_DIR)/gated-fault/ungated.txt; then \
 		echo "gated-share-fault: PASS, $$(grep -o '[0-9.]*%' $(MEASURE_DIR)/gated-fault/report.log | head -1) gated with pipeline 0 ungated"; \
