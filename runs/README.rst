@@ -44,6 +44,7 @@ release-1   GDS            +0.204      0.0          +0.090      78         0    
 route-15    GDS            +0.191 own  n/a          +0.094 own  97         0      5.81 mm2 core
 route-16    GDS            +0.212 own  n/a          +0.091 own  476        0      5.81 mm2 core
 route-17    GDS            +0.194      0.0          +0.088      49         0      5.81 mm2 core, 120,882 cells (signoff-7)
+release-2   GDS            +0.194      0.0          +0.088      49         0      5.81 mm2 core, 120,882 cells (release-2)
 ==========  =============  ==========  ===========  ==========  =========  =====  ====================================
 
 The RTL was still being written during these runs, and each placement
@@ -103,3 +104,8 @@ well as in the flow. The records say which flow change each run tested.
   on route-17's, and gets no result from either.
 - :doc:`ir-report-1` finds why the flow's own grid analysis read more than
   twice the drop of sign-off, and gives it the right inputs.
+- :doc:`release-2` is the release run of release 1.1: ``make signoff`` from a
+  clean clone of commit 3ac3db0 with the lock compared, the sign-off command's
+  release run on the same build (release-bars-2), the worst paths of each mode,
+  the power before and after, the router's drop reading (ir-report-2) and the
+  kit's extra rules (drc-extra-3).
