@@ -197,7 +197,7 @@ Open
   (78 in release 1.0), each such edge with free tracks. Detailed routing ends
   with no violation.
 - The kit's extra DRC rules have no result: their run on release-2's GDS
-  (drc-extra-3) had used 3 h 46 min of one core without ending when this work
+  (drc-extra-3) had used 5 h 6 min of one core without ending when this work
   landed (runs/release-2.rst).
 - The bench's weaknesses and the mutants that survive by reasoning, listed in
   tb/README.rst (four of 30 and three of 20 in release-2, all seven reasoned

@@ -314,10 +314,15 @@ release-2's GDS, in its own output folder (run drc-extra-3,
 as the GDS was written. Sign-off runs the kit's whole deck for it, flat on one
 core; the deck's own log goes to ``/dev/null``, so its progress can't be read.
 It held 9 to 10 GB in the deck and 5 GB in sign-off's own process. When the
-work of this session had to land, the deck had run for 3 h 46 min of one core, against the hour that
+work of this session had to land, the deck had run for 5 h 6 min of one core, against the hour that
 sign-off's note gives for a 3 mm by 3 mm die, and had given no result, and a
 landing ends every run. The kit's extra rules therefore remain unchecked on this
 block, as after drc-extra-1. The main rules passed in both sign-off runs.
+
+With drc-extra-1's run on route-17's GDS, the same layout, which had also
+stopped unfinished after 4 h 20 min, the deck needs more than five hours of one
+core on this block. A run that is to end must start alone at the start of a
+session and be left running past the point where this session landed.
 
 Global routing
 --------------
