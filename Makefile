@@ -35,9 +35,12 @@ signoff: final
 	exit $$status
 
 # EXTRA DESIGN RULES
-# The configuration leaves the kit's extra rules out, because they take over an hour on one core at this
-# size. This target runs the drc check once with them, from a copy of the configuration that turns them on.
+# The configuration leaves the kit's extra rules out: the sign-off command runs them in six parts, each
+# flat on one core, and on this block the longest parts take hours (runs/drc-extra-4.rst). This target
+# runs the drc check once with them, from a copy of the configuration that turns them on. With 12 jobs
+# the command ran four parts side by side, up to about 20 GB in all.
 DRC_EXTRA_DIR := build/signoff/drc-extra
+DRC_EXTRA_JOBS := 12
 
 drc-extra: final
 	@mkdir -p build/signoff
@@ -45,4 +48,4 @@ drc-extra: final
 		signoff/$(DESIGN).toml > build/signoff/$(DESIGN)-extra.toml
 	@grep -q '^extra_rules = true$$' build/signoff/$(DESIGN)-extra.toml || \
 		{ echo "drc-extra: FAIL, the configuration has no extra_rules line to turn on"; exit 1; }
-	signoff run build/signoff/$(DESIGN)-extra.toml --only drc -j 1 --out $(DRC_EXTRA_DIR)
+	signoff run build/signoff/$(DESIGN)-extra.toml --only drc -j $(DRC_EXTRA_JOBS) --out $(DRC_EXTRA_DIR)

@@ -11,8 +11,8 @@ synth = "build/asyut_l2/$variant/synth/asyut_l2.v"
 def = "build/asyut_l2/$variant/flow/results/ihp-sg13g2/asyut_l2/base/6_final.def"
 gds = "build/asyut_l2/$variant/flow/results/ihp-sg13g2/asyut_l2/base/6_final.gds"
 
-# The kit's extra rules run on one core for over an hour at this size, and a release leaves them out too.
-# make drc-extra runs the drc check once with them on.
+# The kit's extra rules run in six parts, flat on one core each, and the longest take hours at this size;
+# a release leaves them out too. make drc-extra runs the drc check once with them on.
 [decks]
 extra_rules = false
 
