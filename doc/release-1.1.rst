@@ -43,7 +43,10 @@ same build (``signoff run signoff/asyut_l2.toml --release -j 4``, run
 release-bars-2) ended with the same verdict and the same 30 checks, and refused
 nothing. It applied the release bars, left out the kit's extra rules, as it
 does for more than 10,000 cells, and judged the mutants by the design's own
-bench alone, so its control figure is 80% (16 of 20).
+bench alone, so its control figure is 80% (16 of 20). The kit's extra rules
+ran once on the same GDS in their own run, drc-extra-4 (``make drc-extra``,
+5 h 18 min): the drc check passed with all 272 of them and no marker
+(runs/drc-extra-4.rst).
 
 .. list-table::
    :header-rows: 1
@@ -196,9 +199,6 @@ Open
 - Global routing leaves 49 tracks over its adjusted capacity on its last pass
   (78 in release 1.0), each such edge with free tracks. Detailed routing ends
   with no violation.
-- The kit's extra DRC rules have no result: their run on release-2's GDS
-  (drc-extra-3) had used 5 h 6 min of one core without ending when this work
-  landed (runs/release-2.rst).
 - The bench's weaknesses and the mutants that survive by reasoning, listed in
   tb/README.rst (four of 30 and three of 20 in release-2, all seven reasoned
   there, none new since mutants-9).

@@ -109,3 +109,6 @@ well as in the flow. The records say which flow change each run tested.
   release run on the same build (release-bars-2), the worst paths of each mode,
   the power before and after, the router's drop reading (ir-report-2) and the
   kit's extra rules (drc-extra-3).
+- :doc:`drc-extra-4` runs the kit's extra rules on release 1.1's GDS in the
+  sign-off command's parts, four side by side: drc passed with all 272 rules,
+  no marker, in 5 h 18 min.

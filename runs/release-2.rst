@@ -339,4 +339,6 @@ Open
 - The one-port ratio, 54.0% against 40% (``one_port_ratio`` in
   signoff/pending), with a floor of about 46% with two pipelines.
 - The global router's 49 tracks over its adjusted capacity (above).
-- The kit's extra DRC rules: no result (drc-extra-3, above).
+- The kit's extra DRC rules: no result from drc-extra-3 (above). Closed since
+  by drc-extra-4 on the same GDS: drc passed with all 272 extra rules, no
+  marker (runs/drc-extra-4.rst).
