@@ -14,6 +14,9 @@ set parameters {}
 foreach assignment $::env(SYNTH_PARAMETERS) {
     lappend parameters -parameter $assignment
 }
+foreach define $::env(SYNTH_DEFINES) {
+    lappend parameters -define $define
+}
 read_rtl -top $::env(SYNTH_TOP) {*}$parameters $::env(SYNTH_FILES)
 
 # REGISTERS AND CLOCK GATES

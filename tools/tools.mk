@@ -19,7 +19,7 @@ export SYNTH_CLOCK_GATE = sg13g2_slgcp_1
 # Runs the synthesis script with the design's top, files, parameters and constraints in the environment.
 # $(1) output folder, $(2) log file
 synthesize = SYNTH_OUT=$(1) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_TOP=$(DESIGN) SYNTH_FILES="$(RTL_FILES)" \
-	SYNTH_PARAMETERS="$(RTL_PARAMETERS)" SYNTH_SDC=$(SYNTH_SDC) \
+	SYNTH_PARAMETERS="$(RTL_PARAMETERS)" SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_SDC=$(SYNTH_SDC) \
 	nice $(GATESYN) --run-record $(1)/run.json tools/synth.tcl > $(2) 2>&1
 
 # PLACE AND ROUTE
@@ -76,7 +76,7 @@ equivalence: final
 	STAGE=$(RESULTS)/6_final NETLIST=$$work/whole.v EQUIVALENCE_NETLIST=$$work/in/$(DESIGN).v \
 		$(call pnr_script,flow/write_netlist.tcl) > $$work/netlist.log 2>&1 && \
 	nice $(GATESYN) ref --top $(DESIGN) $(foreach lib,$(SYNTH_LIBERTY),--lib $(lib)) \
-		$(foreach assignment,$(RTL_PARAMETERS),-G $(assignment)) --remove-port scan_out \
+		$(foreach assignment,$(RTL_PARAMETERS),-G $(assignment)) $(foreach define,$(RTL_DEFINES),-D $(define)) --remove-port scan_out \
 		--threads $(EQUIVALENCE_THREADS) --findings $$work/in/reference.findings -o $$work/in/reference.v \
 		$(RTL_FILES) > $$work/reference.log 2>&1 || { echo "eqcheck: inputs not written, see $$work"; exit 1; }; \
 	cd $$work && nice $(EQCHECK) --config job.yaml > verdict.log 2>&1; status=$$?; \
@@ -87,9 +87,10 @@ equivalence: final
 # The testbench also runs in the simulator, from a file list that puts the kit's cell and SRAM models first.
 BENCH_DIR := build/bench
 BENCH_SEED ?= 1
-BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("design.json"))["bench"]["plusargs"]))')
-BENCH_PERIOD = $(shell python3 -c 'import json; print([c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"][0])')
-BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
+BENCH_PERIOD = $(shell python3 -c 'import json; print([c["period_ns"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"] if c["port"] == "clk"][0])')
+BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d["files"] + d["bench"]["files"]))')
+BENCH_DEFINES = -DFUNCTIONAL $(addprefix -D,$(RTL_DEFINES))
 BENCH_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 BENCH_SRAMS := $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -98,9 +99,9 @@ BENCH_SRAMS := $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 .PHONY: bench
 
 bench:
-	@test -n "$(BENCH_RUNS)" || { echo "design.json lists no bench runs"; exit 1; }
+	@test -n "$(BENCH_RUNS)" || { echo "$(DESIGN_JSON) lists no bench runs"; exit 1; }
 	@mkdir -p $(BENCH_DIR)
-	@printf '%s\n' -DFUNCTIONAL +incdir+tb $(foreach model,$(BENCH_MODELS),"-v $(model)") \
+	@printf '%s\n' $(BENCH_DEFINES) +incdir+tb $(foreach model,$(BENCH_MODELS),"-v $(model)") \
 		$(BENCH_SRAMS) $(BENCH_FILES) > $(BENCH_DIR)/bench.f
 	@failed=0; for run in $(BENCH_RUNS); do \
 		log=$(BENCH_DIR)/$$(echo $$run | tr -d + | tr = -).log; \
@@ -145,12 +146,12 @@ PORT_RTL ?= rtl
 .PHONY: port-compare port-compare-fault
 
 port-compare:
-	@test -n "$(BENCH_RUNS)" || { echo "port-compare: FAIL, design.json lists no bench runs"; exit 1; }
+	@test -n "$(BENCH_RUNS)" || { echo "port-compare: FAIL, $(DESIGN_JSON) lists no bench runs"; exit 1; }
 	@rm -rf $(PORT_DIR) && mkdir -p $(PORT_DIR)/base $(PORT_DIR)/new
 	@git archive $(PORT_BASE) rtl | tar -x -C $(PORT_DIR)/base
 	@cp -r $(PORT_RTL) $(PORT_DIR)/new/rtl
 	@for side in base new; do \
-		printf '%s\n' -DFUNCTIONAL +incdir+tb $(foreach model,$(BENCH_MODELS),"-v $(model)") $(BENCH_SRAMS) \
+		printf '%s\n' $(BENCH_DEFINES) +incdir+tb $(foreach model,$(BENCH_MODELS),"-v $(model)") $(BENCH_SRAMS) \
 			$(addprefix $(PORT_DIR)/$$side/,$(filter rtl/%,$(BENCH_FILES))) $(filter-out rtl/%,$(BENCH_FILES)) \
 			tests/trace/asyut_port_trace.sv > $(PORT_DIR)/$$side/bench.f; \
 	done
@@ -188,7 +189,7 @@ port-compare-fault:
 # must fail a run where the list says caught and fail none where it says passes.
 GATING_DIR ?= build/gating
 GATING_RTL ?= rtl
-GATING_CONFIG = signoff/$(DESIGN).toml
+GATING_CONFIG = signoff/$(DESIGN)_common.toml
 GATING_BOUND := tests/gating/asyut_gating_pkg.sv tests/gating/asyut_gate_contract.sv tests/gating/asyut_gating_cases.sv
 
 # $(1) Python expression over the block b
@@ -201,9 +202,9 @@ GATING_DESIGN = $(patsubst rtl/%,$(GATING_RTL)/%,$(filter rtl/%,$(BENCH_FILES)))
 
 # $(1) folder: writes gating.f for the gating bench and main.f for the main bench with the contract
 gating_file_lists = mkdir -p $(1) && \
-	printf '%s\n' -DFUNCTIONAL $(foreach folder,$(GATING_INC),+incdir+$(folder)) $(foreach model,$(BENCH_MODELS),"-v $(model)") \
+	printf '%s\n' $(BENCH_DEFINES) $(foreach folder,$(GATING_INC),+incdir+$(folder)) $(foreach model,$(BENCH_MODELS),"-v $(model)") \
 		$(BENCH_SRAMS) $(GATING_DESIGN) $(GATING_FILES) $(filter-out $(GATING_FILES),$(GATING_BOUND)) > $(1)/gating.f && \
-	printf '%s\n' -DFUNCTIONAL +incdir+tb $(foreach model,$(BENCH_MODELS),"-v $(model)") \
+	printf '%s\n' $(BENCH_DEFINES) +incdir+tb $(foreach model,$(BENCH_MODELS),"-v $(model)") \
 		$(BENCH_SRAMS) $(GATING_DESIGN) $(filter-out rtl/%,$(BENCH_FILES)) $(GATING_BOUND) > $(1)/main.f
 
 # $(1) file list, $(2) top, $(3) run with commas for spaces, $(4) log, $(5) more plusargs
@@ -225,7 +226,7 @@ gating-bench:
 
 # The case report comes after the pass line here, from the monitor's final block.
 gating-reach:
-	@test -n "$(BENCH_RUNS)" || { echo "gating-reach: FAIL, design.json lists no bench runs"; exit 1; }
+	@test -n "$(BENCH_RUNS)" || { echo "gating-reach: FAIL, $(DESIGN_JSON) lists no bench runs"; exit 1; }
 	@$(call gating_file_lists,$(GATING_DIR))
 	@failed=0; for run in $(BENCH_RUNS); do \
 		log=$(GATING_DIR)/main-$$(echo $$run | tr -d + | tr = - | tr , _).log; \
