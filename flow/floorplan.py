@@ -20,8 +20,6 @@ CORE_MARGIN_X = 10.08
 CORE_MARGIN_Y = 11.34
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
-# The outline was fixed at the RTL freeze, so the netlist of the day only sets the utilization.
-DIE_OUTLINE = (3070.08, 1927.8)
 WEST_SHARE = 0.38
 GAP_SHARE = 0.253
 
@@ -116,7 +114,7 @@ def cell_area(block, twins, excluded):
 
 
 # OUTLINE AND ZONES
-def outline(cells, macros):
+def outline(cells, macros, frozen):
     data = next(m for m in macros if m["kind"] == "data")
     code = next(m for m in macros if m["kind"] == "code")
     tag = next(m for m in macros if m["kind"] == "tag")
@@ -133,8 +131,10 @@ def outline(cells, macros):
     width = snap(width, SITE_WIDTH)
     height = snap(height, ROW_HEIGHT)
     derived = [width + 2 * CORE_MARGIN_X, height + 2 * CORE_MARGIN_Y]
-    width = DIE_OUTLINE[0] - 2 * CORE_MARGIN_X
-    height = DIE_OUTLINE[1] - 2 * CORE_MARGIN_Y
+    # Once an outline is frozen, the netlist of the day only sets the utilization.
+    if frozen:
+        width = frozen[0] - 2 * CORE_MARGIN_X
+        height = frozen[1] - 2 * CORE_MARGIN_Y
 
     rest = width - 2 * bank_width
     west = snap(WEST_SHARE * rest, SITE_WIDTH)
@@ -307,6 +307,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--die", type=float, nargs=2, help="frozen die width and height in um")
     args = parser.parse_args()
 
     tech, design = read_design(args)
@@ -315,7 +316,7 @@ def main():
     excluded = os.environ.get("SCAN_EXCLUDE", "").split()
     area, scan_growth, flops = cell_area(block, twins, excluded)
     macros = macro_roles(block)
-    width, height, macro_area, zones, derived = outline(area + scan_growth, macros)
+    width, height, macro_area, zones, derived = outline(area + scan_growth, macros, args.die)
     place_macros(macros, zones, height)
     keep_outs, channels = blockages(macros, width, height)
     die = [width + 2 * CORE_MARGIN_X, height + 2 * CORE_MARGIN_Y]

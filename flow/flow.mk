@@ -14,6 +14,13 @@ SYNTH_THREADS := 8
 FLOW_THREADS := 8
 export PROJECT_ROOT FLOORPLAN_DIR
 
+# CONFIGURATIONS
+# The base builds from design.json. The derivative (VARIANT=quad) has its own design file, whose define sets
+# four pipelines, and its own sign-off configuration, both named asyut_l2_quad.
+CONFIG_NAME := $(DESIGN)$(if $(filter-out base,$(VARIANT)),_$(VARIANT))
+DESIGN_JSON := $(if $(filter base,$(VARIANT)),design.json,designs/$(CONFIG_NAME).json)
+SIGNOFF_CONFIG := signoff/$(CONFIG_NAME).toml
+
 # EXTRACTION
 # The rules that sign-off extracts with, in place of the platform's default set.
 RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
@@ -40,7 +47,8 @@ export SCAN_EXCLUDE := sync[^.]*[.]stage\\?\[0\\?\]
 export SCAN_CHAINS := 8
 
 # SOURCES
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+RTL_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("defines") or []))' 2>/dev/null)
 RTL_PARAMETERS ?=
 SYNTH_SDC := constraints/func.sdc
 CONSTRAINTS := $(wildcard constraints/*.sdc)
@@ -60,13 +68,13 @@ KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/p
 # SYNTHESIS
 # The stamp holds the synthesis command and its settings, so that other edits of the tools' make file
 # leave the netlist alone.
-SYNTH_SETTINGS = --value "$(RTL_PARAMETERS)" --value '$(value synthesize)' \
+SYNTH_SETTINGS = --value "$(RTL_PARAMETERS)" --value "$(RTL_DEFINES)" --value '$(value synthesize)' \
 	--value "$(SYNTH_LIBERTY) $(SYNTH_LEF) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE)"
 
 synth:
-	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	@test -n "$(RTL_FILES)" || { echo "$(DESIGN_JSON) lists no RTL files"; exit 1; }
 	@if $(STAMP) fresh $(STAMP_DIR)/synth --output $(RESULTS)/1_synth.odb $(SYNTH_SETTINGS) \
-		$(RTL_FILES) design.json tools/synth.tcl $(CONSTRAINTS); then \
+		$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl $(CONSTRAINTS); then \
 		echo "synthesis is up to date"; \
 	else \
 		rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR) $(RESULTS) && \
@@ -75,12 +83,16 @@ synth:
 		echo "source $(PROJECT_ROOT)/$(SYNTH_SDC)" > $(RESULTS)/1_2_yosys.sdc && \
 		$(ORFS) do-1_synth && \
 		$(STAMP) save $(STAMP_DIR)/synth $(SYNTH_SETTINGS) \
-			$(RTL_FILES) design.json tools/synth.tcl $(CONSTRAINTS); \
+			$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl $(CONSTRAINTS); \
 	fi
 
 # FLOORPLAN
+# Each configuration's die, width and height in um, frozen at its first placement. Without one the
+# floorplan script derives the outline from the synthesized area, and the floorplan check fails.
+DIE_OUTLINE_base := 3070.08 1927.8
+DIE_OUTLINE := $(DIE_OUTLINE_$(VARIANT))
 FLOORPLAN_INPUTS := $(STAMP_DIR)/synth flow/floorplan.py flow/scan_swap.tcl $(FLOW_SCRIPTS) $(FLOORPLAN_HOOKS)
-SCAN_SETTINGS := --value "$(SCAN_TWINS) $(SCAN_EXCLUDE) $(SCAN_CHAINS)"
+SCAN_SETTINGS := --value "$(SCAN_TWINS) $(SCAN_EXCLUDE) $(SCAN_CHAINS)" --value "$(DIE_OUTLINE)"
 
 floorplan: synth
 	@if $(STAMP) fresh $(STAMP_DIR)/floorplan --output $(RESULTS)/2_floorplan.def $(SCAN_SETTINGS) $(FLOORPLAN_INPUTS); then \
@@ -89,7 +101,7 @@ floorplan: synth
 		rm -rf $(FLOORPLAN_DIR) && mkdir -p $(FLOORPLAN_DIR) && \
 		nice openroad -python -exit -no_splash -no_init \
 			flow/floorplan.py --netlist $(RESULTS)/1_2_yosys.v --top $(DESIGN) \
-			$(foreach lef,$(KIT_LEFS),--lef $(lef)) --out $(FLOORPLAN_DIR) && \
+			$(foreach lef,$(KIT_LEFS),--lef $(lef)) $(if $(DIE_OUTLINE),--die $(DIE_OUTLINE)) --out $(FLOORPLAN_DIR) && \
 		$(ORFS) do-floorplan && \
 		STAGE=$(RESULTS)/2_floorplan $(call pnr_script,flow/write_def.tcl) && \
 		$(STAMP) save $(STAMP_DIR)/floorplan $(SCAN_SETTINGS) $(FLOORPLAN_INPUTS); \
@@ -198,12 +210,13 @@ picture-placed: place
 
 # EARLY SIGN-OFF
 early: place
-	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def
 
 # FLOORPLAN CHECK
 check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --floorplan $(RESULTS)/2_floorplan.def \
-		--plan $(FLOORPLAN_DIR)/floorplan.json --config flow/config.mk $(foreach lef,$(KIT_LEFS),--lef $(lef))
+		--plan $(FLOORPLAN_DIR)/floorplan.json --config flow/config.mk $(foreach lef,$(KIT_LEFS),--lef $(lef)) \
+		--die $(DIE_OUTLINE)
 
 # CONTINUOUS INTEGRATION
 ci-flow: timing check-floorplan check-floorplan-fault early
@@ -219,10 +232,12 @@ check-floorplan-fault: place
 	sed -f tests/cases/check_floorplan_r90.sed $(RESULTS)/3_place.def > $(REPORT_DIR)/turned_macro.def
 	! python3 scripts/check_floorplan.py --def $(REPORT_DIR)/turned_macro.def --floorplan $(RESULTS)/2_floorplan.def \
 		--plan $(FLOORPLAN_DIR)/floorplan.json --config flow/config.mk $(foreach lef,$(KIT_LEFS),--lef $(lef)) \
+		--die $(DIE_OUTLINE) \
 		> $(REPORT_DIR)/turned_macro.log
 	grep "macro u_victim_buffer.u_data_ram.u_macro is E" $(REPORT_DIR)/turned_macro.log
 	sed -f tests/cases/check_floorplan_outline.sed $(RESULTS)/3_place.def > $(REPORT_DIR)/taller_die.def
 	! python3 scripts/check_floorplan.py --def $(REPORT_DIR)/taller_die.def --floorplan $(RESULTS)/2_floorplan.def \
 		--plan $(FLOORPLAN_DIR)/floorplan.json --config flow/config.mk $(foreach lef,$(KIT_LEFS),--lef $(lef)) \
+		--die $(DIE_OUTLINE) \
 		> $(REPORT_DIR)/taller_die.log
-	grep "FAIL die 3070.08 x 1935.36 um, the fixed outline" $(REPORT_DIR)/taller_die.log
+	grep "FAIL die [0-9.]* x 1935.36 um, the fixed outline" $(REPORT_DIR)/taller_die.log

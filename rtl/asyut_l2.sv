@@ -1,6 +1,12 @@
 // Asyut-L2, the checkpointed 32 KB shared L2 cache of the quad-core controller.
+
+// A configuration's design file may set the pipeline count; two otherwise
+`ifndef ASYUT_PIPELINES
+`define ASYUT_PIPELINES 2
+`endif
+
 module asyut_l2 import asyut_pkg::*; #(
-  parameter int PIPELINES = 2
+  parameter int PIPELINES = `ASYUT_PIPELINES
 ) (
   // CLOCKS AND RESETS
   input  logic clk,

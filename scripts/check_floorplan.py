@@ -5,7 +5,6 @@ import re
 import sys
 
 START_UTILIZATION = 0.62
-DIE_OUTLINE = (3070.08, 1927.8)
 UTILIZATION_TOLERANCE = 0.01
 KEEP_OUT = 20.0
 FRONT_CLEARANCE = 100.0
@@ -99,11 +98,11 @@ def overlap(a, b):
 
 
 # CHECKS
-def check_outline(placed):
+def check_outline(placed, outline):
     die = placed["die"]
     size = (die[2] - die[0], die[3] - die[1])
-    if max(abs(a - b) for a, b in zip(size, DIE_OUTLINE)) > 0.005:
-        fail(f"die {size[0]:.2f} x {size[1]:.2f} um, the fixed outline is {DIE_OUTLINE[0]} x {DIE_OUTLINE[1]} um")
+    if max(abs(a - b) for a, b in zip(size, outline)) > 0.005:
+        fail(f"die {size[0]:.2f} x {size[1]:.2f} um, the fixed outline is {outline[0]} x {outline[1]} um")
     else:
         passed(f"die {size[0]:.2f} x {size[1]:.2f} um, the fixed outline")
 
@@ -309,6 +308,7 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--die", type=float, nargs=2, required=True, help="frozen die width and height in um")
     args = parser.parse_args()
 
     for path in [args.placed, args.floorplan, args.plan, args.config] + args.lef:
@@ -322,7 +322,7 @@ def main():
     if unknown:
         sys.exit(f"check_floorplan: no LEF size for {sorted(unknown)[:4]}")
 
-    check_outline(placed)
+    check_outline(placed, args.die)
     check_utilization(floorplan, sizes, plan)
     boxes = check_macros(placed, sizes)
     check_keep_outs(placed, sizes, boxes)

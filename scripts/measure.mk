@@ -1,5 +1,5 @@
 # LAYOUT MEASUREMENTS
-MEASURE_DIR := build/measure
+MEASURE_DIR := build/measure$(if $(filter-out base,$(VARIANT)),-$(VARIANT))
 MEASURE_THREADS := 4
 MEASURE_STAGE ?= $(RESULTS)/6_final
 MEASURE_DEF ?= $(MEASURE_STAGE).def
@@ -21,7 +21,7 @@ MEASURE_TYPICAL_LIBERTY := $(call measure_liberty,typ_1p20V_25C,typ_1p20V_25C)
 MEASURE_SLOW_LIBERTY := $(call measure_liberty,slow_1p08V_125C,slow_1p08V_125C)
 MEASURE_FAST_LIBERTY := $(call measure_liberty,fast_1p32V_m40C,fast_1p32V_m55C)
 
-measure_design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+measure_design_field = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print($(1))')
 MEASURE_TB := $(call measure_design_field,d["bench"]["top"])
 MEASURE_TB_FILES := $(call measure_design_field," ".join(d["bench"]["files"]))
 MEASURE_TB_INCLUDES := $(call measure_design_field," ".join(d["bench"]["inc"]))
@@ -59,11 +59,15 @@ POWER_TIMER = MEASURE_LEFS="$(KIT_LEFS)" MEASURE_LIBS="$(MEASURE_TYPICAL_LIBERTY
 
 # UNITS
 # Registers and macros keep their RTL names. Logic and clock cells are placed by their cones (see
-# power_loads.py), and the response crossbar, which has no register, by its rule alone.
+# power_loads.py), and the response crossbar, which has no register, by its rule alone. A pipeline holds
+# the line state of each bank that it serves, two with two pipelines and one with four.
+PIPELINE_COUNT := $(or $(patsubst ASYUT_PIPELINES=%,%,$(filter ASYUT_PIPELINES=%,$(RTL_DEFINES))),2)
+PIPELINE_BANKS := $(if $(filter 4,$(PIPELINE_COUNT)),0,0 1)
+pipeline_line_state = $(subst $(space),$(comma),$(foreach bank,$(PIPELINE_BANKS),g_pipe[$(1)].u_pipe.g_bank[$(bank)].u_line_state))
 POWER_UNITS := port0=g_port[0].u_port port1=g_port[1].u_port port2=g_port[2].u_port port3=g_port[3].u_port \
 	request_xbar=u_request_xbar response_xbar= \
-	$(foreach k,0 1,pipe$(k)=g_pipe[$(k)].u_pipe \
-		pipe$(k).line_state=g_pipe[$(k)].u_pipe.g_bank[0].u_line_state,g_pipe[$(k)].u_pipe.g_bank[1].u_line_state \
+	$(foreach k,$(wordlist 1,$(PIPELINE_COUNT),0 1 2 3),pipe$(k)=g_pipe[$(k)].u_pipe \
+		pipe$(k).line_state=$(call pipeline_line_state,$(k)) \
 		pipe$(k).miss_queue=g_pipe[$(k)].u_pipe.u_miss_queue pipe$(k).miss_engine=g_pipe[$(k)].u_pipe.u_miss_engine) \
 	victim_buffer=u_victim_buffer mem_if=u_mem_if ckpt_ctrl=u_ckpt_ctrl \
 	cfg_regs=u_cfg_regs,u_control_reset_sync,u_cfg_clock_mux clock_control=u_clock_control,u_core_reset_sync \
