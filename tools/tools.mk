@@ -85,7 +85,7 @@ equivalence: final
 
 # BENCH
 # The testbench also runs in the simulator, from a file list that puts the kit's cell and SRAM models first.
-BENCH_DIR := build/bench
+BENCH_DIR := build/bench$(VARIANT_SUFFIX)
 BENCH_SEED ?= 1
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(r.replace(" ", ",") for r in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 BENCH_PERIOD = $(shell python3 -c 'import json; print([c["period_ns"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"] if c["port"] == "clk"][0])')
@@ -140,7 +140,7 @@ activity_stopped = grep -q "^timeout " $(1).status
 # Every bench run on the RTL of this checkout and on that of PORT_BASE, each with a bound monitor that
 # writes every output of the block at each core clock edge where one changed. The traces must be equal.
 PORT_BASE ?= 6fe3b3d
-PORT_DIR ?= build/port-compare
+PORT_DIR ?= build/port-compare$(VARIANT_SUFFIX)
 PORT_RTL ?= rtl
 
 .PHONY: port-compare port-compare-fault
@@ -187,7 +187,7 @@ port-compare-fault:
 # configuration, and adds the gating contract and the case monitor, which that block leaves out. The main bench runs again with the gating contract and case monitor bound in, and
 # prints the cases each run reaches. Each fault copy listed in tests/cases/gating_faults.txt runs both, and
 # must fail a run where the list says caught and fail none where it says passes.
-GATING_DIR ?= build/gating
+GATING_DIR ?= build/gating$(VARIANT_SUFFIX)
 GATING_RTL ?= rtl
 GATING_CONFIG = signoff/$(DESIGN)_common.toml
 GATING_BOUND := tests/gating/asyut_gating_pkg.sv tests/gating/asyut_gate_contract.sv tests/gating/asyut_gating_cases.sv
