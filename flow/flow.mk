@@ -20,6 +20,7 @@ export PROJECT_ROOT FLOORPLAN_DIR
 CONFIG_NAME := $(DESIGN)$(if $(filter-out base,$(VARIANT)),_$(VARIANT))
 DESIGN_JSON := $(if $(filter base,$(VARIANT)),design.json,designs/$(CONFIG_NAME).json)
 SIGNOFF_CONFIG := signoff/$(CONFIG_NAME).toml
+VARIANT_SUFFIX := $(if $(filter-out base,$(VARIANT)),-$(VARIANT))
 
 # EXTRACTION
 # The rules that sign-off extracts with, in place of the platform's default set.
@@ -90,6 +91,7 @@ synth:
 # Each configuration's die, width and height in um, frozen at its first placement. Without one the
 # floorplan script derives the outline from the synthesized area, and the floorplan check fails.
 DIE_OUTLINE_base := 3070.08 1927.8
+DIE_OUTLINE_quad := 3357.6 2109.24
 DIE_OUTLINE := $(DIE_OUTLINE_$(VARIANT))
 FLOORPLAN_INPUTS := $(STAMP_DIR)/synth flow/floorplan.py flow/scan_swap.tcl $(FLOW_SCRIPTS) $(FLOORPLAN_HOOKS)
 SCAN_SETTINGS := --value "$(SCAN_TWINS) $(SCAN_EXCLUDE) $(SCAN_CHAINS)" --value "$(DIE_OUTLINE)"

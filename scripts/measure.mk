@@ -1,5 +1,5 @@
 # LAYOUT MEASUREMENTS
-MEASURE_DIR := build/measure$(if $(filter-out base,$(VARIANT)),-$(VARIANT))
+MEASURE_DIR := build/measure$(VARIANT_SUFFIX)
 MEASURE_THREADS := 4
 MEASURE_STAGE ?= $(RESULTS)/6_final
 MEASURE_DEF ?= $(MEASURE_STAGE).def
@@ -107,7 +107,7 @@ power-loads:
 	$(POWER_TIMER) > $(POWER_DIR)/timer.log 2>&1 || { echo "power-loads: FAIL, the timer stopped (see $(POWER_DIR)/timer.log)"; exit 1; }; \
 	$(call POWER_REPORT,$(POWER_DIR)) $(foreach load,$(POWER_LOADS),--log $(load)=$(POWER_DIR)/$(load).run.log) \
 		$$windows $(call POWER_STRUCTURE,$(MEASURE_NETLIST),$(POWER_UNITS)) \
-		--signoff '$(MEASURE_SIGNOFF)' --source "$(MEASURE_DEF), parasitics: $(MEASURE_PARASITICS)" \
+		--signoff '$(MEASURE_SIGNOFF)' --signoff-name $(CONFIG_NAME) --source "$(MEASURE_DEF), parasitics: $(MEASURE_PARASITICS)" \
 		--out $(POWER_DIR)/power_loads.txt; status=$$?; \
 	echo "power-loads: $$(( $$(date +%s) - start )) s"; exit $$status
 

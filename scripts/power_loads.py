@@ -96,7 +96,7 @@ def read_power(path):
     return result
 
 
-def signoff_power(pattern):
+def signoff_power(pattern, name=None):
     found = []
     for path in sorted(glob.glob(pattern)):
         try:
@@ -105,6 +105,8 @@ def signoff_power(pattern):
         except (OSError, ValueError):
             continue
         power = data.get("figures", {}).get("power_mw")
+        if name and data.get("name") != name:
+            continue
         if power is not None:
             found.append((path, float(power), data.get("figures", {})))
     return found
@@ -176,7 +178,7 @@ def report(args):
             failures.append(f"{name}: {ratio:.1f}% of {reference}, target under {limit:g}%")
     lines.append("")
 
-    found = signoff_power(args.signoff) if args.signoff else []
+    found = signoff_power(args.signoff, args.signoff_name) if args.signoff else []
     if found:
         for path, power_mw, values in found:
             window_ns = values.get("workload_ns")
@@ -610,6 +612,7 @@ def main():
     report_parser.add_argument("--reference", default="full_load")
     report_parser.add_argument("--least-annotated", type=float, default=95.0)
     report_parser.add_argument("--signoff", help="glob of sign-off report.json files")
+    report_parser.add_argument("--signoff-name", help="only the reports of this sign-off configuration")
     report_parser.add_argument("--source", default="", help="layout and parasitics, for the heading")
     report_parser.add_argument("--out")
 

@@ -1,6 +1,6 @@
 # NETLIST SIMULATIONS
 NETLIST ?= $(RESULTS)/6_final.v
-NETSIM_DIR := build/netsim
+NETSIM_DIR := build/netsim$(VARIANT_SUFFIX)
 NETSIM_BENCH := tests/netlist
 NETSIM_SRAMS ?= $(BENCH_SRAMS)
 NETSIM_TAP := tb/asyut_jtag_driver.sv
