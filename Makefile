@@ -49,7 +49,7 @@ signoff:
 
 signoff-variant: final
 	@status=0; \
-	$(MAKE) -k routed-checks equivalence netsim netsim-faults measure measure-faults handoff handoff-check-fault || status=1; \
+	$(MAKE) -k routed-checks equivalence netsim netsim-faults measure measure-faults handoff-variant handoff-check-fault || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; \
 	exit $$status
 

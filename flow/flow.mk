@@ -204,10 +204,10 @@ routed-checks: final $(SLOW_RCX_RULES) $(FAST_RCX_RULES)
 PICTURE_DEF ?= $(RESULTS)/6_final.def
 picture: final
 	nice $(PYTHON_EXE) flow/picture_units.py --def $(PICTURE_DEF) $(foreach lef,$(KIT_LEFS),--lef $(lef)) \
-		--small doc/asyut_l2_routed.png --full doc/asyut_l2_routed_full.png
+		--small doc/$(CONFIG_NAME)_routed.png --full doc/$(CONFIG_NAME)_routed_full.png
 
 picture-placed: place
-	QT_QPA_PLATFORM=offscreen LEFS="$(KIT_LEFS)" DEF=$(RESULTS)/3_place.def PICTURE=doc/asyut_l2_placed.png \
+	QT_QPA_PLATFORM=offscreen LEFS="$(KIT_LEFS)" DEF=$(RESULTS)/3_place.def PICTURE=doc/$(CONFIG_NAME)_placed.png \
 		nice openroad -exit -no_splash -no_init flow/picture.tcl
 
 # EARLY SIGN-OFF
@@ -228,8 +228,8 @@ ci-flow: timing check-floorplan check-floorplan-fault early
 		--route-log $(LOGS)/5_2_route.log
 
 # FLOORPLAN CHECK ON A BAD INPUT
-# The victim buffer is turned R90 in one copy of the placed DEF, and the die is made two rows taller in
-# another. The check must refuse both.
+# The victim buffer is turned R90 in one copy of the placed DEF, and the die is given a height of 1935.36 um,
+# two rows more than the base's, in another. The check must refuse both.
 check-floorplan-fault: place
 	sed -f tests/cases/check_floorplan_r90.sed $(RESULTS)/3_place.def > $(REPORT_DIR)/turned_macro.def
 	! python3 scripts/check_floorplan.py --def $(REPORT_DIR)/turned_macro.def --floorplan $(RESULTS)/2_floorplan.def \

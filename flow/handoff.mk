@@ -30,10 +30,14 @@ handoff_inputs = for file in $(2); do test -s $$file || { echo "$(1): FAIL, $$fi
 # $(1) target, $(2) log, $(3) views that the session must have written
 handoff_outputs = for file in $(3); do test -s $$file || { echo "$(1): FAIL, $$file was not written, see $(2)"; exit 1; }; done
 
-.PHONY: handoff handoff-views handoff-check handoff-check-fault handoff-gds handoff-layout \
+.PHONY: handoff handoff-variant handoff-views handoff-check handoff-check-fault handoff-gds handoff-layout \
 	$(foreach corner,$(HANDOFF_CORNERS),handoff-corner-$(corner)) $(foreach mode,$(HANDOFF_MODES),handoff-sdc-$(mode))
 
-handoff: final
+# Both configurations' views, each in its own build folder
+handoff:
+	@for variant in $(VARIANTS); do $(MAKE) --no-print-directory handoff-variant VARIANT=$$variant || exit 1; done
+
+handoff-variant: final
 	$(MAKE) handoff-views handoff-check
 
 handoff-views: handoff-gds handoff-layout $(foreach corner,$(HANDOFF_CORNERS),handoff-corner-$(corner)) \

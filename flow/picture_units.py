@@ -21,6 +21,10 @@ UNITS = [
     ("Pipeline 0 miss engine", "#9ee07a", ["g_pipe[0].u_pipe.u_miss_engine.", "g_pipe[0].u_pipe.u_miss_queue."]),
     ("Pipeline 1", "#b0288c", ["g_pipe[1]."]),
     ("Pipeline 1 miss engine", "#f29ad8", ["g_pipe[1].u_pipe.u_miss_engine.", "g_pipe[1].u_pipe.u_miss_queue."]),
+    ("Pipeline 2", "#7a5c00", ["g_pipe[2]."]),
+    ("Pipeline 2 miss engine", "#d8b85a", ["g_pipe[2].u_pipe.u_miss_engine.", "g_pipe[2].u_pipe.u_miss_queue."]),
+    ("Pipeline 3", "#004f4f", ["g_pipe[3]."]),
+    ("Pipeline 3 miss engine", "#6fb8b0", ["g_pipe[3].u_pipe.u_miss_engine.", "g_pipe[3].u_pipe.u_miss_queue."]),
     ("Victim buffer", "#d62728", ["u_victim_buffer."]),
     ("Memory interface", "#8c564b", ["u_mem_if."]),
     ("Checkpoint and control", "#6a3fb0", ["u_ckpt_ctrl.", "u_cfg_regs.", "u_clock_control.", "u_cfg_clock_mux.",
@@ -148,7 +152,11 @@ for name in logic:
             unit_of[name] = index
             prefix_hits[prefix] += 1
             break
-unmatched = [prefix for prefix, _ in prefixes if prefix_hits[prefix] == 0]
+# A build with two pipelines has no cell of pipelines 2 and 3 at all, which is not a fault.
+absent_pipelines = {f"g_pipe[{k}]." for k in range(4) if prefix_hits[f"g_pipe[{k}]."] == 0
+                    and not any(name.startswith(f"g_pipe[{k}].") for name in logic)}
+unmatched = [prefix for prefix, _ in prefixes if prefix_hits[prefix] == 0
+             and not any(prefix.startswith(pipeline) for pipeline in absent_pipelines)]
 if unmatched:
     sys.exit(f"picture: no cell matches the unit prefix {', '.join(unmatched)}")
 log(f"{len(unit_of)} of {len(logic)} cells named by unit")
@@ -286,8 +294,10 @@ while undecided and rounds < 20:
         break
     undecided = left
 log(f"{len(combinational)} combinational cells traced, {len(undecided)} left without a unit")
-for index, (unit, _, _) in enumerate(UNITS):
-    if not any(value == index for value in unit_of.values()):
+for index, (unit, _, unit_prefixes) in enumerate(UNITS):
+    absent = unit_prefixes and all(any(prefix.startswith(pipeline) for pipeline in absent_pipelines)
+                                   for prefix in unit_prefixes)
+    if not absent and not any(value == index for value in unit_of.values()):
         sys.exit(f"picture: the unit {unit} has no cell")
 
 # COLOUR
@@ -343,8 +353,10 @@ corners = [(die_left, die_bottom), (die_right, die_bottom), (die_right, die_top)
 top.shapes(die_layer).insert(db.DPath([db.DPoint(x, y) for x, y in corners + corners[:1]], 3.0))
 
 # SRAM MACROS
-# Each macro is outlined and labelled with its pipeline, bank, way and array.
+# Each macro is outlined and labelled with its pipeline, bank, way and array. Pipeline k serves banks k, k + N, ...
+# of its slots 0, 1, ... with N pipelines.
 label_height = 34.0
+pipelines = len({match.group(1) for match in (re.match(r"g_pipe\[(\d)\]", name) for name in logic) if match})
 for name, (master, x, y, orient) in logic.items():
     if master not in block_masters:
         continue
@@ -352,8 +364,8 @@ for name, (master, x, y, orient) in logic.items():
     top.shapes(macro_layer).insert(box)
     match = re.match(r"g_pipe\[(\d)\]\.u_pipe\.g_bank\[(\d)\]\.(?:g_way\[(\d)\]\.)?u_(\w+)_ram", name)
     if match:
-        pipe, bank, way, array = match.groups()
-        lines = [f"P{pipe} B{bank}", array + (f" W{way}" if way else "")]
+        pipe, slot, way, array = match.groups()
+        lines = [f"P{pipe} B{int(pipe) + int(slot) * pipelines}", array + (f" W{way}" if way else "")]
     else:
         lines = ["victim", "data"]
     if box.width() > 500:
@@ -387,12 +399,14 @@ for net, pins in net_pins.items():
         top.shapes(pin_layers[unit]).insert(bar)
 
 # LEGEND
-legend_rows = 4
+# Units without a cell, such as pipelines 2 and 3 of a build with two, stay out of it.
+drawn_units = set(unit_of.values())
+entries = [(name, unit_layers[index]) for index, (name, _, _) in enumerate(UNITS) if index in drawn_units]
+entries.append(("Clock tree and repair buffers", grey_layer))
+legend_rows = -(-len(entries) // 4)
 legend_height = 44.0
 row_pitch = 68.0
 column_width = (die_right - die_left) / 4
-entries = [(name, unit_layers[index]) for index, (name, _, _) in enumerate(UNITS)]
-entries.append(("Clock tree and repair buffers", grey_layer))
 legend_top = die_bottom - 60.0
 for position, (name, layer) in enumerate(entries):
     column, row = divmod(position, legend_rows)
