@@ -403,3 +403,55 @@ Not reached by any run:
 - The group gates' reset term, for the reason given for the engine gate's.
 - Timing of the capture and group gates' enable paths, and the power they save. No synthesis, layout, timing or power run was made in this review (case 31).
 - The clock-gating testbench with ``PIPELINES`` = 4. Its capture bindings name both slots of a pipeline, so it builds only with two pipelines.
+
+Fifth review
+------------
+
+The derivative with four pipelines (the plan's section Derivative with four pipelines) was reviewed against the requirements and the plan alone, with the budgets recomputed by hand. No tool was run for the review. Its cases, and three that were raised on the derivative's plan before it, are below. Each was then covered by a run of the derivative, named as in its run record, quad-1. Findings reported twice are merged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Case
+     - Failing case or case worked
+     - Severity
+     - Fix, or why none
+     - Covered by
+   * - Q1
+     - One-port ratio. The share formula gives a floor of 30.4% with four pipelines (28.4% if the pipelines' share of the full load doubles), but with two pipelines the same formula reads 8.4 points under the measured 54.0%. A pipeline with its root gate open draws about 2.6 mW before any traffic, its queue and engine about 1 mW more, and one port spread over four banks opens all four pipeline gates in most cycles, which puts the ratio at 38% to 44%. The planned fallback, a split of each pipeline's root gate, would change the base as well.
+     - high
+     - Measured on the derivative's first layout before its outline was frozen: 38.8% of the full load's 90.76 mW of cells, under the 40% limit, so no gate is split and the base's RTL stays as released.
+     - ``make power-loads`` on quad-route-1 (run quad-measure-1).
+   * - Q2
+     - Static drop at the larger full load. With four pipelines busy the macros draw about twice the base's 30.8 mW and the cells about 100 mW. Scaled from the base, the project's solver would read about 1.3% at 1.25 times the full load and the router's, 1.8 times higher on the base, about 2.3% to 2.4%, over the 2% limit.
+     - high
+     - Solved with the derivative's own full-load activity on its first layout. The full load draws 136.5 mW (45.8 mW of macros), 1.40 times the base's, and the project's solver reads 0.95% on VDD and 0.89% on VSS at 1.25 times. The final stage's grid report, given the same instance powers, reads 1.56% on VDD and 1.55% on VSS at 1.25 times, 1.64 and 1.74 times the project's solver. Every reading is within 2%, so the strap pitch is left as it is.
+     - ``make ir-drop`` on quad-route-1 (run quad-measure-1); the final stage's grid report; sign-off's ir check.
+   * - Q3
+     - Run time and memory. One sign-off run at about 165,000 placed cells can take over 30 GB and about 3.5 hours, so the two configurations' runs cannot overlap, and CI grows if the two flows run one after the other.
+     - low
+     - ``make signoff`` runs the configurations one after the other. CI runs the two configurations side by side. ``patience`` is set from a measured run of the derivative.
+     - The release record's run times and CI's measured time.
+   * - Q4
+     - The plan's section Sizing parameter still listed the base's throughput as a miss against 3900, while the locked goal of the base is 1950. A derivative netlist built without its define reads two pipelines from CONFIG, and its bench would still pass at about 2000.
+     - medium
+     - The plan now gives each configuration its own goal. The derivative is signed off against its own locked goal of 3900, which a build with two pipelines fails.
+     - Sign-off's goals check on the derivative (bench 4000 per 1000 cycles, run quad-bench-1).
+   * - Q5
+     - The goal of 3900 allows 100 lost slots in 1000 cycles. A commit idles each pipeline for 7 to 8 cycles, and the first store to a line that a commit left Dirty costs its bank a writeback of about 17 cycles, with four engines sharing two writeback entries and one AXI write at a time.
+     - medium
+     - None needed. The full-load run, with its commits, gives 4000 hits per 1000 cycles on the derivative.
+     - Bench run ``test=full_load`` (run quad-bench-1).
+   * - Q6
+     - The plan froze the outline at the first placement, while the one-port decision, which could call for an RTL change and a new synthesis, came after it.
+     - low
+     - The outline is frozen after the one-port measurement. It is the derivation's result for the first synthesis, 3357.6 um by 2109.24 um.
+     - CI's floorplan check.
+   * - Q7
+     - The plan said the 30.4% floor reads 8.4 points under the base's 54.0% (the gap is 23.6 points, and 8.4 is the base's excess over its own floor), and its budget table still gave the cell and flop estimates made before the first synthesis.
+     - low
+     - The plan's text and budget table are corrected.
+     - None beyond the runs above.
+
+The review found these sound on reading: the outline arithmetic and zone widths, the pin pitches of the three edges (2.97 um, 2.1 um and 4.2 um a pin), the rows on each side of the victim buffer, the X trip of 2.7 to 3.1 mm and the R trip of 3.3 to 4.1 mm within their budgets, the root-gate enables' reach, the local apply registers, the read margin without the macro clock advance, the gated share, idle power, the mapping of read IDs to pipelines, the current a tap and the sign-off capacity (142,286 synthesized cells against about 150,000).
