@@ -472,6 +472,64 @@ These sessions time the block as its models are made, without the inputs' ``sg13
 
 The slow model's minimum period of ``clk``, 7.828 ns, is within the 8 ns clock.
 
+Derivative with four pipelines
+------------------------------
+
+The derivative is the same block built with four bank pipelines (``make VARIANT=quad``), a product configuration that the chip may take in place of the base. Its ports, registers, behaviour at the ports, clocks, modes, port budgets, resets and test access are those of the base, and everything above holds for it except the figures in this section. Its peak is one hit per bank per cycle (4000 per 1000 cycles in its full-load bench run) against two a cycle for the base. Only one of the two can sit in a chip, since both are the cell ``asyut_l2``. The figures below come from the derivative's first layout (runs quad-route-1 and quad-route-2, whose databases are identical at every stage) and the own checks on it, recorded as run quad-1. No release run has built the derivative yet.
+
+.. list-table:: Derivative against the base
+   :header-rows: 1
+
+   * - Item
+     - Base (release-2)
+     - Derivative (quad-1)
+   * - outline
+     - 3070.08 um by 1927.8 um (5.92 mm2)
+     - 3357.6 um by 2109.24 um (7.08 mm2)
+   * - standard cells
+     - 120,882, 15,658 flops
+     - 174,613 (16 antenna diodes among them), 21,907 flops, and 523,928 fill cells
+   * - west pins (core ports, then ``ckpt_*``)
+     - y = 33.18 to 1913.94, then 13.86 to 30.24
+     - y = 34.86 to 2094.96, then 14.28 to 31.92
+   * - east pins (``m_axi_*``)
+     - y = 485.94 to 1441.86
+     - y = 531.72 to 1577.52
+   * - north pins (``s_axil_*``, clocks and resets, JTAG, scan)
+     - x = 1437.12 to 1643.52
+     - x = 1547.52 to 1825.44
+   * - VDD taps, centres in um
+     - 772.08 and 2332.08 at y = 481.95 and 1445.85, and 1552.08, 963.90
+     - 832.08 and 2512.08 at y = 527.31 and 1581.93, and 1672.08, 1054.62
+   * - VSS taps
+     - 30 um west of each VDD tap
+     - 30 um east of each VDD tap
+   * - full-load power at the typical corner
+     - 66.95 mW of cells, 30.8 mW of macros
+     - 90.75 mW of cells, 45.78 mW of macros
+   * - static drop at 1.25 times full load, project's solver
+     - 0.78% VDD, 0.62% VSS
+     - 0.95% VDD, 0.89% VSS
+   * - the same by the router's solver
+     - 1.40% VDD, 1.17% VSS
+     - 1.56% VDD, 1.55% VSS
+   * - ``clk`` insertion delay, mean and skew
+     - 2.100 ns and 0.426 ns slow, 0.968 ns and 0.175 ns fast
+     - 2.488 ns and 0.339 ns slow, 1.166 ns and 0.218 ns fast
+   * - ``cfg_clk`` insertion delay, mean
+     - 2.209 ns slow, 0.955 ns fast
+     - 2.755 ns slow, 1.195 ns fast
+   * - ``jtag_tck`` insertion delay, mean
+     - 0.523 ns slow, 0.240 ns fast
+     - 0.506 ns slow, 0.224 ns fast
+   * - macros ahead of their flops, slow
+     - 0.151 to 0.493 ns
+     - 0.172 to 0.599 ns
+
+The pins keep the base's order and layers. They spread over the longer edges, so the pitch is 2.94 um or 3.36 um on the west edge, 4.2 um on the east edge and 1.92 um or 2.4 um on the north edge. The taps sit at the quarter points and the centre of the new outline, on TopMetal1 straps of the same width and pitch. The chip budgets the drop with the router's reading, the higher one, which leaves 5.3 mV on VDD and 5.4 mV on VSS of the 24 mV that 2% of 1.2 V allows at 1.25 times full load.
+
+The derivative's hand-off views are the base's thirteen, in ``build/asyut_l2/quad/handoff/``, made and checked by the same targets with ``VARIANT=quad`` (``make handoff`` writes both configurations'). The check passed with 1086 ports agreeing in the netlist, the LEF and the three Liberty files, and its fault case was caught. The corner sessions read setup +0.255 ns and hold +0.176 ns at the slow corner, +1.828 ns and +0.102 ns at the typical corner, and +2.419 ns and +0.043 ns at the fast corner, in mode ``func`` without the inputs' drivers. The GDS is 251.6 MB, the SPEF 332 to 355 MB.
+
 Open points
 -----------
 
