@@ -47,6 +47,17 @@ route-17    GDS            +0.194      0.0          +0.088      49         0    
 release-2   GDS            +0.194      0.0          +0.088      49         0      5.81 mm2 core, 120,882 cells (release-2)
 ==========  =============  ==========  ===========  ==========  =========  =====  ====================================
 
+The derivative with four pipelines is built in a folder of its own
+(``VARIANT=quad``). Its rows follow the same rules.
+
+============  =============  ==========  ===========  ==========  =========  =====  ====================================
+Run           Stage reached  WNS (ns)    TNS (ns)     Hold (ns)   Overflow   DRC    Area
+============  =============  ==========  ===========  ==========  =========  =====  ====================================
+quad-synth-1  synthesis      +0.012 est  n/a          n/a         n/a        n/a    2.18 mm2 of cells, 142,286 cells
+quad-route-1  GDS            +0.255 own  n/a          +0.069 own  235        0      6.96 mm2 core, 174,613 cells
+quad-route-2  GDS            +0.255 own  n/a          +0.069 own  235        0      6.96 mm2 core, 174,613 cells
+============  =============  ==========  ===========  ==========  =========  =====  ====================================
+
 The RTL was still being written during these runs, and each placement
 resynthesized the working tree of its time, so the rows differ in their RTL as
 well as in the flow. The records say which flow change each run tested.
@@ -112,3 +123,6 @@ well as in the flow. The records say which flow change each run tested.
 - :doc:`drc-extra-4` runs the kit's extra rules on release 1.1's GDS in the
   sign-off command's parts, four side by side: drc passed with all 272 rules,
   no marker, in 5 h 18 min.
+- :doc:`quad-1` is the derivative's first synthesis and layout: one port
+  takes 38.8% of its full load's cell power, so its outline is frozen as derived,
+  and every own check of the base passes on it.
