@@ -17,7 +17,7 @@ VARIANTS := base quad
 
 # CONTINUOUS INTEGRATION
 # Each configuration's function checks and layout run side by side, and the two configurations too.
-.PHONY: ci ci-variant function layout-checks signoff signoff-variant drc-extra
+.PHONY: ci ci-variant function layout-checks signoff drc-extra
 CI_CHECKS := lock,design,bench,coverage,mutants
 
 function:
@@ -39,19 +39,46 @@ ci:
 	exit $$status
 
 # SIGN-OFF
-# Every result from a clean checkout to GDS, the hand-off views, the sign-off command's whole run and the
-# project's own checks, for each configuration in turn. A failing own check does not stop the others or
-# the sign-off run, and fails the target at the end.
+# Every result from a clean checkout to GDS, the hand-off views, the project's own checks and the sign-off
+# command's whole run, for both configurations. The two layouts are built side by side. Each
+# configuration's own checks then run in four lanes, one configuration after the other, and the sign-off
+# runs one after the other, because one run of the derivative holds about 30 GB. A failing own check does
+# not stop the others or the sign-off runs, and fails the target at the end.
+.PHONY: layouts own-checks signoff-run
+
 signoff:
-	@status=0; \
-	for variant in $(VARIANTS); do $(MAKE) --no-print-directory signoff-variant VARIANT=$$variant || status=1; done; \
+	@mkdir -p build; status=0; \
+	$(MAKE) --no-print-directory layouts || status=1; \
+	for variant in $(VARIANTS); do \
+		$(MAKE) --no-print-directory own-checks VARIANT=$$variant > build/own-checks-$$variant.log 2>&1 || status=1; \
+		echo "== own checks of $$variant (build/own-checks-$$variant.log)"; \
+		grep -E "^[a-z-]+: (PASS|FAIL)|^[A-Z ]+ (PASS|FAIL)|Error [0-9]" build/own-checks-$$variant.log; \
+	done; \
+	for variant in $(VARIANTS); do $(MAKE) --no-print-directory signoff-run VARIANT=$$variant || status=1; done; \
 	exit $$status
 
-signoff-variant: final
-	@status=0; \
-	$(MAKE) -k routed-checks equivalence netsim netsim-faults measure measure-faults handoff-variant handoff-check-fault || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; \
+layouts:
+	@pids=""; status=0; \
+	for variant in $(VARIANTS); do \
+		$(MAKE) --no-print-directory final VARIANT=$$variant > build/layout-$$variant.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for variant in $(VARIANTS); do echo "== layout of $$variant (build/layout-$$variant.log)"; tail -3 build/layout-$$variant.log; done; \
 	exit $$status
+
+# Power, then the drop on its activity; layout figures, gating and TopMetal2; timing, equivalence and the
+# netlist simulations; the hand-off views
+own-checks: final
+	@status=0; pids=""; \
+	$(MAKE) -k power-loads ir-drop power-loads-fault power-breakdown-fault ir-drop-fault & pids="$$pids $$!"; \
+	$(MAKE) -k layout-figures layout-figures-fault gated-share gated-share-fault tm2-spacing tm2-spacing-fault & pids="$$pids $$!"; \
+	$(MAKE) -k routed-checks equivalence netsim netsim-faults & pids="$$pids $$!"; \
+	$(MAKE) -k handoff-variant handoff-check-fault & pids="$$pids $$!"; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	exit $$status
+
+signoff-run: final
+	signoff run $(SIGNOFF_CONFIG) -j 4
 
 # EXTRA DESIGN RULES
 # The configuration leaves the kit's extra rules out: the sign-off command runs them in six parts, each
