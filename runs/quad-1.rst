@@ -140,8 +140,12 @@ fast       clk      21,732    1.166 ns  0.218 ns  0.061 to 0.235 ns, 0.157 ns on
 The function checks of the sign-off command on the derivative's RTL (run
 quad-function-1) passed the lock, design, bench (11 of 11 runs, 4000 hits per
 1000 cycles, hit latency 7) and coverage (100% of lines and branches) checks,
-and failed the mutant check: 22 of 30 and 13 of 20 mutants caught (73.3% and
-65.0%), against 26 and 14. Its survivors sit mostly in the error paths of the
+and failed the mutant check: 22 of 30 and 14 of 20 mutants caught (73.3% and
+70.0%, and 73.3% and 65.0% by the main bench alone), against 26 and 14. Its survivors sit mostly in the error paths of the
 miss engines (five of them in pipeline 3's or read by it), in the victim
 buffer's reservations and in the line-state marks. Why the main bench misses
-them with four pipelines was not traced here.
+them with four pipelines was not traced here. The engine testbench answers
+seven of them (tests/engine/README.rst): with it the check passes on the
+derivative with 26 of 30 and 17 of 20 (run mutants-quad-2) and on the base with
+27 of 30 and 17 of 20 (run mutants-base-1). The main bench alone, which binds at
+a release, still gives 73.3% and 65.0% on the derivative.

@@ -125,3 +125,12 @@ inc = ["tests/gating"]
 defines = ["GATING_PORTS_ONLY"]
 plusargs = ["+test=drain_apply", "+test=apply_idle", "+test=scan_traffic", "+test=reset_units", "+test=mark_update",
   "+test=bist_clear", "+test=lru_order"]
+
+# Error paths of the miss engines, copies outside the banks and miss order, judged at the ports
+[[extra_bench]]
+top = "asyut_engine_tb"
+files = ["tb/asyut_tb_pkg.sv", "tb/asyut_axi_memory.sv", "tb/asyut_axil_master.sv", "tb/asyut_jtag_driver.sv",
+  "tests/engine/asyut_engine_tb.sv"]
+inc = ["tests/engine"]
+plusargs = ["+test=readout_single", "+test=committed_refill", "+test=copy_outside", "+test=clean_double",
+  "+test=dirty_rollback", "+test=miss_order"]

@@ -1,0 +1,359 @@
+// Runs of the engine testbench, included into asyut_engine_tb.
+
+  // RUN SELECTION
+  initial begin
+    string test;
+    int seed;
+    test = "readout_single";
+    seed = 1;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    startup();
+    $display("RUN %s seed %0d period %0.2f ns", test, seed, period_ns);
+    read_pipelines();
+    case (test)
+      "readout_single": test_readout_single();
+      "committed_refill": test_committed_refill();
+      "copy_outside": test_copy_outside();
+      "clean_double": test_clean_double();
+      "dirty_rollback": test_dirty_rollback();
+      "miss_order": test_miss_order();
+      default: fail($sformatf("no test named %s", test));
+    endcase
+    finish_run();
+  end
+
+  task automatic startup();
+    repeat (10)
+      @(posedge clk);
+    @(negedge clk);
+    jtag_trst_n = 1;
+    cfg_rst_n = 1;
+    rst_n = 1;
+    idle_cycles(4);
+  endtask
+
+  // The runs hold for any pipeline count, so the count is only read and reported.
+  int pipelines;
+
+  task automatic read_pipelines();
+    logic [31:0] data;
+    read_register(REG_CONFIG, data);
+    pipelines = int'(data[2:0]);
+    if (pipelines != 2 && pipelines != 4)
+      fail($sformatf("CONFIG reports %0d pipelines", pipelines));
+    $display("CONFIG %0d bank pipelines", pipelines);
+  endtask
+
+  // HELPERS
+  task automatic wait_memory_quiet(input int limit);
+    int quiet;
+    quiet = 0;
+    repeat (limit) begin
+      @(posedge clk);
+      quiet = (m_axi_awvalid || m_axi_wvalid || m_axi_bready || m_axi_arvalid || memory.reads.size() != 0) ? 0 : quiet + 1;
+      if (quiet >= 100)
+        return;
+    end
+    fail("memory traffic did not end");
+  endtask
+
+  task automatic queue_store(input int port, input logic [31:0] address);
+    int id;
+    issue(port, 1, address, random_word(), 8'hFF, 0, id);
+  endtask
+
+  task automatic queue_load(input int port, input logic [31:0] address);
+    int id;
+    issue(port, 0, address, 0, 0, 0, id);
+  endtask
+
+  task automatic load_failing(input int port, input logic [31:0] address);
+    int id;
+    issue(port, 0, address, 0, 0, 0, id);
+    port_queue[port][port_queue[port].size() - 1].must_fail = 1;
+    wait_answer(id);
+  endtask
+
+  task automatic clear_errors();
+    write_register(REG_COUNTER_CLEAR, 32'h1);
+    write_register(REG_ERROR_LOG, 32'h8000_0000);
+  endtask
+
+  task automatic arm(input int bank, input int way, input int first_bit, input int second_bit, input bit both);
+    write_register(REG_INJECT, inject_word(INJECT_DATA, bank, way, first_bit, second_bit, both));
+  endtask
+
+  task automatic expect_injected(input string name);
+    logic [31:0] data;
+    read_register(REG_INJECT, data);
+    if (data[0] !== 1'b0)
+      fail($sformatf("%s: injection still armed", name));
+  endtask
+
+  task automatic expect_counts(input int corrected, input int uncorrectable, input string name);
+    expect_register(REG_ECC_CORRECTED, 32'hFFFFFFFF, corrected, {name, ": ECC_CORRECTED"});
+    expect_register(REG_ECC_UNCORRECTABLE, 32'hFFFFFFFF, uncorrectable, {name, ": ECC_UNCORRECTABLE"});
+  endtask
+
+  task automatic expect_flags(input bit error, input bit lost, input string name);
+    idle_cycles(4);
+    if (ckpt_error !== error || ckpt_lost !== lost)
+      fail($sformatf("%s: ckpt_error %b and ckpt_lost %b, expected %b and %b", name, ckpt_error, ckpt_lost, error, lost));
+    else
+      passed("ckpt_error and ckpt_lost");
+    expect_register(REG_STATUS, 32'h6, {29'd0, lost, error, 1'b0}, {name, ": STATUS"});
+  endtask
+
+  // SINGLE ERRORS IN DIRTY VICTIMS
+  // Sets 0 to 31 of a bank each take a Clean line in way 0, and a full-word store into word s mod 8
+  // of set s carries a flip of bit s in each half. After a commit, two stores to other lines of the
+  // set evict the Dirty line, whose read-out must correct both halves on the way to memory. An
+  // uncorrected half reaches memory as a word that was never committed, and a half taken for a
+  // double error loses committed data.
+  task automatic readout_sweep(input int bank);
+    string name;
+    name = $sformatf("single errors in Dirty victims of bank %0d", bank);
+    for (int s = 0; s < 32; s++)
+      queue_load(s % 4, line_address(900, s, bank));
+    wait_ports_idle();
+    clear_errors();
+
+    for (int s = 0; s < 32; s++) begin
+      arm(bank, 0, s, 32 + s, 1);
+      store(bank, word_address(900, s, bank, s % 8), random_word());
+      expect_injected($sformatf("%s, set %0d", name, s));
+    end
+    commit();
+
+    for (int s = 0; s < 32; s++) begin
+      queue_store(s % 4, word_address(901, s, bank, 1));
+      queue_store(s % 4, word_address(902, s, bank, 2));
+    end
+    wait_ports_idle();
+    wait_memory_quiet(4000);
+    expect_counts(32, 0, name);
+    expect_flags(0, 0, name);
+    rollback();
+
+    for (int s = 0; s < 32; s++)
+      queue_load(s % 4, word_address(900, s, bank, s % 8));
+    wait_ports_idle();
+    passed(name);
+  endtask
+
+  task automatic test_readout_single();
+    watchdog_cycles = 60000;
+    for (int b = 0; b < 4; b++)
+      readout_sweep(b);
+  endtask
+
+  // DOUBLE ERROR REFILLED FROM A COMMITTED ENTRY
+  // A Speculative line with a double error in one word is evicted into the victim buffer, which
+  // raises ckpt_error. A commit then turns the entry Committed, and AWREADY is held low so that it
+  // stays in the buffer. A load of the next word refills the line from that entry, and the bad word
+  // now stands for committed data, which must raise ckpt_lost. Memory receives the bad word as it
+  // drains, so memory writes are not judged in the case, and rst_n ends it.
+  task automatic refill_case(input int bank, input int word);
+    logic [31:0] line;
+    int set;
+    string name;
+    name = $sformatf("committed refill of bank %0d, word %0d", bank, word);
+    set = 40 + word;
+    line = line_address(910, set, bank);
+    load(bank, line);
+    arm(bank, 0, 3, 9, 1);
+    store(bank, line + 32'(8 * word), random_word());
+    expect_injected(name);
+    store(bank, line_address(911, set, bank), random_word());
+    store(bank, line_address(912, set, bank), random_word());
+    expect_flags(1, 0, {name, ", after the eviction"});
+
+    memory_check_off = 1;
+    hold_aw_ready = 1;
+    commit();
+    load(bank, line + 32'(8 * ((word + 1) % 8)));
+    expect_flags(1, 1, {name, ", after the refill"});
+    hold_aw_ready = 0;
+    wait_memory_quiet(2000);
+    reset_core(8);
+    idle_cycles(4);
+    passed(name);
+  endtask
+
+  task automatic test_committed_refill();
+    watchdog_cycles = 40000;
+    for (int b = 0; b < 4; b++)
+      for (int w = 0; w < 8; w++)
+        refill_case(b, w);
+  endtask
+
+  // COPIES OUTSIDE THE BANKS
+  // Eight sets of a bank each hold a Dirty line X in way 0. A store to a line A of the set whose
+  // tag differs from that of X in one bit, a load of X and a store to a third line evict A into
+  // the victim buffer, so that the eight victims take entries 0 to 7 in order. Entry e differs from
+  // its X in tag bit (e + 4 bank + 4) mod 18, so the four banks together cover every tag bit. A
+  // store to each X must then copy it to the writeback buffer at once, since no buffer holds it.
+  // After a rollback frees the entries, each A is stored, committed and stored again, and that copy
+  // must not wait for the free entry that held A before.
+  function automatic int alias_bit(int bank, int entry);
+    return (entry + 4 * bank + 4) % 18;
+  endfunction
+
+  task automatic copy_round(input int bank);
+    logic [31:0] x [8];
+    logic [31:0] a [8];
+    logic [31:0] b [8];
+    for (int e = 0; e < 8; e++) begin
+      x[e] = line_address(0, 8 + e, bank);
+      a[e] = line_address(1 << alias_bit(bank, e), 8 + e, bank);
+      b[e] = line_address(18'h2AAAA, 8 + e, bank);
+    end
+
+    // Dirty lines
+    for (int e = 0; e < 8; e++)
+      queue_store(e % 4, x[e] + 32'(8 * (e % 8)));
+    wait_ports_idle();
+    commit();
+
+    // victims in entry order
+    for (int e = 0; e < 8; e++) begin
+      store(bank, a[e] + 8, random_word());
+      load(bank, x[e]);
+      store(bank, b[e] + 16, random_word());
+    end
+
+    // copies beside the aliases
+    for (int e = 0; e < 8; e++)
+      queue_store(e % 4, x[e] + 24);
+    wait_ports_idle();
+    rollback();
+
+    // copies beside the freed entries
+    for (int e = 0; e < 8; e++)
+      queue_store(e % 4, a[e] + 32);
+    wait_ports_idle();
+    commit();
+    for (int e = 0; e < 8; e++)
+      queue_store(e % 4, a[e] + 40);
+    wait_ports_idle();
+    commit();
+    for (int e = 0; e < 8; e++) begin
+      queue_load(e % 4, x[e] + 32'(8 * (e % 8)));
+      queue_load(e % 4, a[e] + 40);
+    end
+    wait_ports_idle();
+    passed($sformatf("copies outside bank %0d", bank));
+  endtask
+
+  task automatic test_copy_outside();
+    watchdog_cycles = 40000;
+    for (int b = 0; b < 4; b++)
+      copy_round(b);
+    wait_memory_quiet(4000);
+  endtask
+
+  // DOUBLE ERRORS IN CLEAN LINES
+  // In every set of a bank a double flip is injected into word 0 of a fill, first in way 0 of an
+  // empty set and then in way 1 beside the refetched line. The load that caused the fill must be
+  // answered Uncorrectable and must invalidate the way, so a second load of the word refetches the
+  // line and is answered OK. A mark that misses one way of one set shows as a second Uncorrectable
+  // answer.
+  task automatic clean_double_way(input int bank, input int way);
+    for (int s = 0; s < 64; s++) begin
+      arm(bank, way, 5, 17, 1);
+      load_failing(bank, line_address(920 + way, s, bank));
+    end
+    for (int s = 0; s < 64; s++)
+      queue_load(s % 4, line_address(920 + way, s, bank));
+    wait_ports_idle();
+  endtask
+
+  task automatic test_clean_double();
+    string name;
+    watchdog_cycles = 80000;
+    for (int b = 0; b < 4; b++) begin
+      name = $sformatf("double errors in Clean lines of bank %0d", b);
+      clear_errors();
+      clean_double_way(b, 0);
+      clean_double_way(b, 1);
+      expect_counts(0, 128, name);
+      expect_flags(1, 0, name);
+      rollback();
+      expect_flags(0, 0, {name, ", after the rollback"});
+      passed(name);
+    end
+  endtask
+
+  // DIRTY LINES ACROSS A ROLLBACK
+  // Both ways of every set of every bank take a stored line, and a commit makes them all Dirty.
+  // Loads then touch every set, which opens every set group's gate, and a rollback follows. A
+  // rollback drops only Speculative lines, so every stored word must still load its committed value.
+  task automatic test_dirty_rollback();
+    watchdog_cycles = 40000;
+    for (int b = 0; b < 4; b++)
+      for (int s = 0; s < 64; s++) begin
+        queue_store(b, word_address(930, s, b, s % 8));
+        queue_store(b, word_address(931, s, b, (s + 1) % 8));
+      end
+    wait_ports_idle();
+    commit();
+
+    for (int b = 0; b < 4; b++)
+      for (int s = 0; s < 64; s++) begin
+        queue_load(b, word_address(930, s, b, 7));
+        queue_load(b, word_address(931, s, b, 7));
+      end
+    wait_ports_idle();
+    rollback();
+
+    for (int b = 0; b < 4; b++)
+      for (int s = 0; s < 64; s++) begin
+        queue_load(b, word_address(930, s, b, s % 8));
+        queue_load(b, word_address(931, s, b, (s + 1) % 8));
+      end
+    wait_ports_idle();
+    wait_memory_quiet(4000);
+  endtask
+
+  // MISS ORDER OF ONE PORT
+  // A load of port 1 holds the engine of a bank on a slow fill while port 0 queues misses of three
+  // lines A, B and C of one empty set behind it, which fills the port's share of the miss queue.
+  // The engine must then serve them in port 0's order. A and B take the two ways, and C must replace
+  // A, the least recently used, so a later load of A fills it again and one of B hits. Served in
+  // another order, a different line is replaced, which shows in the fill counts of the AXI memory.
+  function automatic int fills_of(logic [31:0] address);
+    if (read_bursts.exists(line_index(address)))
+      return read_bursts[line_index(address)];
+    return 0;
+  endfunction
+
+  task automatic order_case(input int bank);
+    logic [31:0] lines [3];
+    int id;
+    for (int k = 0; k < 3; k++)
+      lines[k] = line_address(941 + k, 20 + bank, bank);
+    read_latency_min = 60;
+    read_latency_max = 60;
+    issue(1, 0, line_address(940, 30 + bank, bank), 0, 0, 0, id);
+    wait_accepted(id);
+    for (int k = 0; k < 3; k++)
+      issue(0, 0, lines[k] + 32'(8 * k), 0, 0, 0, id);
+    wait_ports_idle();
+    read_latency_min = 6;
+    read_latency_max = 6;
+    load(0, lines[1] + 8);
+    load(0, lines[0] + 8);
+    if (fills_of(lines[0]) != 2 || fills_of(lines[1]) != 1 || fills_of(lines[2]) != 1)
+      fail($sformatf("bank %0d: fills of A, B and C are %0d, %0d and %0d, 2, 1 and 1 expected", bank,
+                     fills_of(lines[0]), fills_of(lines[1]), fills_of(lines[2])));
+    else
+      passed("miss order of one port");
+  endtask
+
+  task automatic test_miss_order();
+    watchdog_cycles = 20000;
+    for (int b = 0; b < 4; b++)
+      order_case(b);
+  endtask
