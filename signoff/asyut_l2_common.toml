@@ -121,7 +121,7 @@ reason = "no control register has a writable field in bits 30 to 21"
 top = "asyut_gating_tb"
 files = ["tb/asyut_tb_pkg.sv", "tests/gating/asyut_gating_pkg.sv", "tb/asyut_axi_memory.sv", "tb/asyut_axil_master.sv",
   "tb/asyut_jtag_driver.sv", "tests/gating/asyut_gating_tb.sv"]
-inc = ["tests/gating"]
+inc = ["tests/gating", "tests/common"]
 defines = ["GATING_PORTS_ONLY"]
 plusargs = ["+test=drain_apply", "+test=apply_idle", "+test=scan_traffic", "+test=reset_units", "+test=mark_update",
   "+test=bist_clear", "+test=lru_order"]
@@ -131,6 +131,6 @@ plusargs = ["+test=drain_apply", "+test=apply_idle", "+test=scan_traffic", "+tes
 top = "asyut_engine_tb"
 files = ["tb/asyut_tb_pkg.sv", "tb/asyut_axi_memory.sv", "tb/asyut_axil_master.sv", "tb/asyut_jtag_driver.sv",
   "tests/engine/asyut_engine_tb.sv"]
-inc = ["tests/engine"]
+inc = ["tests/engine", "tests/common"]
 plusargs = ["+test=readout_single", "+test=committed_refill", "+test=copy_outside", "+test=clean_double",
   "+test=dirty_rollback", "+test=miss_order"]
