@@ -55,7 +55,7 @@ Run           Stage reached  WNS (ns)    TNS (ns)     Hold (ns)   Overflow   DRC
 ============  =============  ==========  ===========  ==========  =========  =====  ====================================
 quad-synth-1  synthesis      +0.012 est  n/a          n/a         n/a        n/a    2.18 mm2 of cells, 142,286 cells
 quad-route-1  GDS            +0.255 own  n/a          +0.069 own  235        0      6.96 mm2 core, 174,613 cells
-quad-route-2  GDS            +0.255 own  n/a          +0.069 own  235        0      6.96 mm2 core, 174,613 cells
+quad-route-2  GDS            +0.310      0.0          +0.085      235        0      6.96 mm2 core, 174,613 cells (quad-signoff-1)
 ============  =============  ==========  ===========  ==========  =========  =====  ====================================
 
 The RTL was still being written during these runs, and each placement
@@ -126,3 +126,6 @@ well as in the flow. The records say which flow change each run tested.
 - :doc:`quad-1` is the derivative's first synthesis and layout: one port
   takes 38.8% of its full load's cell power, so its outline is frozen as derived,
   and every own check of the base passes on it.
+- :doc:`quad-signoff-1` is the sign-off command's whole run on the derivative:
+  every check but the mutant check passed, which the engine testbench has since
+  answered.

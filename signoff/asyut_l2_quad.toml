@@ -1,6 +1,6 @@
 include = ["signoff/asyut_l2_quad.limits.toml", "signoff/asyut_l2_common.toml"]
 design = "designs/asyut_l2_quad.json"
-patience = 3
+patience = 4
 
 [vars]
 variant = "quad"
