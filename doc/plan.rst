@@ -859,17 +859,17 @@ There are four ``pipe_clk`` root gates, one for each pipeline, enabled by its si
 One-port power
 ~~~~~~~~~~~~~~
 
-With the shares of route-17 the formula of Power at partial load gives a floor of 30.4% with four pipelines, or 28.4% if the pipelines' share of the full load doubles with their count. With two pipelines the same formula gives 45.6%, 8.4 points under the measured 54.0%, because each pipeline draws power whenever its gate is open, and one port's stream over the four banks opens every pipeline's gate in most cycles. About 2.6 mW a pipeline with its gate open and about 1 mW more for its queue and engine would put the ratio near 38% to 44%. The ratio is therefore measured on the first layout, before the outline is frozen. If it is over 40%, each pipeline's root gate is split into groups enabled on their own (stages X to M, stages D and E, the miss queue and engine). That change reaches the base too, which is then measured and signed off again.
+With the shares of route-17 the formula of Power at partial load gives a floor of 30.4% with four pipelines, or 28.4% if the pipelines' share of the full load doubles with their count. With two pipelines the same formula gives 45.6%, 8.4 points under the measured 54.0%, because each pipeline draws power whenever its gate is open, and one port's stream over the four banks opens every pipeline's gate in most cycles. About 2.6 mW a pipeline with its gate open and about 1 mW more for its queue and engine would put the ratio near 38% to 44%. The ratio is therefore measured on the first layout, before the outline is frozen. If it is over 40%, each pipeline's root gate is split into groups enabled on their own (stages X to M, stages D and E, the miss queue and engine). That change reaches the base too, which is then measured and signed off again. The first layout gave 38.8% (run quad-measure-1, 35.18 mW of 90.75 mW), so the gates stay as they are.
 
 Static drop
 ~~~~~~~~~~~
 
-With four pipelines busy the macros draw about twice the base's 30.8 mW, and the cells about 100 mW, so the full load is about 1.7 times the base's. The drop scales with it, to about 1.3% at 1.25 times the full load by the project's solver and about 2.4% by the router's, which reads 1.8 times higher on the base and which the integration notes budget with. The drop is solved with the derivative's own full-load activity on its first layout, and the strap pitch over the spine is narrowed where any reading is over 2%.
+With four pipelines busy the macros draw about twice the base's 30.8 mW, and the cells about 100 mW, so the full load is about 1.7 times the base's. The drop scales with it, to about 1.3% at 1.25 times the full load by the project's solver and about 2.4% by the router's, which reads 1.8 times higher on the base and which the integration notes budget with. The drop is solved with the derivative's own full-load activity on its first layout, and the strap pitch over the spine is narrowed where any reading is over 2%. The first layout's full load drew 136.5 mW, 1.40 times the base's, and the drop at 1.25 times read 0.95% on VDD and 0.89% on VSS by the project's solver and 1.56% and 1.55% by the router's (run quad-measure-1), so the pitch stays.
 
 Run time
 ~~~~~~~~
 
-The command serves about 150,000 synthesized cells at 130 nm, and the derivative has 142,286. One sign-off run at this size can take over 30 GB and about 3.5 hours, so the two configurations' runs go one after the other, with ``patience`` set from a measured run.
+The command serves about 150,000 synthesized cells at 130 nm, and the derivative has 142,286. One sign-off run at this size can take over 30 GB and about 3.5 hours, so the two configurations' runs go one after the other, with ``patience`` set from a measured run. The first whole run on the derivative (quad-signoff-1) took 2 h 17 min with four jobs and about 25 GB, and ran with ``patience = 4``.
 
 Test plan
 ---------
