@@ -81,14 +81,18 @@ def listed_slack(args, kind, mode, corner):
     return None
 
 
+# The configuration's allowances include those of the files it includes, whose paths are the project's.
 def unread_inputs(config):
     import tomllib
     with open(config, "rb") as source:
-        entries = tomllib.load(source).get("allow", [])
+        settings = tomllib.load(source)
     names = set()
-    for entry in entries:
+    for entry in settings.get("allow", []):
         if entry.get("what") == "unread_input":
             names.update(entry["names"])
+    included = settings.get("include", [])
+    for path in [included] if isinstance(included, str) else included:
+        names |= unread_inputs(path)
     return names
 
 

@@ -222,9 +222,9 @@ check-floorplan: place
 
 # CONTINUOUS INTEGRATION
 ci-flow: timing check-floorplan check-floorplan-fault early
-	python3 flow/ci_gate.py --reports $(REPORT_DIR) --design $(DESIGN) --pending signoff/pending
+	python3 flow/ci_gate.py --reports $(REPORT_DIR) --design $(CONFIG_NAME) --config $(SIGNOFF_CONFIG) --pending signoff/pending
 	$(MAKE) routed-checks
-	python3 flow/ci_gate.py --reports $(REPORT_DIR) --design $(DESIGN) --pending signoff/pending \
+	python3 flow/ci_gate.py --reports $(REPORT_DIR) --design $(CONFIG_NAME) --config $(SIGNOFF_CONFIG) --pending signoff/pending \
 		--route-log $(LOGS)/5_2_route.log
 
 # FLOORPLAN CHECK ON A BAD INPUT
