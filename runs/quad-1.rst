@@ -9,6 +9,12 @@ that the floorplan script derived from the first synthesis is frozen as it
 stands. The flow then ran again with the frozen outline (quad-route-2), and
 every stage's database came out with the same checksum as in quad-route-1.
 
+The landing rehearsal ci-14 then built both configurations side by side from a
+clean clone of commit 4c197cd, in 1,145 s with their function checks, and
+gave the same final DEF for the derivative (MD5
+ed01f8b48e203ceff04cbf8f70f4dad8) and the same three files for the base as
+below.
+
 The base was built again in the same build after the change that lets a design
 file set the pipeline count. Its synthesized netlist (MD5
 a8ae43f65b48e02361b3b92e304214bd), final DEF (c1b09b6ebeacc2b5070a539f78ac50eb)
