@@ -544,4 +544,5 @@ These points are open or unchecked:
 - The TopVia2 resistance at the taps, about 5 mV at 1.25 times full load with an even share, rests on the LEF's 2.2 ohm a cut and on that even share.
 - Only one order of reset release was simulated (``rst_n``, ``cfg_rst_n``, ``jtag_trst_n``, in release-2's ``reset-xcheck``).
 - Release-2's ``power-loads`` target fails on its one-port target (54.0% of the full load's standard-cell power, target under 40%; release-1: 68.9%). The figures that these notes take from it, the full-load power and activity behind the static drop, are complete.
+- The derivative's figures come from its first layout and one whole sign-off run on it (quad-signoff-1), whose mutant check failed before the engine testbench was added. No release run has built it, and the kit's extra DRC rules have not run on its GDS. The router's solver reads 1.64 and 1.74 times the project's drop on its layout, against 1.80 and 1.87 times on release-2's, and the gap is not explained for either.
 - Release-2's ``gated-share-fault`` failed because its fault case, written for release 1.0, no longer makes a bad input (95.1% of the flops stay gated). Commit 46b0b29 mends it after the release (73.7% on the same netlist); no release run has run the mended case.
