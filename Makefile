@@ -77,8 +77,12 @@ own-checks: final
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	exit $$status
 
+# The base's run held 32 GB with eight jobs (run signoff-8); the derivative's was measured with four.
+SIGNOFF_JOBS_base := 8
+SIGNOFF_JOBS_quad := 4
+
 signoff-run: final
-	signoff run $(SIGNOFF_CONFIG) -j 4
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS_$(VARIANT))
 
 # EXTRA DESIGN RULES
 # The configuration leaves the kit's extra rules out: the sign-off command runs them in six parts, each

@@ -129,3 +129,5 @@ well as in the flow. The records say which flow change each run tested.
 - :doc:`quad-signoff-1` is the sign-off command's whole run on the derivative:
   every check but the mutant check passed, which the engine testbench has since
   answered.
+- :doc:`signoff-8` is the base's whole sign-off run with eight jobs, after the
+  configuration split and the engine testbench: SIGNOFF PASS in 61 minutes.
