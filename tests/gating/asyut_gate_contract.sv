@@ -194,30 +194,43 @@ module asyut_capture_gate_contract
 ) (
   input  logic clk,
   input  logic rst_n,
-  input  logic [SLOTS-1:0][WAYS-1:0] gate_enable,
-  input  logic [SLOTS-1:0][WAYS-1:0] gate_test,
-  input  logic [SLOTS-1:0][WAYS-1:0][1:0] memory_enable,         // data and code macro
-  input  logic [SLOTS-1:0][WAYS-1:0][1:0] read_enable,
-  input  logic [SLOTS-1:0][WAYS-1:0][1:0] bist_enable,
-  input  logic [SLOTS-1:0][WAYS-1:0][1:0] bist_memory_enable,
-  input  logic [SLOTS-1:0][WAYS-1:0][1:0] bist_read_enable,
   input  logic [SLOTS-1:0][WAYS-1:0][63:0] data_rdata,
   input  logic [SLOTS-1:0][WAYS-1:0][15:0] code_rdata,
   input  logic [SLOTS-1:0][WAYS-1:0][63:0] data_capture,
   input  logic [SLOTS-1:0][WAYS-1:0][15:0] code_capture
 );
 
+  // The gate and macro pins are reached by upward names from the pipeline this module is bound
+  // into, one way at a time, so that the check follows the number of slots the pipeline has.
   for (genvar j = 0; j < SLOTS; j++) begin : g_slot
     for (genvar w = 0; w < WAYS; w++) begin : g_way
+      logic gate_enable;
+      logic gate_test;
+      logic [1:0] memory_enable;                 // data and code macro
+      logic [1:0] read_enable;
+      logic [1:0] bist_enable;
+      logic [1:0] bist_memory_enable;
+      logic [1:0] bist_read_enable;
       logic [1:0] macro_read;
       logic read_seen;
       logic open;
       logic differs;
 
+      // PINS
+      assign gate_enable = g_bank[j].g_way[w].u_capture_gate.enable;
+      assign gate_test = g_bank[j].g_way[w].u_capture_gate.test_enable;
+      assign memory_enable = {g_bank[j].g_way[w].u_data_ram.enable, g_bank[j].g_way[w].u_code_ram.enable};
+      assign read_enable = {g_bank[j].g_way[w].u_data_ram.read, g_bank[j].g_way[w].u_code_ram.read};
+      assign bist_enable = {g_bank[j].g_way[w].u_data_ram.bist_enable, g_bank[j].g_way[w].u_code_ram.bist_enable};
+      assign bist_memory_enable = {g_bank[j].g_way[w].u_data_ram.bist_memory_enable,
+                                   g_bank[j].g_way[w].u_code_ram.bist_memory_enable};
+      assign bist_read_enable = {g_bank[j].g_way[w].u_data_ram.bist_read, g_bank[j].g_way[w].u_code_ram.bist_read};
+
+      // CHECK
       always_comb
         for (int m = 0; m < 2; m++)
-          macro_read[m] = bist_enable[j][w][m] ? (bist_memory_enable[j][w][m] & bist_read_enable[j][w][m])
-                                               : (memory_enable[j][w][m] & read_enable[j][w][m]);
+          macro_read[m] = bist_enable[m] ? (bist_memory_enable[m] & bist_read_enable[m])
+                                         : (memory_enable[m] & read_enable[m]);
 
       always_ff @(posedge clk or negedge rst_n)
         if (!rst_n)
@@ -225,7 +238,7 @@ module asyut_capture_gate_contract
         else if (|macro_read)
           read_seen <= 1'b1;
 
-      assign open = gate_enable[j][w] | gate_test[j][w];
+      assign open = gate_enable | gate_test;
       assign differs = (data_rdata[j][w] !== data_capture[j][w]) | (code_rdata[j][w] !== code_capture[j][w]);
 
       capture_gate_contract: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
@@ -361,34 +374,9 @@ bind asyut_bank_pipe asyut_engine_gate_contract #(.INDEX(INDEX)) engine_gate_con
   .staged(u_miss_engine.staged)
 );
 
-// The capture bindings name both slots of a pipeline, so they build only with PIPELINES = 2.
 bind asyut_bank_pipe asyut_capture_gate_contract #(.INDEX(INDEX), .SLOTS(SLOTS)) capture_gate_contract (
   .clk(clk),
   .rst_n(rst_n),
-  .gate_enable({g_bank[1].g_way[1].u_capture_gate.enable, g_bank[1].g_way[0].u_capture_gate.enable,
-                g_bank[0].g_way[1].u_capture_gate.enable, g_bank[0].g_way[0].u_capture_gate.enable}),
-  .gate_test({g_bank[1].g_way[1].u_capture_gate.test_enable, g_bank[1].g_way[0].u_capture_gate.test_enable,
-              g_bank[0].g_way[1].u_capture_gate.test_enable, g_bank[0].g_way[0].u_capture_gate.test_enable}),
-  .memory_enable({g_bank[1].g_way[1].u_data_ram.enable, g_bank[1].g_way[1].u_code_ram.enable,
-                  g_bank[1].g_way[0].u_data_ram.enable, g_bank[1].g_way[0].u_code_ram.enable,
-                  g_bank[0].g_way[1].u_data_ram.enable, g_bank[0].g_way[1].u_code_ram.enable,
-                  g_bank[0].g_way[0].u_data_ram.enable, g_bank[0].g_way[0].u_code_ram.enable}),
-  .read_enable({g_bank[1].g_way[1].u_data_ram.read, g_bank[1].g_way[1].u_code_ram.read,
-                g_bank[1].g_way[0].u_data_ram.read, g_bank[1].g_way[0].u_code_ram.read,
-                g_bank[0].g_way[1].u_data_ram.read, g_bank[0].g_way[1].u_code_ram.read,
-                g_bank[0].g_way[0].u_data_ram.read, g_bank[0].g_way[0].u_code_ram.read}),
-  .bist_enable({g_bank[1].g_way[1].u_data_ram.bist_enable, g_bank[1].g_way[1].u_code_ram.bist_enable,
-                g_bank[1].g_way[0].u_data_ram.bist_enable, g_bank[1].g_way[0].u_code_ram.bist_enable,
-                g_bank[0].g_way[1].u_data_ram.bist_enable, g_bank[0].g_way[1].u_code_ram.bist_enable,
-                g_bank[0].g_way[0].u_data_ram.bist_enable, g_bank[0].g_way[0].u_code_ram.bist_enable}),
-  .bist_memory_enable({g_bank[1].g_way[1].u_data_ram.bist_memory_enable, g_bank[1].g_way[1].u_code_ram.bist_memory_enable,
-                       g_bank[1].g_way[0].u_data_ram.bist_memory_enable, g_bank[1].g_way[0].u_code_ram.bist_memory_enable,
-                       g_bank[0].g_way[1].u_data_ram.bist_memory_enable, g_bank[0].g_way[1].u_code_ram.bist_memory_enable,
-                       g_bank[0].g_way[0].u_data_ram.bist_memory_enable, g_bank[0].g_way[0].u_code_ram.bist_memory_enable}),
-  .bist_read_enable({g_bank[1].g_way[1].u_data_ram.bist_read, g_bank[1].g_way[1].u_code_ram.bist_read,
-                     g_bank[1].g_way[0].u_data_ram.bist_read, g_bank[1].g_way[0].u_code_ram.bist_read,
-                     g_bank[0].g_way[1].u_data_ram.bist_read, g_bank[0].g_way[1].u_code_ram.bist_read,
-                     g_bank[0].g_way[0].u_data_ram.bist_read, g_bank[0].g_way[0].u_code_ram.bist_read}),
   .data_rdata(data_rdata),
   .code_rdata(code_rdata),
   .data_capture(data_capture),

@@ -227,7 +227,6 @@ module asyut_capture_gating_cases
 ) (
   input  logic clk,
   input  logic rst_n,
-  input  logic [SLOTS-1:0][WAYS-1:0] gate_enable,
   input  logic [SLOTS-1:0][WAYS-1:0] data_enable,
   input  logic [SLOTS-1:0][WAYS-1:0] data_write,
   input  logic [SLOTS-1:0][WAYS-1:0][63:0] data_capture,
@@ -239,10 +238,18 @@ module asyut_capture_gating_cases
   input  logic [SLOTS-1:0] bist_compare
 );
 
+  wire [SLOTS-1:0][WAYS-1:0] gate_enable;
   logic [SLOTS-1:0][WAYS-1:0] read_before;
   logic [SLOTS-1:0][WAYS-1:0] write_before;
   logic reset_before;
   int engine_read_age[SLOTS];
+
+  // The gate pins are reached by upward names from the pipeline, one way at a time.
+  for (genvar j = 0; j < SLOTS; j++) begin : g_slot
+    for (genvar w = 0; w < WAYS; w++) begin : g_way
+      assign gate_enable[j][w] = g_bank[j].g_way[w].u_capture_gate.enable;
+    end
+  end
 
   initial
     for (int j = 0; j < SLOTS; j++)
@@ -395,8 +402,6 @@ bind asyut_bank_pipe asyut_engine_gating_cases #(.SLOTS(SLOTS)) engine_gating_ca
 bind asyut_bank_pipe asyut_capture_gating_cases #(.SLOTS(SLOTS)) capture_gating_cases (
   .clk(clk),
   .rst_n(rst_n),
-  .gate_enable({g_bank[1].g_way[1].u_capture_gate.enable, g_bank[1].g_way[0].u_capture_gate.enable,
-                g_bank[0].g_way[1].u_capture_gate.enable, g_bank[0].g_way[0].u_capture_gate.enable}),
   .data_enable(data_enable),
   .data_write(data_write),
   .data_capture(data_capture),
