@@ -186,7 +186,8 @@ port-compare-fault:
 # The gating testbench takes its files, include folders and runs from its block in the sign-off
 # configuration, and adds the gating contract and the case monitor, which that block leaves out. The main bench runs again with the gating contract and case monitor bound in, and
 # prints the cases each run reaches. Each fault copy listed in tests/cases/gating_faults.txt runs both, and
-# must fail a run where the list says caught and fail none where it says passes.
+# must fail a run where the list says caught and fail none where it says passes. A run that ends
+# without the bench's verdict, as when the copy does not build, makes the copy fail.
 GATING_DIR ?= build/gating$(VARIANT_SUFFIX)
 GATING_RTL ?= rtl
 GATING_CONFIG = signoff/$(DESIGN)_common.toml
@@ -249,6 +250,8 @@ gating-faults:
 		if cmp -s $$file $$dir/$$file; then echo "FAIL $$name: the script changed nothing in $$file"; failed=1; continue; fi; \
 		$(MAKE) --no-print-directory -k gating-bench gating-reach GATING_RTL=$$dir/rtl GATING_DIR=$$dir \
 			< /dev/null > $$dir/make.log 2>&1; \
+		silent=$$(for log in $$dir/*.log; do [ $$log = $$dir/make.log ] || grep -q "BENCH PASS\|BENCH FAIL" $$log || echo $$log; done | wc -l); \
+		if [ $$silent -gt 0 ]; then echo "FAIL $$name: $$silent runs ended without a verdict (see $$dir/make.log)"; failed=1; continue; fi; \
 		passed=$$(grep -c "^PASS " $$dir/make.log); runs_failed=$$(grep -c "^FAIL " $$dir/make.log); \
 		if [ $$expected = caught ] && [ $$runs_failed -gt 0 ]; then echo "PASS $$name: caught by $$runs_failed runs"; \
 		elif [ $$expected = passes ] && [ $$runs_failed -eq 0 ] && [ $$passed -eq $(words $(GATING_RUNS) $(BENCH_RUNS)) ]; then \
