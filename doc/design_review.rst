@@ -432,7 +432,7 @@ The derivative with four pipelines (the plan's section Derivative with four pipe
      - Run time and memory. One sign-off run at about 165,000 placed cells can take over 30 GB and about 3.5 hours, so the two configurations' runs cannot overlap, and CI grows if the two flows run one after the other.
      - low
      - ``make signoff`` runs the configurations one after the other. CI runs the two configurations side by side. ``patience`` is set from a measured run of the derivative.
-     - The release record's run times and CI's measured time.
+     - Release-3: the base's run took 53 minutes with eight jobs and the derivative's 2 hours 5 minutes with four, one after the other, each with up to about 35 GB in use on the machine; the landing check with both configurations took 1,145 s (ci-14).
    * - Q4
      - The plan's section Sizing parameter still listed the base's throughput as a miss against 3900, while the locked goal of the base is 1950. A derivative netlist built without its define reads two pipelines from CONFIG, and its bench would still pass at about 2000.
      - medium

@@ -5,6 +5,8 @@ Asyut-L2 is the 32 KB shared L2 cache of the quad-core controller, delivered as 
 
 These notes give what the chip needs to place, feed, clock, reset and test the block. Ports, registers and the behaviour at the ports are specified in the interface specification, and the structure behind them in the plan. Every figure below names the run that made it. Run release-2 is the release run of release 1.1: ``make signoff`` started from a clean clone of commit 3ac3db0, the flow to the final layout, then the routed checks, the equivalence check, the netlist simulations, the layout measurements, the hand-off views and the sign-off command's whole run. It rebuilt the layout of route-17: its final DEF and netlist are byte for byte those of route-17. Release 1.1 changed only clock enables against release 1.0 (run release-1, commit 6fe3b3d, the layout of route-14): leaf clock gates on the miss engines, the capture flops and the line-state groups, and narrower root gates for the victim buffer and the memory interface. Its pins, supply taps, straps, outline and rows are those of release-1, as release-2's DEF shows. Unless a table or sentence names another run, its figures are read from release-2's own outputs. A figure that release-2 did not measure again keeps the run that made it and says so. The sign-off command's run passed (``SIGNOFF PASS``, 30 checks passed, among them ``lock``, which compared the locked limits). ``make signoff`` itself ended with exit status 2, for two targets. One of the project's own measurements, ``power-loads``, failed on its one-port target (see Static drop). The other is ``gated-share-fault``, the fault case of the check that counts the flops behind clock gates: written for release 1.0, it bypasses only pipeline 0's root gate, and with release 1.1's leaf gates that still leaves 95.1% of the flops gated, so the check passed on it and the fault case failed. The check itself passed (15,114 of 15,658 flops, 96.5%, against at least 90%). Commit 46b0b29, made after the release, bypasses every gate of pipeline 0 and gives 73.7% (11,535 of 15,658 flops) on release-2's final netlist, run in the project's build, whose final netlist is byte for byte release-2's; the block does not change with it. Every other target of release-2 passed.
 
+Release 1.2 (commit 70c51d6, run release-3) adds the derivative with four pipelines, described in its own section below, and leaves the base as it was: release-3 rebuilt the base's synthesized netlist, final DEF and final netlist byte for byte from a clean clone, its own checks and sign-off run gave release-2's figures again, and the figures of the base in these notes stand (runs/release-3.rst).
+
 Placement and pins
 ------------------
 
@@ -475,7 +477,7 @@ The slow model's minimum period of ``clk``, 7.828 ns, is within the 8 ns clock.
 Derivative with four pipelines
 ------------------------------
 
-The derivative is the same block built with four bank pipelines (``make VARIANT=quad``), a product configuration that the chip may take in place of the base. Its ports, registers, behaviour at the ports, clocks, modes, port budgets, resets and test access are those of the base, and everything above holds for it except the figures in this section. Its peak is one hit per bank per cycle (4000 per 1000 cycles in its full-load bench run) against two a cycle for the base. Only one of the two can sit in a chip, since both are the cell ``asyut_l2``. The figures below come from the derivative's first layout (runs quad-route-1 and quad-route-2, whose databases are identical at every stage) and the own checks on it, recorded as run quad-1. No release run has built the derivative yet.
+The derivative is the same block built with four bank pipelines (``make VARIANT=quad``), a product configuration that the chip may take in place of the base. Its ports, registers, behaviour at the ports, clocks, modes, port budgets, resets and test access are those of the base, and everything above holds for it except the figures in this section. Its peak is one hit per bank per cycle (4000 per 1000 cycles in its full-load bench run) against two a cycle for the base. Only one of the two can sit in a chip, since both are the cell ``asyut_l2``. The figures below come from the derivative's first layout (runs quad-route-1 and quad-route-2, whose databases are identical at every stage) and the own checks on it, recorded as run quad-1. Release 1.2's release run, release-3, built the same layout again from a clean clone (final DEF MD5 ed01f8b48e203ceff04cbf8f70f4dad8 in all three), and its own checks gave the same figures (runs/release-3.rst).
 
 .. list-table:: Derivative against the base
    :header-rows: 1
@@ -544,5 +546,5 @@ These points are open or unchecked:
 - The TopVia2 resistance at the taps, about 5 mV at 1.25 times full load with an even share, rests on the LEF's 2.2 ohm a cut and on that even share.
 - Only one order of reset release was simulated (``rst_n``, ``cfg_rst_n``, ``jtag_trst_n``, in release-2's ``reset-xcheck``).
 - Release-2's ``power-loads`` target fails on its one-port target (54.0% of the full load's standard-cell power, target under 40%; release-1: 68.9%). The figures that these notes take from it, the full-load power and activity behind the static drop, are complete.
-- The derivative's figures come from its first layout and one whole sign-off run on it (quad-signoff-1), whose mutant check failed before the engine testbench was added. No release run has built it, and the kit's extra DRC rules have not run on its GDS. The router's solver reads 1.64 and 1.74 times the project's drop on its layout, against 1.80 and 1.87 times on release-2's, and the gap is not explained for either.
-- Release-2's ``gated-share-fault`` failed because its fault case, written for release 1.0, no longer makes a bad input (95.1% of the flops stay gated). Commit 46b0b29 mends it after the release (73.7% on the same netlist); no release run has run the mended case.
+- The derivative's figures come from its first layout, which release-3 rebuilt byte for byte, and the own checks of quad-1 and release-3. The kit's extra DRC rules have not run on its GDS. The router's solver reads 1.64 and 1.74 times the project's drop on its layout, against 1.80 and 1.87 times on release-2's, and the gap is not explained for either.
+- Release-2's ``gated-share-fault`` failed because its fault case, written for release 1.0, no longer makes a bad input (95.1% of the flops stay gated). Commit 46b0b29 mends it after the release, and release-3 ran the mended case on the same netlist: 73.7% with pipeline 0's gates bypassed, caught.
