@@ -45,6 +45,7 @@ route-15    GDS            +0.191 own  n/a          +0.094 own  97         0    
 route-16    GDS            +0.212 own  n/a          +0.091 own  476        0      5.81 mm2 core
 route-17    GDS            +0.194      0.0          +0.088      49         0      5.81 mm2 core, 120,882 cells (signoff-7)
 release-2   GDS            +0.194      0.0          +0.088      49         0      5.81 mm2 core, 120,882 cells (release-2)
+release-3   GDS            +0.194      0.0          +0.088      49         0      5.81 mm2 core, 120,882 cells (release-3)
 ==========  =============  ==========  ===========  ==========  =========  =====  ====================================
 
 The derivative with four pipelines is built in a folder of its own
@@ -56,6 +57,7 @@ Run           Stage reached  WNS (ns)    TNS (ns)     Hold (ns)   Overflow   DRC
 quad-synth-1  synthesis      +0.012 est  n/a          n/a         n/a        n/a    2.18 mm2 of cells, 142,286 cells
 quad-route-1  GDS            +0.255 own  n/a          +0.069 own  235        0      6.96 mm2 core, 174,613 cells
 quad-route-2  GDS            +0.310      0.0          +0.085      235        0      6.96 mm2 core, 174,613 cells (quad-signoff-1)
+release-3     GDS            +0.310      0.0          +0.085      235        0      6.96 mm2 core, 174,613 cells (release-3)
 ============  =============  ==========  ===========  ==========  =========  =====  ====================================
 
 The RTL was still being written during these runs, and each placement
@@ -131,3 +133,7 @@ well as in the flow. The records say which flow change each run tested.
   answered.
 - :doc:`signoff-8` is the base's whole sign-off run with eight jobs, after the
   configuration split and the engine testbench: SIGNOFF PASS in 61 minutes.
+- :doc:`release-3` is release 1.2's release run from a clean clone: both
+  layouts rebuilt byte for byte, every own check of both configurations, and
+  both sign-off runs SIGNOFF PASS with the lock compared, and the base's
+  release bars (release-bars-3) SIGNOFF PASS.
