@@ -72,14 +72,16 @@ set_output_delay {*}$clk_outside -max $scan_budget $scan_outputs
 set_output_delay {*}$clk_outside -min 0.0 $scan_outputs
 
 # RESETS
-# The three resets assert asynchronously, so each is bounded by one core period and has no hold check.
+# rst_n and cfg_rst_n are sampled as data by their synchronizers, which assert and release them on a clock
+# edge; jtag_trst_n asserts at once and is released on jtag_tck. Each pin is bounded by one core period and
+# has no hold check, which serves both kinds.
 # A zero input delay on each reset's own clock makes the pin a startpoint; the bound replaces its setup check.
-set async_resets [get_ports {rst_n cfg_rst_n jtag_trst_n}]
+set reset_pins [get_ports {rst_n cfg_rst_n jtag_trst_n}]
 set_input_delay 0.0 -clock clk [get_ports rst_n]
 set_input_delay 0.0 -clock cfg_clk [get_ports cfg_rst_n]
 set_input_delay 0.0 -clock jtag_tck [get_ports jtag_trst_n]
-set_max_delay 8.0 -ignore_clock_latency -from $async_resets
-set_false_path -hold -from $async_resets
+set_max_delay 8.0 -ignore_clock_latency -from $reset_pins
+set_false_path -hold -from $reset_pins
 
 # JTAG CROSSINGS
 # BIST start and status cross between jtag_tck and clk through two-flop synchronizers with a handshake.

@@ -155,7 +155,7 @@ A commit makes every store of the ending epoch committed. A rollback restores ev
 
 During a commit the victim buffer's Speculative entries stay Speculative until the operation is applied. If a miss is parked on a full victim buffer during the drain, those entries turn Committed at once and start draining to memory, and later victims of that drain enter as Committed. A rollback frees the Speculative entries at once, and a Speculative victim evicted during its drain is dropped.
 
-If an uncorrectable error hits Speculative data while a commit drains and no entry was committed early, the commit is turned into a rollback from that cycle on (Speculative entries are freed, later Speculative victims are dropped and nothing is committed early), and ``ckpt_failed`` is high with ``ckpt_ack``. If entries were already committed early, the operation completes as a commit with ``ckpt_failed`` low, and ``ckpt_lost`` rises because the previous checkpoint no longer exists.
+An uncorrectable error that hits Speculative data is held until a rollback completes, as ``ckpt_error`` is, and a commit that starts while it is held or meets one while it drains fails, however soon ``ckpt_req`` followed the error. If no entry was committed early, the commit is turned into a rollback from its start or from the cycle of the error (Speculative entries are freed, later Speculative victims are dropped and nothing is committed early), and ``ckpt_failed`` is high with ``ckpt_ack``. If entries were already committed early, the operation completes as a commit with ``ckpt_failed`` low, and ``ckpt_lost`` rises because the previous checkpoint no longer exists.
 
 ``ckpt_error`` rises when a request is answered Uncorrectable, and stays high until a rollback completes, including a commit turned into a rollback. Such a commit counts in ROLLBACKS, not in COMMITS. ``ckpt_lost`` rises when committed data is lost (a double error in a Dirty line's data or tag, a write error response from memory, or the case above), and stays high until ``rst_n``. ``ckpt_vb_full`` is high while any miss is parked on a full victim buffer. None of the three waits on core traffic.
 
@@ -302,7 +302,7 @@ The TAP has a 4-bit instruction register, reset to IDCODE.
      - 1111 and every other code
      - 1 bit
 
-The MBIST register captures {fail map (bits 25:5), refused (4), passed (3), done (2), running (1), 0}. An Update-DR with bit 0 set requests a run. Running is high from the request until its result is captured, and done is high once a result has been captured since the last request. After a TAP reset no result shows until the next run ends. A run starts only when the cache is quiet: the ports close as for a checkpoint, every unit drains, and if any line is Dirty or Speculative the start is refused, reported, and the ports reopen. A run tests one bank's five macros at a time, then the victim buffer, with a March C- sequence. The ports stay closed during the run, and every line is Invalid afterwards. Fail map bit 5b is bank b's tag macro, 5b+1 and 5b+2 the data and code macros of way 0, 5b+3 and 5b+4 those of way 1, and bit 20 the victim buffer.
+The MBIST register captures {fail map (bits 25:5), refused (4), passed (3), done (2), running (1), 0}. An Update-DR with bit 0 set requests a run. Running is high from the request until its result is captured, and done is high once a result has been captured since the last request. A ``rst_n`` that abandons a run, or a request not yet answered, leaves done high with passed, refused and the fail map at 0, and a ``rst_n`` with no request leaves the register as it was. After a TAP reset no result shows until a request made after it is answered, and a run left going by the reset answers a request made before the run ends. A run starts only when the cache is quiet: the ports close as for a checkpoint, every unit drains, and if any line is Dirty or Speculative the start is refused, reported, and the ports reopen. A run tests one bank's five macros at a time, then the victim buffer, with a March C- sequence. The ports stay closed during the run, and every line is Invalid afterwards. Fail map bit 5b is bank b's tag macro, 5b+1 and 5b+2 the data and code macros of way 0, 5b+3 and 5b+4 those of way 1, and bit 20 the victim buffer.
 
 Resets
 ------

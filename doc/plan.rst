@@ -449,10 +449,10 @@ A double error in a Clean line is repaired from memory by clearing the line's va
      - ``error_recoverable`` (a load answered Uncorrectable, a data double error in a Speculative or Dirty line, or a double error in a Speculative tag or victim)
      - an applied rollback
    * - ``ckpt_lost``
-     - ``error_lost`` (a double error in a Dirty line's data or tag, or in a Dirty victim), a write error response, or an error during a commit after an early commit
+     - ``error_lost`` (a double error in a Dirty line's data or tag, or in a Dirty victim), a write error response, or such a held error during a commit after an early commit
      - ``rst_n`` only
    * - ``ckpt_failed``
-     - an error during a commit before any early commit; the commit is turned into a rollback and ``ckpt_failed`` is high with ``ckpt_ack``
+     - an uncorrectable error on Speculative data, held from its cycle until a rollback is applied, at a commit's start or during its drain before any early commit; the commit is turned into a rollback
      - the end of the handshake
    * - ``ckpt_vb_full``
      - any parked port (a register)

@@ -39,20 +39,25 @@ module asyut_ckpt_ctrl import asyut_pkg::*; (
   logic rollback_effective;
   logic early_commit;
   logic apply_as_rollback;
+  logic speculative_error_held;             // an error on Speculative data seen since the last rollback
+  logic speculative_error;
 
   // OPERATION DECODE
-  // An error sampled at the start edge comes from a request of the ending epoch, so it fails a
-  // commit just as an error during the drain does. Only an error in Speculative data fails a commit.
+  // An error on Speculative data is held, as ckpt_error is, until a rollback is applied. A commit
+  // that starts while it is held, or meets it during the drain, comes from the epoch that met the
+  // error, so it fails, whenever the controller raised ckpt_req. Only an error in Speculative data
+  // fails a commit.
+  assign speculative_error = error_speculative | speculative_error_held;
   assign start = ckpt_req & armed & ~draining & ~ckpt_ack;
   assign apply = draining & (&port_idle);
-  assign commit_error = ((draining & ~rollback_operation) | (start & ~ckpt_rollback)) & error_speculative;
+  assign commit_error = ((draining & ~rollback_operation) | (start & ~ckpt_rollback)) & speculative_error;
   assign convert = commit_error & ~victims_committed;
   assign rollback_effective = rollback_operation | convert;
   assign early_commit = draining & ~rollback_effective & ~victims_committed & (|parked_ports) & vb_full;
 
   // Start is low whenever apply is high, so the apply terms leave it out. The apply registers then
   // take nothing from the checkpoint pins.
-  assign apply_as_rollback = rollback_operation | (error_speculative & ~victims_committed);
+  assign apply_as_rollback = rollback_operation | (speculative_error & ~victims_committed);
 
   // HANDSHAKE AND DRAIN
   always_ff @(posedge clk or negedge rst_n) begin
@@ -121,10 +126,12 @@ module asyut_ckpt_ctrl import asyut_pkg::*; (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ckpt_error <= 1'b0;
+      speculative_error_held <= 1'b0;
       ckpt_lost <= 1'b0;
       ckpt_vb_full <= 1'b0;
     end else begin
       ckpt_error <= (ckpt_error | error_recoverable) & ~(apply & rollback_effective);
+      speculative_error_held <= speculative_error & ~(apply & rollback_effective);
       ckpt_lost <= ckpt_lost | error_lost | (commit_error & victims_committed);
       ckpt_vb_full <= |parked_ports;
     end

@@ -134,7 +134,9 @@ module asyut_tap (
 
   // BIST HANDSHAKE
   // The request stays high until done_toggle changes. The status bits cross as a group, so they
-  // are copied only at that change, when the engine holds them still.
+  // are copied only at a change seen while the request is high: the engine changes them no later
+  // than the toggle and holds them until the next request. A change with no request, such as the
+  // toggle's return to 0 under rst_n, or the end of a run begun before a TAP reset, is no result.
   asyut_sync u_done_sync (
     .clk(tck),
     .rst_n(trst_n),
@@ -167,10 +169,10 @@ module asyut_tap (
       end
       if (start) begin
         result_valid <= 1'b0;
-      end else if (done_change) begin
+      end else if (done_change && bist_request) begin
         result_valid <= 1'b1;
       end
-      if (done_change) begin
+      if (done_change && bist_request) begin
         result_passed <= bist_passed;
         result_refused <= bist_refused;
         result_fail_map <= bist_fail_map;
