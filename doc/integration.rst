@@ -264,11 +264,11 @@ Each of the three resets passes through a synchronizer in its own domain. ``rst_
 The chip must keep to these rules:
 
 - At power-up all three resets must be held low together with their clocks running.
-- The clock of a domain must run while its reset is low, for at least the minimum length. With the clock stopped, the reset is not applied.
+- ``clk`` and ``cfg_clk`` must run while ``rst_n`` and ``cfg_rst_n`` are low, for at least the minimum length, because these two resets are sampled on their clocks. With the clock stopped, the reset is not applied.
 - The block needs no order of release. The domains are independent, and a reset of one domain alone leaves the others working. Release-2's netlist reset check (``reset-xcheck``, on release-2's final netlist, ``build/netsim/reset-xcheck/sim.log``) started all three resets low at time 0 from an unknown state, and released each after its minimum number of rising clock edges, in the middle of the clock's low phase: ``rst_n`` at 34.0 ns, ``cfg_rst_n`` at 64.0 ns and ``jtag_trst_n`` last, at 165.8 ns. All 18 control outputs were known from the release of their own domain's reset through the 600 ``clk`` cycles that followed, and the TAP read IDCODE 1a572001, so the check passed. Data outputs are not judged by the check. Of them, only the 32 bits of ``s_axil_rdata`` were still unknown at its end, so the chip must take ``s_axil_rdata`` only with ``s_axil_rvalid``. The check's fault case, a netlist in which ``ckpt_lost`` is not reset, was caught.
 - ``rst_n`` must also reset the memory controller's end of the AXI4 link and the L1 side of the four core ports. ``cfg_rst_n`` must also reset the master of the control link. AXI resets both ends of a link together, and a reset of one end in mid-burst leaves the other end waiting for beats that never come.
 - Requests outstanding when ``rst_n`` falls get no response. The L1s drop them with their reset.
-- ``jtag_tck`` must run while ``jtag_trst_n`` is low. Five ``jtag_tck`` cycles with ``jtag_tms`` high reset the TAP as usual.
+- ``jtag_trst_n`` resets the TAP at once, and its release reaches the TAP after two ``jtag_tck`` rising edges, so ``jtag_tck`` must run for the TAP to leave reset. Five ``jtag_tck`` cycles with ``jtag_tms`` high reset the TAP as usual.
 
 A control reset alone leaves the cache serving traffic, and a TAP reset alone leaves a BIST run going.
 
@@ -281,7 +281,7 @@ The chip's checkpoint controller drives ``ckpt_req`` and ``ckpt_rollback`` and f
 - Answer ``ckpt_vb_full`` with a commit or a rollback without waiting on the cores' L2 traffic. A parked miss keeps its port closed until an operation frees space in the victim buffer, so the core behind that port can't reach a checkpoint boundary by itself.
 - Answer ``ckpt_error`` with a rollback, again without waiting on the cores' L2 traffic. The ports close at the first edge that samples ``ckpt_req``, and the cache completes the accepted requests itself.
 - Treat ``ckpt_failed`` with ``ckpt_ack`` as a commit that was turned into a rollback. The cores restart from the previous checkpoint.
-- Treat ``ckpt_lost`` as loss of committed data, which no rollback repairs. The system restarts from reset, with ``rst_n`` and both ends of the memory link.
+- Treat ``ckpt_lost`` as loss of committed data, which no rollback repairs. The system restarts from reset, with ``rst_n`` and both ends of the memory link, and reloads memory, since a Dirty word with a double error is written to memory as read and AXI carries no poison, so a later read of it would be answered OK.
 
 An operation takes as long as the accepted requests need to complete, which can include a line fill and a writeback at the memory's latency.
 

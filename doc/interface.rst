@@ -119,7 +119,7 @@ A request is accepted at an edge where ``core_req_valid`` and ``core_req_ready``
 
 Every accepted request gets exactly one response, and each port's responses come in its request order. ``core_rsp_valid`` is high for one cycle per response, and the core side accepts every response. A load returns the whole 64-bit word. A store writes the bytes whose enables are set and returns zero data. A store with no enable set is answered OK and changes nothing.
 
-An uncontended hit takes 7 cycles, counted from the edge that samples the request handshake to the edge at which the response is sampled. Each bank pipeline serves one request per cycle. With ``PIPELINES`` at 4, each bank has its own pipeline, so four ports hitting four different banks are all served every cycle. With ``PIPELINES`` at 2, pipeline k serves banks k and k+2, so the peak is two hits per cycle.
+An uncontended hit takes 7 cycles, counted from the edge that samples the request handshake to the edge at which the response is sampled. Each bank pipeline serves one request per cycle, except that a store whose byte enables cover part of a 32-bit half (0x01 or 0x83, for example) holds its pipeline for two more cycles. With ``PIPELINES`` at 4, each bank has its own pipeline, so four ports hitting four different banks are all served every cycle. With ``PIPELINES`` at 2, pipeline k serves banks k and k+2, so the peak is two hits per cycle.
 
 Status is Uncorrectable for a load whose word has a double-bit error, for a request whose line fill got an error response from memory, and for a store that needed a read of a word with a double-bit error. Such a store changes nothing.
 
@@ -151,11 +151,11 @@ The operation follows a four-phase handshake.
 3. With every such request answered, the operation is applied at each bank in one cycle, and ``ckpt_ack`` rises. The ports reopen in the same cycle.
 4. ``ckpt_ack`` stays high until ``ckpt_req`` is sampled low, and falls at the next edge. A new operation starts only after ``ckpt_req`` has been seen low. A ``ckpt_req`` already high when ``rst_n`` ends starts an operation.
 
-A commit makes every store of the ending epoch committed. A rollback restores every word stored in that epoch to its value at the last completed commit (or its value in memory if no commit changed it since reset). Accepted requests of the epoch are completed before a rollback, and their stores are discarded with it. A load of the ending epoch that is served during a rollback's drain may return the word's value from before the epoch, since the cores discard it with the epoch.
+A commit makes every store of the ending epoch committed. A rollback restores every word stored in that epoch to its value at the last completed commit (or its value in memory if no commit changed it since reset). Accepted requests of the epoch are completed before a rollback, and their stores are discarded with it. Each byte of a load of the ending epoch that is served during a rollback's drain holds the word's value from before or during the epoch, and the cores discard such loads with the epoch.
 
 During a commit the victim buffer's Speculative entries stay Speculative until the operation is applied. If a miss is parked on a full victim buffer during the drain, those entries turn Committed at once and start draining to memory, and later victims of that drain enter as Committed. A rollback frees the Speculative entries at once, and a Speculative victim evicted during its drain is dropped.
 
-An uncorrectable error that hits Speculative data is held until a rollback completes, as ``ckpt_error`` is, and a commit that starts while it is held or meets one while it drains fails, however soon ``ckpt_req`` followed the error. If no entry was committed early, the commit is turned into a rollback from its start or from the cycle of the error (Speculative entries are freed, later Speculative victims are dropped and nothing is committed early), and ``ckpt_failed`` is high with ``ckpt_ack``. If entries were already committed early, the operation completes as a commit with ``ckpt_failed`` low, and ``ckpt_lost`` rises because the previous checkpoint no longer exists.
+An uncorrectable error that hits Speculative data is held until a rollback completes, as ``ckpt_error`` is, and a commit that starts while it is held or meets one while it drains fails, however soon ``ckpt_req`` followed the error. If no entry was committed early, the commit is turned into a rollback from its start or from the cycle of the error (Speculative entries are freed, later Speculative victims are dropped and nothing is committed early), and ``ckpt_failed`` is high with ``ckpt_ack``. An Uncorrectable answer on other data leaves the commit to complete with ``ckpt_error`` high. If entries were already committed early, the operation completes as a commit with ``ckpt_failed`` low, and ``ckpt_lost`` rises because the previous checkpoint no longer exists.
 
 ``ckpt_error`` rises when a request is answered Uncorrectable, and stays high until a rollback completes, including a commit turned into a rollback. Such a commit counts in ROLLBACKS, not in COMMITS. ``ckpt_lost`` rises when committed data is lost (a double error in a Dirty line's data or tag, a write error response from memory, or the case above), and stays high until ``rst_n``. ``ckpt_vb_full`` is high while any miss is parked on a full victim buffer. None of the three waits on core traffic.
 
@@ -181,7 +181,7 @@ Each 32-bit half of a data word carries a SEC-DED code, and so does each way's t
      - Uncorrectable, ``ckpt_error``; the line stays until rollback
    * - data, double bit
      - Dirty
-     - Uncorrectable, ``ckpt_error`` and ``ckpt_lost``; the line stays valid
+     - Uncorrectable, ``ckpt_error`` and ``ckpt_lost``; the line stays valid, and its eviction writes the word to memory as read, with the flipped bits
    * - tag, single bit
      - any
      - corrected, written back, request replayed once, status OK
@@ -229,11 +229,11 @@ The AXI4-Lite slave answers every access OKAY. Unmapped addresses read as zero a
    * - 0x010
      - ECC_CORRECTED
      - RO
-     - corrected single-bit errors
+     - corrected single-bit errors, an access with one in each half counting once
    * - 0x014
      - ECC_UNCORRECTABLE
      - RO
-     - double-bit errors
+     - double-bit errors, an access counting once, here and not in ECC_CORRECTED, when either half has one
    * - 0x018
      - ERROR_LOG
      - RO, W1C bit 31
@@ -249,7 +249,7 @@ The AXI4-Lite slave answers every access OKAY. Unmapped addresses read as zero a
    * - 0x030
      - HITS
      - RO
-     - requests that found their line present at M
+     - requests that found their line present at M and entered no miss queue
    * - 0x034
      - MISSES
      - RO
@@ -279,7 +279,7 @@ A store with no byte enable set never enters a miss queue, so it counts as a hit
 
 The macro words that error injection addresses are laid out as follows. A data macro word is the 64-bit data word. A code macro word holds the check bits of the low half in bits 6:0 and those of the high half in bits 14:8, and bits 7 and 15 are unused. A tag macro word holds way 0 in bits 31:0 and way 1 in bits 63:32, each as the 18-bit tag (address bits 31:14) in bits 17:0 and its six check bits in bits 23:18.
 
-Error injection is one-shot. Writing INJECT with bit 0 set arms it, and the next write into the selected macro (tag macro of the bank, or data or code macro of the bank and way) flips the given bits of the word written. Bit numbers count within the macro word (0 to 63, or 0 to 15 for a code macro). Bit 0 reads 1 until the flip has been applied.
+Error injection is one-shot. Writing INJECT with bit 0 set arms it, and the next write into the selected macro (tag macro of the bank, or data or code macro of the bank and way) flips the given bits of the word written. Bit numbers count within the macro word (0 to 63, or 0 to 15 for a code macro), and a bit beyond it flips nothing though the write still uses up the injection. Target 3 selects no macro and is never applied. BIST writes neither apply nor use up an armed injection. Bit 0 reads 1 until the flip has been applied.
 
 Test access and memory BIST
 ---------------------------
@@ -302,7 +302,7 @@ The TAP has a 4-bit instruction register, reset to IDCODE.
      - 1111 and every other code
      - 1 bit
 
-The MBIST register captures {fail map (bits 25:5), refused (4), passed (3), done (2), running (1), 0}. An Update-DR with bit 0 set requests a run. Running is high from the request until its result is captured, and done is high once a result has been captured since the last request. A ``rst_n`` that abandons a run, or a request not yet answered, leaves done high with passed, refused and the fail map at 0, and a ``rst_n`` with no request leaves the register as it was. After a TAP reset no result shows until a request made after it is answered, and a run left going by the reset answers a request made before the run ends. A run starts only when the cache is quiet: the ports close as for a checkpoint, every unit drains, and if any line is Dirty or Speculative the start is refused, reported, and the ports reopen. A run tests one bank's five macros at a time, then the victim buffer, with a March C- sequence. The ports stay closed during the run, and every line is Invalid afterwards. Fail map bit 5b is bank b's tag macro, 5b+1 and 5b+2 the data and code macros of way 0, 5b+3 and 5b+4 those of way 1, and bit 20 the victim buffer.
+The MBIST register captures {fail map (bits 25:5), refused (4), passed (3), done (2), running (1), 0}. An Update-DR with bit 0 set requests a run. Running is high from the request until its result is captured, and done is high once a result has been captured since the last request. While running is high, bits 25:3 keep the last captured result. A ``rst_n`` that abandons a run, or a request not yet answered, leaves done high with passed, refused and the fail map at 0, and a ``rst_n`` with no request leaves the register as it was. After a TAP reset no result shows until a request made after it is answered, and a run left going by the reset answers a request made before the run ends. A run starts only when the cache is quiet: the ports close as for a checkpoint, every unit drains, and if any line is Dirty or Speculative the start is refused, reported, and the ports reopen. A run tests one bank's five macros at a time, then the victim buffer, with a March C- sequence. The ports stay closed during the run, and every line is Invalid afterwards. Fail map bit 5b is bank b's tag macro, 5b+1 and 5b+2 the data and code macros of way 0, 5b+3 and 5b+4 those of way 1, and bit 20 the victim buffer.
 
 Resets
 ------

@@ -87,7 +87,7 @@ Sizing parameter
 
 ``PIPELINES`` sets the number of bank pipelines, 2 by default. With 2, pipeline k serves banks k and k+2, and only the bank addressed in a cycle enables its macros. The other units and all the macros stay at full size whatever the value.
 
-Peak throughput is one hit per pipeline per cycle, which is 4000 hits per 1000 cycles with four pipelines and 2000 with two. The requirements set the size by the pipelines, four planned and two to four accepted, and ask for the value that comes nearest about 95,000 placed cells. The first synthesis gave 133,474 cells with four pipelines (156,933 placed) and 96,582 with two, and the two-pipeline layout placed about 120,000 instances (runs synth-1 and place-6 in runs/). We therefore set ``PIPELINES`` to 2 for the base, whose throughput goal is at least 1950 hits per 1000 cycles, the full load's two hits a cycle less its commits. The derivative with four pipelines, in its own section below, holds the goal of 3900.
+Peak throughput is one hit per pipeline per cycle, which is 4000 hits per 1000 cycles with four pipelines and 2000 with two. The requirements set the size by the pipelines, four planned and two to four accepted, and ask for the value that comes nearest about 95,000 placed cells. The first synthesis gave 133,474 cells with four pipelines (156,933 placed) and 96,582 with two, and the two-pipeline layout placed about 120,000 instances (runs synth-1 and place-6 in runs/). We therefore set ``PIPELINES`` to 2 for the base, whose throughput goal is at least 1950 hits per 1000 cycles, at the full load's peak in a window with no commit. The derivative with four pipelines, in its own section below, holds the goal of 3900.
 
 Units
 -----
@@ -332,8 +332,8 @@ Control registers, TAP and BIST
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The control registers run on ``cfg_clk``. Counters and the error log capture one-cycle pulses on ``clk`` and are read from ``cfg_clk``. The two clocks are related and their rising edges aligned, so a value is read at a ``cfg_clk`` edge that is also a ``clk`` edge, with no synchronizer. The injection settings are a ``cfg_clk`` register, and ``armed`` clears when an ``inject_done`` pulse is seen.
-- The TAP runs on ``jtag_tck``. An Update-DR of the MBIST register with bit 0 set toggles ``bist_start_toggle``. The BIST status is captured only when the synchronized done toggle shows that it is stable.
-- The BIST engine synchronizes the start toggle on ``clk``. After ``rst_n`` the present toggle level counts as seen. On a start it closes the ports and waits for the units to go quiet. If any line is Dirty or Speculative the start is refused and the ports reopen. Otherwise it sets ``bist_enable``, runs March C- over each bank's five macros in parallel and then over the victim buffer, collects the fail flags, pulses ``bist_clear_state``, reopens the ports and toggles the done toggle. Every memory enable is low for one cycle around each change of ``bist_enable``, as the macro datasheet requires (DR-8).
+- The TAP runs on ``jtag_tck``. An Update-DR of the MBIST register with bit 0 set raises the request level ``bist_start_request``, which stays high until the synchronized done toggle changes. The TAP captures the BIST status only at a change seen while the request is high, because the engine changes it no later than the toggle and holds it until the next request. Any other change, such as the toggle's return to 0 under ``rst_n``, is no result.
+- The BIST engine synchronizes the request on ``clk`` and starts a run on its rising level. ``rst_n`` sets the done toggle to 0, and the request level present after ``rst_n`` counts as seen, so a request still high then is answered with a done toggle and no run, with passed, refused and the fail map at 0. A request that rises during a run is answered by that run. On a start it closes the ports and waits for the units to go quiet. If any line is Dirty or Speculative the start is refused and the ports reopen. Otherwise it sets ``bist_enable``, runs March C- over each bank's five macros in parallel and then over the victim buffer, collects the fail flags, pulses ``bist_clear_state``, reopens the ports and toggles the done toggle. Every memory enable is low for one cycle around each change of ``bist_enable``, as the macro datasheet requires (DR-8).
 
 Hit pipeline
 ------------
@@ -492,7 +492,7 @@ Clocks, resets and modes
 Resets
 ~~~~~~
 
-``rst_n``, ``cfg_rst_n`` and ``jtag_trst_n`` each pass through a two-stage reset synchronizer in their domain (``core_reset_n``, ``control_reset_n`` and ``tap_reset_n`` inside). The synchronizer samples the pin like data, so assertion is synchronous as well as release. Registers take the synchronized reset on their asynchronous reset pins, and the paths from the synchronizer to them are timed as recovery and removal in their own domain.
+``rst_n``, ``cfg_rst_n`` and ``jtag_trst_n`` each pass through a two-stage reset synchronizer in their domain (``core_reset_n``, ``control_reset_n`` and ``tap_reset_n`` inside). The core and control synchronizers sample the pin like data, so assertion is synchronous as well as release. The TAP's asserts at once and releases on ``jtag_tck``, as a TAP reset usually does. Registers take the synchronized reset on their asynchronous reset pins, and the paths from the synchronizer to them are timed as recovery and removal in their own domain.
 
 Synchronous assertion is needed because ``clk`` and ``cfg_clk`` are related and timed with no synchronizers. An asynchronous assertion of ``cfg_rst_n`` just before a ``clk`` edge would clear the injection settings inside the setup window of running bank flops, and ``rst_n`` alone could leave a torn value in a register read from ``cfg_clk`` (design review, section Second review, case 4). A reset of one domain now leaves the other working.
 
@@ -930,7 +930,7 @@ The first list follows from reasoning about the plan. The second comes from the 
 - The north edge has about three Metal2 tracks a pin in the centre gap.
 - The bank street's routing capacity is about twice its demand only if the channel between the data and code macros is used as well as TopMetal1.
 - If a miss parks during a commit drain and the victim buffer commits early, a later error in that drain can't be rolled back, and ``ckpt_lost`` calls for a restart.
-- Synchronous reset assertion needs each clock running during its reset. This holds for ``jtag_trst_n`` too, unlike the usual asynchronous TAP reset.
+- Synchronous reset assertion needs ``clk`` and ``cfg_clk`` running during their resets.
 - The macro clock advance is set at the slow corner and shrinks at the fast corner, where a hold shortfall of up to 0.4 ns a macro input is left to the hold repair.
 
 From the routed runs:
