@@ -302,7 +302,7 @@ The TAP has a 4-bit instruction register, reset to IDCODE.
      - 1111 and every other code
      - 1 bit
 
-The MBIST register captures {fail map (bits 25:5), refused (4), passed (3), done (2), running (1), 0}. An Update-DR with bit 0 set requests a run. Running is high from the request until its result is captured, and done is high once a result has been captured since the last request. While running is high, bits 25:3 keep the last captured result. A ``rst_n`` that abandons a run, or a request not yet answered, leaves done high with passed, refused and the fail map at 0, and a ``rst_n`` with no request leaves the register as it was. After a TAP reset no result shows until a request made after it is answered, and a run left going by the reset answers a request made before the run ends. A run starts only when the cache is quiet: the ports close as for a checkpoint, every unit drains, and if any line is Dirty or Speculative the start is refused, reported, and the ports reopen. A run tests one bank's five macros at a time, then the victim buffer, with a March C- sequence. The ports stay closed during the run, and every line is Invalid afterwards. Fail map bit 5b is bank b's tag macro, 5b+1 and 5b+2 the data and code macros of way 0, 5b+3 and 5b+4 those of way 1, and bit 20 the victim buffer.
+The MBIST register captures {fail map (bits 25:5), refused (4), passed (3), done (2), running (1), 0}. An Update-DR with bit 0 set requests a run. Running is high from the request until its result is captured, and done is high once a result has been captured since the last request. While running is high, bits 25:3 keep the last captured result. A ``rst_n`` that abandons a run, or a request not yet answered, leaves done high with passed, refused and the fail map at 0, and a ``rst_n`` with no request leaves the register as it was. After a TAP reset no result shows until the next run ends, which may be a run left going by the reset. A run starts only when the cache is quiet: the ports close as for a checkpoint, every unit drains, and if any line is Dirty or Speculative the start is refused, reported, and the ports reopen. A run tests one bank's five macros at a time, then the victim buffer, with a March C- sequence. The ports stay closed during the run, and every line is Invalid afterwards. Fail map bit 5b is bank b's tag macro, 5b+1 and 5b+2 the data and code macros of way 0, 5b+3 and 5b+4 those of way 1, and bit 20 the victim buffer.
 
 Resets
 ------

@@ -332,7 +332,7 @@ Control registers, TAP and BIST
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The control registers run on ``cfg_clk``. Counters and the error log capture one-cycle pulses on ``clk`` and are read from ``cfg_clk``. The two clocks are related and their rising edges aligned, so a value is read at a ``cfg_clk`` edge that is also a ``clk`` edge, with no synchronizer. The injection settings are a ``cfg_clk`` register, and ``armed`` clears when an ``inject_done`` pulse is seen.
-- The TAP runs on ``jtag_tck``. An Update-DR of the MBIST register with bit 0 set raises the request level ``bist_start_request``, which stays high until the synchronized done toggle changes. The TAP captures the BIST status only at a change seen while the request is high, because the engine changes it no later than the toggle and holds it until the next request. Any other change, such as the toggle's return to 0 under ``rst_n``, is no result.
+- The TAP runs on ``jtag_tck``. An Update-DR of the MBIST register with bit 0 set raises the request level ``bist_start_request``, which stays high until the synchronized done toggle changes. The TAP reads the BIST status only at a change of the toggle, because the engine changes it no later than the toggle and holds it until the next request. A change is a result while the request is high, or when the status shows a run's outcome (passed, refused or a fail), which keeps the end of a run left going by a TAP reset. The toggle's return to 0 under ``rst_n`` with no request is no result.
 - The BIST engine synchronizes the request on ``clk`` and starts a run on its rising level. ``rst_n`` sets the done toggle to 0, and the request level present after ``rst_n`` counts as seen, so a request still high then is answered with a done toggle and no run, with passed, refused and the fail map at 0. A request that rises during a run is answered by that run. On a start it closes the ports and waits for the units to go quiet. If any line is Dirty or Speculative the start is refused and the ports reopen. Otherwise it sets ``bist_enable``, runs March C- over each bank's five macros in parallel and then over the victim buffer, collects the fail flags, pulses ``bist_clear_state``, reopens the ports and toggles the done toggle. Every memory enable is low for one cycle around each change of ``bist_enable``, as the macro datasheet requires (DR-8).
 
 Hit pipeline

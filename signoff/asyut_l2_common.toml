@@ -62,8 +62,8 @@ reason = "BIST start request and done toggle of the handshake between jtag_tck a
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.passed", "u_mbist.refused", "u_mbist.fail_map"]
-to = ["u_tap.result_passed", "u_tap.result_refused", "u_tap.result_fail_map"]
-reason = "the engine changes the BIST results no later than the done toggle and holds them until the next request, and the TAP copies them only at a change of the synchronized toggle while its request is high"
+to = ["u_tap.result_passed", "u_tap.result_refused", "u_tap.result_fail_map", "u_tap.result_valid"]
+reason = "the engine changes the BIST results no later than the done toggle and holds them until the next request, and the TAP reads them only at a change of the synchronized toggle, to copy them and to tell a run's outcome from the toggle's return to 0 under rst_n"
 
 [[coverage.exclude]]
 module = "asyut_bank_pipe"
