@@ -48,7 +48,8 @@ scan-flush:
 	if [ $$traced -ne 0 ]; then echo "scan-flush: chain trace failed"; status=1; fi; \
 	$(call netsim_verdict,scan-flush,$(SCAN_FLUSH_DIR)/sim.log,SCAN FLUSH PASS)
 
-# One scan input tied low near the head of chain 3: the trace and the shift must both fail on it.
+# One scan input tied low near the head of a chain: the trace and the shift must both fail on it. The
+# chain that holds the flop depends on the stitching, so the case takes the one the trace names.
 scan-flush-fault:
 	@$(call netsim_netlist_present,$@)
 	@mkdir -p $(NETSIM_DIR)/scan-flush-fault
@@ -58,8 +59,9 @@ scan-flush-fault:
 		SCAN_FLUSH_DIR=$(NETSIM_DIR)/scan-flush-fault/run; then \
 		echo "scan-flush-fault: FAIL, the broken chain passed"; exit 1; fi; \
 	run=$(NETSIM_DIR)/scan-flush-fault/run; \
-	if grep -q "^chain 3: BROKEN" $$run/chains.txt && grep -q "SCAN FLUSH FAIL: 1 of 8 chains" $$run/sim.log; then \
-		echo "scan-flush-fault: PASS, chain 3 failed as expected"; \
+	broken=$$(grep -c "^chain [0-9]*: BROKEN" $$run/chains.txt); \
+	if [ "$$broken" -eq 1 ] && grep -q "SCAN FLUSH FAIL: 1 of 8 chains" $$run/sim.log; then \
+		echo "scan-flush-fault: PASS, $$(grep "^chain [0-9]*: BROKEN" $$run/chains.txt | cut -d: -f1) failed as expected"; \
 	else echo "scan-flush-fault: FAIL, not the expected failure (see $$run)"; exit 1; fi
 
 # RESET X CHECK
