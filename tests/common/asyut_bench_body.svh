@@ -301,6 +301,7 @@
   bit ack_previous;
   int commits_applied;
   int rollbacks_applied;
+  bit commit_may_fail;                          // an injected error may turn the commit into a rollback
   longint last_apply_cycle;
 
   initial begin
@@ -324,6 +325,7 @@
     op_open = 0;
     wait_request_low = 0;
     ack_previous = 0;
+    commit_may_fail = 0;
   end
 
   // PORTS, CHECKPOINT AND GLOBAL CHECKS
@@ -376,9 +378,18 @@
           for (int p = 0; p < 4; p++)
             if (outstanding[p].size() != 0)
               fail($sformatf("ckpt_ack with %0d requests of port %0d unanswered", outstanding[p].size(), p));
-          if (ckpt_failed === 1'b1)
+          if (ckpt_failed === 1'b1 && op_rollback && commit_may_fail)
+            fail("ckpt_failed on a rollback");
+          else if (ckpt_failed === 1'b1 && !commit_may_fail)
             fail("checkpoint answered with ckpt_failed and no error injected");
-          if (op_rollback) begin
+
+          // A commit turned into a rollback by an error drops the epoch's stores.
+          if (commit_may_fail && !op_rollback && ckpt_failed === 1'b1) begin
+            if (early_write_seen)
+              fail("a failed commit had already sent Speculative data to memory");
+            model_rollback();
+            rollbacks_applied++;
+          end else if (op_rollback) begin
             model_rollback();
             rollbacks_applied++;
           end else begin

@@ -19,6 +19,10 @@
       "clean_double": test_clean_double();
       "dirty_rollback": test_dirty_rollback();
       "miss_order": test_miss_order();
+      "commit_after_error": test_commit_after_error();
+      "commit_after_fill_error": test_commit_after_fill_error();
+      "commit_after_eviction_error": test_commit_after_eviction_error();
+      "bist_core_reset": test_bist_core_reset();
       default: fail($sformatf("no test named %s", test));
     endcase
     finish_run();
@@ -149,17 +153,19 @@
       readout_sweep(b);
   endtask
 
-  // DOUBLE ERROR REFILLED FROM A COMMITTED ENTRY
+  // COMMIT OVER A DOUBLE ERROR IN A SPECULATIVE VICTIM
   // A Speculative line with a double error in one word is evicted into the victim buffer, which
-  // raises ckpt_error. A commit then turns the entry Committed, and AWREADY is held low so that it
-  // stays in the buffer. A load of the next word refills the line from that entry, and the bad word
-  // now stands for committed data, which must raise ckpt_lost. Memory receives the bad word as it
-  // drains, so memory writes are not judged in the case, and rst_n ends it.
+  // raises ckpt_error, and a commit follows with AWREADY held low so that the entry stays in the
+  // buffer. The held error must fail the commit, which frees the entry instead of turning it
+  // Committed, so every word of the line loads its committed value from memory and the bad word
+  // never reaches memory. rst_n ends the case.
   task automatic refill_case(input int bank, input int word);
     logic [31:0] line;
     int set;
+    int bursts;
+    int rollbacks;
     string name;
-    name = $sformatf("committed refill of bank %0d, word %0d", bank, word);
+    name = $sformatf("commit over a victim's double error, bank %0d, word %0d", bank, word);
     set = 40 + word;
     line = line_address(910, set, bank);
     load(bank, line);
@@ -170,13 +176,30 @@
     store(bank, line_address(912, set, bank), random_word());
     expect_flags(1, 0, {name, ", after the eviction"});
 
-    memory_check_off = 1;
+    // failed commit
+    bursts = write_burst_count;
+    rollbacks = rollbacks_applied;
     hold_aw_ready = 1;
+    commit_may_fail = 1;
     commit();
-    load(bank, line + 32'(8 * ((word + 1) % 8)));
-    expect_flags(1, 1, {name, ", after the refill"});
+    commit_may_fail = 0;
     hold_aw_ready = 0;
+    if (rollbacks_applied != rollbacks + 1)
+      fail($sformatf("%s: ckpt_ack with ckpt_failed low, the commit completed over the victim's error", name));
+    else
+      passed("failed commits");
     wait_memory_quiet(2000);
+    if (write_burst_count != bursts)
+      fail($sformatf("%s: memory received %0d write bursts after the eviction", name, write_burst_count - bursts));
+    expect_flags(0, 0, {name, ", after the failed commit"});
+    expect_register(REG_COMMITS, 32'hFFFFFFFF, 0, {name, ": COMMITS"});
+    expect_register(REG_ROLLBACKS, 32'hFFFFFFFF, 1, {name, ": ROLLBACKS"});
+
+    // refill from memory
+    for (int w = 0; w < 8; w++)
+      queue_load(w % 4, line + 32'(8 * w));
+    wait_ports_idle();
+    expect_flags(0, 0, {name, ", after the refill"});
     reset_core(8);
     idle_cycles(4);
     passed(name);
@@ -356,4 +379,291 @@
     watchdog_cycles = 20000;
     for (int b = 0; b < 4; b++)
       order_case(b);
+  endtask
+
+  // COMMIT AT A GIVEN EDGE AFTER AN ERROR
+  // ckpt_error and ckpt_ack come from registers, so their values at a falling edge are those that
+  // the next rising edge samples. The request is driven at a falling edge too, and the pin delay
+  // still places it before the next rising edge, which is the first to sample it.
+  longint error_edge;                           // first edge that samples ckpt_error high
+  longint request_edge;                         // first edge that samples ckpt_req high
+  longint ack_edge;                             // first edge that samples ckpt_ack high
+
+  task automatic commit_after_error(input int delay, output bit failed);
+    longint limit;
+    limit = cycle + ANSWER_LIMIT;
+    @(negedge clk);
+    while (ckpt_error !== 1'b1) begin
+      @(negedge clk);
+      if (cycle > limit) begin
+        fail("ckpt_error never rose");
+        finish_run();
+      end
+    end
+    error_edge = cycle + 1;
+    repeat (delay)
+      @(negedge clk);
+
+    commit_may_fail = 1;
+    ckpt_rollback <= 0;
+    ckpt_req <= 1;
+    request_edge = cycle + 1;
+    limit = cycle + ANSWER_LIMIT;
+    do begin
+      @(negedge clk);
+      if (cycle > limit) begin
+        fail("ckpt_ack never rose");
+        finish_run();
+      end
+    end while (ckpt_ack !== 1'b1);
+    ack_edge = cycle + 1;
+    failed = ckpt_failed === 1'b1;
+    if (op_start != request_edge)
+      fail($sformatf("ckpt_req first sampled at edge %0d, edge %0d intended", op_start, request_edge));
+
+    ckpt_req <= 0;
+    do begin
+      @(negedge clk);
+      if (cycle > limit) begin
+        fail("ckpt_ack never fell");
+        finish_run();
+      end
+    end while (ckpt_ack !== 1'b0);
+    @(negedge clk);
+    commit_may_fail = 0;
+  endtask
+
+  // Judges the commit that met the error: it must have been answered as a rollback, which clears
+  // ckpt_error, loses nothing and counts in ROLLBACKS alone.
+  task automatic expect_failed_commit(input bit failed, input string name);
+    if (!failed)
+      fail($sformatf("%s: ckpt_ack at edge %0d with ckpt_failed low, the commit completed over the error", name, ack_edge));
+    else
+      passed("failed commits");
+    expect_flags(0, 0, {name, ", after the failed commit"});
+    expect_register(REG_COMMITS, 32'hFFFFFFFF, 0, {name, ": COMMITS"});
+    expect_register(REG_ROLLBACKS, 32'hFFFFFFFF, 1, {name, ": ROLLBACKS"});
+  endtask
+
+  task automatic expect_quiet_flags(input string name);
+    if (ckpt_error !== 1'b0 || ckpt_lost !== 1'b0)
+      fail($sformatf("%s: ckpt_error %b and ckpt_lost %b before the case", name, ckpt_error, ckpt_lost));
+  endtask
+
+  task automatic end_case(input string name);
+    wait_ports_idle();
+    wait_memory_quiet(4000);
+    reset_core(8);
+    idle_cycles(4);
+    passed(name);
+  endtask
+
+  // COMMIT AFTER A LOAD FINDS AN UNCORRECTABLE ERROR
+  // A word of a Dirty line in way 0 takes a full-word store with a double flip, which makes the line
+  // Speculative. Port 0 then loads the word, which is answered Uncorrectable as ckpt_error rises, and
+  // a commit is first sampled at the edge that first samples ckpt_error high, or up to 7 edges later.
+  // The commit must fail and roll the word back to its committed value.
+  task automatic load_error_case(input int bank, input int delay);
+    logic [31:0] address;
+    logic [63:0] committed;
+    string name;
+    bit failed;
+    int id;
+    name = $sformatf("commit %0d edges after a load error, bank %0d", delay, bank);
+    address = word_address(950 + delay, 10 + delay, bank, delay);
+    committed = random_word();
+    store(1, address, committed);
+    commit();
+    clear_errors();
+    arm(bank, 0, 4, 9, 1);
+    store(1, address, random_word());
+    expect_injected(name);
+    expect_quiet_flags(name);
+
+    issue(0, 0, address, 0, 0, 0, id);
+    port_queue[0][port_queue[0].size() - 1].must_fail = 1;
+    commit_after_error(delay, failed);
+    wait_answer(id);
+    $display("CASE %s: load accepted at edge %0d and answered at edge %0d, ckpt_error first sampled at edge %0d, ckpt_req at edge %0d, ckpt_ack at edge %0d with ckpt_failed %b",
+             name, accept_cycle[id], answer_cycle[id], error_edge, request_edge, ack_edge, failed);
+    if (error_edge != answer_cycle[id])
+      fail($sformatf("%s: ckpt_error first sampled at edge %0d, the load answered at edge %0d", name, error_edge, answer_cycle[id]));
+    expect_failed_commit(failed, name);
+
+    load(2, address);
+    if (answer_data[next_id - 1] !== committed)
+      fail($sformatf("%s: the word loads %h after the failed commit, committed value %h", name, answer_data[next_id - 1], committed));
+    end_case(name);
+  endtask
+
+  task automatic test_commit_after_error();
+    watchdog_cycles = 60000;
+    for (int b = 0; b < 4; b++)
+      for (int d = 0; d < 8; d++)
+        load_error_case(b, d);
+  endtask
+
+  // COMMIT AFTER A FILL OR AN EVICTION FINDS AN UNCORRECTABLE ERROR
+  // Tag case: line L is Speculative in way 0, and INJECT flips bits 3 and 17 of the tag word at the
+  // fill of way 1 by another port's load of the set. The fill's request then finds L's tag bad,
+  // invalidates way 0 and raises ckpt_error. Eviction case: a Speculative line L with a double flip
+  // in one word is evicted by another port's load of its set, and the read-out raises ckpt_error.
+  // In both the commit is first sampled at the edge that first samples ckpt_error high, or up to 7
+  // edges later. It must fail, L must load its values from before the epoch, and memory must never
+  // receive the flipped word, which the reference model's memory check judges.
+  task automatic tag_error_case(input int bank, input int delay);
+    logic [31:0] line;
+    logic [31:0] other;
+    int set;
+    string name;
+    bit failed;
+    int id;
+    name = $sformatf("commit %0d edges after a tag error at a fill, bank %0d", delay, bank);
+    set = 20 + delay;
+    line = line_address(960, set, bank);
+    other = line_address(961, set, bank);
+    clear_errors();
+    store(1, line + 32'(8 * delay), random_word());
+    write_register(REG_INJECT, inject_word(INJECT_TAG, bank, 0, 3, 17, 1));
+    expect_quiet_flags(name);
+
+    issue(2, 0, other, 0, 0, 0, id);
+    commit_after_error(delay, failed);
+    wait_answer(id);
+    expect_injected(name);
+    $display("CASE %s: load of the set accepted at edge %0d and answered at edge %0d, ckpt_error first sampled at edge %0d, ckpt_req at edge %0d, ckpt_ack at edge %0d with ckpt_failed %b",
+             name, accept_cycle[id], answer_cycle[id], error_edge, request_edge, ack_edge, failed);
+    expect_failed_commit(failed, name);
+
+    load(3, line + 32'(8 * delay));
+    if (answer_data[next_id - 1] !== memory_read(word_index(line + 32'(8 * delay))))
+      fail($sformatf("%s: L loads %h after the failed commit, memory holds %h", name, answer_data[next_id - 1],
+                     memory_read(word_index(line + 32'(8 * delay)))));
+    end_case(name);
+  endtask
+
+  task automatic victim_error_case(input int bank, input int delay);
+    logic [31:0] line;
+    int set;
+    int word;
+    int bursts;
+    string name;
+    bit failed;
+    int id;
+    name = $sformatf("commit %0d edges after an eviction error, bank %0d", delay, bank);
+    set = 30 + delay;
+    word = (delay + bank) % 8;
+    line = line_address(970, set, bank);
+    load(bank, line);
+    clear_errors();
+    arm(bank, 0, 3, 9, 1);
+    store(bank, line + 32'(8 * word), random_word());
+    expect_injected(name);
+    store(bank, line_address(971, set, bank) + 8, random_word());
+    expect_quiet_flags(name);
+
+    // No line of the set is Dirty, so a failed commit leaves memory nothing to write.
+    bursts = write_burst_count;
+    issue((bank + 1) % 4, 0, line_address(972, set, bank), 0, 0, 0, id);
+    commit_after_error(delay, failed);
+    wait_answer(id);
+    $display("CASE %s: evicting load accepted at edge %0d and answered at edge %0d, ckpt_error first sampled at edge %0d, ckpt_req at edge %0d, ckpt_ack at edge %0d with ckpt_failed %b",
+             name, accept_cycle[id], answer_cycle[id], error_edge, request_edge, ack_edge, failed);
+    wait_memory_quiet(4000);
+    if (write_burst_count != bursts)
+      fail($sformatf("%s: memory received %0d write bursts after the eviction", name, write_burst_count - bursts));
+    expect_failed_commit(failed, name);
+
+    for (int w = 0; w < 8; w++)
+      queue_load(w % 4, line + 32'(8 * w));
+    wait_ports_idle();
+    end_case(name);
+  endtask
+
+  task automatic test_commit_after_fill_error();
+    watchdog_cycles = 40000;
+    for (int b = 0; b < 4; b++)
+      for (int d = 0; d < 8; d++)
+        tag_error_case(b, d);
+  endtask
+
+  task automatic test_commit_after_eviction_error();
+    watchdog_cycles = 40000;
+    for (int b = 0; b < 4; b++)
+      for (int d = 0; d < 8; d++)
+        victim_error_case(b, d);
+  endtask
+
+  // BIST RESULT ACROSS A CORE RESET
+  // rst_n clears the BIST engine but not the TAP, so the result captured before a core reset must
+  // still read back after it: after one passed run, after two, and after a refused start. After an
+  // odd number of runs rst_n returns the engine's done toggle to 0, and the TAP must not take that
+  // change as a result.
+  localparam logic [25:0] MBIST_PASSED_VALUE = 26'h000000C;
+  localparam logic [25:0] MBIST_REFUSED_VALUE = 26'h0000014;
+
+  task automatic bist_start();
+    logic [63:0] captured;
+    tap.shift_ir(tap.IR_MBIST);
+    tap.shift_dr(64'h1, 26, captured);
+  endtask
+
+  task automatic bist_capture(output logic [25:0] result);
+    logic [63:0] captured;
+    tap.shift_ir(tap.IR_MBIST);
+    tap.shift_dr(64'h0, 26, captured);
+    result = captured[25:0];
+  endtask
+
+  task automatic bist_run(input logic [25:0] expected, input string name);
+    logic [25:0] result;
+    int polls;
+    bist_start();
+    tap.idle(20);
+    polls = 0;
+    do begin
+      bist_capture(result);
+      polls++;
+      if (polls > 400) begin
+        fail($sformatf("%s: BIST never reported done", name));
+        finish_run();
+      end
+    end while (!(result[2] && !result[1]));
+    if (result !== expected)
+      fail($sformatf("%s: MBIST reads %h at the end of the run, expected %h", name, result, expected));
+    else
+      passed("BIST results");
+  endtask
+
+  task automatic expect_bist_after_reset(input logic [25:0] expected, input string name);
+    logic [25:0] result;
+    longint reset_edge;
+    reset_edge = cycle + 1;
+    reset_core(4);
+    idle_cycles(400);
+    bist_capture(result);
+    $display("CASE %s: rst_n low from edge %0d for 4 cycles, MBIST captured %h by edge %0d", name, reset_edge, result, cycle);
+    if (result !== expected)
+      fail($sformatf("%s: MBIST reads %h after rst_n alone, expected %h", name, result, expected));
+    else
+      passed("BIST results");
+  endtask
+
+  task automatic test_bist_core_reset();
+    watchdog_cycles = 400000;
+    tap.reset_by_tms();
+
+    bist_run(MBIST_PASSED_VALUE, "one passed run");
+    expect_bist_after_reset(MBIST_PASSED_VALUE, "one passed run");
+
+    bist_run(MBIST_PASSED_VALUE, "first of two runs");
+    bist_run(MBIST_PASSED_VALUE, "second of two runs");
+    expect_bist_after_reset(MBIST_PASSED_VALUE, "two passed runs");
+
+    store(0, line_address(980, 5, 1), random_word());
+    commit();
+    bist_run(MBIST_REFUSED_VALUE, "start with a Dirty line");
+    expect_bist_after_reset(MBIST_REFUSED_VALUE, "refused start");
+
+    bist_run(MBIST_PASSED_VALUE, "run after the core resets");
   endtask
