@@ -59,7 +59,7 @@ FLOORPLAN_HOOKS := flow/hooks/post_floorplan.tcl flow/hooks/macro_place.tcl flow
 
 ORFS = nice $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(PNR_EXE) \
-	RTL_FILES="$(RTL_FILES)" RCX_RULES=$(RCX_RULES)
+	RTL_FILES="$(RTL_FILES)" RCX_RULES=$(RCX_RULES) ECO_ANTENNA_PINS=$(ECO_ANTENNA_PINS)
 
 KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(foreach cell,$(SRAM_CELLS),$(SRAM_VIEWS)/lef/$(cell).lef)
@@ -139,8 +139,10 @@ cts: place
 
 # ROUTING
 # Global routing repairs timing once more on its own wires, then detailed routing, antennas and fillers.
+# A configuration may list macro pins whose nets take an antenna diode on the routed design (flow/eco).
+ECO_ANTENNA_PINS := $(wildcard $(PROJECT_ROOT)/flow/eco/antenna_pins_$(VARIANT).txt)
 ROUTE_INPUTS := $(STAMP_DIR)/cts flow/platform/fastroute.tcl flow/hooks/pre_global_route.tcl flow/hooks/post_route.tcl \
-	tools/hooks/routed_repair.tcl flow/scale_rules.py
+	tools/hooks/routed_repair.tcl flow/scale_rules.py $(ECO_ANTENNA_PINS)
 
 route: cts $(SLOW_RCX_RULES) $(FAST_RCX_RULES)
 	@if $(STAMP) fresh $(STAMP_DIR)/route --output $(RESULTS)/5_route.odb $(RULES_SETTINGS) $(ROUTE_INPUTS); then \

@@ -20,6 +20,47 @@ report_worst_slack -min -digits 3
 repair_timing -hold -hold_margin 0.05
 detailed_route
 
+# DIODES AT LISTED MACRO PINS
+# Sign-off's antenna check can read a net into a macro pin far above the router's own reading of the same
+# wires, beyond any margin. Each pin in the configuration's list gets a diode on its net, placed at the
+# nearest free site while every other cell is held, so that no routed cell moves.
+if {[info exists ::env(ECO_ANTENNA_PINS)] && $::env(ECO_ANTENNA_PINS) ne ""} {
+    set block [ord::get_db_block]
+    set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+    set diodes {}
+    set list_file [open $::env(ECO_ANTENNA_PINS)]
+    foreach line [split [read $list_file] "\n"] {
+        set pin_name [string trim $line]
+        if {$pin_name eq "" || [string index $pin_name 0] eq "#"} {
+            continue
+        }
+        set iterm [$block findITerm $pin_name]
+        if {$iterm eq "NULL"} {
+            error "antenna diode list: no pin $pin_name"
+        }
+        lassign [$iterm getAvgXY] found x y
+        set diode [odb::dbInst_create $block $diode_master eco_antenna_[llength $diodes]]
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect [$iterm getNet]
+        lappend diodes $diode
+        puts "antenna diode [$diode getName] on [[$iterm getNet] getName] for $pin_name"
+    }
+    close $list_file
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $diodes $inst] < 0} {
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+}
+
 # Sign-off's antenna check reads some nets into macro pins over the limit that the router's own check
 # passes, so the router keeps a fifth below the limit and routes the repaired nets again.
 repair_antennas -ratio_margin 20
