@@ -21,9 +21,9 @@ repair_timing -hold -hold_margin 0.05
 detailed_route
 
 # DIODES AT LISTED MACRO PINS
-# Sign-off's antenna check can read a net into a macro pin far above the router's own reading of the same
-# wires, beyond any margin. Each pin in the configuration's list gets a diode on its net, placed at the
-# nearest free site while every other cell is held, so that no routed cell moves.
+# A configuration may list macro pins whose nets take a diode that the antenna repair does not place. Each
+# diode starts at its pin and goes to the nearest free site while every other cell is held, so that no
+# routed cell moves. The router joins it where it likes, so it protects only the layers from that one up.
 if {[info exists ::env(ECO_ANTENNA_PINS)] && $::env(ECO_ANTENNA_PINS) ne ""} {
     set block [ord::get_db_block]
     set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
