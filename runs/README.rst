@@ -46,6 +46,7 @@ route-16    GDS            +0.212 own  n/a          +0.091 own  476        0    
 route-17    GDS            +0.194      0.0          +0.088      49         0      5.81 mm2 core, 120,882 cells (signoff-7)
 release-2   GDS            +0.194      0.0          +0.088      49         0      5.81 mm2 core, 120,882 cells (release-2)
 release-3   GDS            +0.194      0.0          +0.088      49         0      5.81 mm2 core, 120,882 cells (release-3)
+signoff-9   GDS            +0.152      0.0          +0.065      203        0      5.81 mm2 core, 120,170 cells (signoff-9)
 ==========  =============  ==========  ===========  ==========  =========  =====  ====================================
 
 The derivative with four pipelines is built in a folder of its own
@@ -58,6 +59,7 @@ quad-synth-1  synthesis      +0.012 est  n/a          n/a         n/a        n/a
 quad-route-1  GDS            +0.255 own  n/a          +0.069 own  235        0      6.96 mm2 core, 174,613 cells
 quad-route-2  GDS            +0.310      0.0          +0.085      235        0      6.96 mm2 core, 174,613 cells (quad-signoff-1)
 release-3     GDS            +0.310      0.0          +0.085      235        0      6.96 mm2 core, 174,613 cells (release-3)
+signoff-9     GDS            +0.193      0.0          +0.074      70         0      6.96 mm2 core, 174,971 cells (signoff-9)
 ============  =============  ==========  ===========  ==========  =========  =====  ====================================
 
 The RTL was still being written during these runs, and each placement
@@ -137,3 +139,8 @@ well as in the flow. The records say which flow change each run tested.
   layouts rebuilt byte for byte, every own check of both configurations, and
   both sign-off runs SIGNOFF PASS with the lock compared, and the base's
   release bars (release-bars-3) SIGNOFF PASS.
+- :doc:`signoff-9` lays out and signs off both configurations again after the
+  mends of the checkpoint controller and the TAP's BIST handshake: the base
+  SIGNOFF PASS, the derivative SIGNOFF FAIL on its mutant check alone (25 of
+  30), with one antenna reading open as a 'tool:' row and the routed antenna
+  ECO tried for it retired.
