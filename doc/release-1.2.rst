@@ -180,6 +180,14 @@ Changes after the release commit
   The sign-off command runs its ports-only build, which did not change.
 - ``make gating-faults`` fails a fault copy whose runs end without a verdict,
   where it had counted them as caught (run gating-faults-2).
+- Two RTL faults of this release are mended in both configurations: a commit
+  raised just after an uncorrectable error on Speculative data completed
+  instead of failing, and a core reset alone replaced the BIST result held in
+  the TAP (commits d69a12c and b1b9ac0, interface specification, sections
+  Checkpoint handshake and Test access and memory BIST). The engine testbench
+  has four runs that fail on this release's RTL. Both configurations were laid
+  out and signed off again in run signoff-9 (runs/signoff-9.rst), so their
+  netlists, layouts and figures on the branch are no longer this release's.
 
 Pending rows
 ------------
@@ -187,7 +195,8 @@ Pending rows
 ``signoff/pending`` holds the project's own rows:
 
 - ``one_port_ratio``: the base's one-port ratio, 54.0% against 40% in
-  release-2 and release-3. With two pipelines the floor is about 46%.
+  release-2 and release-3 (54.3% in signoff-9). With two pipelines the floor
+  is about 46%.
 - ``quad_release_mutants``: the derivative's mutant check by the main bench
   alone, 22 of 30 and 13 of 20 against 26 and 14. The check passes with the
   clock-gating and engine testbenches, which a release does not count, and the
