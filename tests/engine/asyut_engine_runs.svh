@@ -23,6 +23,7 @@
       "commit_after_fill_error": test_commit_after_fill_error();
       "commit_after_eviction_error": test_commit_after_eviction_error();
       "bist_core_reset": test_bist_core_reset();
+      "inject_rearm": test_inject_rearm();
       default: fail($sformatf("no test named %s", test));
     endcase
     finish_run();
@@ -666,4 +667,184 @@
     expect_bist_after_reset(MBIST_REFUSED_VALUE, "refused start");
 
     bist_run(MBIST_PASSED_VALUE, "run after the core resets");
+  endtask
+
+  // INJECTION ARMED AGAIN AFTER A DISARM AT THE FLIP
+  // Injection is one-shot, so the word that an arming flips must not depend on how the arming before
+  // it ended. A prelude arms INJECT for one bit of way 0's data macro and lets a store into the
+  // target meet an INJECT write that disarms, at an offset swept so that at one offset the disarm
+  // falls on the edge of the flip. Either outcome of the prelude is allowed. INJECT is then armed
+  // again against a stream of full-word stores into Speculative lines of way 0, at an offset swept
+  // too, and exactly one word of the stream must load corrected, the same word after every prelude
+  // as after none. The offsets of both sweeps suit this RTL's timing, but no check asserts an edge.
+  localparam int PRELUDE_OFFSETS = 12;
+  localparam int STREAM_OFFSETS = 4;
+  localparam int STREAM_WORDS = 16;
+  localparam int PRELUDE_LEAD = 4;              // edges before the disarm write starts
+  localparam int STREAM_LEAD = 6;               // edges before the arming write starts
+
+  longint inject_edge;                          // edge that samples the last INJECT address handshake
+
+  // A falling edge with cfg_clk low comes just before a cfg_clk rising edge, so the handshake seen
+  // there is the one that edge samples.
+  always @(negedge clk)
+    if (cfg_clk === 1'b0 && pin_s_axil_awvalid && s_axil_awready === 1'b1 && pin_s_axil_awaddr == REG_INJECT)
+      inject_edge = cycle + 1;
+
+  function automatic logic [31:0] rearm_word(int bank);
+    return inject_word(INJECT_DATA, bank, 0, 21, 0, 0);
+  endfunction
+
+  function automatic logic [31:0] prelude_address(int bank);
+    return word_address(990, 43, bank, 0);
+  endfunction
+
+  function automatic logic [31:0] stream_address(int bank, int position);
+    return word_address(991 + position / 8, 44 + position / 8, bank, position % 8);
+  endfunction
+
+  // Both the store and the disarm write are timed from one cfg_clk rising edge, so that the offset
+  // between them is the same in every bank.
+  task automatic rearm_prelude(input int bank, input int offset, output bit flipped);
+    logic [31:0] count;
+    int id;
+    write_register(REG_COUNTER_CLEAR, 32'h1);
+    write_register(REG_INJECT, rearm_word(bank));
+
+    // disarm against one store
+    @(posedge cfg_clk);
+    fork
+      begin
+        repeat (PRELUDE_LEAD)
+          @(posedge clk);
+        write_register(REG_INJECT, rearm_word(bank) & ~32'h1);
+      end
+      begin
+        repeat (offset)
+          @(posedge clk);
+        @(negedge clk);
+        issue((bank + 1) % 4, 1, prelude_address(bank), random_word(), 8'hFF, 0, id);
+      end
+    join
+    wait_ports_idle();
+
+    // outcome
+    load((bank + 2) % 4, prelude_address(bank));
+    read_register(REG_ECC_CORRECTED, count);
+    if (count > 1)
+      fail($sformatf("bank %0d, prelude at offset %0d: ECC_CORRECTED reads %0d after one load", bank, offset, count));
+    flipped = count == 1;
+  endtask
+
+  // The stream is timed from a cfg_clk rising edge as in the prelude. Its acceptance edges, counted
+  // from the edge that samples the arming write's address, are returned so that a difference in the
+  // flipped word can't come from a difference in timing.
+  task automatic rearm_stream(input int bank, input int delay, input string name, output int position, output string timing);
+    int ids[STREAM_WORDS];
+    logic [31:0] corrected;
+    logic [31:0] uncorrectable;
+    logic [31:0] error_log;
+    logic [31:0] address;
+    clear_errors();
+
+    // arm against the stream
+    inject_edge = -1;
+    @(posedge cfg_clk);
+    fork
+      begin
+        repeat (STREAM_LEAD)
+          @(posedge clk);
+        write_register(REG_INJECT, rearm_word(bank));
+      end
+      begin
+        repeat (delay)
+          @(posedge clk);
+        @(negedge clk);
+        for (int k = 0; k < STREAM_WORDS; k++)
+          issue(bank, 1, stream_address(bank, k), random_word(), 8'hFF, 0, ids[k]);
+      end
+    join
+    wait_ports_idle();
+    if (inject_edge < 0)
+      fail($sformatf("%s: the address handshake of the arming write was not seen", name));
+    timing = "";
+    for (int k = 0; k < STREAM_WORDS; k++)
+      timing = {timing, $sformatf(" %0d", accept_cycle[ids[k]] - inject_edge)};
+    expect_injected(name);
+
+    // flipped word
+    for (int k = 0; k < STREAM_WORDS; k++)
+      queue_load(bank, stream_address(bank, k));
+    wait_ports_idle();
+    read_register(REG_ECC_CORRECTED, corrected);
+    read_register(REG_ECC_UNCORRECTABLE, uncorrectable);
+    read_register(REG_ERROR_LOG, error_log);
+    read_register(REG_ERROR_ADDR, address);
+    position = -1;
+    if (corrected != 1 || uncorrectable != 0) begin
+      fail($sformatf("%s: ECC_CORRECTED reads %0d and ECC_UNCORRECTABLE %0d after the loads of the stream, 1 and 0 expected",
+                     name, corrected, uncorrectable));
+      return;
+    end
+    for (int k = 0; k < STREAM_WORDS; k++)
+      if (address == stream_address(bank, k))
+        position = k;
+    if (position < 0 || error_log[31] !== 1'b1 || error_log[30] !== 1'b0 || error_log[28:27] != 2'(bank) || error_log[26] !== 1'b0
+        || error_log[5:0] != 6'(44 + position / 8))
+      fail($sformatf("%s: ERROR_LOG reads %h and ERROR_ADDR %h, no word of the stream in way 0", name, error_log, address));
+  endtask
+
+  task automatic rearm_sweep(input int bank, input int delay);
+    string name;
+    string outcomes;
+    string positions;
+    string timing;
+    string reference_timing;
+    int reference;
+    int position;
+    bit flipped;
+    int flips;
+
+    // reference without a prelude
+    name = $sformatf("arming after no prelude, bank %0d, stream delay %0d", bank, delay);
+    rearm_stream(bank, delay, name, reference, reference_timing);
+    outcomes = "";
+    positions = "";
+    flips = 0;
+
+    // preludes
+    for (int q = 0; q < PRELUDE_OFFSETS; q++) begin
+      name = $sformatf("arming after a prelude at offset %0d, bank %0d, stream delay %0d", q, bank, delay);
+      rearm_prelude(bank, q, flipped);
+      flips += flipped;
+      outcomes = {outcomes, choose(flipped, "F", "-")};
+      rearm_stream(bank, delay, name, position, timing);
+      positions = {positions, $sformatf(" %0d", position)};
+      if (timing != reference_timing)
+        fail($sformatf("%s: stream accepted at edges%s from the arming write, after no prelude at%s", name, timing, reference_timing));
+      else if (position != reference)
+        fail($sformatf("%s: word %0d of the stream flipped, word %0d after no prelude", name, position, reference));
+      else
+        passed("rearmed injections");
+    end
+    $display("CASE rearm, bank %0d, stream delay %0d: word %0d flipped after no prelude, prelude flips %s, words flipped after them%s, stream accepted at edges%s",
+             bank, delay, reference, outcomes, positions, reference_timing);
+    if (flips == 0 || flips == PRELUDE_OFFSETS)
+      fail($sformatf("bank %0d, stream delay %0d: the prelude store was %s flipped, so no offset met the disarm", bank, delay,
+                     choose(flips == 0, "never", "always")));
+  endtask
+
+  task automatic test_inject_rearm();
+    watchdog_cycles = 60000;
+    for (int b = 0; b < 4; b++) begin
+
+      // Speculative lines in way 0
+      store((b + 1) % 4, prelude_address(b), random_word());
+      for (int k = 0; k < STREAM_WORDS; k += 8)
+        store(b, stream_address(b, k), random_word());
+      for (int d = 0; d < STREAM_OFFSETS; d++)
+        rearm_sweep(b, d);
+      rollback();
+      passed($sformatf("rearmed injections in bank %0d", b));
+    end
   endtask
