@@ -41,6 +41,19 @@ $(CORNER_RULES_DIR)/%.rules: flow/scale_rules.py $(RCX_RULES)
 	@mkdir -p $(CORNER_RULES_DIR)
 	python3 flow/scale_rules.py --rules $(RCX_RULES) --factor $(RULES_SCALE_$*) --out $@
 
+# MACRO VIEWS
+# The kit's SRAM LEFs give the gate area of some Metal2 inputs (BIST address pins) on Metal3 alone. Sign-off's
+# antenna check counts such a gate from Metal2 on, and the router's from Metal3 on, so a long Metal2 wire into
+# the pin passes one and fails the other. The layout reads copies that give those gate areas on every layer,
+# and the antenna repair then keeps the pins within the limit by either count.
+MACRO_LEF_DIR := $(BUILD_DIR)/macro_lef
+MACRO_LEFS := $(foreach cell,$(SRAM_CELLS),$(MACRO_LEF_DIR)/$(cell).lef)
+export MACRO_LEF_DIR
+
+$(MACRO_LEF_DIR)/%.lef: $(SRAM_VIEWS)/lef/%.lef flow/macro_lef.py
+	@mkdir -p $(MACRO_LEF_DIR)
+	python3 flow/macro_lef.py --lef $< --out $@
+
 # SCAN
 # Plain flops and their scan twins. First stages of synchronizers stay plain, so no chain passes through them.
 export SCAN_TWINS := sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
@@ -72,10 +85,10 @@ KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/p
 SYNTH_SETTINGS = --value "$(RTL_PARAMETERS)" --value "$(RTL_DEFINES)" --value '$(value synthesize)' \
 	--value "$(SYNTH_LIBERTY) $(SYNTH_LEF) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE)"
 
-synth:
+synth: $(MACRO_LEFS)
 	@test -n "$(RTL_FILES)" || { echo "$(DESIGN_JSON) lists no RTL files"; exit 1; }
 	@if $(STAMP) fresh $(STAMP_DIR)/synth --output $(RESULTS)/1_synth.odb $(SYNTH_SETTINGS) \
-		$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl $(CONSTRAINTS); then \
+		$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl $(CONSTRAINTS) $(MACRO_LEFS); then \
 		echo "synthesis is up to date"; \
 	else \
 		rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR) $(RESULTS) && \
@@ -84,7 +97,7 @@ synth:
 		echo "source $(PROJECT_ROOT)/$(SYNTH_SDC)" > $(RESULTS)/1_2_yosys.sdc && \
 		$(ORFS) do-1_synth && \
 		$(STAMP) save $(STAMP_DIR)/synth $(SYNTH_SETTINGS) \
-			$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl $(CONSTRAINTS); \
+			$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl $(CONSTRAINTS) $(MACRO_LEFS); \
 	fi
 
 # FLOORPLAN
