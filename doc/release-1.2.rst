@@ -188,6 +188,12 @@ Changes after the release commit
   has four runs that fail on this release's RTL. Both configurations were laid
   out and signed off again in run signoff-9 (runs/signoff-9.rst), so their
   netlists, layouts and figures on the branch are no longer this release's.
+- The layout reads copies of the kit's SRAM LEFs in which a pin whose gate
+  area is given on Metal3 alone has it on every layer, so that the router's
+  antenna repair protects those pins as sign-off's antenna check counts them
+  (commit 76b8512), and the engine testbench's ``inject_rearm`` run catches
+  the derivative's mutant 4 (commit 2726a33). Both configurations were laid
+  out and signed off again in run signoff-10 (runs/signoff-10.rst).
 
 Pending rows
 ------------

@@ -47,6 +47,7 @@ route-17    GDS            +0.194      0.0          +0.088      49         0    
 release-2   GDS            +0.194      0.0          +0.088      49         0      5.81 mm2 core, 120,882 cells (release-2)
 release-3   GDS            +0.194      0.0          +0.088      49         0      5.81 mm2 core, 120,882 cells (release-3)
 signoff-9   GDS            +0.152      0.0          +0.065      203        0      5.81 mm2 core, 120,170 cells (signoff-9)
+signoff-10  GDS            +0.152      0.0          +0.065      244        0      5.81 mm2 core, 120,172 cells (signoff-10)
 ==========  =============  ==========  ===========  ==========  =========  =====  ====================================
 
 The derivative with four pipelines is built in a folder of its own
@@ -60,6 +61,7 @@ quad-route-1  GDS            +0.255 own  n/a          +0.069 own  235        0  
 quad-route-2  GDS            +0.310      0.0          +0.085      235        0      6.96 mm2 core, 174,613 cells (quad-signoff-1)
 release-3     GDS            +0.310      0.0          +0.085      235        0      6.96 mm2 core, 174,613 cells (release-3)
 signoff-9     GDS            +0.193      0.0          +0.074      70         0      6.96 mm2 core, 174,971 cells (signoff-9)
+signoff-10    GDS            +0.194      0.0          +0.074      99         0      6.96 mm2 core, 174,971 cells (signoff-10)
 ============  =============  ==========  ===========  ==========  =========  =====  ====================================
 
 The RTL was still being written during these runs, and each placement
@@ -144,3 +146,7 @@ well as in the flow. The records say which flow change each run tested.
   SIGNOFF PASS, the derivative SIGNOFF FAIL on its mutant check alone (25 of
   30), with one antenna reading open as a 'tool:' row and the routed antenna
   ECO tried for it retired.
+- :doc:`signoff-10` lays out both configurations again with the SRAM LEF
+  copies that give the router sign-off's count of some pins' gate area, and
+  adds the engine testbench run that catches the derivative's mutant 4: both
+  configurations SIGNOFF PASS.
