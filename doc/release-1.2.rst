@@ -201,8 +201,8 @@ Pending rows
 ``signoff/pending`` holds the project's own rows:
 
 - ``one_port_ratio``: the base's one-port ratio, 54.0% against 40% in
-  release-2 and release-3 (54.3% in signoff-9). With two pipelines the floor
-  is about 46%.
+  release-2 and release-3 (54.3% in signoff-9 and signoff-10). With two
+  pipelines the floor is about 46%.
 - ``quad_release_mutants``: the derivative's mutant check by the main bench
   alone, 22 of 30 and 13 of 20 against 26 and 14. The check passes with the
   clock-gating and engine testbenches, which a release does not count, and the
