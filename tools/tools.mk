@@ -96,7 +96,7 @@ BENCH_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_ud
 BENCH_SRAMS := $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(foreach cell,$(SRAM_CELLS),$(SRAM_VIEWS)/verilog/$(cell).v)
 
-.PHONY: bench
+.PHONY: bench engine-bench
 
 bench:
 	@test -n "$(BENCH_RUNS)" || { echo "$(DESIGN_JSON) lists no bench runs"; exit 1; }
@@ -107,6 +107,27 @@ bench:
 		log=$(BENCH_DIR)/$$(echo $$run | tr -d + | tr = -).log; \
 		nice $(POPPY) sim -f $(BENCH_DIR)/bench.f --top asyut_l2_tb --seed $(BENCH_SEED) --threads 4 \
 			$$(echo $$run | tr , ' ') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+		last=$$(grep -v '^-' $$log | grep . | tail -1); \
+		if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+			echo "PASS $$run"; else echo "FAIL $$run (exit $$status, see $$log)"; failed=1; fi; \
+	done; exit $$failed
+
+# ENGINE TESTBENCH IN FOUR STATES
+# The sign-off configuration runs this bench in Verilator. Its files and runs are read from there, so that
+# both simulators run the same list.
+ENGINE_DIR = build/engine$(VARIANT_SUFFIX)
+ENGINE_BENCH = $(shell python3 -c 'import tomllib; print(" ".join([b for b in tomllib.load(open("signoff/asyut_l2_common.toml", "rb"))["extra_bench"] if b["top"] == "asyut_engine_tb"][0]["$(1)"]))')
+
+engine-bench:
+	@test -n "$(call ENGINE_BENCH,plusargs)" || { echo "engine-bench: no runs in the sign-off configuration"; exit 1; }
+	@mkdir -p $(ENGINE_DIR)
+	@printf '%s\n' $(BENCH_DEFINES) +incdir+tb $(foreach folder,$(call ENGINE_BENCH,inc),+incdir+$(folder)) \
+		$(foreach model,$(BENCH_MODELS),"-v $(model)") $(BENCH_SRAMS) $(RTL_FILES) $(call ENGINE_BENCH,files) \
+		> $(ENGINE_DIR)/engine.f
+	@failed=0; for run in $(call ENGINE_BENCH,plusargs); do \
+		log=$(ENGINE_DIR)/$$(echo $$run | tr -d + | tr = -).log; \
+		nice $(POPPY) sim -f $(ENGINE_DIR)/engine.f --top asyut_engine_tb --seed $(BENCH_SEED) --threads 4 \
+			$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
 		last=$$(grep -v '^-' $$log | grep . | tail -1); \
 		if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
 			echo "PASS $$run"; else echo "FAIL $$run (exit $$status, see $$log)"; failed=1; fi; \
