@@ -229,4 +229,7 @@ Open
   (``quad_release_mutants``).
 - The kit's extra DRC rules were not run on either GDS of this run, and the
   router's own drop reading was not taken again.
-- ``inject_rearm`` and the other engine runs ran in Verilator only.
+- The engine runs were not run on a synthesized netlist. In the four-state
+  simulator (``make engine-bench``, run engine-4s-1) all eleven pass on the RTL
+  with two and four pipelines, and ``inject_rearm`` fails on the copy with
+  mutant 4's change.
