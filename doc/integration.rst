@@ -134,7 +134,7 @@ Signoff-10's ``power-loads`` target ended in FAIL, on its own design target and 
 
 Sign-off judges the block's drop at full-load power (at most 1.6% of the supply) with its own workload window and extraction, with the five TopMetal1 pin shapes of each rail as ideal supplies. In signoff-10's sign-off run of the base (check ``ir`` of ``build/signoff/asyut_l2/report.json``) it gave 7.19 mV (0.60%) on VDD and 5.90 mV (0.49%) on VSS at 97.8 mW (sign-off's power check: 68.6 mW of cells and 29.2 mW of macros), with its worst points at the same two cells as ``ir-drop``'s. The figures of ``ir-drop`` at full load are 0.13 mV and 0.12 mV higher.
 
-The flow's own final report solves the same grid in the router. In release 1.0 (run release-1) it printed 34.9 mV (2.91%) on VDD and 37.5 mV (3.13%) on VSS, but those figures were not the block's: the report took slow-corner powers under the timer's default activity (214 mW) and layer resistances fitted to signal wires. Given the kit's resistances and the full load's instance powers, the router's solver read 14.91 mV on VDD and 14.59 mV on VSS at full load on release-1's layout (run ir-report-1, runs/ir-report-1.rst). Since release 1.1 the final report is given those inputs. On a new layout it leaves the drop out, and says why, because the instance powers come from a simulation of that layout's own netlist. In signoff-10 it did so in both configurations, since the instance powers on hand when the final stage ran were signoff-9's, which give no power for 60 of the base's instances and 20 of the derivative's, and the router's reading was not taken on signoff-10's layouts. On release-2's layout the router's solver read 13.4 mV (1.11%) on VDD and 11.2 mV (0.93%) on VSS at full load (97.77 mW), 16.8 mV (1.40%) and 14.0 mV (1.17%) at 1.25 times (run ir-report-2: the final stage run again on a build whose final DEF and netlist were byte for byte release-2's, with release-2's full-load instance powers; runs/release-2.rst, section Static drop). The block meets the 2% limit in every reading. The chip team should budget with the router's reading, which is the higher one. On release-2's layout it left 7.2 mV on VDD and 10.0 mV on VSS for the chip's grid, TopVia2 and pads. It was not measured again on signoff-10's layout, where ``ir-drop`` reads 9.15 mV on VDD and 7.53 mV on VSS at 1.25 times, against 9.31 mV and 7.48 mV on release-2's. The gap between the two solvers is only partly explained. On release-1's layout (run ir-report-1), OpenROAD's solver, which ``make ir-drop`` uses and whose reading sign-off's own came within 2% of, behaved as if the rail under each cell's supply pin were lossless, which lowered its reading by about 11%, and the rest of the 30% to 36% was not explained. On release-2's layout the router read 1.80 times ``ir-drop``'s full-load drop of that layout on VDD and 1.87 times on VSS, against 1.52 and 1.46 times on release-1's, and the gap was not taken apart again.
+The flow's own final report solves the same grid in the router. In release 1.0 (run release-1) it printed 34.9 mV (2.91%) on VDD and 37.5 mV (3.13%) on VSS, but those figures were not the block's: the report took slow-corner powers under the timer's default activity (214 mW) and layer resistances fitted to signal wires. Given the kit's resistances and the full load's instance powers, the router's solver read 14.91 mV on VDD and 14.59 mV on VSS at full load on release-1's layout (run ir-report-1, runs/ir-report-1.rst). Since release 1.1 the final report is given those inputs. On a new layout it leaves the drop out, and says why, because the instance powers come from a simulation of that layout's own netlist. In signoff-10 it did so in both configurations, since the instance powers on hand when the final stage ran were signoff-9's, which give no power for 60 of the base's instances and 20 of the derivative's. The final stage was therefore run again after the own checks, on the same netlists (run ir-report-3), and its DEF, netlist, SPEF and database came out byte for byte the same. On the base it read 13.4 mV (1.12%) on VDD and 11.3 mV (0.94%) on VSS at full load (98.59 mW), 16.8 mV (1.40%) and 14.1 mV (1.18%) at 1.25 times. On release-2's layout the router's solver read 13.4 mV (1.11%) on VDD and 11.2 mV (0.93%) on VSS at full load (97.77 mW), 16.8 mV (1.40%) and 14.0 mV (1.17%) at 1.25 times (run ir-report-2: the final stage run again on a build whose final DEF and netlist were byte for byte release-2's, with release-2's full-load instance powers; runs/release-2.rst, section Static drop). The block meets the 2% limit in every reading. The chip team should budget with the router's reading, which is the higher one. On signoff-10's layout it leaves 7.2 mV on VDD and 9.9 mV on VSS for the chip's grid, TopVia2 and pads (7.2 mV and 10.0 mV on release-2's), where ``ir-drop`` reads 9.15 mV on VDD and 7.53 mV on VSS at 1.25 times, against 9.31 mV and 7.48 mV on release-2's. The gap between the two solvers is only partly explained. On release-1's layout (run ir-report-1), OpenROAD's solver, which ``make ir-drop`` uses and whose reading sign-off's own came within 2% of, behaved as if the rail under each cell's supply pin were lossless, which lowered its reading by about 11%, and the rest of the 30% to 36% was not explained. On release-2's layout the router read 1.80 times ``ir-drop``'s full-load drop of that layout on VDD and 1.87 times on VSS, on signoff-10's 1.83 and 1.88 times, against 1.52 and 1.46 times on release-1's, and the gap was not taken apart again.
 
 Clocks
 ------
@@ -514,9 +514,9 @@ Its sign-off command's whole run on signoff-10's layout ended ``SIGNOFF PASS`` w
    * - static drop at 1.25 times full load, project's solver
      - 0.76% VDD, 0.63% VSS
      - 0.76% VDD, 0.72% VSS
-   * - the same by the router's solver, not read on signoff-10's layouts
-     - 1.40% VDD, 1.17% VSS, on release-2's layout (run ir-report-2)
-     - 1.56% VDD, 1.55% VSS, on release-3's layout (run quad-route-2)
+   * - the same by the router's solver (run ir-report-3)
+     - 1.40% VDD, 1.18% VSS (1.40% and 1.17% on release-2's layout, run ir-report-2)
+     - 1.22% VDD, 1.21% VSS (1.56% and 1.55% on release-3's layout, run quad-route-2)
    * - ``clk`` insertion delay, mean and skew
      - 2.189 ns and 0.356 ns slow, 1.014 ns and 0.197 ns fast
      - 2.250 ns and 0.446 ns slow, 1.041 ns and 0.215 ns fast
@@ -530,7 +530,7 @@ Its sign-off command's whole run on signoff-10's layout ended ``SIGNOFF PASS`` w
      - 0.202 to 0.449 ns
      - 0.060 to 0.492 ns
 
-The pins keep the base's order and layers, and signoff-10's DEF has release-3's outline, pin spans and pitches and taps, as given here. They spread over the longer edges, so the pitch is 2.94 um or 3.36 um on the west edge, 4.2 um on the east edge and 1.92 um or 2.4 um on the north edge. The taps sit at the quarter points and the centre of the new outline, on TopMetal1 straps of the same width and pitch. The chip budgets the drop with the router's reading, the higher one. On release-3's layout it left 5.3 mV on VDD and 5.4 mV on VSS of the 24 mV that 2% of 1.2 V allows at 1.25 times full load, and it was not read on signoff-10's layout, where the project's solver reads 9.18 mV on VDD and 8.63 mV on VSS at 1.25 times, against 11.43 mV and 10.68 mV on release-3's.
+The pins keep the base's order and layers, and signoff-10's DEF has release-3's outline, pin spans and pitches and taps, as given here. They spread over the longer edges, so the pitch is 2.94 um or 3.36 um on the west edge, 4.2 um on the east edge and 1.92 um or 2.4 um on the north edge. The taps sit at the quarter points and the centre of the new outline, on TopMetal1 straps of the same width and pitch. The chip budgets the drop with the router's reading, the higher one. On signoff-10's layout it read 11.7 mV (0.98%) on VDD and 11.6 mV (0.97%) on VSS at full load (136.91 mW), 14.6 mV and 14.5 mV at 1.25 times, which leaves 9.4 mV and 9.5 mV of the 24 mV that 2% of 1.2 V allows (run ir-report-3), against 5.3 mV and 5.4 mV left on release-3's layout. The project's solver reads 9.18 mV on VDD and 8.63 mV on VSS at 1.25 times on signoff-10's layout, against 11.43 mV and 10.68 mV on release-3's.
 
 The derivative's hand-off views are the base's thirteen, in ``build/asyut_l2/quad/handoff/``, made and checked by the same targets with ``VARIANT=quad`` (``make handoff`` writes both configurations'). In signoff-10 the check passed with 1086 ports agreeing in the netlist, the LEF and the three Liberty files, and its fault case was caught. The corner sessions read setup +0.154 ns and hold +0.242 ns at the slow corner, +1.918 ns and +0.142 ns at the typical corner, and +2.616 ns and +0.067 ns at the fast corner, in mode ``func`` without the inputs' drivers. The GDS is 254.6 MB, the SPEF 327 to 350 MB.
 
@@ -544,9 +544,9 @@ These points are open or unchecked:
 - The models' clock tree path arcs span the macros and the registers, so they differ from the register insertion delay under Clocks (see Hand-off views). Their end points were traced at the slow corner of release-1 only, not on signoff-10's layout. At the typical corner there is no register-pin mean, only the models' range.
 - Whether the chip's grid lands vias on the TopMetal1 taps, which lie under the TopMetal1 obstruction, has not been tried.
 - The static drop of ``ir-drop`` uses the via resistances of the kit's technology LEF (20 ohm a cut from Via1 to Via4, 4 ohm for TopVia1), which are ten times those in the platform's RC settings. The figure is therefore on the pessimistic side if the LEF's are high. The current of each tap and the drop at the slow corner were not measured.
-- The chip's budget rests on the router's reading of run ir-report-2 (7.2 mV left on VDD, 10.0 mV on VSS at 1.25 times full load), the higher of the two solvers, which was measured on release-2's layout and not again on signoff-10's. Why the router read 1.80 to 1.87 times OpenROAD's drop on release-2's layout is not known.
+- The chip's budget rests on the router's reading of run ir-report-3 (7.2 mV left on VDD, 9.9 mV on VSS at 1.25 times full load on the base), the higher of the two solvers. Why the router read 1.83 to 1.88 times OpenROAD's drop on the base's signoff-10 layout (1.80 to 1.87 times on release-2's) is not known.
 - The TopVia2 resistance at the taps, about 5 mV at 1.25 times full load with an even share, rests on the LEF's 2.2 ohm a cut and on that even share.
 - Only one order of reset release was simulated (``rst_n``, ``cfg_rst_n``, ``jtag_trst_n``, in signoff-10's ``reset-xcheck`` as in release-2's).
 - Signoff-10's ``power-loads`` target fails on its one-port target (54.3% of the full load's standard-cell power, target under 40%). The figures that these notes take from it, the full-load power and activity behind the static drop, are complete.
 - The kit's extra DRC rules ran on release-2's GDS (run drc-extra-4, no marker) and not on either configuration's GDS of signoff-10. They have never run on the derivative's GDS.
-- The router's solver read 1.64 and 1.74 times the project's drop on the derivative's release-3 layout (run quad-route-2), against 1.80 and 1.87 times on release-2's, and the gap is not explained for either.
+- The router's solver read 1.59 and 1.68 times the project's drop on the derivative's signoff-10 layout (run ir-report-3) and 1.64 and 1.74 times on its release-3 layout (run quad-route-2), against 1.83 and 1.88 times on the base's signoff-10 layout, and the gap is not explained for either configuration.

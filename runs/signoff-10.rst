@@ -187,6 +187,27 @@ SIGNOFF PASS, with ``lock`` compared::
 The mutant check caught 27 of 30 and 17 of 20, with the same survivors as in
 signoff-9 (15, 20 and 25 of all, 93, 103 and 107 of the control set).
 
+Router's drop reading
+---------------------
+
+The final stage's report leaves the router's drop out on a new layout, since
+the instance powers that it reads come from the last power measurement, which
+was signoff-9's. After the own checks had measured the new netlists, the final
+stage of both configurations was run again (run ir-report-3, 09:02 to 09:04
+UTC, with its stamp removed). The DEF, netlist, SPEF and database came out byte
+for byte the same, and the GDS, which differs from build to build in its cell
+timestamps, was put back to the file that sign-off read::
+
+   base        static drop: 553680 instances at 98.59 mW ... Worstcase IR drop: 1.34e-02 V (VDD), 1.13e-02 V (VSS)
+   derivative  static drop: 697446 instances at 136.91 mW ... Worstcase IR drop: 1.17e-02 V (VDD), 1.16e-02 V (VSS)
+
+At 1.25 times full load that is 16.8 mV (1.40%) on VDD and 14.1 mV (1.18%) on
+VSS for the base, as on release-2's layout (run ir-report-2), and 14.6 mV
+(1.22%) and 14.5 mV (1.21%) for the derivative, against 18.7 mV and 18.6 mV on
+release-3's layout. The router reads 1.83 and 1.88 times the project's solver
+on the base and 1.59 and 1.68 times on the derivative, a gap that is still not
+explained.
+
 Figures
 -------
 
@@ -220,6 +241,18 @@ derivative, each edge with free tracks, and detailed routing ended clean on
 both. The worst setup and hold paths of every mode run between the same
 registers and pins as in signoff-9 (runs/signoff-9.rst, section Worst paths).
 
+Landing rehearsal
+-----------------
+
+The landing check (.ci/run) ran from a clean clone of commit 47c20bf with an
+empty ``HOME``, from 08:44 to 09:02 UTC (1,074 s), and ended with exit 0. Both
+configurations' function checks passed with nothing open, and the flows,
+equivalence, early sign-off, netlist simulations and their fault cases passed.
+Its flows rebuilt both final DEFs byte for byte
+(125500262fea41b5d833529e73832449 and c61bc6c6abb9cf5f895f5c9c6a586dc9).
+Later commits change documents and add the four-state engine target to the
+tools' make include, which the landing check reads but does not run.
+
 Open
 ----
 
@@ -227,8 +260,7 @@ Open
 - The derivative's ``--release`` run has not been made. By the main bench
   alone its mutant check would fail the release bars
   (``quad_release_mutants``).
-- The kit's extra DRC rules were not run on either GDS of this run, and the
-  router's own drop reading was not taken again.
+- The kit's extra DRC rules were not run on either GDS of this run.
 - The engine runs were not run on a synthesized netlist. In the four-state
   simulator (``make engine-bench``, run engine-4s-1) all eleven pass on the RTL
   with two and four pipelines, and ``inject_rearm`` fails on the copy with
