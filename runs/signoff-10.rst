@@ -250,8 +250,10 @@ configurations' function checks passed with nothing open, and the flows,
 equivalence, early sign-off, netlist simulations and their fault cases passed.
 Its flows rebuilt both final DEFs byte for byte
 (125500262fea41b5d833529e73832449 and c61bc6c6abb9cf5f895f5c9c6a586dc9).
-Later commits change documents and add the four-state engine target to the
-tools' make include, which the landing check reads but does not run.
+A second rehearsal, ci-19, from a clean clone of commit 131b8ea, which adds
+the four-state engine target to the tools' make include and the documents
+above, ran from 09:04 to 09:21 UTC (983 s) with exit 0, and its flows again
+rebuilt both final DEFs byte for byte.
 
 Open
 ----
