@@ -3,7 +3,7 @@ Asyut-L2 integration notes
 
 Asyut-L2 is the 32 KB shared L2 cache of the quad-core controller, delivered as one flat hard block, ``asyut_l2``, in IHP SG13G2 at 125 MHz. It holds 21 SRAM macros and 120,172 standard cells (15,659 flops and 57 antenna diodes among them) in the layout of run signoff-10, besides 433,487 fill cells (signoff-10's final DEF, which the hand-off netlists match: ``asyut_l2.v`` holds the same 120,172 cells beside the macros, and ``asyut_l2.pg.v`` adds the fill cells). The outline is fixed at 3070.08 um by 1927.8 um (5.92 mm2), with the core rows starting 10.08 um inside the west edge and 11.34 um above the south edge (signoff-10's DEF, unchanged from release-2's).
 
-These notes give what the chip needs to place, feed, clock, reset and test the block. Ports, registers and the behaviour at the ports are specified in the interface specification, and the structure behind them in the plan. They describe the current block: release 1.2's RTL with two mends, after which the checkpoint controller holds an error on Speculative data until a rollback is applied (commit d69a12c), and the TAP takes a change of the BIST engine's done toggle without a request as a result only when the engine reports an outcome, so that ``rst_n`` alone no longer replaces the result it holds (commit b1b9ac0). The netlists and layouts of both configurations are therefore no longer release 1.2's. Run signoff-10 laid out both configurations again from that RTL, with one change to the flow. The layout now reads copies of the kit's SRAM LEFs in which the pins whose gate area the kit gives on Metal3 alone (address and BIST address bits 2, 3 and 8 of the 512-word macros, bits 2 and 3 of the 64-word macro) have it on every layer, so that the router's antenna repair protects them as sign-off's antenna check counts them (commit 76b8512). Routing changed slightly, mostly by jumpers on a few hundred nets. Signoff-10 then ran the project's own checks on each configuration (``make own-checks``: the routed checks, the equivalence check, the netlist simulations, the layout measurements and the hand-off views), and the sign-off command's whole run. Every figure below names the run that made it. Unless a table or sentence names another run, its figures are read from signoff-10's own outputs. A figure that signoff-10 did not measure again keeps the run that made it and names the layout it was measured on. The sign-off command's whole run passed on both configurations (``SIGNOFF PASS``, 29 checks passed in each, among them ``lock``, which compared the locked limits). Their ``record`` check was not applicable, since each run wrote its figures to the run list instead of comparing them. The own checks passed in both configurations, except the base's ``power-loads``, which fails on its one-port target (see Static drop), and every fault case was caught. Among them, the count of flops behind clock gates passed on the base with 15,114 of 15,659 flops (96.5%, against at least 90%), and its fault case, with every gate of pipeline 0 bypassed, gave 73.7% and was caught.
+These notes give what the chip needs to place, feed, clock, reset and test the block. Ports, registers and the behaviour at the ports are specified in the interface specification, and the structure behind them in the plan. They describe the current block: release 1.2's RTL with two mends, after which the checkpoint controller holds an error on Speculative data until a rollback is applied (commit d69a12c), and the TAP takes a change of the BIST engine's done toggle without a request as a result only when the engine reports an outcome, so that ``rst_n`` alone no longer replaces the result it holds (commit b1b9ac0). The netlists and layouts of both configurations are therefore no longer release 1.2's. Run signoff-10 laid out both configurations again from that RTL, with one change to the flow. The layout now reads copies of the kit's SRAM LEFs in which the pins whose gate area the kit gives on Metal3 alone (address and BIST address bits 2, 3 and 8 of the 512-word macros, bits 2 and 3 of the 64-word macro) have it on every layer, so that the router's antenna repair protects them as sign-off's antenna check counts them (commit 76b8512). The antenna repair then placed a handful more jumpers than in signoff-9 (runs/signoff-10.rst), so the wiring changed on a few nets only. Signoff-10 then ran the project's own checks on each configuration (``make own-checks``: the routed checks, the equivalence check, the netlist simulations, the layout measurements and the hand-off views), and the sign-off command's whole run. Every figure below names the run that made it. Unless a table or sentence names another run, its figures are read from signoff-10's own outputs. A figure that signoff-10 did not measure again keeps the run that made it and names the layout it was measured on. The sign-off command's whole run passed on both configurations (``SIGNOFF PASS``, 29 checks passed in each, among them ``lock``, which compared the locked limits). Their ``record`` check was not applicable, since each run wrote its figures to the run list instead of comparing them. The own checks passed in both configurations, except the base's ``power-loads``, which fails on its one-port target (see Static drop), and every fault case was caught. Among them, the count of flops behind clock gates passed on the base with 15,114 of 15,659 flops (96.5%, against at least 90%), and its fault case, with every gate of pipeline 0 bypassed, gave 73.7% and was caught.
 
 Release 1.2 is commit 70c51d6, and its release run is release-3, which rebuilt the base of release 1.1 (run release-2) and the derivative byte for byte from a clean clone. The release's figures for both configurations are in runs/release-3.rst.
 

@@ -57,12 +57,13 @@ and 3 of the 64-word macro. The router's antenna repair then protects those
 pins by either count. Its check of the signoff-9 layouts with these copies
 found net89498 of the derivative at 290.26 (it also counts the pin's own
 Metal2 inside the macro) and one net of the base, into a code macro's
-``A_BIST_ADDR[8]``, at 214.96 on Metal3, which OpenROAD's check with the kit's LEFs, as sign-off runs it, read at
-156.15.
+``A_BIST_ADDR[8]``, at 214.96 on Metal3, which OpenROAD's check with the
+kit's LEFs, as sign-off runs it, read at 156.15.
 
 A first copy took the Metal3 layer off every gate area. Pins that give a gate
-area on both Metal2 and Metal3, such as ``A_BIST_EN``, then counted the
-macro's 382 um2 of inner Metal3 against the small Metal2 gate, and the
+area on both Metal2 and Metal3, such as ``A_BIST_EN``, then seemed to count
+the macro's 382 um2 of inner Metal3 against the 1.43 um2 Metal2 gate (from
+the figures, not traced in the checker), and the
 router's check of the new layouts found 1 net of the base and 6 of the
 derivative over the limit that no repair could mend, at ratios of about 271.
 Sign-off's check passed both of those layouts. The copy now changes only pins
@@ -71,10 +72,12 @@ read (seen failing on a copy with one pin's END line changed).
 
 Both layouts were built again from the same scripts, side by side, from
 06:30 to 06:39 UTC. Synthesis ran again, since its database holds the LEFs.
-The router's repair placed jumpers on the listed nets (335 jumpers over 325
-nets on the base, 360 over 350 on the derivative, margin 20%) and three and
-one diodes, and its final check found no net or pin violation on either
-configuration. Detailed routing ended with no violation on both.
+The router's repair after detailed routing, with its 20% margin, placed 335
+jumpers over 325 nets on the base and 360 over 350 on the derivative, against
+333 over 323 and 357 over 348 in signoff-9, and the same three and one diodes
+(57 and 9 antenna diodes in all). The copies therefore changed the wiring of a
+few nets only. The router's final check found no net or pin violation on
+either configuration. Detailed routing ended with no violation on both.
 
 Own checks
 ----------
