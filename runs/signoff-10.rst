@@ -190,6 +190,25 @@ SIGNOFF PASS, with ``lock`` compared::
 The mutant check caught 27 of 30 and 17 of 20, with the same survivors as in
 signoff-9 (15, 20 and 25 of all, 93, 103 and 107 of the control set).
 
+Release bars of the base
+------------------------
+
+The base's ``--release`` run on the same build (release-bars-4, ``signoff run
+signoff/asyut_l2.toml -j 8 --release --out build/signoff-release/asyut_l2``,
+09:21 to 09:58 UTC, 37 minutes) ended SIGNOFF PASS with ``lock`` compared and
+refused nothing::
+
+   PASS  mutants      2 of 2 items passed, 2072 s
+   PASS  lvs          12 of 12 items passed, 2139 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS asyut_l2: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+It judged the mutants by the main bench alone, 26 of 30 and 16 of 20, with the
+survivors of release-bars-3 (0, 15, 20 and 25 of all, 93, 94, 103 and 107 of
+the control set), and its ``record`` check compared the figures with those
+that signoff-10's ``--record`` had written. The kit's extra DRC rules were left
+out, as in every release run of a design this size.
+
 Router's drop reading
 ---------------------
 
