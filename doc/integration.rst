@@ -479,7 +479,7 @@ Derivative with four pipelines
 
 The derivative is the same block built with four bank pipelines (``make VARIANT=quad``), a product configuration that the chip may take in place of the base. Its ports, registers, behaviour at the ports, clocks, modes, port budgets, resets and test access are those of the base, and everything above holds for it except the figures in this section. Its peak is one hit per bank per cycle (4000 per 1000 cycles in its full-load bench run, run bench-quad-1) against two a cycle for the base. Only one of the two can sit in a chip, since both are the cell ``asyut_l2``. The figures below come from the derivative's layout of run signoff-10, built from the same RTL and flow as the base's, and from signoff-10's own checks on it. The derivative's first layout, which release 1.2 delivered, and its figures are in runs/release-3.rst.
 
-Its sign-off command's whole run on signoff-10's layout ended ``SIGNOFF PASS`` with 29 checks passed, among them ``lock``, which compared the locked limits, and no check failed or stayed open (``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record`` were not applicable). The antenna check found no net over a rule. The mutant check caught 26 of 30 mutants over all modules (86.7%, against at least 85%) and 17 of 20 in the control set, with the clock-gating and engine testbenches. Mutant 4, which survived in signoff-9, is now caught by the engine testbench's new run ``inject_rearm``. Its ``ir`` and power checks gave a drop of 7.19 mV (0.60%) on VDD and 6.77 mV (0.56%) on VSS at 135.0 mW (42.8 mW of macros). The derivative is therefore signed off in signoff-10. By the main bench alone, which the release bars judge, the mutant check reads 73.3% and 65%, which would not meet those bars (listed in signoff/pending), and no release run has been made of this layout.
+Its sign-off command's whole run on signoff-10's layout ended ``SIGNOFF PASS`` with 29 checks passed, among them ``lock``, which compared the locked limits, and no check failed or stayed open (``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record`` were not applicable). The antenna check found no net over a rule. The mutant check caught 26 of 30 mutants over all modules (86.7%, against at least 85%) and 17 of 20 in the control set, with the clock-gating and engine testbenches. Mutant 4, which survived in signoff-9, is now caught by the engine testbench's new run ``inject_rearm``. Its ``ir`` and power checks gave a drop of 7.19 mV (0.60%) on VDD and 6.77 mV (0.56%) on VSS at 135.0 mW (42.8 mW of macros). The derivative is therefore signed off in signoff-10. By the main bench alone, which the release bars judge, the mutant check reads 73.3% and 65%, and the derivative's ``--release`` run on signoff-10's build (release-bars-quad-1) failed on that check alone (listed in signoff/pending).
 
 .. list-table:: Derivative against the base (signoff-10 unless a row names another run)
    :header-rows: 1

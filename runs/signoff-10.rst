@@ -209,6 +209,29 @@ the control set), and its ``record`` check compared the figures with those
 that signoff-10's ``--record`` had written. The kit's extra DRC rules were left
 out, as in every release run of a design this size.
 
+Release bars of the derivative
+------------------------------
+
+The derivative's ``--release`` run on the same build (release-bars-quad-1,
+``signoff run signoff/asyut_l2_quad.toml -j 4 --release --out
+build/signoff-release/asyut_l2_quad``, 09:58 to 11:27 UTC, 89 minutes) ended
+SIGNOFF FAIL on the mutant check alone, with ``lock`` compared, as the pending
+row expects::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   FAIL  mutants      0 of 2 items passed, 5316 s
+           fail all: 73.333 % (at least 85), 22 of 30 caught (1 others proved equivalent)
+           fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF FAIL asyut_l2_quad (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The release bars judge the mutant check by the main bench alone, which caught
+22 of 30 and 13 of 20 (73.3% and 65%) against 26 and 14, as in release-3, with
+mutant 4 among the survivors, since ``inject_rearm`` is an extra bench. Every
+other check passed, and ``record`` compared the figures with signoff-10's.
+The main bench is locked, so the derivative can't meet these bars while the
+main bench stays as it is (``quad_release_mutants``).
+
 Router's drop reading
 ---------------------
 
@@ -281,9 +304,8 @@ Open
 ----
 
 - The base's one-port ratio, 54.3% against 40% (``one_port_ratio``).
-- The derivative's ``--release`` run has not been made. By the main bench
-  alone its mutant check would fail the release bars
-  (``quad_release_mutants``).
+- The derivative's release bars: its ``--release`` run failed on the mutant
+  check by the main bench alone (``quad_release_mutants``).
 - The kit's extra DRC rules were not run on either GDS of this run.
 - The engine runs were not run on a synthesized netlist. In the four-state
   simulator (``make engine-bench``, run engine-4s-1) all eleven pass on the RTL
