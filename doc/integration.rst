@@ -268,7 +268,7 @@ The chip must keep to these rules:
 - The block needs no order of release. The domains are independent, and a reset of one domain alone leaves the others working. Signoff-10's netlist reset check (``reset-xcheck``, on signoff-10's final netlist, ``build/netsim/reset-xcheck/sim.log``) started all three resets low at time 0 from an unknown state, and released each after its minimum number of rising clock edges, in the middle of the clock's low phase: ``rst_n`` at 34.0 ns, ``cfg_rst_n`` at 64.0 ns and ``jtag_trst_n`` last, at 165.8 ns. All 18 control outputs were known from the release of their own domain's reset through the 600 ``clk`` cycles that followed, and the TAP read IDCODE 1a572001, so the check passed. Data outputs are not judged by the check. Of them, only the 32 bits of ``s_axil_rdata`` were still unknown at its end, so the chip must take ``s_axil_rdata`` only with ``s_axil_rvalid``. The check's fault case, a netlist in which ``ckpt_lost`` is not reset, was caught.
 - ``rst_n`` must also reset the memory controller's end of the AXI4 link and the L1 side of the four core ports. ``cfg_rst_n`` must also reset the master of the control link. AXI resets both ends of a link together, and a reset of one end in mid-burst leaves the other end waiting for beats that never come.
 - Requests outstanding when ``rst_n`` falls get no response. The L1s drop them with their reset.
-- ``jtag_trst_n`` resets the TAP at once, and its release reaches the TAP after two ``jtag_tck`` rising edges, so ``jtag_tck`` must run for the TAP to leave reset. Five ``jtag_tck`` cycles with ``jtag_tms`` high reset the TAP as usual.
+- ``jtag_trst_n`` resets the TAP at once, and its release reaches the TAP after two ``jtag_tck`` rising edges, so ``jtag_tck`` must run for the TAP to leave reset. Five ``jtag_tck`` cycles with ``jtag_tms`` high reset the TAP as usual, but only ``jtag_trst_n`` resets the ``clk`` side of the BIST handshake (the request synchronizer and the done toggle), which ``rst_n`` leaves as it is. That side samples ``jtag_trst_n`` on ``clk``, so ``clk`` must run for two edges while ``jtag_trst_n`` is low at power-up.
 
 A control reset alone leaves the cache serving traffic, and a TAP reset alone leaves a BIST run going.
 

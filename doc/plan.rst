@@ -332,8 +332,8 @@ Control registers, TAP and BIST
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The control registers run on ``cfg_clk``. Counters and the error log capture one-cycle pulses on ``clk`` and are read from ``cfg_clk``. The two clocks are related and their rising edges aligned, so a value is read at a ``cfg_clk`` edge that is also a ``clk`` edge, with no synchronizer. The injection settings are a ``cfg_clk`` register, and ``armed`` clears when an ``inject_done`` pulse is seen.
-- The TAP runs on ``jtag_tck``. An Update-DR of the MBIST register with bit 0 set raises the request level ``bist_start_request``, which stays high until the synchronized done toggle changes. The TAP reads the BIST status only at a change of the toggle, because the engine changes it no later than the toggle and holds it until the next request. A change is a result while the request is high, or when the status shows a run's outcome (passed, refused or a fail), which keeps the end of a run left going by a TAP reset. The toggle's return to 0 under ``rst_n`` with no request is no result.
-- The BIST engine synchronizes the request on ``clk`` and starts a run on its rising level. ``rst_n`` sets the done toggle to 0, and the request level present after ``rst_n`` counts as seen, so a request still high then is answered with a done toggle and no run, with passed, refused and the fail map at 0. A request that rises during a run is answered by that run. On a start it closes the ports and waits for the units to go quiet. If any line is Dirty or Speculative the start is refused and the ports reopen. Otherwise it sets ``bist_enable``, runs March C- over each bank's five macros in parallel and then over the victim buffer, collects the fail flags, pulses ``bist_clear_state``, reopens the ports and toggles the done toggle. Every memory enable is low for one cycle around each change of ``bist_enable``, as the macro datasheet requires (DR-8).
+- The TAP runs on ``jtag_tck``. An Update-DR of the MBIST register with bit 0 set raises the request level ``bist_start_request``, which stays high until the synchronized done toggle changes. The TAP reads the BIST status only at a change of the toggle, because the engine changes it no later than the toggle and holds it until the next request. A change with no request high is the end of a run left going by a TAP reset, and its result is shown.
+- The BIST engine synchronizes the request on ``clk`` and starts a run on its rising level. The request synchronizer, the done toggle and a flag that marks the present request as answered take the TAP's reset, synchronized on ``clk`` (``handshake_reset_n``), and keep their state through ``rst_n``. The toggle thus changes only to answer a request or at the end of a run, and every change holds until the TAP has seen it, at any ``jtag_tck`` rate. The request level present after ``rst_n`` counts as seen, so a request still high and not yet answered then is answered with a done toggle and no run, with passed, refused and the fail map at 0. A request that rises during a run is answered by that run. On a start it closes the ports and waits for the units to go quiet. If any line is Dirty or Speculative the start is refused and the ports reopen. Otherwise it sets ``bist_enable``, runs March C- over each bank's five macros in parallel and then over the victim buffer, collects the fail flags, pulses ``bist_clear_state``, reopens the ports and toggles the done toggle. Every memory enable is low for one cycle around each change of ``bist_enable``, as the macro datasheet requires (DR-8).
 
 Hit pipeline
 ------------
@@ -492,7 +492,7 @@ Clocks, resets and modes
 Resets
 ~~~~~~
 
-``rst_n``, ``cfg_rst_n`` and ``jtag_trst_n`` each pass through a two-stage reset synchronizer in their domain (``core_reset_n``, ``control_reset_n`` and ``tap_reset_n`` inside). The core and control synchronizers sample the pin like data, so assertion is synchronous as well as release. The TAP's asserts at once and releases on ``jtag_tck``, as a TAP reset usually does. Registers take the synchronized reset on their asynchronous reset pins, and the paths from the synchronizer to them are timed as recovery and removal in their own domain.
+``rst_n``, ``cfg_rst_n`` and ``jtag_trst_n`` each pass through a two-stage reset synchronizer in their domain (``core_reset_n``, ``control_reset_n`` and ``tap_reset_n`` inside). The core and control synchronizers sample the pin like data, so assertion is synchronous as well as release. The TAP's asserts at once and releases on ``jtag_tck``, as a TAP reset usually does. ``jtag_trst_n`` also passes through a synchronizer on ``clk`` that samples it like data (``handshake_reset_n``), which resets the ``clk`` side of the BIST handshake. Registers take the synchronized reset on their asynchronous reset pins, and the paths from the synchronizer to them are timed as recovery and removal in their own domain.
 
 Synchronous assertion is needed because ``clk`` and ``cfg_clk`` are related and timed with no synchronizers. An asynchronous assertion of ``cfg_rst_n`` just before a ``clk`` edge would clear the injection settings inside the setup window of running bank flops, and ``rst_n`` alone could leave a torn value in a register read from ``cfg_clk`` (design review, section Second review, case 4). A reset of one domain now leaves the other working.
 

@@ -105,6 +105,7 @@ module asyut_l2 import asyut_pkg::*; #(
   logic core_reset_n;
   logic control_reset_n;
   logic tap_reset_n;
+  logic handshake_reset_n;
 
   asyut_clock_mux u_cfg_clock_mux (
     .clk_functional(cfg_clk),
@@ -133,6 +134,15 @@ module asyut_l2 import asyut_pkg::*; #(
     .rst_n_in(jtag_trst_n),
     .scan_mode(scan_mode),
     .rst_n_out(tap_reset_n)
+  );
+
+  // The BIST handshake's clk side follows the TAP's reset, not rst_n, so that a core reset alone
+  // never changes what the TAP has to see
+  asyut_reset_sync u_handshake_reset_sync (
+    .clk(clk),
+    .rst_n_in(jtag_trst_n),
+    .scan_mode(scan_mode),
+    .rst_n_out(handshake_reset_n)
   );
 
   // SCAN OUTPUTS, TIED UNTIL THE CHAINS ARE STITCHED
@@ -607,6 +617,7 @@ module asyut_l2 import asyut_pkg::*; #(
     .clk(clk),
     .gated_clk(bist_clk),
     .rst_n(core_reset_n),
+    .handshake_rst_n(handshake_reset_n),
     .start_request(bist_start_request),
     .done_toggle(bist_done_toggle),
     .running(bist_running),

@@ -6,6 +6,7 @@ module asyut_mbist import asyut_pkg::*; #(
   input  logic clk,
   input  logic gated_clk,
   input  logic rst_n,
+  input  logic handshake_rst_n,
   input  logic start_request,
   output logic done_toggle,
   output logic running,
@@ -59,6 +60,8 @@ module asyut_mbist import asyut_pkg::*; #(
   logic settled;
   logic start_pending;
   logic settle_acknowledge;
+  logic answer;
+  logic answered;                              // the present request level has had its done toggle
   logic quiet_seen;
   logic dirty_seen;
   logic [2:0] wait_count;
@@ -84,9 +87,12 @@ module asyut_mbist import asyut_pkg::*; #(
   // The TAP holds start_request high until it sees done_toggle change, and a run starts on the
   // rising level only. A TAP reset then drops the level without a run, and a request that rises
   // during a run is answered by that run.
+  // The synchronizer, done_toggle and answered are reset with the TAP, not by rst_n. rst_n alone
+  // then changes the toggle only to answer a request, once, and every change holds until the TAP
+  // has seen it, however slow jtag_tck is.
   asyut_sync u_start_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(handshake_rst_n),
     .d(start_request),
     .q(start_level)
   );
@@ -94,8 +100,9 @@ module asyut_mbist import asyut_pkg::*; #(
   assign settled = (settle == 2'd3);
   assign start_pending = settled & start_level & ~start_seen & ~active;
 
-  // A request still high when rst_n ends is answered without a run, so that the TAP is released.
-  assign settle_acknowledge = (settle == 2'd2) & start_level;
+  // A request still high and not answered when rst_n ends is answered without a run.
+  assign settle_acknowledge = (settle == 2'd2) & start_level & ~answered;
+  assign answer = (state == FINISH) | settle_acknowledge;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -109,20 +116,31 @@ module asyut_mbist import asyut_pkg::*; #(
     end
   end
 
-  // RUN WINDOW AND DONE TOGGLE
+  // RUN WINDOW
   // These registers change where the BIST clock gate is closed, so they stay on clk.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
-      done_toggle <= 1'b0;
     end else begin
       if (start_pending) begin
         active <= 1'b1;
       end else if (state == FINISH) begin
         active <= 1'b0;
       end
-      if ((state == FINISH) || settle_acknowledge) begin
+    end
+  end
+
+  // DONE TOGGLE
+  always_ff @(posedge clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
+      done_toggle <= 1'b0;
+      answered <= 1'b0;
+    end else begin
+      if (answer) begin
         done_toggle <= ~done_toggle;
+        answered <= start_level;
+      end else if (!start_level) begin
+        answered <= 1'b0;
       end
     end
   end

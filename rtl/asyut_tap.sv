@@ -47,8 +47,6 @@ module asyut_tap (
   logic done_seen;
   logic [1:0] settle;                          // edges since the TAP reset, up to 3
   logic done_change;
-  logic bist_outcome;                          // passed, refused or a fail: a run ended
-  logic done_result;
   logic start;
   logic bist_request;
   logic result_valid;
@@ -137,9 +135,8 @@ module asyut_tap (
   // BIST HANDSHAKE
   // The request stays high until done_toggle changes. The status bits cross as a group, so they
   // are read only at that change: the engine changes them no later than the toggle and holds them
-  // until the next request. Without a request, only a change that reports a run's outcome is a
-  // result. That keeps the end of a run left going by a TAP reset, and drops the toggle's return
-  // to 0 under rst_n, which clears the outcome with it.
+  // until the next request. A change without a request is the end of a run left going by a TAP
+  // reset, and its result is shown.
   asyut_sync u_done_sync (
     .clk(tck),
     .rst_n(trst_n),
@@ -149,8 +146,6 @@ module asyut_tap (
 
   // The synchronizer restarts from 0 after a TAP reset, so the level it reaches counts as seen.
   assign done_change = (settle == 2'd3) && (done_level != done_seen);
-  assign bist_outcome = bist_passed | bist_refused | (|bist_fail_map);
-  assign done_result = done_change && (bist_request || bist_outcome);
   assign start = (state == UPDATE_DR) && (instruction == MBIST) && data_shift[0] && !bist_request;
 
   always_ff @(posedge tck or negedge trst_n) begin
@@ -174,10 +169,10 @@ module asyut_tap (
       end
       if (start) begin
         result_valid <= 1'b0;
-      end else if (done_result) begin
+      end else if (done_change) begin
         result_valid <= 1'b1;
       end
-      if (done_result) begin
+      if (done_change) begin
         result_passed <= bist_passed;
         result_refused <= bist_refused;
         result_fail_map <= bist_fail_map;

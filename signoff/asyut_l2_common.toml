@@ -55,6 +55,13 @@ modes = ["func", "mbist"]
 reason = "the TAP reset asserts at once and is released through its two-flop synchronizer on jtag_tck"
 
 [[crossing]]
+scheme = "reset"
+from = ["jtag_trst_n"]
+to = ["u_handshake_reset_sync.stage"]
+modes = ["func", "mbist"]
+reason = "the BIST handshake's clk side takes the TAP reset through a two-flop synchronizer that asserts and releases it on clk"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_tap.bist_request", "u_mbist.done_toggle"]
 reason = "BIST start request and done toggle of the handshake between jtag_tck and clk"
@@ -63,7 +70,7 @@ reason = "BIST start request and done toggle of the handshake between jtag_tck a
 scheme = "qualified"
 from = ["u_mbist.passed", "u_mbist.refused", "u_mbist.fail_map"]
 to = ["u_tap.result_passed", "u_tap.result_refused", "u_tap.result_fail_map", "u_tap.result_valid"]
-reason = "the engine changes the BIST results no later than the done toggle and holds them until the next request, and the TAP reads them only at a change of the synchronized toggle, to copy them and to tell a run's outcome from the toggle's return to 0 under rst_n"
+reason = "the engine changes the BIST results no later than the done toggle and holds them until the next request, and the TAP copies them only at a change of the synchronized toggle"
 
 [[coverage.exclude]]
 module = "asyut_bank_pipe"
