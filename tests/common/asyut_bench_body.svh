@@ -2,6 +2,7 @@
 
   // CLOCKS AND RESETS
   real period_ns;
+  real tck_half_ns;
   logic clk;
   logic cfg_clk;
   logic jtag_tck;
@@ -259,10 +260,12 @@
   end
 
   initial begin
+    tck_half_ns = 25.0;
+    void'($value$plusargs("tck_half_ns=%f", tck_half_ns));
     jtag_tck = 0;
     #3.3;
     forever begin
-      #25.0;
+      #(tck_half_ns);
       jtag_tck = !jtag_tck;
     end
   end

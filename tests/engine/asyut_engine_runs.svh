@@ -24,6 +24,7 @@
       "commit_after_eviction_error": test_commit_after_eviction_error();
       "bist_core_reset": test_bist_core_reset();
       "inject_rearm": test_inject_rearm();
+      "bist_reset_handshake": test_bist_reset_handshake();
       default: fail($sformatf("no test named %s", test));
     endcase
     finish_run();
@@ -847,4 +848,304 @@
       rollback();
       passed($sformatf("rearmed injections in bank %0d", b));
     end
+  endtask
+
+  // BIST HANDSHAKE ACROSS A CORE RESET
+  // With jtag_tck at 80 ns one TAP cycle spans ten clk cycles, so a core reset of the minimum
+  // length can come and go between two samples of the handshake by the TAP. Every case starts from
+  // rst_n and jtag_trst_n together and one passing run, so that exactly one request has been
+  // answered since reset. It then requests a run and holds rst_n low for 4 cycles: in part A at ten
+  // successive edges during the run, in part B at the ten edges of the TAP cycle after the
+  // Update-DR, and in part C at each edge from 4 before to 12 after the ports reopen at the end of
+  // the run. MBIST must then read done within a bounded time, and the next request must start a run
+  // that passes.
+  localparam logic [25:0] MBIST_ABANDONED_VALUE = 26'h0000004;
+  localparam realtime HANDSHAKE_TCK_PERIOD = 80.0;
+  localparam int TCK_PHASES = 10;               // clk cycles in one jtag_tck cycle
+  localparam int ABANDON_BASE = 100;            // edges from the close of the ports to part A's first rst_n
+  localparam int END_BEFORE = 4;
+  localparam int END_AFTER = 12;
+  localparam int START_LIMIT = 200;             // edges from the request to the close of the ports
+  localparam int DONE_LIMIT = 4000;             // edges from the release of rst_n to a result
+  localparam int RUN_MARGIN = 4000;             // edges beyond the length of the passing run
+
+  longint ports_closed_edge;                    // last edge that samples every port closed, after one that did not
+  longint ports_opened_edge;                    // last edge that samples every port open, after one that did not
+  longint reset_edge;                           // last edge that first samples rst_n low
+  realtime reset_fall_time;
+  realtime reset_tck_offset;                    // from the last rising edge of jtag_tck to the fall of rst_n
+  realtime tck_rise_time;
+  logic [3:0] ready_sampled;
+  logic reset_sampled;
+
+  // PORT AND RESET MONITOR
+  always @(posedge jtag_tck)
+    tck_rise_time = $realtime;
+
+  always @(negedge rst_n) begin
+    reset_fall_time = $realtime;
+    reset_tck_offset = $realtime - tck_rise_time;
+  end
+
+  always @(negedge clk) begin
+    if (rst_n === 1'b1 && reset_sampled === 1'b1) begin
+      if (core_req_ready === 4'h0 && ready_sampled !== 4'h0)
+        ports_closed_edge = cycle + 1;
+      if (core_req_ready === 4'hF && ready_sampled !== 4'hF)
+        ports_opened_edge = cycle + 1;
+    end
+    if (rst_n === 1'b0 && reset_sampled === 1'b1)
+      reset_edge = cycle + 1;
+    ready_sampled = core_req_ready;
+    reset_sampled = rst_n;
+  end
+
+  // HANDSHAKE HELPERS
+  task automatic reset_core_and_tap();
+    jtag_trst_n = 0;
+    reset_core(8);
+    repeat (3)
+      @(posedge jtag_tck);
+    @(negedge jtag_tck);
+    jtag_trst_n = 1;
+    tap.reset_by_tms();
+  endtask
+
+  // The passing run also gives the length of a run, from the close of the ports to their reopening.
+  task automatic handshake_prelude(input string name, output longint run_edges, output bit ready);
+    reset_core_and_tap();
+    ports_closed_edge = -1;
+    ports_opened_edge = -1;
+    bist_run(MBIST_PASSED_VALUE, {name, ", passing run before the case"});
+    run_edges = ports_opened_edge - ports_closed_edge;
+    ready = ports_closed_edge >= 0 && ports_opened_edge > ports_closed_edge;
+    if (!ready)
+      fail($sformatf("%s: the passing run before the case closed the ports at edge %0d and reopened them at edge %0d",
+                     name, ports_closed_edge, ports_opened_edge));
+  endtask
+
+  task automatic request_run(input string name, output bit started);
+    longint limit;
+    if (core_req_ready !== 4'hF)
+      fail($sformatf("%s: core_req_ready %b before the request, every port open expected", name, core_req_ready));
+    ports_closed_edge = -1;
+    ports_opened_edge = -1;
+    bist_start();
+    limit = cycle + START_LIMIT;
+    while (ports_closed_edge < 0 && cycle < limit)
+      @(negedge clk);
+    started = ports_closed_edge >= 0;
+    if (!started)
+      fail($sformatf("%s: the ports did not close within %0d edges of the request", name, START_LIMIT));
+  endtask
+
+  task automatic await_result(input string name, input longint limit, output logic [25:0] result, output bit done);
+    do
+      bist_capture(result);
+    while (!(result[2] && !result[1]) && cycle < limit);
+    done = result[2] && !result[1];
+    if (!done)
+      fail($sformatf("%s: MBIST still reads %h at edge %0d, done expected", name, result, cycle));
+  endtask
+
+  // Called between clk edges. rst_n falls 0.3 of a period after the edge before the one given.
+  task automatic reset_at_edge(input longint low_edge, input string name);
+    while (cycle < low_edge - 2)
+      @(negedge clk);
+    reset_core(4);
+    if (reset_edge != low_edge)
+      fail($sformatf("%s: rst_n first sampled low at edge %0d, edge %0d intended", name, reset_edge, low_edge));
+  endtask
+
+  // Judges the result after rst_n and the run that the next request starts.
+  task automatic judge_after_reset(input string name, input bit either, input longint run_edges, output string report);
+    logic [25:0] result;
+    logic [25:0] next_result;
+    longint release_edge;
+    longint done_edge;
+    longint closed;
+    bit done;
+    bit started;
+    release_edge = cycle + 1;
+    await_result({name, ", after rst_n"}, release_edge + DONE_LIMIT, result, done);
+    done_edge = cycle;
+    if (!done)
+      report = $sformatf("MBIST %h at edge %0d, not done", result, done_edge);
+    else if (result !== MBIST_ABANDONED_VALUE && !(either && result === MBIST_PASSED_VALUE)) begin
+      fail($sformatf("%s: MBIST reads %h after rst_n, expected %s", name, result,
+                     choose(either, "000000c or 0000004", "0000004")));
+      report = $sformatf("MBIST %h by edge %0d", result, done_edge);
+    end else begin
+      passed("BIST results after a core reset");
+      report = $sformatf("MBIST %h by edge %0d", result, done_edge);
+    end
+
+    // next run
+    request_run({name, ", next request"}, started);
+    if (!started) begin
+      report = {report, ", the next request closed no port"};
+      return;
+    end
+    closed = ports_closed_edge;
+    await_result({name, ", next run"}, closed + run_edges + RUN_MARGIN, next_result, done);
+    if (done && next_result !== MBIST_PASSED_VALUE)
+      fail($sformatf("%s: the next run ended with MBIST %h, expected 000000c", name, next_result));
+    else if (done)
+      passed("BIST runs after a core reset");
+    report = {report, $sformatf(", next run closed the ports at edge %0d and read %h by edge %0d", closed, next_result, cycle)};
+  endtask
+
+  function automatic void sweep_summary(string part, int cases, int failures, string failed);
+    $display("CASE part %s: %0d of %0d cases failed%s", part, failures, cases, choose(failures != 0, {", at", failed}, ""));
+  endfunction
+
+  // PART A, RESET DURING A RUN
+  task automatic abandon_case(input int k, output bit clean);
+    string name;
+    string report;
+    longint run_edges;
+    longint closed;
+    bit ready;
+    bit started;
+    int errors;
+    errors = error_count;
+    name = $sformatf("part A, k %0d", k);
+    handshake_prelude(name, run_edges, ready);
+    if (ready) begin
+      request_run(name, started);
+      if (started) begin
+        closed = ports_closed_edge;
+        reset_at_edge(closed + ABANDON_BASE + k, name);
+        if (ports_opened_edge >= 0)
+          fail($sformatf("%s: the ports reopened at edge %0d, before rst_n", name, ports_opened_edge));
+        judge_after_reset(name, 0, run_edges, report);
+        $display("CASE %s: ports closed at edge %0d, rst_n low from edge %0d for 4 cycles, %0.1f ns after a jtag_tck rising edge, %s",
+                 name, closed, reset_edge, reset_tck_offset, report);
+      end
+    end
+    clean = error_count == errors;
+  endtask
+
+  // PART B, RESET ONE TAP CYCLE AFTER THE REQUEST
+  // bist_start returns at the rising edge of jtag_tck that leaves Update-DR, and rst_n falls in the
+  // TAP cycle that begins one period later.
+  task automatic update_case(input int j, output bit clean);
+    string name;
+    string report;
+    string seen;
+    longint run_edges;
+    realtime update_time;
+    bit ready;
+    int errors;
+    errors = error_count;
+    name = $sformatf("part B, j %0d", j);
+    handshake_prelude(name, run_edges, ready);
+    if (ready) begin
+      ports_closed_edge = -1;
+      ports_opened_edge = -1;
+      bist_start();
+      update_time = $realtime;
+      @(posedge jtag_tck);
+      reset_at_edge(cycle + 2 + j, name);
+      seen = choose(ports_closed_edge >= 0, $sformatf("ports closed at edge %0d", ports_closed_edge), "ports still open");
+      judge_after_reset(name, 0, run_edges, report);
+      $display("CASE %s: rst_n low from edge %0d for 4 cycles, %0.1f ns after the jtag_tck edge that leaves Update-DR, %s, %s",
+               name, reset_edge, reset_fall_time - update_time, seen, report);
+    end
+    clean = error_count == errors;
+  endtask
+
+  // PART C, RESET AROUND THE END OF A RUN
+  // A run is as long as the passing run before it, which places the reopening of the ports.
+  task automatic finish_case(input int offset, output bit clean, output bit after_reopening);
+    string name;
+    string report;
+    string seen;
+    longint run_edges;
+    longint closed;
+    bit ready;
+    bit started;
+    int errors;
+    errors = error_count;
+    after_reopening = 0;
+    name = $sformatf("part C, offset %0d", offset);
+    handshake_prelude(name, run_edges, ready);
+    if (ready) begin
+      request_run(name, started);
+      if (started) begin
+        closed = ports_closed_edge;
+        reset_at_edge(closed + run_edges + offset, name);
+        after_reopening = ports_opened_edge >= 0;
+        seen = choose(after_reopening, $sformatf("ports reopened at edge %0d", ports_opened_edge), "ports not seen open before rst_n");
+        judge_after_reset(name, 1, run_edges, report);
+        $display("CASE %s: ports closed at edge %0d, reopening expected at edge %0d, rst_n low from edge %0d for 4 cycles, %s, %s",
+                 name, closed, closed + run_edges, reset_edge, seen, report);
+      end
+    end
+    clean = error_count == errors;
+  endtask
+
+  task automatic test_bist_reset_handshake();
+    realtime rise;
+    realtime tck_period;
+    string failed;
+    int failures;
+    int early_resets;
+    int late_resets;
+    bit clean;
+    bit after_reopening;
+    watchdog_cycles = 5000000;
+
+    // jtag_tck of ten clk cycles
+    @(posedge jtag_tck);
+    rise = $realtime;
+    @(posedge jtag_tck);
+    tck_period = $realtime - rise;
+    if (tck_period < HANDSHAKE_TCK_PERIOD - 0.001 || tck_period > HANDSHAKE_TCK_PERIOD + 0.001
+        || period_ns * TCK_PHASES < HANDSHAKE_TCK_PERIOD - 0.001 || period_ns * TCK_PHASES > HANDSHAKE_TCK_PERIOD + 0.001) begin
+      fail($sformatf("jtag_tck period %0.2f ns and clk period %0.2f ns, the run needs 80 ns and 8 ns (+tck_half_ns=40 +period_ns=8)",
+                     tck_period, period_ns));
+      return;
+    end
+
+    failed = "";
+    failures = 0;
+    for (int k = 0; k < TCK_PHASES; k++) begin
+      abandon_case(k, clean);
+      if (!clean) begin
+        failures++;
+        failed = {failed, $sformatf(" k %0d", k)};
+      end
+    end
+    sweep_summary("A", TCK_PHASES, failures, failed);
+
+    failed = "";
+    failures = 0;
+    for (int j = 0; j < TCK_PHASES; j++) begin
+      update_case(j, clean);
+      if (!clean) begin
+        failures++;
+        failed = {failed, $sformatf(" j %0d", j)};
+      end
+    end
+    sweep_summary("B", TCK_PHASES, failures, failed);
+
+    failed = "";
+    failures = 0;
+    early_resets = 0;
+    late_resets = 0;
+    for (int offset = -END_BEFORE; offset <= END_AFTER; offset++) begin
+      finish_case(offset, clean, after_reopening);
+      if (after_reopening)
+        late_resets++;
+      else
+        early_resets++;
+      if (!clean) begin
+        failures++;
+        failed = {failed, $sformatf(" offset %0d", offset)};
+      end
+    end
+    sweep_summary("C", END_BEFORE + END_AFTER + 1, failures, failed);
+    if (early_resets == 0 || late_resets == 0)
+      fail($sformatf("part C: rst_n came before the reopening of the ports in %0d cases and after it in %0d, both expected", early_resets, late_resets));
   endtask
