@@ -116,7 +116,8 @@ bench:
 # The sign-off configuration runs this bench in Verilator. Its files and runs are read from there, so that
 # both simulators run the same list.
 ENGINE_DIR = build/engine$(VARIANT_SUFFIX)
-ENGINE_BENCH = $(shell python3 -c 'import tomllib; print(" ".join([b for b in tomllib.load(open("signoff/asyut_l2_common.toml", "rb"))["extra_bench"] if b["top"] == "asyut_engine_tb"][0]["$(1)"]))')
+# A run with several plusargs has its spaces as @ in the list, so that the loop takes it as one word.
+ENGINE_BENCH = $(shell python3 -c 'import tomllib; print(" ".join(item.replace(" ", "@") for item in [b for b in tomllib.load(open("signoff/asyut_l2_common.toml", "rb"))["extra_bench"] if b["top"] == "asyut_engine_tb"][0]["$(1)"]))')
 
 engine-bench:
 	@test -n "$(call ENGINE_BENCH,plusargs)" || { echo "engine-bench: no runs in the sign-off configuration"; exit 1; }
@@ -124,8 +125,8 @@ engine-bench:
 	@printf '%s\n' $(BENCH_DEFINES) +incdir+tb $(foreach folder,$(call ENGINE_BENCH,inc),+incdir+$(folder)) \
 		$(foreach model,$(BENCH_MODELS),"-v $(model)") $(BENCH_SRAMS) $(RTL_FILES) $(call ENGINE_BENCH,files) \
 		> $(ENGINE_DIR)/engine.f
-	@failed=0; for run in $(call ENGINE_BENCH,plusargs); do \
-		log=$(ENGINE_DIR)/$$(echo $$run | tr -d + | tr = -).log; \
+	@failed=0; for entry in $(call ENGINE_BENCH,plusargs); do \
+		run=$$(echo $$entry | tr @ ' '); log=$(ENGINE_DIR)/$$(echo $$entry | tr -d + | tr =@ --).log; \
 		nice $(POPPY) sim -f $(ENGINE_DIR)/engine.f --top asyut_engine_tb --seed $(BENCH_SEED) --threads 4 \
 			$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
 		last=$$(grep -v '^-' $$log | grep . | tail -1); \
