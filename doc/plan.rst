@@ -492,7 +492,7 @@ Clocks, resets and modes
 Resets
 ~~~~~~
 
-``rst_n``, ``cfg_rst_n`` and ``jtag_trst_n`` each pass through a two-stage reset synchronizer in their domain (``core_reset_n``, ``control_reset_n`` and ``tap_reset_n`` inside). The core and control synchronizers sample the pin like data, so assertion is synchronous as well as release. The TAP's asserts at once and releases on ``jtag_tck``, as a TAP reset usually does. ``jtag_trst_n`` also passes through a synchronizer on ``clk`` that samples it like data (``handshake_reset_n``), which resets the ``clk`` side of the BIST handshake. Registers take the synchronized reset on their asynchronous reset pins, and the paths from the synchronizer to them are timed as recovery and removal in their own domain.
+``rst_n``, ``cfg_rst_n`` and ``jtag_trst_n`` each pass through a two-stage reset synchronizer in their domain (``core_reset_n``, ``control_reset_n`` and ``tap_reset_n`` inside). The core and control synchronizers sample the pin like data, so assertion is synchronous as well as release. The TAP's asserts at once and releases on ``jtag_tck``, as a TAP reset usually does. ``jtag_trst_n`` also passes through a synchronizer on ``clk`` that samples it like data (``handshake_reset_n``), which resets the ``clk`` side of the BIST handshake. Registers take the synchronized reset on their asynchronous reset pins, and the paths from the synchronizer to them are timed as recovery and removal in their own domain. In scan mode a mux cell beside each synchronizer passes the pin straight to its registers. It is instantiated as a kit cell, like the clock mux, so that synthesis cannot merge it into logic that reads the pin elsewhere.
 
 Synchronous assertion is needed because ``clk`` and ``cfg_clk`` are related and timed with no synchronizers. An asynchronous assertion of ``cfg_rst_n`` just before a ``clk`` edge would clear the injection settings inside the setup window of running bank flops, and ``rst_n`` alone could leave a torn value in a register read from ``cfg_clk`` (design review, section Second review, case 4). A reset of one domain now leaves the other working.
 

@@ -26,7 +26,14 @@ module asyut_reset_sync #(
     end
   end
 
-  // Scan mode bypasses the synchronizer so that the tester controls the reset directly
-  assign rst_n_out = scan_mode ? rst_n_in : stage[1];
+  // Scan mode bypasses the synchronizer so that the tester controls the reset directly. The bypass is a
+  // mux cell of its own, because synthesis had merged it into logic that read the pin again, and the
+  // pin then reached the domain's registers through gates that only a proof shows to be masked.
+  sg13g2_mux2_2 u_bypass (
+    .A0(stage[1]),
+    .A1(rst_n_in),
+    .S(scan_mode),
+    .X(rst_n_out)
+  );
 
 endmodule

@@ -69,7 +69,7 @@ reason = "BIST start request and done toggle of the handshake between jtag_tck a
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.passed", "u_mbist.refused", "u_mbist.fail_map"]
-to = ["u_tap.result_passed", "u_tap.result_refused", "u_tap.result_fail_map", "u_tap.result_valid"]
+to = ["u_tap.result_passed", "u_tap.result_refused", "u_tap.result_fail_map"]
 reason = "the engine changes the BIST results no later than the done toggle and holds them until the next request, and the TAP copies them only at a change of the synchronized toggle"
 
 [[coverage.exclude]]
