@@ -142,4 +142,4 @@ inc = ["tests/engine", "tests/common"]
 plusargs = ["+test=readout_single", "+test=committed_refill", "+test=copy_outside", "+test=clean_double",
   "+test=dirty_rollback", "+test=miss_order", "+test=commit_after_error", "+test=commit_after_fill_error",
   "+test=commit_after_eviction_error", "+test=bist_core_reset", "+test=inject_rearm",
-  "+test=bist_reset_handshake +tck_half_ns=40"]
+  "+test=bist_reset_handshake +tck_half_ns=40", "+test=refill_single"]

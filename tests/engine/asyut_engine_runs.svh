@@ -15,6 +15,7 @@
     case (test)
       "readout_single": test_readout_single();
       "committed_refill": test_committed_refill();
+      "refill_single": test_refill_single();
       "copy_outside": test_copy_outside();
       "clean_double": test_clean_double();
       "dirty_rollback": test_dirty_rollback();
@@ -212,6 +213,92 @@
     for (int b = 0; b < 4; b++)
       for (int w = 0; w < 8; w++)
         refill_case(b, w);
+  endtask
+
+  // SINGLE ERRORS IN LINES REFILLED FROM THE VICTIM BUFFER
+  // Line L sits Speculative in way 0 of a set beside a Speculative line X in way 1. A full-word
+  // store into one word of L carries one flipped bit, a load of X makes L the least recently used
+  // way, and a load of a third line Y evicts L into the victim buffer. A Speculative entry does not
+  // drain before a commit, so it stays there until the load of the flipped word refills L from it.
+  // The refill takes the Clean way of Y, so L returns to way 0 and the buffer is empty again.
+  task automatic refill_single_case(input int bank, input int flip, input bit value, output bit good);
+    logic [31:0] line;
+    logic [31:0] address;
+    logic [63:0] data;
+    int set;
+    int word;
+    int port;
+    int bursts;
+    int id;
+    string name;
+    set = 48 + (2 * flip + value) % 8;
+    word = (flip + 5 * value + bank) % 8;
+    port = (flip + bank) % 4;
+    line = line_address(980, set, bank);
+    address = line + 32'(8 * word);
+    name = $sformatf("single error refilled from the victim buffer, bank %0d, bit %0d, stored value %0d, set %0d, word %0d",
+                     bank, flip, value, set, word);
+    data = random_word();
+    data[flip] = value;
+    arm(bank, 0, flip, 0, 0);
+    store(port, address, data);
+    expect_injected(name);
+    load(port, line_address(981, set, bank));
+    load(port, line_address(982, set, bank) + 8);
+
+    // refill of the flipped word
+    bursts = read_burst_count;
+    issue(port, 0, address, 0, 0, 0, id);
+    wait_answer(id);
+    good = 1;
+    if (answer_status[id] !== 2'd0 || answer_data[id] !== data) begin
+      fail($sformatf("%s: the load returned %h with status %b, stored value %h with status OK", name,
+                     answer_data[id], answer_status[id], data));
+      good = 0;
+    end
+    if (read_burst_count != bursts) begin
+      fail($sformatf("%s: the load read the line from memory, not from the victim buffer", name));
+      good = 0;
+    end
+    if (ckpt_error !== 1'b0 || ckpt_lost !== 1'b0) begin
+      fail($sformatf("%s: ckpt_error %b and ckpt_lost %b after the refill", name, ckpt_error, ckpt_lost));
+      good = 0;
+    end
+  endtask
+
+  task automatic refill_single_bank(input int bank);
+    string name;
+    longint start;
+    int good_count;
+    bit good;
+    name = $sformatf("single errors refilled from the victim buffer, bank %0d", bank);
+    start = cycle;
+    for (int s = 48; s < 56; s++)
+      queue_load(s % 4, line_address(980, s, bank));
+    wait_ports_idle();
+    for (int s = 48; s < 56; s++)
+      queue_store(s % 4, line_address(981, s, bank));
+    wait_ports_idle();
+    clear_errors();
+
+    good_count = 0;
+    for (int b = 0; b < 64; b++)
+      for (int v = 0; v < 2; v++) begin
+        refill_single_case(bank, b, v, good);
+        good_count += good;
+      end
+    expect_counts(128, 0, name);
+    expect_flags(0, 0, name);
+    $display("CASE refill_single, bank %0d: %0d of 128 flipped words loaded their stored value from the victim buffer, edges %0d to %0d",
+             bank, good_count, start, cycle);
+    rollback();
+    passed(name);
+  endtask
+
+  task automatic test_refill_single();
+    watchdog_cycles = 100000;
+    for (int b = 0; b < 4; b++)
+      refill_single_bank(b);
   endtask
 
   // COPIES OUTSIDE THE BANKS
