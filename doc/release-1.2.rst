@@ -194,6 +194,17 @@ Changes after the release commit
   (commit 76b8512), and the engine testbench's ``inject_rearm`` run catches
   the derivative's mutant 4 (commit 2726a33). Both configurations were laid
   out and signed off again in run signoff-10 (runs/signoff-10.rst).
+- A core reset alone could leave the TAP's BIST request high for good when
+  ``jtag_tck`` ran slower than about 18 MHz. The ``clk`` side of the BIST
+  handshake now takes its reset from ``jtag_trst_n`` and keeps its state
+  through ``rst_n``, and the TAP takes every change of the done toggle as a
+  result again (commit 06c97a3). The engine testbench's
+  ``bist_reset_handshake`` fails on this release's RTL and passes on the
+  mended one. The reset synchronizers' scan bypass is a mux cell (commit
+  711e84e). Both configurations were laid out again in run signoff-11
+  (runs/signoff-11.rst): the base signed off, and the derivative's mutant
+  check, one survivor short of its bar, is listed as
+  ``asyut_l2_quad:mutants:all``.
 
 Pending rows
 ------------
@@ -201,8 +212,11 @@ Pending rows
 ``signoff/pending`` holds the project's own rows:
 
 - ``one_port_ratio``: the base's one-port ratio, 54.0% against 40% in
-  release-2 and release-3 (54.3% in signoff-9 and signoff-10). With two
-  pipelines the floor is about 46%.
+  release-2 and release-3 (53.8% in signoff-11). With two pipelines the floor
+  is about 46%.
+- ``base_release_mutants`` and ``asyut_l2_quad:mutants:all``: rows of the
+  RTL after this release (signoff-11), given with their reasons in
+  signoff/pending.
 - ``quad_release_mutants``: the derivative's mutant check by the main bench
   alone, 22 of 30 and 13 of 20 against 26 and 14. The check passes with the
   clock-gating and engine testbenches, which a release does not count, and the

@@ -48,6 +48,7 @@ release-2   GDS            +0.194      0.0          +0.088      49         0    
 release-3   GDS            +0.194      0.0          +0.088      49         0      5.81 mm2 core, 120,882 cells (release-3)
 signoff-9   GDS            +0.152      0.0          +0.065      203        0      5.81 mm2 core, 120,170 cells (signoff-9)
 signoff-10  GDS            +0.152      0.0          +0.065      244        0      5.81 mm2 core, 120,172 cells (signoff-10)
+signoff-11  GDS            +0.237      0.0          +0.087      92         0      5.81 mm2 core, 120,504 cells (signoff-11)
 ==========  =============  ==========  ===========  ==========  =========  =====  ====================================
 
 The derivative with four pipelines is built in a folder of its own
@@ -62,6 +63,7 @@ quad-route-2  GDS            +0.310      0.0          +0.085      235        0  
 release-3     GDS            +0.310      0.0          +0.085      235        0      6.96 mm2 core, 174,613 cells (release-3)
 signoff-9     GDS            +0.193      0.0          +0.074      70         0      6.96 mm2 core, 174,971 cells (signoff-9)
 signoff-10    GDS            +0.194      0.0          +0.074      99         0      6.96 mm2 core, 174,971 cells (signoff-10)
+signoff-11    GDS            +0.239      0.0          +0.060      61         0      6.96 mm2 core, 175,174 cells (signoff-11)
 ============  =============  ==========  ===========  ==========  =========  =====  ====================================
 
 The RTL was still being written during these runs, and each placement
@@ -150,3 +152,8 @@ well as in the flow. The records say which flow change each run tested.
   copies that give the router sign-off's count of some pins' gate area, and
   adds the engine testbench run that catches the derivative's mutant 4: both
   configurations SIGNOFF PASS.
+- :doc:`signoff-11` mends the BIST handshake across a core reset, makes the
+  reset synchronizers' bypass a mux cell, and lays out both configurations
+  again: the base SIGNOFF PASS, the derivative SIGNOFF FAIL on its clock slew, with its mutant check open
+  (25 of 30), and the base's one-port ratio at 53.8% with its spread between
+  layouts.
