@@ -73,9 +73,8 @@ set_output_delay {*}$clk_outside -min 0.0 $scan_outputs
 
 # RESETS
 # rst_n and cfg_rst_n are sampled as data by their synchronizers, which assert and release them on a clock
-# edge. jtag_trst_n resets the TAP at once and is released on jtag_tck, and the BIST handshake's synchronizer
-# on clk samples it as data. Each pin is bounded by one core period and has no hold check, which serves both
-# kinds.
+# edge. jtag_trst_n resets the TAP at once and is released on jtag_tck. Each pin is bounded by one core period
+# and has no hold check, which serves both kinds.
 # A zero input delay on each reset's own clock makes the pin a startpoint; the bound replaces its setup check.
 set reset_pins [get_ports {rst_n cfg_rst_n jtag_trst_n}]
 set_input_delay 0.0 -clock clk [get_ports rst_n]

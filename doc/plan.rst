@@ -332,8 +332,8 @@ Control registers, TAP and BIST
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The control registers run on ``cfg_clk``. Counters and the error log capture one-cycle pulses on ``clk`` and are read from ``cfg_clk``. The two clocks are related and their rising edges aligned, so a value is read at a ``cfg_clk`` edge that is also a ``clk`` edge, with no synchronizer. The injection settings are a ``cfg_clk`` register, and ``armed`` clears when an ``inject_done`` pulse is seen.
-- The TAP runs on ``jtag_tck``. An Update-DR of the MBIST register with bit 0 set raises the request level ``bist_start_request``, which stays high until the synchronized done toggle changes. The TAP reads the BIST status only at a change of the toggle, because the engine changes it no later than the toggle and holds it until the next request. A change with no request high is the end of a run left going by a TAP reset, and its result is shown.
-- The BIST engine synchronizes the request on ``clk`` and starts a run on its rising level. The request synchronizer, the done toggle and a flag that marks the present request as answered take the TAP's reset, synchronized on ``clk`` (``handshake_reset_n``), and keep their state through ``rst_n``. The toggle thus changes only to answer a request or at the end of a run, and every change holds until the TAP has seen it, at any ``jtag_tck`` rate. The request level present after ``rst_n`` counts as seen, so a request still high and not yet answered then is answered with a done toggle and no run, with passed, refused and the fail map at 0. A request that rises during a run is answered by that run. On a start it closes the ports and waits for the units to go quiet. If any line is Dirty or Speculative the start is refused and the ports reopen. Otherwise it sets ``bist_enable``, runs March C- over each bank's five macros in parallel and then over the victim buffer, collects the fail flags, pulses ``bist_clear_state``, reopens the ports and toggles the done toggle. Every memory enable is low for one cycle around each change of ``bist_enable``, as the macro datasheet requires (DR-8).
+- The TAP runs on ``jtag_tck``. An Update-DR of the MBIST register with bit 0 set raises the request level ``bist_start_request``, which stays high until the synchronized ``bist_acknowledge`` rises. The handshake is four-phase, and the engine holds the acknowledge high until the request falls, so every answer holds until the TAP has seen it at any ``jtag_tck`` rate. The TAP reads the BIST status at that rise and, with no request high, at a fall of the synchronized ``bist_running``, which is the end of a run left going by a TAP reset. The engine changes the status only at the edge where running falls or under ``rst_n``, and holds it until the next run starts. Both synchronizers restart from 0 with the TAP, so a level that the engine left high shows no event.
+- The BIST engine synchronizes the request on ``clk`` and starts a run on its rising level. The request synchronizer and the acknowledge have no reset. The synchronizer follows the TAP's request, which the TAP reset clears, and the acknowledge falls while the request is low, so ``rst_n`` leaves both as they are. A request still high and not yet answered when ``rst_n`` ends is answered by the acknowledge with no run, with passed, refused and the fail map at 0. A request that rises during a run is answered by that run. On a start it closes the ports and waits for the units to go quiet. If any line is Dirty or Speculative the start is refused and the ports reopen. Otherwise it sets ``bist_enable``, runs March C- over each bank's five macros in parallel and then over the victim buffer, collects the fail flags, pulses ``bist_clear_state``, reopens the ports and raises the acknowledge. Every memory enable is low for one cycle around each change of ``bist_enable``, as the macro datasheet requires (DR-8).
 
 Hit pipeline
 ------------
@@ -487,12 +487,12 @@ Clocks, resets and modes
      - 50 ns
      - TAP
 
-``cfg_clk`` is half of the core clock and comes from the chip's clock generator. Paths between the two clocks are therefore timed and have no synchronizers. The BIST start and status cross between ``jtag_tck`` and ``clk`` through two-flop synchronizers with a toggle handshake. Those crossings and the three reset inputs are bounded by a maximum delay of one core period (8 ns) with no hold check. No multicycle path and no false path is planned inside one clock.
+``cfg_clk`` is half of the core clock and comes from the chip's clock generator. Paths between the two clocks are therefore timed and have no synchronizers. The BIST start and status cross between ``jtag_tck`` and ``clk`` through two-flop synchronizers with a four-phase handshake. Those crossings and the three reset inputs are bounded by a maximum delay of one core period (8 ns) with no hold check. No multicycle path and no false path is planned inside one clock.
 
 Resets
 ~~~~~~
 
-``rst_n``, ``cfg_rst_n`` and ``jtag_trst_n`` each pass through a two-stage reset synchronizer in their domain (``core_reset_n``, ``control_reset_n`` and ``tap_reset_n`` inside). The core and control synchronizers sample the pin like data, so assertion is synchronous as well as release. The TAP's asserts at once and releases on ``jtag_tck``, as a TAP reset usually does. ``jtag_trst_n`` also passes through a synchronizer on ``clk`` that samples it like data (``handshake_reset_n``), which resets the ``clk`` side of the BIST handshake. Registers take the synchronized reset on their asynchronous reset pins, and the paths from the synchronizer to them are timed as recovery and removal in their own domain. In scan mode a mux cell beside each synchronizer passes the pin straight to its registers. It is instantiated as a kit cell, like the clock mux, so that synthesis cannot merge it into logic that reads the pin elsewhere.
+``rst_n``, ``cfg_rst_n`` and ``jtag_trst_n`` each pass through a two-stage reset synchronizer in their domain (``core_reset_n``, ``control_reset_n`` and ``tap_reset_n`` inside). The core and control synchronizers sample the pin like data, so assertion is synchronous as well as release. The TAP's asserts at once and releases on ``jtag_tck``, as a TAP reset usually does. Registers take the synchronized reset on their asynchronous reset pins, and the paths from the synchronizer to them are timed as recovery and removal in their own domain. In scan mode a mux cell beside each synchronizer passes the pin straight to its registers. It is instantiated as a kit cell, like the clock mux, so that synthesis cannot merge it into logic that reads the pin elsewhere.
 
 Synchronous assertion is needed because ``clk`` and ``cfg_clk`` are related and timed with no synchronizers. An asynchronous assertion of ``cfg_rst_n`` just before a ``clk`` edge would clear the injection settings inside the setup window of running bank flops, and ``rst_n`` alone could leave a torn value in a register read from ``cfg_clk`` (design review, section Second review, case 4). A reset of one domain now leaves the other working.
 

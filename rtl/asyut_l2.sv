@@ -105,7 +105,6 @@ module asyut_l2 import asyut_pkg::*; #(
   logic core_reset_n;
   logic control_reset_n;
   logic tap_reset_n;
-  logic handshake_reset_n;
 
   asyut_clock_mux u_cfg_clock_mux (
     .clk_functional(cfg_clk),
@@ -134,15 +133,6 @@ module asyut_l2 import asyut_pkg::*; #(
     .rst_n_in(jtag_trst_n),
     .scan_mode(scan_mode),
     .rst_n_out(tap_reset_n)
-  );
-
-  // The BIST handshake's clk side follows the TAP's reset, not rst_n, so that a core reset alone
-  // never changes what the TAP has to see
-  asyut_reset_sync u_handshake_reset_sync (
-    .clk(clk),
-    .rst_n_in(jtag_trst_n),
-    .scan_mode(scan_mode),
-    .rst_n_out(handshake_reset_n)
   );
 
   // SCAN OUTPUTS, TIED UNTIL THE CHAINS ARE STITCHED
@@ -363,7 +353,7 @@ module asyut_l2 import asyut_pkg::*; #(
   logic bist_vb_fail;
   logic bist_clear_state;
   logic bist_start_request;
-  logic bist_done_toggle;
+  logic bist_acknowledge;
   logic bist_running;
   logic bist_passed;
   logic bist_refused;
@@ -606,7 +596,7 @@ module asyut_l2 import asyut_pkg::*; #(
     .tdi(jtag_tdi),
     .tdo(jtag_tdo),
     .bist_start_request(bist_start_request),
-    .bist_done_toggle(bist_done_toggle),
+    .bist_acknowledge(bist_acknowledge),
     .bist_running(bist_running),
     .bist_passed(bist_passed),
     .bist_refused(bist_refused),
@@ -617,9 +607,8 @@ module asyut_l2 import asyut_pkg::*; #(
     .clk(clk),
     .gated_clk(bist_clk),
     .rst_n(core_reset_n),
-    .handshake_rst_n(handshake_reset_n),
     .start_request(bist_start_request),
-    .done_toggle(bist_done_toggle),
+    .acknowledge(bist_acknowledge),
     .running(bist_running),
     .passed(bist_passed),
     .refused(bist_refused),

@@ -6,9 +6,8 @@ module asyut_mbist import asyut_pkg::*; #(
   input  logic clk,
   input  logic gated_clk,
   input  logic rst_n,
-  input  logic handshake_rst_n,
   input  logic start_request,
-  output logic done_toggle,
+  output logic acknowledge,
   output logic running,
   output logic passed,
   output logic refused,
@@ -61,7 +60,6 @@ module asyut_mbist import asyut_pkg::*; #(
   logic start_pending;
   logic settle_acknowledge;
   logic answer;
-  logic answered;                              // the present request level has had its done toggle
   logic quiet_seen;
   logic dirty_seen;
   logic [2:0] wait_count;
@@ -83,16 +81,18 @@ module asyut_mbist import asyut_pkg::*; #(
   logic [8:0] command_address;
   logic command_data;
 
-  // START REQUEST
-  // The TAP holds start_request high until it sees done_toggle change, and a run starts on the
-  // rising level only. A TAP reset then drops the level without a run, and a request that rises
-  // during a run is answered by that run.
-  // The synchronizer, done_toggle and answered are reset with the TAP, not by rst_n. rst_n alone
-  // then changes the toggle only to answer a request, once, and every change holds until the TAP
-  // has seen it, however slow jtag_tck is.
-  asyut_sync u_start_sync (
+  // START REQUEST AND ACKNOWLEDGE
+  // A four-phase handshake. The TAP holds start_request high until it sees acknowledge rise, and
+  // acknowledge stays high until the request falls. A run starts on the rising level only, so a
+  // request that rises during a run is answered by that run.
+  // No register of the handshake on clk has a reset. The synchronizer follows the TAP's request,
+  // which the TAP reset clears, and acknowledge falls while the request is low, so both take their
+  // value from the TAP's side. rst_n alone leaves them as they are: it raises acknowledge only to
+  // answer a request still high and not yet answered, once, and acknowledge then holds until the
+  // TAP has seen it and dropped the request, however slow jtag_tck is.
+  asyut_sync #(.HAS_RESET(1'b0)) u_start_sync (
     .clk(clk),
-    .rst_n(handshake_rst_n),
+    .rst_n(1'b1),
     .d(start_request),
     .q(start_level)
   );
@@ -101,7 +101,7 @@ module asyut_mbist import asyut_pkg::*; #(
   assign start_pending = settled & start_level & ~start_seen & ~active;
 
   // A request still high and not answered when rst_n ends is answered without a run.
-  assign settle_acknowledge = (settle == 2'd2) & start_level & ~answered;
+  assign settle_acknowledge = (settle == 2'd2) & start_level & ~acknowledge;
   assign answer = (state == FINISH) | settle_acknowledge;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -130,18 +130,12 @@ module asyut_mbist import asyut_pkg::*; #(
     end
   end
 
-  // DONE TOGGLE
-  always_ff @(posedge clk or negedge handshake_rst_n) begin
-    if (!handshake_rst_n) begin
-      done_toggle <= 1'b0;
-      answered <= 1'b0;
-    end else begin
-      if (answer) begin
-        done_toggle <= ~done_toggle;
-        answered <= start_level;
-      end else if (!start_level) begin
-        answered <= 1'b0;
-      end
+  // ACKNOWLEDGE
+  always_ff @(posedge clk) begin
+    if (!start_level) begin
+      acknowledge <= 1'b0;
+    end else if (answer) begin
+      acknowledge <= 1'b1;
     end
   end
 

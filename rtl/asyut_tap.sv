@@ -6,10 +6,8 @@ module asyut_tap (
   input  logic tdi,
   output logic tdo,
   output logic bist_start_request,
-  input  logic bist_done_toggle,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic bist_running,                   // the request flag gives the running bit
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic bist_acknowledge,
+  input  logic bist_running,
   input  logic bist_passed,
   input  logic bist_refused,
   input  logic [20:0] bist_fail_map
@@ -43,10 +41,12 @@ module asyut_tap (
   logic [3:0] instruction;
   logic [3:0] instruction_shift;
   logic [31:0] data_shift;                     // shared by every data register, bit 0 at TDO
-  logic done_level;
-  logic done_seen;
-  logic [1:0] settle;                          // edges since the TAP reset, up to 3
-  logic done_change;
+  logic acknowledge_level;
+  logic acknowledge_seen;
+  logic running_level;
+  logic running_seen;
+  logic answer_seen;
+  logic run_ended;
   logic start;
   logic bist_request;
   logic result_valid;
@@ -133,46 +133,53 @@ module asyut_tap (
   end
 
   // BIST HANDSHAKE
-  // The request stays high until done_toggle changes. The status bits cross as a group, so they
-  // are read only at that change: the engine changes them no later than the toggle and holds them
-  // until the next request. A change without a request is the end of a run left going by a TAP
-  // reset, and its result is shown.
-  asyut_sync u_done_sync (
+  // The request stays high until acknowledge rises, and a result is taken at that rise. A run left
+  // going by a TAP reset has no request, so its result is taken when the engine's running level
+  // falls with no request high. The status bits cross as a group, so they are read only at these
+  // two events: the engine changes them at the edge where running falls, or under rst_n, and holds
+  // them until the next run starts. Both synchronizers restart from 0 with the TAP, so a level left
+  // high by the engine shows no event until it changes.
+  asyut_sync u_acknowledge_sync (
     .clk(tck),
     .rst_n(trst_n),
-    .d(bist_done_toggle),
-    .q(done_level)
+    .d(bist_acknowledge),
+    .q(acknowledge_level)
   );
 
-  // The synchronizer restarts from 0 after a TAP reset, so the level it reaches counts as seen.
-  assign done_change = (settle == 2'd3) && (done_level != done_seen);
+  asyut_sync u_running_sync (
+    .clk(tck),
+    .rst_n(trst_n),
+    .d(bist_running),
+    .q(running_level)
+  );
+
   assign start = (state == UPDATE_DR) && (instruction == MBIST) && data_shift[0] && !bist_request;
+  assign answer_seen = bist_request && acknowledge_level && !acknowledge_seen;
+  assign run_ended = !bist_request && !start && running_seen && !running_level;
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      settle <= 2'd0;
-      done_seen <= 1'b0;
+      acknowledge_seen <= 1'b0;
+      running_seen <= 1'b0;
       bist_request <= 1'b0;
       result_valid <= 1'b0;
       result_passed <= 1'b0;
       result_refused <= 1'b0;
       result_fail_map <= '0;
     end else begin
-      if (settle != 2'd3) begin
-        settle <= settle + 2'd1;
-      end
-      done_seen <= done_level;
+      acknowledge_seen <= acknowledge_level;
+      running_seen <= running_level;
       if (start) begin
         bist_request <= 1'b1;
-      end else if (done_change) begin
+      end else if (answer_seen) begin
         bist_request <= 1'b0;
       end
       if (start) begin
         result_valid <= 1'b0;
-      end else if (done_change) begin
+      end else if (answer_seen || run_ended) begin
         result_valid <= 1'b1;
       end
-      if (done_change) begin
+      if (answer_seen || run_ended) begin
         result_passed <= bist_passed;
         result_refused <= bist_refused;
         result_fail_map <= bist_fail_map;

@@ -71,7 +71,7 @@ POWER_UNITS := port0=g_port[0].u_port port1=g_port[1].u_port port2=g_port[2].u_p
 		pipe$(k).miss_queue=g_pipe[$(k)].u_pipe.u_miss_queue pipe$(k).miss_engine=g_pipe[$(k)].u_pipe.u_miss_engine) \
 	victim_buffer=u_victim_buffer mem_if=u_mem_if ckpt_ctrl=u_ckpt_ctrl \
 	cfg_regs=u_cfg_regs,u_control_reset_sync,u_cfg_clock_mux clock_control=u_clock_control,u_core_reset_sync \
-	tap=u_tap,u_tap_reset_sync mbist=u_mbist,u_handshake_reset_sync
+	tap=u_tap,u_tap_reset_sync mbist=u_mbist
 POWER_CROSSBARS := request_xbar=port:pipe response_xbar=pipe:port
 # $(1) netlist, $(2) units
 POWER_STRUCTURE = --netlist $(1) --top $(DESIGN) $(foreach library,$(MEASURE_TYPICAL_LIBERTY),--liberty $(library)) \

@@ -55,22 +55,15 @@ modes = ["func", "mbist"]
 reason = "the TAP reset asserts at once and is released through its two-flop synchronizer on jtag_tck"
 
 [[crossing]]
-scheme = "reset"
-from = ["jtag_trst_n"]
-to = ["u_handshake_reset_sync.stage"]
-modes = ["func", "mbist"]
-reason = "the BIST handshake's clk side takes the TAP reset through a two-flop synchronizer that asserts and releases it on clk"
-
-[[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.bist_request", "u_mbist.done_toggle"]
-reason = "BIST start request and done toggle of the handshake between jtag_tck and clk"
+from = ["u_tap.bist_request", "u_mbist.acknowledge", "u_mbist.running"]
+reason = "BIST start request, acknowledge and running level of the handshake between jtag_tck and clk"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.passed", "u_mbist.refused", "u_mbist.fail_map"]
 to = ["u_tap.result_passed", "u_tap.result_refused", "u_tap.result_fail_map"]
-reason = "the engine changes the BIST results no later than the done toggle and holds them until the next request, and the TAP copies them only at a change of the synchronized toggle"
+reason = "the engine changes the BIST results at the edge where running falls, or under rst_n, and holds them until the next run starts; the TAP copies them only at a rise of the synchronized acknowledge or a fall of the synchronized running level"
 
 [[coverage.exclude]]
 module = "asyut_bank_pipe"
