@@ -3,6 +3,8 @@
 # registers. The heads and tails of the scan chains are such registers wherever the stitch put them, and
 # a gated tree can leave one on a leaf far from the mean. Each port register of clk that lies more than
 # the limit from the mean is moved to the net of its own gated tree whose driver comes nearest the mean.
+# Only a net that a clock buffer or inverter drives takes a moved register: the tree's root net is driven
+# by a clock gate or the clock mux, which the tree builder sized for its buffers alone.
 
 proc port_registers {clock} {
   set skip {scan_en scan_mode}
@@ -82,6 +84,9 @@ proc balance_port_registers {clock limit} {
         continue
       }
       set driver [output_iterm $net]
+      if {$driver == "NULL" || [llength [repeater_output [$driver getInst]]] == 0} {
+        continue
+      }
       lassign [$driver getAvgXY] found driver_x driver_y
       set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
       set far [expr {max(0, $distance - 300000)}]
