@@ -63,7 +63,7 @@ reason = "BIST start request, acknowledge and running level of the handshake bet
 scheme = "qualified"
 from = ["u_mbist.passed", "u_mbist.refused", "u_mbist.fail_map"]
 to = ["u_tap.result_passed", "u_tap.result_refused", "u_tap.result_fail_map"]
-reason = "the engine changes the BIST results at the edge where running falls, or under rst_n, and holds them until the next run starts; the TAP copies them only at a rise of the synchronized acknowledge or a fall of the synchronized running level"
+reason = "the engine changes the BIST results only while running is high, at the edge where it falls, or under rst_n; the TAP copies them only at a rise of the synchronized acknowledge or a fall of the synchronized running level, both at least one jtag_tck period after running fell"
 
 [[coverage.exclude]]
 module = "asyut_bank_pipe"
@@ -135,4 +135,4 @@ inc = ["tests/engine", "tests/common"]
 plusargs = ["+test=readout_single", "+test=committed_refill", "+test=copy_outside", "+test=clean_double",
   "+test=dirty_rollback", "+test=miss_order", "+test=commit_after_error", "+test=commit_after_fill_error",
   "+test=commit_after_eviction_error", "+test=bist_core_reset", "+test=inject_rearm",
-  "+test=bist_reset_handshake +tck_half_ns=40", "+test=refill_single"]
+  "+test=bist_reset_handshake +tck_half_ns=40", "+test=refill_single", "+test=bist_tap_reset"]

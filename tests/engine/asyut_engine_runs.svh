@@ -26,6 +26,7 @@
       "bist_core_reset": test_bist_core_reset();
       "inject_rearm": test_inject_rearm();
       "bist_reset_handshake": test_bist_reset_handshake();
+      "bist_tap_reset": test_bist_tap_reset();
       default: fail($sformatf("no test named %s", test));
     endcase
     finish_run();
@@ -1235,4 +1236,503 @@
     sweep_summary("C", END_BEFORE + END_AFTER + 1, failures, failed);
     if (early_resets == 0 || late_resets == 0)
       fail($sformatf("part C: rst_n came before the reopening of the ports in %0d cases and after it in %0d, both expected", early_resets, late_resets));
+  endtask
+
+  // TAP RESET AND THE BIST RESULT
+  // jtag_trst_n is held low for three jtag_tck cycles with clk running: between runs, during a run,
+  // during a run that rst_n then abandons, and at each edge around the end of a run. Requests are then
+  // sent again and again around the moment at which a run's result becomes visible. A model of the
+  // TAP controller in the bench places every Capture-DR and Update-DR, and no capture may read done
+  // while a run holds the ports closed.
+  localparam logic [25:0] MBIST_EMPTY_VALUE = 26'h0000000;
+  localparam logic [25:0] MBIST_WAITING_VALUE = 26'h0000002;  // running, no result kept
+  localparam logic [25:0] MBIST_RUNNING_PASSED_VALUE = 26'h000000A;
+  localparam int RESET_INTO_RUN = 2000;         // edges from the close of the ports to the TAP reset of cases 2 and 3
+  localparam int CORE_RESET_INTO_RUN = 4000;    // edges from the close of the ports to the rst_n of case 3
+  localparam int FIRST_RUN_LIMIT = 100000;      // edges that the first run may take
+  localparam int RESET_BEFORE_END = 12;
+  localparam int RESET_AFTER_END = 4;
+  localparam int REQUEST_BEFORE_END = 2;        // jtag_tck cycles
+  localparam int REQUEST_AFTER_END = 6;
+  localparam int TRAIN_LIMIT = 24;              // requests of one train
+  localparam int REQUEST_GAP = 4;               // idle jtag_tck cycles after each request of a train
+  localparam int SETTLE_CYCLES = 8;             // jtag_tck cycles from the reopening to a settled capture
+  localparam int POLL_CYCLES = 40;              // jtag_tck cycles that one read of MBIST may take
+  localparam int POLL_GAP = 60;                 // jtag_tck cycles between reads during a run
+  localparam int RELEASE_CYCLES = 8;            // idle jtag_tck cycles after the release of jtag_trst_n
+
+  realtime jtag_period;
+  longint run_length;                           // edges from the close of the ports to their reopening
+  logic [25:0] kept_result;                     // the result that bits 25:3 keep while running is high
+
+  // TAP CONTROLLER MODEL
+  typedef enum logic [3:0] {
+    TAP_RESET, TAP_IDLE, TAP_SELECT_DR, TAP_CAPTURE_DR, TAP_SHIFT_DR, TAP_EXIT1_DR, TAP_PAUSE_DR, TAP_EXIT2_DR,
+    TAP_UPDATE_DR, TAP_SELECT_IR, TAP_CAPTURE_IR, TAP_SHIFT_IR, TAP_EXIT1_IR, TAP_PAUSE_IR, TAP_EXIT2_IR, TAP_UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t tap_state = TAP_RESET;
+  realtime capture_dr_time;
+  longint capture_dr_cycle;
+  bit capture_in_run;                           // the last Capture-DR came while a run held every port closed
+  realtime update_dr_time;
+  bit run_closed;
+  bit open_seen;
+
+  always @(core_req_ready or rst_n)
+    if (rst_n !== 1'b1) begin
+      run_closed = 0;
+      open_seen = 0;
+    end else if (core_req_ready === 4'hF) begin
+      run_closed = 0;
+      open_seen = 1;
+    end else if (core_req_ready === 4'h0 && open_seen) begin
+      run_closed = 1;
+      open_seen = 0;
+    end
+
+  always @(posedge jtag_tck or negedge jtag_trst_n)
+    if (!jtag_trst_n)
+      tap_state <= TAP_RESET;
+    else begin
+      if (tap_state == TAP_CAPTURE_DR) begin
+        capture_dr_time = $realtime;
+        capture_dr_cycle = cycle;
+        capture_in_run = run_closed && core_req_ready === 4'h0;
+      end
+      case (tap_state)
+        TAP_RESET: tap_state <= jtag_tms ? TAP_RESET : TAP_IDLE;
+        TAP_IDLE: tap_state <= jtag_tms ? TAP_SELECT_DR : TAP_IDLE;
+        TAP_SELECT_DR: tap_state <= jtag_tms ? TAP_SELECT_IR : TAP_CAPTURE_DR;
+        TAP_CAPTURE_DR: tap_state <= jtag_tms ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+        TAP_SHIFT_DR: tap_state <= jtag_tms ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+        TAP_EXIT1_DR: tap_state <= jtag_tms ? TAP_UPDATE_DR : TAP_PAUSE_DR;
+        TAP_PAUSE_DR: tap_state <= jtag_tms ? TAP_EXIT2_DR : TAP_PAUSE_DR;
+        TAP_EXIT2_DR: tap_state <= jtag_tms ? TAP_UPDATE_DR : TAP_SHIFT_DR;
+        TAP_UPDATE_DR: tap_state <= jtag_tms ? TAP_SELECT_DR : TAP_IDLE;
+        TAP_SELECT_IR: tap_state <= jtag_tms ? TAP_RESET : TAP_CAPTURE_IR;
+        TAP_CAPTURE_IR: tap_state <= jtag_tms ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+        TAP_SHIFT_IR: tap_state <= jtag_tms ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+        TAP_EXIT1_IR: tap_state <= jtag_tms ? TAP_UPDATE_IR : TAP_PAUSE_IR;
+        TAP_PAUSE_IR: tap_state <= jtag_tms ? TAP_EXIT2_IR : TAP_PAUSE_IR;
+        TAP_EXIT2_IR: tap_state <= jtag_tms ? TAP_UPDATE_IR : TAP_SHIFT_IR;
+        default: tap_state <= jtag_tms ? TAP_SELECT_DR : TAP_IDLE;
+      endcase
+    end
+
+  // The update register loads on the falling edge of jtag_tck in Update-DR.
+  always @(negedge jtag_tck)
+    if (tap_state == TAP_UPDATE_DR)
+      update_dr_time = $realtime;
+
+  // READS AND RESETS
+  function automatic realtime edge_time(longint number);
+    return (real'(number) - 0.5) * period_ns;
+  endfunction
+
+  function automatic real tck_cycles(realtime from, realtime to);
+    return (to - from) / jtag_period;
+  endfunction
+
+  function automatic bit shows_result(logic [25:0] result);
+    return result[2] === 1'b1 && result[1] === 1'b0;
+  endfunction
+
+  function automatic logic [25:0] waiting_value();
+    return {kept_result[25:3], 3'b010};
+  endfunction
+
+  function automatic bit as_expected(logic [25:0] result, logic [25:0] expected, bit either);
+    if (either)
+      return result === MBIST_EMPTY_VALUE || result === MBIST_WAITING_VALUE;
+    return result === expected;
+  endfunction
+
+  function automatic string expected_text(logic [25:0] expected, bit either);
+    if (either)
+      return "0000000 or 0000002";
+    return $sformatf("%h", expected);
+  endfunction
+
+  function automatic void judge_capture(string name, logic [25:0] result);
+    if ($isunknown(result) || result[0] !== 1'b0)
+      fail($sformatf("%s: MBIST captured %h", name, result));
+    else if (capture_in_run && result[2] === 1'b1)
+      fail($sformatf("%s: MBIST reads %h at a Capture-DR at edge %0d, while a run holds the ports closed",
+                     name, result, capture_dr_cycle));
+    else
+      passed("MBIST captures");
+  endfunction
+
+  task automatic read_mbist(input string name, output logic [25:0] result);
+    bist_capture(result);
+    judge_capture(name, result);
+  endtask
+
+  task automatic wait_until(input realtime moment);
+    if (moment > $realtime)
+      #(moment - $realtime);
+  endtask
+
+  task automatic poll_until(input string name, input realtime stop, input logic [25:0] expected, input bit either);
+    logic [25:0] result;
+    while ($realtime + POLL_CYCLES * jtag_period < stop) begin
+      read_mbist(name, result);
+      if (!as_expected(result, expected, either))
+        fail($sformatf("%s: MBIST reads %h during the run, %s expected", name, result, expected_text(expected, either)));
+      if ($realtime + (POLL_GAP + POLL_CYCLES) * jtag_period < stop)
+        #(POLL_GAP * jtag_period);
+    end
+  endtask
+
+  // TMS stays low after the release, so that only jtag_trst_n takes the TAP through
+  // Test-Logic-Reset, and the TAP reaches Run-Test/Idle once the release synchronizer lets go.
+  task automatic reset_tap_alone();
+    jtag_trst_n = 0;
+    #(3.0 * jtag_period);
+    jtag_trst_n = 1;
+    tap.idle(RELEASE_CYCLES);
+    kept_result = MBIST_EMPTY_VALUE;
+  endtask
+
+  // jtag_trst_n falls 0.3 of a period after the edge before the one given.
+  task automatic reset_tap_before(input longint low_edge, input string name);
+    realtime fall;
+    fall = edge_time(low_edge - 1) + 0.3 * period_ns;
+    if (fall <= $realtime)
+      fail($sformatf("%s: the TAP reset before edge %0d comes too late", name, low_edge));
+    wait_until(fall);
+    if (cycle != low_edge - 1)
+      fail($sformatf("%s: jtag_trst_n fell after edge %0d, edge %0d intended", name, cycle, low_edge - 1));
+    reset_tap_alone();
+  endtask
+
+  function automatic void expect_full_run(string name, longint closed);
+    if (run_length > 0 && ports_opened_edge != closed + run_length)
+      fail($sformatf("%s: the ports closed at edge %0d reopened at edge %0d, edge %0d expected",
+                     name, closed, ports_opened_edge, closed + run_length));
+  endfunction
+
+  // Reads MBIST from the close of the ports to the run's result.
+  task automatic watch_run(input string name, input longint closed, input logic [25:0] expected, input bit either,
+                           output logic [25:0] result, output bit done);
+    longint limit;
+    limit = closed + choose_edges(run_length > 0, run_length, FIRST_RUN_LIMIT) + RUN_MARGIN;
+    do begin
+      read_mbist(name, result);
+      done = shows_result(result);
+      if (!done && !as_expected(result, expected, either))
+        fail($sformatf("%s: MBIST reads %h during the run, %s expected", name, result, expected_text(expected, either)));
+      if (!done && ports_opened_edge < 0)
+        #(POLL_GAP * jtag_period);
+    end while (!done && cycle < limit);
+    if (!done)
+      fail($sformatf("%s: MBIST still reads %h at edge %0d, %0d edges after the ports closed", name, result, cycle, cycle - closed));
+    else begin
+      kept_result = result;
+      expect_full_run(name, closed);
+    end
+  endtask
+
+  function automatic longint choose_edges(bit condition, longint yes, longint no);
+    if (condition)
+      return yes;
+    return no;
+  endfunction
+
+  task automatic passing_run(input string name, output longint closed);
+    logic [25:0] result;
+    bit started;
+    bit done;
+    request_run({name, ", request"}, started);
+    if (!started)
+      finish_run();
+    closed = ports_closed_edge;
+    watch_run(name, closed, waiting_value(), 0, result, done);
+    if (done && result !== MBIST_PASSED_VALUE)
+      fail($sformatf("%s: the run ended with MBIST %h, 000000c expected", name, result));
+    else if (done)
+      passed("BIST runs around a TAP reset");
+  endtask
+
+  // CASE 1, TAP RESET BETWEEN RUNS
+  // Returns with the next request's run going.
+  task automatic idle_tap_case(input string name, output longint closed);
+    logic [25:0] first;
+    logic [25:0] later;
+    bit started;
+    reset_tap_alone();
+    read_mbist(name, first);
+    if (first !== MBIST_EMPTY_VALUE)
+      fail($sformatf("%s: MBIST reads %h right after the TAP reset, 0000000 expected", name, first));
+    tap.idle(100);
+    read_mbist(name, later);
+    if (later !== MBIST_EMPTY_VALUE)
+      fail($sformatf("%s: MBIST reads %h 100 jtag_tck cycles after the TAP reset, 0000000 expected", name, later));
+    request_run({name, ", next request"}, started);
+    if (!started)
+      finish_run();
+    closed = ports_closed_edge;
+    $display("CASE %s: MBIST %h right after the TAP reset and %h later, next run closed the ports at edge %0d",
+             name, first, later, closed);
+  endtask
+
+  // CASE 2, TAP RESET DURING A RUN
+  // The run is the next request of case 1.
+  task automatic running_tap_case(input longint closed);
+    string name;
+    logic [25:0] result;
+    bit done;
+    name = "case 2";
+    poll_until(name, edge_time(closed + RESET_INTO_RUN), waiting_value(), 0);
+    reset_tap_before(closed + RESET_INTO_RUN, name);
+    if (ports_opened_edge >= 0)
+      fail($sformatf("%s: the ports reopened at edge %0d, before the TAP reset", name, ports_opened_edge));
+    watch_run({name, ", after the TAP reset"}, closed, MBIST_EMPTY_VALUE, 1, result, done);
+    if (done && result !== MBIST_PASSED_VALUE)
+      fail($sformatf("%s: MBIST reads %h at the end of the run, 000000c expected", name, result));
+    $display("CASE %s: ports closed at edge %0d, TAP reset before edge %0d, ports reopened at edge %0d, MBIST %h by edge %0d",
+             name, closed, closed + RESET_INTO_RUN, ports_opened_edge, result, cycle);
+  endtask
+
+  // CASE 3, TAP RESET AND THEN rst_n DURING A RUN
+  // Returns with the next request's run going.
+  task automatic abandoned_tap_case(output longint next_closed);
+    string name;
+    logic [25:0] result;
+    logic [25:0] later;
+    longint closed;
+    longint limit;
+    bit started;
+    bit done;
+    name = "case 3";
+    request_run({name, ", request"}, started);
+    if (!started)
+      finish_run();
+    closed = ports_closed_edge;
+    poll_until(name, edge_time(closed + RESET_INTO_RUN), waiting_value(), 0);
+    reset_tap_before(closed + RESET_INTO_RUN, name);
+    poll_until({name, ", after the TAP reset"}, edge_time(closed + CORE_RESET_INTO_RUN - 2), MBIST_EMPTY_VALUE, 1);
+    if (ports_opened_edge >= 0)
+      fail($sformatf("%s: the ports reopened at edge %0d, before rst_n", name, ports_opened_edge));
+    reset_at_edge(closed + CORE_RESET_INTO_RUN, name);
+
+    limit = cycle + DONE_LIMIT;
+    do begin
+      read_mbist({name, ", after rst_n"}, result);
+      done = shows_result(result);
+      if (!done && !as_expected(result, MBIST_EMPTY_VALUE, 1))
+        fail($sformatf("%s, after rst_n: MBIST reads %h, 0000000, 0000002 or 0000004 expected", name, result));
+    end while (!done && cycle < limit);
+    if (!done)
+      fail($sformatf("%s, after rst_n: MBIST still reads %h at edge %0d, 0000004 expected", name, result, cycle));
+    else if (result !== MBIST_ABANDONED_VALUE)
+      fail($sformatf("%s, after rst_n: MBIST reads %h, 0000004 expected", name, result));
+    kept_result = result;
+    read_mbist({name, ", after rst_n"}, later);
+    if (later !== result)
+      fail($sformatf("%s, after rst_n: MBIST reads %h after %h with no request", name, later, result));
+
+    request_run({name, ", next request"}, started);
+    if (!started)
+      finish_run();
+    next_closed = ports_closed_edge;
+    $display("CASE %s: ports closed at edge %0d, TAP reset before edge %0d, rst_n low from edge %0d for 4 cycles, MBIST %h, next run closed the ports at edge %0d",
+             name, closed, closed + RESET_INTO_RUN, reset_edge, result, next_closed);
+  endtask
+
+  // CASE 4, TAP RESET AROUND THE END OF A RUN
+  // Each run is the next request of the offset before, and STATUS reports its outcome because the
+  // reset may clear it from MBIST.
+  task automatic ending_tap_case(input int offset, input string owner, inout longint closed);
+    string name;
+    logic [25:0] first;
+    logic [25:0] result;
+    logic [25:0] previous;
+    realtime previous_time;
+    realtime settle_time;
+    longint reopening;
+    longint reopened;
+    longint limit;
+    bit started;
+    bit settled;
+    name = $sformatf("case 4, offset %0d", offset);
+    reopening = closed + run_length - 1;
+    poll_until(owner, edge_time(reopening + offset - 1), waiting_value(), 0);
+    reset_tap_before(reopening + offset, name);
+
+    settle_time = edge_time(reopening) + SETTLE_CYCLES * jtag_period;
+    limit = reopening + DONE_LIMIT;
+    previous = 'x;
+    previous_time = 0;
+    first = 'x;
+    do begin
+      read_mbist(name, result);
+      if ($isunknown(first))
+        first = result;
+      if (result !== MBIST_EMPTY_VALUE && result !== MBIST_WAITING_VALUE && result !== MBIST_PASSED_VALUE)
+        fail($sformatf("%s: MBIST reads %h after the TAP reset, 0000000, 0000002 or 000000c expected", name, result));
+      else if (previous === MBIST_PASSED_VALUE && result !== MBIST_PASSED_VALUE)
+        fail($sformatf("%s: MBIST reads %h after %h with no request", name, result, previous));
+      settled = result === previous && result !== MBIST_WAITING_VALUE && previous_time > settle_time;
+      previous = result;
+      previous_time = capture_dr_time;
+    end while (!settled && cycle < limit);
+    if (!settled)
+      fail($sformatf("%s: MBIST reads %h at edge %0d, no settled value after the TAP reset", name, result, cycle));
+    expect_full_run(owner, closed);
+    reopened = ports_opened_edge - 1;
+    expect_register(REG_STATUS, 32'h38, 32'h10, {owner, ": STATUS after the run"});
+    expect_register(REG_BIST_FAILS, 32'h1FFFFF, 32'h0, {owner, ": BIST_FAILS after the run"});
+    kept_result = result;
+
+    request_run({name, ", next request"}, started);
+    if (!started)
+      finish_run();
+    $display("CASE %s: ports closed at edge %0d and reopened at edge %0d, jtag_trst_n low from %0.1f ns after edge %0d, MBIST %h first and %h settled, next run closed the ports at edge %0d",
+             name, closed, reopened, 0.3 * period_ns, reopening + offset - 1, first, result, ports_closed_edge);
+    closed = ports_closed_edge;
+  endtask
+
+  // CASE 5, REQUESTS AROUND THE RESULT
+  // The first request's Update-DR falls in the jtag_tck cycle that begins offset cycles after the
+  // edge that reopens the ports. Requests follow until the ports close or a capture shows the
+  // result, whose request must then start a run.
+  task automatic request_train_case(input int offset, input string owner, inout longint closed,
+                                     inout int resent, inout int taken_late);
+    string name;
+    logic [63:0] captured;
+    logic [25:0] result;
+    logic [25:0] expected;
+    realtime updates[$];
+    realtime reopening_time;
+    realtime start;
+    realtime close_time;
+    longint limit;
+    int shown;
+    int starter;
+    name = $sformatf("case 5, offset %0d", offset);
+    expected = waiting_value();
+    reopening_time = edge_time(closed + run_length - 1);
+    start = reopening_time + (offset - 30.5) * jtag_period;
+    poll_until(owner, start - 8 * jtag_period, expected, 0);
+    tap.shift_ir(tap.IR_MBIST);
+    if ($realtime > start)
+      fail($sformatf("%s: the first request starts %0.1f ns late", name, $realtime - start));
+    wait_until(start);
+    @(posedge jtag_tck);
+    ports_closed_edge = -1;
+    ports_opened_edge = -1;
+
+    // request train
+    shown = 0;
+    do begin
+      tap.shift_dr(64'h1, 26, captured);
+      result = captured[25:0];
+      updates.push_back(update_dr_time);
+      judge_capture(name, result);
+      if (shows_result(result)) begin
+        shown = updates.size();
+        if (result !== MBIST_PASSED_VALUE)
+          fail($sformatf("%s: MBIST reads %h at request %0d, 000000c expected", name, result, shown));
+      end else if (result !== expected)
+        fail($sformatf("%s: MBIST reads %h at request %0d, %h or 000000c expected", name, result, updates.size(), expected));
+      tap.idle(REQUEST_GAP);
+    end while (ports_closed_edge < 0 && shown == 0 && updates.size() < TRAIN_LIMIT);
+
+    limit = cycle + START_LIMIT;
+    while (ports_closed_edge < 0 && cycle < limit)
+      @(negedge clk);
+    if (ports_closed_edge < 0) begin
+      fail($sformatf("%s: no run started after %0d requests, the last with its Update-DR %0.1f jtag_tck cycles after the reopening%s",
+                     name, updates.size(), tck_cycles(reopening_time, updates[$]), choose(shown != 0, " and the result captured before it", "")));
+      finish_run();
+    end
+    expect_full_run(owner, closed);
+    close_time = edge_time(ports_closed_edge - 1);
+    starter = 0;
+    foreach (updates[i])
+      if (updates[i] < close_time)
+        starter = i + 1;
+    if (starter == 0) begin
+      fail($sformatf("%s: the ports closed at edge %0d, before the first request", name, ports_closed_edge));
+      finish_run();
+    end
+    kept_result = MBIST_PASSED_VALUE;
+    read_mbist(name, result);
+    if (result !== MBIST_RUNNING_PASSED_VALUE)
+      fail($sformatf("%s: MBIST reads %h after the ports closed again, %h expected", name, result, MBIST_RUNNING_PASSED_VALUE));
+    if (starter > 1)
+      resent++;
+    else if (starter == 1 && updates[0] > reopening_time)
+      taken_late++;
+    $display("CASE %s: first Update-DR %0.2f jtag_tck cycles after the reopening at edge %0d, %0d requests sent, result %s, run started by request %0d (Update-DR %0.2f cycles after the reopening), ports closed at edge %0d",
+             name, tck_cycles(reopening_time, updates[0]), closed + run_length - 1, updates.size(),
+             choose(shown != 0, $sformatf("captured at request %0d", shown), "not captured"), starter,
+             tck_cycles(reopening_time, updates[starter - 1]), ports_closed_edge);
+    closed = ports_closed_edge;
+  endtask
+
+  task automatic test_bist_tap_reset();
+    realtime rise;
+    longint closed;
+    logic [25:0] result;
+    string owner;
+    int resent;
+    int taken_late;
+    bit done;
+    watchdog_cycles = 3000000;
+
+    @(posedge jtag_tck);
+    rise = $realtime;
+    @(posedge jtag_tck);
+    jtag_period = $realtime - rise;
+    $display("RUN jtag_tck period %0.2f ns", jtag_period);
+    if (jtag_period < 50.0 - 0.001) begin
+      fail($sformatf("jtag_tck period %0.2f ns, faster than the 20 MHz of the interface", jtag_period));
+      return;
+    end
+    tap.reset_by_tms();
+    kept_result = MBIST_EMPTY_VALUE;
+    run_length = 0;
+
+    // case 1
+    passing_run("case 1, first run", closed);
+    if (ports_opened_edge < 0) begin
+      fail("case 1, first run: the ports did not reopen at the end of the run");
+      finish_run();
+    end
+    run_length = ports_opened_edge - closed;
+    $display("CASE case 1, first run: ports closed at edge %0d and reopened at edge %0d, %0d edges", closed, ports_opened_edge - 1, run_length);
+    passing_run("case 1, second run", closed);
+    idle_tap_case("case 1, two runs since power-up", closed);
+    watch_run("case 1, two runs since power-up, next run", closed, waiting_value(), 0, result, done);
+    if (done && result !== MBIST_PASSED_VALUE)
+      fail($sformatf("case 1, two runs since power-up, next run: the run ended with MBIST %h, 000000c expected", result));
+    idle_tap_case("case 1, one run since the TAP reset", closed);
+
+    // cases 2 and 3
+    running_tap_case(closed);
+    abandoned_tap_case(closed);
+
+    // case 4
+    owner = "case 3, next run";
+    for (int offset = -RESET_BEFORE_END; offset <= RESET_AFTER_END; offset++) begin
+      ending_tap_case(offset, owner, closed);
+      owner = $sformatf("case 4, offset %0d, next run", offset);
+    end
+
+    // case 5
+    resent = 0;
+    taken_late = 0;
+    for (int offset = -REQUEST_BEFORE_END; offset <= REQUEST_AFTER_END; offset++) begin
+      request_train_case(offset, owner, closed, resent, taken_late);
+      owner = $sformatf("case 5, offset %0d, next run", offset);
+    end
+    watch_run(owner, closed, waiting_value(), 0, result, done);
+    if (done && result !== MBIST_PASSED_VALUE)
+      fail($sformatf("%s: the run ended with MBIST %h, 000000c expected", owner, result));
+    $display("CASE case 5: %0d first requests needed another, %0d taken after the reopening", resent, taken_late);
+    if (resent == 0 || taken_late == 0)
+      fail($sformatf("case 5: %0d first requests needed another and %0d were taken after the reopening, both expected", resent, taken_late));
   endtask
