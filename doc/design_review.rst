@@ -455,3 +455,85 @@ The derivative with four pipelines (the plan's section Derivative with four pipe
      - None beyond the runs above.
 
 The review found these sound on reading: the outline arithmetic and zone widths, the pin pitches of the three edges (2.97 um, 2.1 um and 4.2 um a pin), the rows on each side of the victim buffer, the X trip of 2.7 to 3.1 mm and the R trip of 3.3 to 4.1 mm within their budgets, the root-gate enables' reach, the local apply registers, the read margin without the macro clock advance, the gated share, idle power, the mapping of read IDs to pipelines, the current a tap and the sign-off capacity (142,286 synthesized cells against about 150,000).
+
+Sixth review
+------------
+
+We reviewed the four-phase BIST handshake of commit e6313fe against the interface specification (sections Test access and memory BIST, and Resets), the plan (sections Control registers, TAP and BIST, and Resets) and the clocks in the integration notes. Each case was first worked through the RTL cycle by cycle, taking every synchronizer to resolve either way at a boundary. It was then run on a scratch harness built in Verilator. The harness holds the TAP, the engine, the BIST clock gate and the three reset synchronizers. ``jtag_tck`` was run at 20 MHz, 12.5 MHz, 7.3 MHz, 1 MHz and 100 kHz, and at three phases against ``clk``. The simulator models no metastability. Where a case depended on the order of arrival at the TAP, the status, running and acknowledge crossings were given delays within the 8 ns bound of the constraints. Power-up was run in the four-state simulator. Readings are the 26 bits of the MBIST register: 0x000000C for a passed run, 0x0000014 for a refused start and 0x0000004 for a result that ``rst_n`` emptied.
+
+No case hangs, and after every case the next request starts a run. We found one way to lose a result after a TAP reset and two ways for ``rst_n`` to change the status while the TAP copies it, all three low in severity and left open, since each needs the RTL and both layouts changed again. We also found three gaps in the documents, of which the wrong wording of H4 was corrected. The harness is not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case or case worked
+     - Severity
+     - Fix, or why none
+     - Covered by
+   * - H1
+     - A TAP reset leaves a run going, and the run ends before the third ``jtag_tck`` rising edge after ``jtag_trst_n`` rises. That run shows no result. The running synchronizer restarts from 0, and its first stage takes its first sample at that third edge, after running has already fallen, so the end of the run is never seen. At 20 MHz, a release 141.5 ns before running fell left MBIST at 0x0000000 for good, and a release 154 ns before gave 0x000000C. At 100 kHz the window is 27.5 us. STATUS and BIST_FAILS still report a passed run. If ``rst_n`` abandons the run inside the window, MBIST reads 0x0000000 where the specification gives 0x0000004.
+     - low
+     - Take the running synchronizer out of the TAP reset, so that it follows the engine through the reset. On the harness a result was then lost only if running fell within 0.83 ``jtag_tck`` periods of the release, that is, before the TAP had left reset, and in the four-state simulator the synchronizer is known from the second ``jtag_tck`` edge. The interface specification should then say that a run left going shows its result only if it ends after the TAP has left reset.
+     - No bench run releases the TAP reset shortly before a run ends. Harness sweep of the release from half a period after the fall of running to 10 periods before it, at 20 MHz, 7.3 MHz and 100 kHz. A scratch run of the engine testbench gave MBIST 0x0000000 with STATUS 0x10 for a release 100 ns before the ports reopened.
+   * - H2
+     - ``rst_n`` can change the status while the TAP copies it. When a run ends, the engine raises acknowledge and keeps the result, and the TAP copies it two or three ``jtag_tck`` edges later. ``rst_n`` clears passed, refused and the fail map whenever it comes, even with acknowledge high. On the harness, fail map bit 20 was given 7.9 ns and the other bits 0.2 ns. With a run that failed bits 0 and 20, and ``core_reset_n`` falling 6.3 ns before the copy edge, MBIST read 0x2000004. That is neither the run's 0x2000024 nor 0x0000004. The copy at the fall of running has the same exposure.
+     - low
+     - The TAP samples the status at every edge from the event on and keeps the first two consecutive samples that agree. Running reads 1 until then. The status changes at most once before the next request, so the copy is either the run's result or the empty one. On the harness this case read 0x0000004, and every other sweep read as before.
+     - Harness only.
+   * - H3
+     - One run can be copied twice. The TAP takes the end of a run left going by a TAP reset when its request is low and the synchronized running level falls. That condition can also come true just after an answer, if the synchronizer still shows running high at the edge that drops the request. This happens when running reaches the TAP later than acknowledge, which rises one ``clk`` period after running falls. The 8 ns bound ignores clock latency, and running is launched from the BIST clock gate, so no constraint rules this out. With running delayed 8.5 ns, acknowledge 0.2 ns and a 50.93 ns ``jtag_tck``, a capture one edge after the answer read 0x000000C. ``rst_n`` then came, and a later capture with no request read 0x0000004.
+     - low
+     - Clear ``running_seen`` at an answer, so that a run can't be taken both by its answer and by its end. On the harness no second copy was then seen.
+     - Harness only. A layout with short crossing paths does not reach it.
+   * - H4
+     - The plan's section Control registers, TAP and BIST, the TAP's comment and the crossing row of the qualified status all say that the engine changes the status only at the edge where running falls, or under ``rst_n``. In fact the fail map is written at each target's collect, and all three are cleared at the edge where running rises.
+     - low
+     - Only the wording was wrong. No copy can fall inside a run, because acknowledge rises only at FINISH or after ``rst_n``, and running falls only at the end of a run or under ``rst_n``. The three texts now say that the status changes only while running is high, at the edge where it falls, or under ``rst_n``.
+     - Reading, and the harness trace, in which the fail map changed 41 us into a run.
+   * - H5
+     - A TMS reset (five cycles with ``jtag_tms`` high) leaves both a pending request and a shown result. After one during a run MBIST read 0x0000002, and 0x000000C when the run ended. After one with a result shown it read 0x000000C. The interface specification says that no result shows after a TAP reset, and it names only ``jtag_trst_n`` as the TAP's reset. The integration notes cover the request but not the result.
+     - low
+     - State in the interface specification, section Test access and memory BIST, that Test-Logic-Reset reached by TMS leaves the request and the result, and that only ``jtag_trst_n`` clears them.
+     - Harness.
+   * - H6
+     - An Update-DR with bit 0 set is ignored while the request is high, and this includes one that leaves Update-DR at the edge of the answer. No run is made for it, and the next capture shows done with the earlier request's result. The specification does not say what happens to such a request.
+     - low
+     - State that a request is taken only while running reads 0, so that software reads done before it sends the next request.
+     - Harness. Second requests 2, 1 and 0 edges before the answer each gave one run and 0x000000C.
+   * - H7
+     - ``rst_n`` of 4 cycles around a request, at each ``clk`` edge from 80 ns before to 56 ns after the Update-DR edge. An Update-DR up to 12 to 19 ns after ``rst_n`` rises at the pin reaches the start synchronizer while the engine is still in reset, or at the first edge after it. The answer after reset then takes it, and MBIST reads 0x0000004 with no run. From 20 to 28 ns on, the request starts a run and MBIST reads 0x000000C.
+     - none
+     - This lies within the two edges by which ``rst_n`` reaches the engine.
+     - Harness at 20 MHz (three phases), 12.5 MHz and 1 MHz. ``bist_reset_handshake``, part B.
+   * - H8
+     - ``rst_n`` during a run, and at each ``clk`` edge from 4 before the fall of running to 8 after the TAP's copy. Before the copy MBIST reads 0x0000004, and after it 0x000000C. For a refused start, with ``rst_n`` at each edge from 64 ns before to 300 ns after its Update-DR, MBIST reads 0x0000014 or 0x0000004. ``rst_n`` with no request leaves MBIST as it was.
+     - none
+     - Acknowledge keeps its level through ``rst_n``, and the answer after reset is given only while acknowledge is low. A request is therefore never answered twice and never left unanswered. The edge of the copy itself is H2.
+     - Harness. ``bist_core_reset``, ``bist_reset_handshake`` parts A and C.
+   * - H9
+     - ``jtag_trst_n`` of 3 ``jtag_tck`` periods, with ``clk`` running. It was placed around a request (from 20 ns before to 60 ns after the Update-DR edge), during a run, and every half period from 8 periods before the end of a run to 3 after the TAP's copy. A request cut off within 4 ns of its Update-DR never reaches the engine, and MBIST reads 0x0000000 with no run. From 8 ns on, a start level of one cycle starts a run, which the reset leaves going. A TAP reset during a run leaves 0x000000C when the run ends. A TAP reset after the copy clears MBIST to 0x0000000. The window near the end of a run is H1.
+     - none
+     - The start synchronizer sees the request low for the whole reset. Acknowledge therefore falls within four ``clk`` edges, well before the TAP leaves reset.
+     - Harness at 20 MHz (three phases), 12.5 MHz and 1 MHz.
+   * - H10
+     - A TAP reset leaves a run going, and a new request follows with its Update-DR from 4 edges before to 4 edges after the end of that run. Up to the end, the request is answered by that run (one run, 0x000000C). After the end, a new run starts and also reads 0x000000C.
+     - none
+     - At FINISH the engine answers if the start level is high. Otherwise it clears active, so that a rising level starts a new run. The TAP ignores the fall of running while its own request is high.
+     - Harness at three phases.
+   * - H11
+     - A second request whose Update-DR leaves 1 to 6 edges after the TAP's copy. Acknowledge is still high when it comes, and the second start is refused. At 20 MHz the request was low for 50 ns. Acknowledge fell 18 ns after the copy and rose again 96 ns after the new request, and the TAP's synchronizer read it low for two periods. Every request got its own run and 0x0000014.
+     - none
+     - Within the 8 ns bound, acknowledge falls at most 48 ns after the copy edge, and a refused start is answered at least 80 ns after its request. At any rate up to 20 MHz at least one TAP sample therefore sees acknowledge low.
+     - Harness at 20 MHz, a 49.4 ns period, 12.5 MHz and 1 MHz.
+   * - H12
+     - Power-up in the four-state simulator, with every register unknown, all resets low and both clocks running. The TAP's registers are known when ``jtag_trst_n`` falls. The engine's settle counter, active, running and status are known at the second ``clk`` edge, the start synchronizer at the second edge and acknowledge at the third (20 ns). MBIST read 0x0000000 after the resets, and the first request was answered.
+     - none
+     - The integration notes ask for three ``clk`` edges with ``jtag_trst_n`` low at power-up. The minimum of three ``jtag_tck`` cycles gives that at any rate.
+     - Harness in the four-state simulator.
+   * - H13
+     - The status crossing as a group. The TAP copies the status only at a rise of the synchronized acknowledge or a fall of the synchronized running level. Both come at least one ``jtag_tck`` period after the status last changed. A new run clears the status, but it needs a request, which the TAP raises only after its copy.
+     - none
+     - Apart from ``rst_n`` (H2) and the crossing order of H3, a copy never meets a change.
+     - Harness, every sweep.

@@ -332,7 +332,7 @@ Control registers, TAP and BIST
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The control registers run on ``cfg_clk``. Counters and the error log capture one-cycle pulses on ``clk`` and are read from ``cfg_clk``. The two clocks are related and their rising edges aligned, so a value is read at a ``cfg_clk`` edge that is also a ``clk`` edge, with no synchronizer. The injection settings are a ``cfg_clk`` register, and ``armed`` clears when an ``inject_done`` pulse is seen.
-- The TAP runs on ``jtag_tck``. An Update-DR of the MBIST register with bit 0 set raises the request level ``bist_start_request``, which stays high until the synchronized ``bist_acknowledge`` rises. The handshake is four-phase, and the engine holds the acknowledge high until the request falls, so every answer holds until the TAP has seen it at any ``jtag_tck`` rate. The TAP reads the BIST status at that rise and, with no request high, at a fall of the synchronized ``bist_running``, which is the end of a run left going by a TAP reset. The engine changes the status only at the edge where running falls or under ``rst_n``, and holds it until the next run starts. Both synchronizers restart from 0 with the TAP, so a level that the engine left high shows no event.
+- The TAP runs on ``jtag_tck``. An Update-DR of the MBIST register with bit 0 set raises the request level ``bist_start_request``, which stays high until the synchronized ``bist_acknowledge`` rises. The handshake is four-phase, and the engine holds the acknowledge high until the request falls, so every answer holds until the TAP has seen it at any ``jtag_tck`` rate. The TAP reads the BIST status at that rise and, with no request high, at a fall of the synchronized ``bist_running``, which is the end of a run left going by a TAP reset. The engine changes the status only while running is high, at the edge where it falls, or under ``rst_n``. Both synchronizers restart from 0 with the TAP, so a level that the engine left high shows no event.
 - The BIST engine synchronizes the request on ``clk`` and starts a run on its rising level. The request synchronizer and the acknowledge have no reset. The synchronizer follows the TAP's request, which the TAP reset clears, and the acknowledge falls while the request is low, so ``rst_n`` leaves both as they are. A request still high and not yet answered when ``rst_n`` ends is answered by the acknowledge with no run, with passed, refused and the fail map at 0. A request that rises during a run is answered by that run. On a start it closes the ports and waits for the units to go quiet. If any line is Dirty or Speculative the start is refused and the ports reopen. Otherwise it sets ``bist_enable``, runs March C- over each bank's five macros in parallel and then over the victim buffer, collects the fail flags, pulses ``bist_clear_state``, reopens the ports and raises the acknowledge. Every memory enable is low for one cycle around each change of ``bist_enable``, as the macro datasheet requires (DR-8).
 
 Hit pipeline

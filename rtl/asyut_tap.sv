@@ -136,9 +136,9 @@ module asyut_tap (
   // The request stays high until acknowledge rises, and a result is taken at that rise. A run left
   // going by a TAP reset has no request, so its result is taken when the engine's running level
   // falls with no request high. The status bits cross as a group, so they are read only at these
-  // two events: the engine changes them at the edge where running falls, or under rst_n, and holds
-  // them until the next run starts. Both synchronizers restart from 0 with the TAP, so a level left
-  // high by the engine shows no event until it changes.
+  // two events: the engine changes them only while running is high, at the edge where it falls, or
+  // under rst_n. Both synchronizers restart from 0 with the TAP, so a level left high by the engine
+  // shows no event until it changes.
   asyut_sync u_acknowledge_sync (
     .clk(tck),
     .rst_n(trst_n),
