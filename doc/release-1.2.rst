@@ -205,6 +205,18 @@ Changes after the release commit
   (runs/signoff-11.rst): the base signed off, and the derivative's mutant
   check, one survivor short of its bar, is listed as
   ``asyut_l2_quad:mutants:all``.
+- The reset that signoff-11 gave the ``clk`` side of the BIST handshake only
+  set power-up values, and its mutant survived. The handshake is now
+  four-phase, with no reset on its ``clk`` side, and the TAP takes the result of
+  a run left going by a TAP reset at the fall of the engine's running level
+  (commit e6313fe). A ``rst_n`` that abandons such a run now leaves done high
+  with passed, refused and the fail map at 0, as the interface specification
+  gives, where this release's RTL showed no result (the engine testbench's
+  ``bist_tap_reset``). The control clock's balance in the clock-tree stage
+  steps down to shorter delay cells, and its port-skew step moves registers
+  only onto nets that a clock buffer drives (commit 87d2a79). Both
+  configurations were laid out and signed off again in run signoff-12
+  (runs/signoff-12.rst).
 
 Pending rows
 ------------
@@ -212,11 +224,8 @@ Pending rows
 ``signoff/pending`` holds the project's own rows:
 
 - ``one_port_ratio``: the base's one-port ratio, 54.0% against 40% in
-  release-2 and release-3 (53.8% in signoff-11). With two pipelines the floor
+  release-2 and release-3 (53.3% in signoff-12). With two pipelines the floor
   is about 46%.
-- ``base_release_mutants`` and ``asyut_l2_quad:mutants:all``: rows of the
-  RTL after this release (signoff-11), given with their reasons in
-  signoff/pending.
 - ``quad_release_mutants``: the derivative's mutant check by the main bench
   alone, 22 of 30 and 13 of 20 against 26 and 14. The check passes with the
   clock-gating and engine testbenches, which a release does not count, and the

@@ -49,6 +49,7 @@ release-3   GDS            +0.194      0.0          +0.088      49         0    
 signoff-9   GDS            +0.152      0.0          +0.065      203        0      5.81 mm2 core, 120,170 cells (signoff-9)
 signoff-10  GDS            +0.152      0.0          +0.065      244        0      5.81 mm2 core, 120,172 cells (signoff-10)
 signoff-11  GDS            +0.237      0.0          +0.087      92         0      5.81 mm2 core, 120,504 cells (signoff-11)
+signoff-12  GDS            +0.195      0.0          +0.096      73         0      5.81 mm2 core, 119,843 cells (signoff-12)
 ==========  =============  ==========  ===========  ==========  =========  =====  ====================================
 
 The derivative with four pipelines is built in a folder of its own
@@ -64,6 +65,7 @@ release-3     GDS            +0.310      0.0          +0.085      235        0  
 signoff-9     GDS            +0.193      0.0          +0.074      70         0      6.96 mm2 core, 174,971 cells (signoff-9)
 signoff-10    GDS            +0.194      0.0          +0.074      99         0      6.96 mm2 core, 174,971 cells (signoff-10)
 signoff-11    GDS            +0.239      0.0          +0.060      61         0      6.96 mm2 core, 175,174 cells (signoff-11)
+signoff-12    GDS            +0.210      0.0          +0.090      36         0      6.96 mm2 core, 176,978 cells (signoff-12)
 ============  =============  ==========  ===========  ==========  =========  =====  ====================================
 
 The RTL was still being written during these runs, and each placement
@@ -157,3 +159,7 @@ well as in the flow. The records say which flow change each run tested.
   again: the base SIGNOFF PASS, the derivative SIGNOFF FAIL on its clock slew, with its mutant check open
   (25 of 30), and the base's one-port ratio at 53.8% with its spread between
   layouts.
+- :doc:`signoff-12` makes the BIST handshake four-phase with no reset on its
+  ``clk`` side, mends the control clock's balance and the port-skew step of the
+  clock tree, and lays out both configurations again: both configurations SIGNOFF PASS, the mutant
+  counts back at signoff-10's, and the base's release bars SIGNOFF PASS (release-bars-5).
